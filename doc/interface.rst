@@ -1,0 +1,418 @@
+Interface
+=========
+
+This is what you see at the ports and registers of ``rxfe_top`` and of its
+lane partition ``rxfe_lane``. It is written so that you can verify the block
+from it. Times are in cycles of the clock named for each port. Every output
+listed here is driven from a register unless the table says otherwise.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     -
+     - 1.35 GHz master clock (740.7 ps)
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low. Resets the core domain of the top and of every
+       lane, the clock divider, and the configuration domain
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - Configuration reset, active low. Resets the configuration domain alone
+   * - ``cfg_phase``
+     - out
+     - ``core_clk``
+     - High in the core cycle that ends with a rising ``cfg_clk`` edge
+   * - ``rx_window``
+     - in
+     - ``core_clk``
+     - Receive window, high while the window is open (level)
+   * - ``adc_clk{k}``
+     - in
+     -
+     - Clock forwarded by converter k, 337.5 MHz, asynchronous to ``core_clk``
+   * - ``adc_rst_n{k}``
+     - in
+     - async
+     - Reset of the write side of lane k's converter FIFO, active low
+   * - ``adc_data{k}[95:0]``
+     - in
+     - ``adc_clk{k}``
+     - Eight 12-bit sub-converter words, phase p in bits ``12p+11:12p``
+   * - ``adc_sync{k}``
+     - in
+     - ``adc_clk{k}``
+     - High with the word that carries elements 0 to 7
+   * - ``up_data[127:0]``
+     - out
+     - ``core_clk``
+     - Uplink beat, eight 16-bit samples (see `Uplink beat`_)
+   * - ``up_half[7:0]``
+     - out
+     - ``core_clk``
+     - Half number of the beat on ``up_data``
+   * - ``up_valid``
+     - out
+     - ``core_clk``
+     - Beat valid
+   * - ``up_last``
+     - out
+     - ``core_clk``
+     - Last beat of a half
+   * - ``up_ready``
+     - in
+     - ``core_clk``
+     - Receiver accepts the beat
+   * - ``s_axil_*``
+     - both
+     - ``cfg_clk``
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no ``prot`` or ``strb``
+   * - ``scan_clk``
+     - in
+     -
+     - Scan shift clock, 100 MHz
+   * - ``scan_en``
+     - in
+     - ``scan_clk``
+     - Shift enable
+   * - ``scan_mode``
+     - in
+     - static
+     - Test mode. Selects ``scan_clk`` at every root clock mux
+   * - ``scan_in[39:0]``
+     - in
+     - ``scan_clk``
+     - Chain inputs. Bits 7:0 are the top's chains, bits ``8k+15:8k+8`` lane k's
+   * - ``scan_out[39:0]``
+     - out
+     - ``scan_clk``
+     - Chain outputs, ordered as ``scan_in``
+
+The AXI4-Lite port has ``s_axil_awaddr[11:0]``, ``s_axil_awvalid``,
+``s_axil_awready``, ``s_axil_wdata[31:0]``, ``s_axil_wvalid``,
+``s_axil_wready``, ``s_axil_bresp[1:0]``, ``s_axil_bvalid``,
+``s_axil_bready``, ``s_axil_araddr[11:0]``, ``s_axil_arvalid``,
+``s_axil_arready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``,
+``s_axil_rvalid`` and ``s_axil_rready``. It runs on ``cfg_clk``, which is
+``core_clk`` divided by two on the block. An external master on ``core_clk``
+finds the phase of ``cfg_clk`` from ``cfg_phase``.
+
+Lane partition ports
+--------------------
+
+The top drives every lane input from a register or a clock gate, and takes
+every lane output into a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``adc_clk``, ``adc_rst_n``, ``adc_data[95:0]``, ``adc_sync``
+     - in
+     - ``adc_clk``
+     - Straight from the top's converter pins (south edge)
+   * - ``core_clk``
+     - in
+     -
+     - The lane's gated ``core_clk``
+   * - ``cfg_clk``
+     - in
+     -
+     - The lane's gated ``cfg_clk``
+   * - ``scan_clk``, ``scan_en``, ``scan_mode``
+     - in
+     -
+     - Scan controls
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset from the top
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - Configuration-domain reset from the top (either top reset)
+   * - ``win_open``
+     - in
+     - ``core_clk``
+     - Window open. Qualifies FIFO reads, updates and sample valid
+   * - ``win_start``
+     - in
+     - ``core_clk``
+     - One-cycle pulse. The first marked word read after it is time 0
+   * - ``win_stop``
+     - in
+     - ``core_clk``
+     - Level. The lane stops reading at the end of the half it is in
+   * - ``win_sync``
+     - out
+     - ``core_clk``
+     - One-cycle pulse when a marked word leaves the FIFO and the converter
+       is running
+   * - ``win_busy``
+     - out
+     - ``core_clk``
+     - High from the window start until the lane's last sample has left
+   * - ``smp_valid``
+     - out
+     - ``core_clk``
+     - Two tagged samples this cycle
+   * - ``smp_data0[15:0]``, ``smp_data1[15:0]``
+     - out
+     - ``core_clk``
+     - Corrected samples of elements c and c+8
+   * - ``smp_elem[5:0]``
+     - out
+     - ``core_clk``
+     - Element c of ``smp_data0``. Bit 3 is always 0
+   * - ``smp_time[5:0]``
+     - out
+     - ``core_clk``
+     - Time index (frame) of both samples, modulo 64
+   * - ``reg_req``, ``reg_we``, ``reg_addr[6:0]``, ``reg_wdata[31:0]``
+     - in
+     - ``cfg_clk``
+     - Register request (word address within the lane)
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - ``cfg_clk``
+     - Register response
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``scan_clk``
+     - The lane's eight chains
+
+Register bus
+~~~~~~~~~~~~
+
+The top holds ``reg_req`` high, with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` stable, until it sees ``reg_ack``. The lane raises ``reg_ack``
+for exactly one cycle, one cycle after it first sees the request, and returns
+read data in ``reg_rdata`` in the same cycle. A write has taken effect in the
+lane's register bank when ``reg_ack`` is seen. The top drops ``reg_req`` in the
+cycle after ``reg_ack``, and the lane ignores a request in the cycle after its
+own acknowledge. ``reg_ack`` is forced low while the lane's configuration
+domain is in reset.
+
+Uplink
+------
+
+The uplink is a valid/ready stream. A beat is transferred at a rising
+``core_clk`` edge with ``up_valid`` and ``up_ready`` both high. While
+``up_valid`` is high and ``up_ready`` low, ``up_data``, ``up_half`` and
+``up_last`` hold their values. ``up_valid`` never falls without a transfer.
+
+Each half carries 32 samples of all 256 channels in 1,024 beats, sent in this
+order: lane k from 0 to 3, then element pair q from 0 to 31, then time group v
+from 0 to 7. The element pair q of lane k holds elements
+``c = 16*(q div 8) + (q mod 8)`` and ``c + 8``, and channel ``64k + c``. The
+time group v holds the four times ``4v`` to ``4v+3`` within the half.
+
+Uplink beat
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Sample
+   * - 15:0
+     - element c, time 4v
+   * - 31:16
+     - element c+8, time 4v
+   * - 47:32
+     - element c, time 4v+1
+   * - 63:48
+     - element c+8, time 4v+1
+   * - 79:64
+     - element c, time 4v+2
+   * - 95:80
+     - element c+8, time 4v+2
+   * - 111:96
+     - element c, time 4v+3
+   * - 127:112
+     - element c+8, time 4v+3
+
+``up_half`` is the number of the half within the window, counted from 0 at
+time 0 and wrapping at 256. Time t of the window belongs to half ``t div 32``.
+A discarded half is skipped, so the receiver sees the gap. ``up_last`` is high
+on the 1,024th beat of every half.
+
+Register map
+------------
+
+Every register is 32 bits wide and word aligned. An access to an address that
+is not listed completes with OKAY, reads 0 and writes nothing. A write to a
+read-only register is ignored. Reset values hold after either reset of the
+configuration domain, except where the table names ``core_rst_n``.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52584645
+     - Block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - see meaning
+     - Bits 3:0 ``TAPS``, bits 7:4 the number of lanes (4)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0 window open (``win_open``), bit 1 draining after the window
+       closed, bits 15:8 number of the half that the writer is filling
+   * - 0x00C
+     - ``OVERRUN``
+     - RO, write clears
+     - 0 (``core_rst_n``)
+     - Bits 15:0 count of discarded halves, saturating at 0xFFFF. Any write
+       clears it
+   * - 0x010
+     - ``SCRATCH``
+     - RW
+     - 0
+     - Free for software
+   * - 0x800 + 0x200k
+     - lane k
+     -
+     -
+     - Lane k's registers, k = 0 to 3, below
+
+Lane registers
+~~~~~~~~~~~~~~
+
+Offsets are from the lane's base. ``reg_addr`` carries bits 8:2 of the
+offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``LANE_INFO``
+     - RO
+     - ``TAPS``
+     - Bits 3:0 ``TAPS``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0004_0A01
+     - Bit 0 ``OFFSET_EN``, bits 11:8 ``OFFSET_SHIFT``, bits 19:16 ``MU``
+   * - 0x008
+     - ``ADAPT_EN``
+     - RW
+     - 0
+     - Bits 7:1 enable adaptation of phases 1 to 7. Bit 0 reads 0
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0
+     - Bits 3:0 FIFO read-to-write distance, bit 8 converter in reset,
+       bit 9 ``win_busy``
+   * - 0x040 + 4p
+     - ``GAIN[p]``
+     - RW
+     - 0x10000
+     - 18-bit signed gain of phase p, 1.0 = 0x10000, sign-extended on read
+   * - 0x060 + 4p
+     - ``OFFSET[p]``
+     - RO
+     - 0 (``core_rst_n``)
+     - 12-bit signed offset estimate of phase p, sign-extended
+   * - 0x080 + 4(12p + j)
+     - ``COEF[p][j]``
+     - RO
+     - 0x10000 for j = ``TAPS/2``, else 0 (``core_rst_n``)
+     - 18-bit signed coefficient j of phase p, sign-extended. For j of
+       ``TAPS`` or more it reads 0
+
+``OFFSET[p]`` and ``COEF[p][j]`` live in core-domain flops and are read across
+the synchronous boundary, so a read never needs a core edge. Coefficients are
+written only by adaptation and by ``core_rst_n``. A register access never
+opens the lane's ``core_clk`` gate, so between windows a read returns exactly
+the values that the last window left.
+
+The gain, ``CTRL`` and ``ADAPT_EN`` registers are read by the core domain
+directly. A write to them takes effect at the first lane ``core_clk`` edge
+after ``reg_ack``.
+
+Ordering
+~~~~~~~~
+
+The slave serves one transaction at a time. It accepts a write when both
+``awvalid`` and ``wvalid`` are high, raising ``awready`` and ``wready``
+together for one cycle. If a write and a read are both waiting in the same
+cycle, the write is served first. ``bresp`` and ``rresp`` are always OKAY.
+``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are forced low
+at once by either reset input, and no request is accepted until the
+configuration domain has left reset.
+
+Resets
+------
+
+Each reset input is asserted asynchronously and released through a
+synchronizer in its own domain. Functional flops see a reset that is both
+asserted and released on their own clock edge, so every flop of a domain
+clears at the same edge. Only the handshake outputs named above use the
+asynchronous assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Every core-domain register of the top and of each lane returns to its
+       reset value: window state idle, ``up_valid`` low, offsets 0,
+       coefficients to the identity, overrun count 0. The divider stops, so
+       ``cfg_clk`` stops. The configuration domain is held in reset until 4
+       ``cfg_clk`` cycles after the divider restarts, so every register of
+       the register map returns to its reset value. The lane and frame-buffer
+       clock gates open during the reset and for 16 cycles after it, so that
+       gated flops clear
+   * - ``cfg_rst_n``
+     - The AXI4-Lite port, the top's register file and each lane's register
+       bank return to their reset values. A transaction in progress is
+       abandoned without a response. The core domain, the offsets, the
+       coefficients and the divider keep running. A window in progress goes
+       on with the reset values of gain, ``CTRL`` and ``ADAPT_EN``, which take
+       effect at one core edge
+   * - ``adc_rst_n{k}``
+     - Lane k's FIFO write side stops and its write pointer returns to 0.
+       While it is held, lane k delivers zero samples in the right slots, so
+       halves complete on time, and adapts nothing. After it ends, the read
+       side re-centres and rejoins at the next frame boundary of the window's
+       time index. The other lanes are not affected

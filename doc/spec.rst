@@ -1,0 +1,333 @@
+Amid-RXFE specification
+=======================
+
+Amid-RXFE is the digital receive path of a 3-D ultrasound probe ASIC. Four
+time-interleaved converters each deliver eight 12-bit sub-converter words per
+``adc_clk`` cycle. Four lane partitions (``rxfe_lane``, placed as ``u_lane0``
+to ``u_lane3``) remove offset, gain and sampling-skew mismatch and tag each
+sample with its element. The top (``rxfe_top``) corner-turns the samples into
+channel-pair words, buffers 64 samples of all 256 channels in two halves, and
+sends them over a 128-bit valid/ready uplink at 8 samples per core cycle, which
+is 42.19 MS/s per channel. The kit is ASAP7 and ``core_clk`` runs at 1.35 GHz at
+the SS corner (0.63 V, 100 C).
+
+Ports, registers and resets are given in the interface document. This document
+gives the behaviour behind them, the numbers that a model needs to be bit
+exact, and the physical plan.
+
+Sample stream
+-------------
+
+Converter k delivers one word per ``adc_clk`` cycle. Sub-converter p (the
+phase, 0 to 7) fills bits ``12p+11:12p`` with a two's-complement sample. The
+samples of one converter form the stream ``s[n]`` with ``n = 8w + p`` for word
+w. A word marked by ``adc_sync`` carries elements 0 to 7, and every eighth word
+is marked, so one frame of 64 samples holds one sample of each of the
+converter's 64 elements. A marked word arrives every 32 core cycles.
+
+Once the window has a time 0 (see `Window`_), n counts from the first sample
+of the time-0 word. Sample n belongs to element ``n mod 64`` and time (frame)
+``n div 64``. Channel ``64k + e`` is element e of lane k. Words read before
+time 0 are history. They fill the filter's taps but are never tagged or sent.
+
+The lane handles the stream in word pairs. A marked word always opens a pair.
+Pair m holds words ``2m`` and ``2m+1`` and issues one phase of both words in
+each of 8 core cycles, so sample A is ``s[16m+p]`` and sample B is
+``s[16m+8+p]`` in cycle p of the pair. Their elements are c and c+8, with
+``c = (16m + p) mod 64``.
+
+Correction arithmetic
+---------------------
+
+Every operation below is exact integer arithmetic on two's-complement values.
+``>>>`` is an arithmetic shift right (a floor division by a power of two).
+``sat_N`` clips to the range of an N-bit signed number. Word lengths follow
+the signal groups of the fixed-point method of the reference thesis: the
+input group (12 bits), the corrected-signal group (16 bits with 3 fraction
+bits), the coefficient group (18 bits, Q2.16) and the error group (16 bits).
+
+Offset
+~~~~~~
+
+Each phase p has a 24-bit signed accumulator ``acc[p]`` with 12 fraction bits,
+reset to 0 by ``core_rst_n``. The offset is
+``o[p] = sat_12((acc[p] + 2048) >>> 12)``, and the word's sample becomes
+``x1 = s - o[p]`` (13 bits). The offset used on a word is the one before that
+word's own update. After the word, if ``OFFSET_EN`` is set and the word is an
+update word (see `Update qualification`_), the accumulator moves toward the
+sample::
+
+    acc[p] = acc[p] + (((s << 12) - acc[p]) >>> OFFSET_SHIFT)
+
+``OFFSET_SHIFT`` is 10 after reset. A value below 4 is taken as 4.
+
+Gain
+~~~~
+
+Each phase has an 18-bit signed gain ``g[p]`` (1.0 is 0x10000)::
+
+    x2 = sat_16((x1 * g[p] + 4096) >>> 13)
+
+At unity gain ``x2`` is eight times the input sample, which leaves a factor of
+two of headroom for gain above 1.
+
+Adaptive filter
+~~~~~~~~~~~~~~~
+
+Each phase p has ``TAPS`` 18-bit signed coefficients ``c[p][j]`` in Q2.16. With
+``D = TAPS div 2``, coefficient j weights the sample ``j - D`` places away in
+the interleaved stream::
+
+    y[n] = sat_16((sum over j of c[p][j] * x2[n + j - D] + 32768) >>> 16)
+
+After ``core_rst_n``, ``c[p][D]`` is 0x10000 and every other coefficient is 0,
+so the filter passes ``x2`` unchanged. ``y[n]`` is the corrected sample sent
+to the top.
+
+Adaptation
+~~~~~~~~~~
+
+Phase 0 is the reference sub-converter and never adapts. For phase p of 1 to
+7, with bit p of ``ADAPT_EN`` set, sample A of pair m (``n = 16m + p``)
+updates row p when it is an update sample. The desired value is phase 0
+interpolated linearly to the sample's instant from the two phase-0 samples of
+the pair, both after offset and gain::
+
+    d = ((8 - p) * x2[16m] + p * x2[16m + 8]) >>> 3
+    e = sat_16(d - y[n])
+    c[p][j] = sat_18(c[p][j] + ((e * x2[n + j - D]) >>> (16 + MU)))
+
+for every j at once. ``MU`` is 4 after reset.
+
+The update is delayed by one pair. The row that phase p uses in pair m holds
+every update from pairs up to ``m - 2``, and none from pair ``m - 1``. The
+pipeline below meets exactly this rule, and a model that applies the update
+of pair m just before pair ``m + 2`` is bit exact.
+
+Update qualification
+~~~~~~~~~~~~~~~~~~~~
+
+A word or sample is an update word only if it is at or after time 0, it was
+read while ``win_open`` was high, and it holds converter data (not a zero
+substituted during a converter reset). Offsets and coefficients therefore stay
+exactly as they are between windows, during register accesses and during
+resets other than ``core_rst_n``. History words before time 0 never update.
+
+Independent elements
+~~~~~~~~~~~~~~~~~~~~
+
+Neighbouring samples of the stream belong to different elements. The filter
+and the interpolated reference therefore assume a stream that is smooth
+across elements. This holds when every element carries one common
+calibration signal, which the probe applies in calibration windows. With 64
+independent element signals, which is normal imaging, adaptation converges
+toward an interpolator and replaces an element's signal with its neighbours'
+signals. Adaptation is therefore enabled only in calibration windows, and
+``ADAPT_EN`` is cleared for imaging windows, which holds every coefficient in
+its flops. The model measures both cases (see `Model results`_).
+
+Lane pipeline
+-------------
+
+The lane is one clock domain on its gated ``core_clk``, apart from the FIFO's
+write side on ``adc_clk`` and the register bank on its gated ``cfg_clk``.
+
+FIFO and re-centring
+~~~~~~~~~~~~~~~~~~~~
+
+``adc_fifo`` holds 8 entries of 97 bits (the word and its ``adc_sync`` bit).
+Its write side writes one entry at every ``adc_clk`` edge while ``adc_rst_n``
+is released. The write pointer crosses to the read side in Gray code through
+``sync_2ff`` stages.
+
+The read side re-centres 3 core edges after each rise of ``win_open`` and 3
+core edges after the end of a core reset or of a converter reset. It places
+the read pointer 4 entries behind the synchronized write pointer, then reads
+one entry every 4 core cycles. ``adc_clk`` and ``core_clk`` share one
+reference, so the distance stays put, and ``STATUS`` reports it as seen at the
+last read. The synchronized pointer is stale while the lane clock is stopped,
+which is why re-centring waits until it has been refreshed.
+
+Window start in the lane
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``win_open`` is high and the converter runs, every marked word read
+from the FIFO pulses ``win_sync``. The first marked word read after the
+``win_start`` pulse is time 0. The word counter starts there and advances
+with every word read, so the element and time tags count core cycles from
+time 0.
+
+At each rise of ``win_open``, every stage valid and the filter's history are
+cleared before the first word enters.
+
+Window stop in the lane
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A half is 32 frames (2,048 samples of a lane, 1,024 core cycles). When the
+lane first sees ``win_stop`` high in half h, it reads every word of half h and
+then one more word, whose samples serve only as the filter's look-ahead. It
+then stops reading, and ``win_busy`` falls once the last sample of half h has
+left on ``smp_*``. If ``win_stop`` comes before time 0, the lane stops reading
+at once and tags nothing.
+
+Converter reset
+~~~~~~~~~~~~~~~
+
+While lane k's converter is in reset, as seen through the lane's
+synchronizer, each word that the lane would read is replaced by a word whose
+``x2`` values are 0 and whose samples ``y`` are 0, and no update uses it. When
+the reset ends, the read side re-centres and then aligns so that marked words
+are read exactly at frame boundaries of the lane's time index. It moves the
+read pointer by at most 2 entries to do so. Words keep being replaced by zeros
+until a marked word is read at a frame boundary. From that word on, the lane
+delivers converter data again.
+
+Stage table
+~~~~~~~~~~~
+
+Cycle t0 is the cycle in which ``phase_seq`` issues phase p of pair m. The
+words have been corrected by ``offset_est`` and ``gain_mul`` before they enter
+``phase_seq``, two samples a cycle, because the filter of one sample needs the
+corrected neighbours from the words around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Action
+   * - t0 - 1
+     - The row mux selects row p of the coefficient bank
+   * - t0
+     - Tap windows of samples A and B and row p are registered, the row in
+       replicated copies
+   * - t0 + 1, t0 + 2
+     - Twenty products, in two stages
+   * - t0 + 3, t0 + 4
+     - Adder trees, rounding and saturation. ``y`` of A and B registered at
+       the end of t0 + 4
+   * - t0 + 5
+     - ``e = sat_16(d - y)`` registered (d is formed alongside, from the
+       pair's phase-0 samples)
+   * - t0 + 6, t0 + 7
+     - ``TAPS`` products ``e * x2``, in two stages
+   * - t0 + 8
+     - Shift, add and saturate, written into row p through the row's clock
+       gate at the end of the cycle
+   * - t0 + 9
+     - The updated row is visible
+
+The row is read again for pair m + 1 in cycle t0 + 7, before the write, and
+for pair m + 2 in cycle t0 + 15, after it. A sample's delay to the update that
+it causes is therefore 9 core cycles, within the specification's bound of 12,
+and the model's one-pair delay holds. No stage may be added inside this loop.
+
+Top
+---
+
+Window
+~~~~~~
+
+The top samples ``rx_window`` on ``core_clk``. When it is high and the
+previous window has fully drained, the window opens: the lane and
+frame-buffer gates open and ``win_open`` rises at every lane. The top waits
+for the first ``win_sync`` pulse from any lane and raises ``win_start`` 16
+cycles later. One frame's marked words reach the four read sides within 12
+cycles of each other, so every lane takes the same converter frame as time 0.
+A lane whose converter is in reset sends no ``win_sync`` and does not hold up
+the others.
+
+The top keeps the window's time index. Its reference half starts 16 cycles
+after ``win_start`` and lasts 1,024 cycles. Every lane is between 0 and 12
+cycles behind that reference. When ``rx_window`` falls, the top raises
+``win_stop`` in the first cycle whose position in the reference half lies
+between 32 and 1,000. All four lanes are then in the same half, and that half
+is the window's last. The top lowers ``win_open`` and ``win_stop`` once every
+lane has dropped ``win_busy``, and lets the frame buffer send the last half
+before it closes the gates. A rise of ``rx_window`` before then waits.
+
+Corner-turn buffer
+~~~~~~~~~~~~~~~~~~
+
+Each lane has one ``ctram_64x64``. Its write clock is the lane's gated
+``core_clk`` and its read clock is the frame-buffer gated ``core_clk``. The two
+samples of a cycle (elements c and c+8 at time t) are written as one 32-bit
+half-word: to the low half for even t and to the high half for odd t, at
+address ``32 * (t div 2 mod 2) + q`` with ``q = 8 * (c div 16) + (c mod 8)``. A
+64-bit word then holds elements c and c+8 at times t and t+1 in the layout of
+a uplink half-beat. The 64 words are two buffers of 32, taken in turn every two
+frames. Once both frames of a buffer are written, its 32 words are read in
+order of q and each is written to the frame buffer.
+
+Frame buffer
+~~~~~~~~~~~~
+
+Sixteen ``fbank_256x64`` banks form two slots of 8 banks, and each slot holds
+one half. Lane k owns the four banks of its column: banks ``4k + 2s`` and
+``4k + 2s + 1`` in slot s. The corner-turn word of element pair q at times
+``t`` and ``t + 1`` of a half, with ``u = (t mod 32) div 2``, goes to bank
+``4k + 2s + (u mod 2)`` at address ``8q + (u div 2)``.
+
+``fb_rdseq`` reads a complete slot in uplink order, one beat a cycle: for
+beat (k, q, v) it reads address ``8q + v`` of both of lane k's banks in the
+slot, and the pair of words forms the beat. Banks are single ported, so a
+corner-turn write and a read can meet in one bank when the writer starts a
+slot that the reader is still finishing. The write is then deferred; the
+corner-turn buffer holds the word.
+
+Halves, overruns and stall tolerance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two slots are taken in turn. The reader sends a slot only once all of its
+half is written, and then releases it. The writer and the reader run at the
+same rate, so the reader's lag behind the writer is fixed by the stalls that
+``up_ready`` has caused in the window. The writer may begin a slot that the
+reader is still finishing, because its addresses trail the reader's: the
+corner-turn words of a half reach each bank in order of time first, while the
+reader takes element pairs in order.
+
+If the writer finds that the reader has fallen too far behind to stay ahead
+of it, it discards the whole half, adds one to ``OVERRUN``, and enters
+whichever slot the reader releases first. One overrun therefore costs exactly
+one half, and ``up_half`` shows the gap.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 740.7 ps
+     - top port
+   * - ``cfg_clk``
+     - 1,481.4 ps
+     - ``clk_div2`` in ``clk_rst``, rising with every other ``core_clk`` edge
+   * - ``adc_clk0`` to ``adc_clk3``
+     - 2,963 ps
+     - top ports, straight to the lane above
+   * - ``scan_clk``
+     - 10 ns
+     - top port, shift mode only
+
+At each level a ``clk_mux`` at the root of every functional clock selects
+``scan_clk`` while ``scan_mode`` is high. The top clock unit holds one
+``core_clk`` gate and one ``cfg_clk`` gate per lane and one ``core_clk`` gate
+for the frame buffer. Their enables sit in flops that ``core_rst_n`` resets.
+
+- A lane's ``core_clk`` gate is open from the window start until the lane has
+  drained, and during a core reset and for 16 cycles after it.
+- A lane's ``cfg_clk`` gate is open while a register access to that lane is
+  pending and while the configuration domain is in reset.
+- The frame-buffer gate is open from the window start until the last half has
+  been sent, and during a core reset and for 16 cycles after it.
+
+Model results
+-------------
+
+The bit-exact model in ``model/`` runs the correction on a synthetic stream
+with known gain, skew and offset mismatch, and on 64 independent element
+signals.
