@@ -1,0 +1,47 @@
+{
+  "top": "rxfe_lane",
+  "files": [
+    "rtl/common/clk_gate.v",
+    "rtl/common/clk_mux.v",
+    "rtl/common/sync_2ff.v",
+    "rtl/common/rst_sync.v",
+    "rtl/lane/offset_est.v",
+    "rtl/lane/gain_mul.v",
+    "rtl/lane/phase_seq.v",
+    "rtl/lane/adapt_fir.v",
+    "rtl/lane/dlms.v",
+    "rtl/lane/lane_dp.v",
+    "rtl/lane/adc_fifo.v",
+    "rtl/lane/win_ctl.v",
+    "rtl/lane/chan_tag.v",
+    "rtl/lane/lane_regs.v",
+    "rtl/lane/rxfe_lane.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.7407, "target_ns": 0.7407},
+    {"port": "cfg_clk", "period_ns": 1.4814, "target_ns": 1.4814},
+    {"port": "adc_clk", "period_ns": 2.963, "target_ns": 2.963},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "cfg_rst_n", "active": "low", "sync": false},
+    {"port": "adc_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "rxfe_lane_tb",
+    "files": ["tb/rxfe_lane_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rxfe_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/rxfe_lane.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,130 @@
+{
+  "top": "rxfe_top",
+  "files": [
+    "rtl/common/clk_gate.v",
+    "rtl/common/clk_mux.v",
+    "rtl/common/clk_div2.v",
+    "rtl/common/sync_2ff.v",
+    "rtl/common/rst_sync.v",
+    "rtl/lane/offset_est.v",
+    "rtl/lane/gain_mul.v",
+    "rtl/lane/phase_seq.v",
+    "rtl/lane/adapt_fir.v",
+    "rtl/lane/dlms.v",
+    "rtl/lane/lane_dp.v",
+    "rtl/lane/adc_fifo.v",
+    "rtl/lane/win_ctl.v",
+    "rtl/lane/chan_tag.v",
+    "rtl/lane/lane_regs.v",
+    "rtl/lane/rxfe_lane.v",
+    "rtl/top/clk_rst.v",
+    "rtl/top/win_ctrl.v",
+    "rtl/top/ctram_64x64.v",
+    "rtl/top/fbank_256x64.v",
+    "rtl/top/fb_xbar.v",
+    "rtl/top/fb_rdseq.v",
+    "rtl/top/axil_regs.v",
+    "rtl/top/rxfe_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "adc_clk0",
+      "period_ns": 2.963,
+      "target_ns": 2.963
+    },
+    {
+      "port": "adc_clk1",
+      "period_ns": 2.963,
+      "target_ns": 2.963
+    },
+    {
+      "port": "adc_clk2",
+      "period_ns": 2.963,
+      "target_ns": 2.963
+    },
+    {
+      "port": "adc_clk3",
+      "period_ns": 2.963,
+      "target_ns": 2.963
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc_rst_n3",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rxfe_top_tb",
+    "files": [
+      "tb/rxfe_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rxfe_model.py",
+  "macros": [
+    "rxfe_lane",
+    "fakeregfile_64x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rxfe_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

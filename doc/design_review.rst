@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had no
+part in it. Each row gives the failing case that was shown, its severity, the
+fix now in the specification, and the test or run that covers it. Rows R1 to
+R12 come from the first review and S1 to S6 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Converters 1 ns apart and a window opening between their writes of
+       one word: lanes take time 0 one frame apart, unflagged
+     - serious
+     - Lanes pulse ``win_sync``. The top raises one ``win_start`` 16 cycles
+       after the first pulse. Each lane starts on the first marked word
+       after it. The top keeps the time index
+     - Top bench, windows opened at adc phase steps of 1/8 cycle and
+       converter skews
+   * - R2
+     - The write pointer's synchronizer is stale after the lane clock was
+       stopped, so re-centring lands on the writer in 1 window in 8
+     - serious
+     - Re-centre 3 core edges after the gate opens, after each reset, and
+       at every window start. Report the distance in ``STATUS``
+     - Lane bench, idle gaps of every length modulo 8 and each reset
+   * - R3
+     - A 4-cycle phase rotation needs two coefficient rows and 40
+       multipliers, and the loop proof rests on the wrong reuse period
+     - moderate
+     - 8-cycle rotation, one row a cycle, each row used once in 8 cycles.
+       Update visible 9 cycles after its sample
+     - Stage table in the specification. Lane bench bit-exact against the
+       one-pair update delay
+   * - R4
+     - A window closing shortly after a half's last word strands that half
+       in the lane, and the next window sends stale data
+     - serious
+     - Windows end on a half boundary. Lanes finish the half, drain, and
+       clear valids and filter history at the next window start
+     - Lane and top benches, windows closed at several offsets within a
+       half and back-to-back windows
+   * - R5
+     - A status poll between windows opened the lane clock, and adaptation
+       changed coefficients from stale words
+     - serious
+     - Register accesses open only the ``cfg_clk`` gate. FIFO reads, updates
+       and valid are qualified by ``win_open``
+     - Lane and top benches, register accesses between windows and during
+       resets with coefficients read back unchanged
+   * - R6
+     - With element = index mod 64, an echo on one element drives its
+       neighbours' coefficients toward zero
+     - serious
+     - Signal model stated. The model measures both a common signal and 64
+       independent elements. Adaptation only in calibration windows
+     - Model experiments (``make model``), results in the model chapter
+   * - R7
+     - ``adc_clk`` routed through the central clock unit gave 420 ps of
+       insertion and a hold miss on 97 converter inputs
+     - serious
+     - Converter clocks and resets go straight from the south pins to the
+       lane above. The lane's own mux and synchronizer serve
+     - Floorplan check (no ``adc_clk`` logic at the top). Flat timing of the
+       converter inputs after routing
+   * - R8
+     - The drop along a lane's M5 straps between top landings was counted
+       at neither level
+     - serious
+     - Lane supply pins only at the landing grid. 0.75% in the lane and
+       1.75% at the top. A flat IR sum
+     - IR drop at both levels and the flat sum, after routing
+   * - R9
+     - ``TAPS`` set from synthesized cells overshoots the placed estimate by
+       8 to 24%
+     - moderate
+     - Count cells at synthesis and after the trial placement with scan.
+       Set ``TAPS`` from the placed count
+     - Run records, trial placement of the lane
+   * - R10
+     - Flops behind the frame-buffer gate and the row gates never saw a
+       synchronous reset, so ``up_valid`` came out unknown
+     - serious
+     - Gates open during a core reset and 16 cycles after it. Row gates
+       open during reset
+     - Four-state reset simulation. Gate-level runs from random starts and
+       all ones
+   * - R11
+     - ``core_rst_n`` stops ``cfg_clk``, so the AXI4-Lite handshake
+       survived the reset and the first write after it was lost
+     - serious
+     - Handshake outputs forced low by the asynchronous assertion of the
+       configuration-domain reset
+     - Top bench, each reset during an AXI4-Lite burst with an access in
+       the first cycle after it
+   * - R12
+     - After one overrun the reader cannot catch up and the writer discards
+       a second half
+     - moderate
+     - Slots taken in turn, each half numbered. After a discard the writer
+       enters the first slot released
+     - Top bench, stalls just inside and beyond the derived tolerance
+   * - S1
+     - Adapting on 64 independent element signals converges to an
+       interpolator of the neighbours, and the element's own signal is lost
+     - serious
+     - Adaptation is for calibration windows with one common signal.
+       ``ADAPT_EN`` resets to 0 and is cleared for imaging, which holds the
+       coefficients. The limitation is stated with the model's figures
+     - Model experiments. Lane bench run with adaptation off
+   * - S2
+     - Lanes up to 12 cycles apart disagree on which half is in progress
+       when ``rx_window`` falls, so the last half never completes
+     - serious
+     - The top chooses the last half once and raises ``win_stop`` only at a
+       position of 32 to 1,000 in its reference half. Each lane stops at the
+       end of that half
+     - Top bench, windows closed at several offsets, with converter skew
+   * - S3
+     - A window that reopens during the drain reads the FIFO at the wrong
+       place and loses the old half
+     - serious
+     - A new window opens only after every lane has drained. The FIFO
+       re-centres at every rise of ``win_open``
+     - Lane and top benches, back-to-back windows
+   * - S4
+     - An asynchronously asserted reset reaches synchronous-reset flops at
+       different edges, so the step size clears before the enable
+     - serious
+     - Reset synchronizers clock both assertion and release. Only handshake
+       outputs use the asynchronous assertion
+     - Each reset applied alone in mid-traffic in both benches
+   * - S5
+     - The half number had no path to the uplink, and a header beat would
+       cost one cycle per half
+     - moderate
+     - A registered ``up_half`` output beside ``up_data``, held while
+       ``up_valid`` waits, 0 at time 0, wrapping at 256
+     - Top bench, overrun runs check the gap in ``up_half``
+   * - S6
+     - One converter's reset blocks the window start or shifts one lane's
+       tags, and the halves never complete
+     - serious
+     - Tags count core cycles from time 0. Zero samples in the right slots
+       while a converter is in reset. ``win_start`` from any running lane
+     - Top bench, converter reset in mid-half and at a window start
