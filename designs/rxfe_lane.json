@@ -5,6 +5,8 @@
     "rtl/common/clk_mux.v",
     "rtl/common/sync_2ff.v",
     "rtl/common/rst_sync.v",
+    "rtl/lane/sat_limit.v",
+    "rtl/lane/split_product.v",
     "rtl/lane/offset_est.v",
     "rtl/lane/gain_mul.v",
     "rtl/lane/phase_seq.v",
@@ -19,29 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.7407, "target_ns": 0.7407},
-    {"port": "cfg_clk", "period_ns": 1.4814, "target_ns": 1.4814},
-    {"port": "adc_clk", "period_ns": 2.963, "target_ns": 2.963},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.4814,
+      "target_ns": 1.4814
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 2.963,
+      "target_ns": 2.963
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "adc_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rxfe_lane_tb",
-    "files": ["tb/rxfe_lane_tb.sv"],
+    "files": [
+      "tb/rxfe_lane_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rxfe_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rxfe_lane.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rxfe_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -6,6 +6,8 @@
     "rtl/common/clk_div2.v",
     "rtl/common/sync_2ff.v",
     "rtl/common/rst_sync.v",
+    "rtl/lane/sat_limit.v",
+    "rtl/lane/split_product.v",
     "rtl/lane/offset_est.v",
     "rtl/lane/gain_mul.v",
     "rtl/lane/phase_seq.v",

@@ -107,11 +107,22 @@ of pair m just before pair ``m + 2`` is bit exact.
 Update qualification
 ~~~~~~~~~~~~~~~~~~~~
 
-A word or sample is an update word only if it is at or after time 0, it was
-read while ``win_open`` was high, and it holds converter data (not a zero
-substituted during a converter reset). Offsets and coefficients therefore stay
-exactly as they are between windows, during register accesses and during
-resets other than ``core_rst_n``. History words before time 0 never update.
+A word is an update word only if it is at or after time 0, it was read while
+``win_open`` was high, and it holds converter data (not a zero substituted
+during a converter reset). The offset of phase p moves only on update words.
+
+An update of row p from pair m reads ``x2`` from words ``2m - 1`` (taps
+before sample A), ``2m`` and ``2m + 1`` (the reference and the later taps).
+It therefore happens only if word ``2m`` is an update word and words
+``2m - 1`` and ``2m + 1`` both hold converter data. A history word before
+time 0 may serve as taps, but the cleared history at a window start does not.
+This keeps a substituted zero out of every update at both edges of a converter
+reset.
+
+Offsets and coefficients therefore stay exactly as they are between windows,
+during register accesses and during resets other than ``core_rst_n``. The last
+pair's update is written before the lane drops ``win_busy``, so the next
+window starts from it.
 
 Independent elements
 ~~~~~~~~~~~~~~~~~~~~
@@ -140,10 +151,14 @@ Its write side writes one entry at every ``adc_clk`` edge while ``adc_rst_n``
 is released. The write pointer crosses to the read side in Gray code through
 ``sync_2ff`` stages.
 
-The read side re-centres 3 core edges after each rise of ``win_open`` and 3
-core edges after the end of a core reset or of a converter reset. It places
-the read pointer 4 entries behind the synchronized write pointer, then reads
-one entry every 4 core cycles. ``adc_clk`` and ``core_clk`` share one
+The read side re-centres at the first read slot that comes at least 3 core
+edges after the edge that first samples ``win_open`` high, after the end of a
+core reset, or after the converter's return. That read is taken 4 entries
+behind the synchronized write pointer, and the side then reads one entry every
+4 core cycles. The converter counts as running only once its write side has
+written 4 entries after its reset. A flag on the write side records this and
+crosses like the pointer, so a re-centred pointer never lands on entries left
+from before the reset. ``adc_clk`` and ``core_clk`` share one
 reference, so the distance stays put, and ``STATUS`` reports it as seen at the
 last read. The synchronized pointer is stale while the lane clock is stopped,
 which is why re-centring waits until it has been refreshed.
@@ -158,29 +173,47 @@ with every word read, so the element and time tags count core cycles from
 time 0.
 
 At each rise of ``win_open``, every stage valid and the filter's history are
-cleared before the first word enters.
+cleared before the first word enters. ``win_busy`` rises at the edge that
+first samples ``win_open`` high. ``win_sync`` is a registered pulse in the
+cycle after a marked word with converter data is delivered.
+
+After every re-centring the read side hunts for the frame. It substitutes
+zeros until a marked word with converter data is read at a frame boundary of
+the lane's time index (before time 0 any marked word counts). At a window
+start, the few history words before the first marked word are therefore
+zeros. They never reach a tagged sample, because time 0 is the second marked
+word or later.
 
 Window stop in the lane
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A half is 32 frames (2,048 samples of a lane, 1,024 core cycles). When the
-lane first sees ``win_stop`` high in half h, it reads every word of half h and
-then one more word, whose samples serve only as the filter's look-ahead. It
-then stops reading, and ``win_busy`` falls once the last sample of half h has
-left on ``smp_*``. If ``win_stop`` comes before time 0, the lane stops reading
-at once and tags nothing.
+A half is 32 frames (2,048 samples of a lane, 1,024 core cycles). The lane
+counts ``win_stop`` in the half of the last word delivered before the edge
+that first samples it. It reads every word of that half and then the first
+word of the next half, whose samples serve only as the filter's look-ahead.
+It then stops reading, and ``win_busy`` falls at the same edge as the last
+``smp_valid``. If no time 0 exists when ``win_stop`` is first sampled, the
+lane stops reading at once and tags nothing. The lane must see ``win_open``
+low for at least one edge between windows.
 
 Converter reset
 ~~~~~~~~~~~~~~~
 
 While lane k's converter is in reset, as seen through the lane's
 synchronizer, each word that the lane would read is replaced by a word whose
-``x2`` values are 0 and whose samples ``y`` are 0, and no update uses it. When
-the reset ends, the read side re-centres and then aligns so that marked words
-are read exactly at frame boundaries of the lane's time index. It moves the
-read pointer by at most 2 entries to do so. Words keep being replaced by zeros
-until a marked word is read at a frame boundary. From that word on, the lane
-delivers converter data again.
+``x2`` values are 0 and whose samples ``y`` are 0, and no update uses it. The
+reset must be held for at least 3 ``adc_clk`` cycles. When it ends, the read
+side re-centres and hunts for the frame. A marked word read 1 or 2 words late
+moves the read pointer forward by that much, and one read 1 or 2 words early
+holds it back, so that later marked words are read exactly at frame
+boundaries. A marked word 3 to 5 words off moves nothing, and that converter
+then stays at zero for the rest of the window. From the first marked word at a
+frame boundary on, the lane delivers converter data again. A pair can be half
+real at either edge of the reset.
+
+If the converter is in reset at ``win_start``, the lane takes the sixth word
+read after ``win_start`` as time 0, which is then a substituted word, so that
+its halves complete in step with the other lanes.
 
 Stage table
 ~~~~~~~~~~~
