@@ -287,7 +287,8 @@ Top registers
      - RO
      - 0
      - Bit 0 window open (``win_open``), bit 1 draining after the window
-       closed, bits 15:8 number of the half that the writer is filling
+       closed, bits 15:8 number of the half placed most recently, kept or
+       discarded
    * - 0x00C
      - ``OVERRUN``
      - RO, write clears

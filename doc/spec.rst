@@ -271,8 +271,9 @@ A lane whose converter is in reset sends no ``win_sync`` and does not hold up
 the others.
 
 The top keeps the window's time index. Its reference half starts 16 cycles
-after ``win_start`` and lasts 1,024 cycles. Every lane is between 0 and 12
-cycles behind that reference. When ``rx_window`` falls, the top raises
+after ``win_start`` and lasts 1,024 cycles. Every lane is between 1 cycle
+ahead of that reference and 11 cycles behind it, because ``win_sync`` is
+registered one cycle after its marked word is read. When ``rx_window`` falls, the top raises
 ``win_stop`` in the first cycle whose position in the reference half lies
 between 32 and 1,000. All four lanes are then in the same half, and that half
 is the window's last. The top lowers ``win_open`` and ``win_stop`` once every
@@ -296,33 +297,12 @@ Frame buffer
 ~~~~~~~~~~~~
 
 Sixteen ``fbank_256x64`` banks form two slots of 8 banks, and each slot holds
-one half. Lane k owns the four banks of its column: banks ``4k + 2s`` and
-``4k + 2s + 1`` in slot s. The corner-turn word of element pair q at times
-``t`` and ``t + 1`` of a half, with ``u = (t mod 32) div 2``, goes to bank
-``4k + 2s + (u mod 2)`` at address ``8q + (u div 2)``.
-
-``fb_rdseq`` reads a complete slot in uplink order, one beat a cycle: for
-beat (k, q, v) it reads address ``8q + v`` of both of lane k's banks in the
-slot, and the pair of words forms the beat. Banks are single ported, so a
-corner-turn write and a read can meet in one bank when the writer starts a
-slot that the reader is still finishing. The write is then deferred; the
-corner-turn buffer holds the word.
-
-Halves, overruns and stall tolerance
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The two slots are taken in turn. The reader sends a slot only once all of its
-half is written, and then releases it. The writer and the reader run at the
-same rate, so the reader's lag behind the writer is fixed by the stalls that
-``up_ready`` has caused in the window. The writer may begin a slot that the
-reader is still finishing, because its addresses trail the reader's: the
-corner-turn words of a half reach each bank in order of time first, while the
-reader takes element pairs in order.
-
-If the writer finds that the reader has fallen too far behind to stay ahead
-of it, it discards the whole half, adds one to ``OVERRUN``, and enters
-whichever slot the reader releases first. One overrun therefore costs exactly
-one half, and ``up_half`` shows the gap.
+one half. Lane k owns the four banks of its column. The bank map, the copy
+from the corner-turn buffer, the arbitration between copies and reads, the
+slot and overrun rule, and the stall tolerance of 41 cycles are given in the
+frame-buffer chapter. The reader sends a slot only once all of its half is
+written, and a word is never written over before it has been read. One
+overrun costs exactly one half, and ``up_half`` shows the gap.
 
 Clocks
 ------
@@ -354,7 +334,9 @@ for the frame buffer. Their enables sit in flops that ``core_rst_n`` resets.
 - A lane's ``core_clk`` gate is open from the window start until the lane has
   drained, and during a core reset and for 16 cycles after it.
 - A lane's ``cfg_clk`` gate is open while a register access to that lane is
-  pending and while the configuration domain is in reset.
+  pending and for 2 cycles after it, and while the configuration domain is in
+  reset and for 4 cycles after it, so that the lane's own synchronizer and
+  acknowledge see their edges.
 - The frame-buffer gate is open from the window start until the last half has
   been sent, and during a core reset and for 16 cycles after it.
 
