@@ -7,7 +7,8 @@
     "rtl/common/sync_2ff.v",
     "rtl/common/rst_sync.v",
     "rtl/lane/sat_limit.v",
-    "rtl/lane/split_product.v",
+    "rtl/lane/booth_digits.v",
+    "rtl/lane/booth_product.v",
     "rtl/lane/offset_est.v",
     "rtl/lane/gain_mul.v",
     "rtl/lane/phase_seq.v",

@@ -329,7 +329,7 @@ offset.
    * - 0x004
      - ``CTRL``
      - RW
-     - 0x0004_0A01
+     - 0x0001_0A01
      - Bit 0 ``OFFSET_EN``, bits 11:8 ``OFFSET_SHIFT``, bits 19:16 ``MU``
    * - 0x008
      - ``ADAPT_EN``

@@ -95,9 +95,13 @@ the pair, both after offset and gain::
 
     d = ((8 - p) * x2[16m] + p * x2[16m + 8]) >>> 3
     e = sat_16(d - y[n])
-    c[p][j] = sat_18(c[p][j] + ((e * x2[n + j - D]) >>> (16 + MU)))
+    c[p][j] = sat_18(c[p][j] + ((e * x2[n + j - D] + 2^(15 + MU)) >>> (16 + MU)))
 
-for every j at once. ``MU`` is 4 after reset.
+for every j at once. The increment is rounded, because a floored increment
+biases every adapted row by half an LSB per update, which leaves a gain error
+of about ``2^(10+MU) / A^2`` against phase 0 for a tone of amplitude A.
+``MU`` is 1 after reset, the largest step that the model shows converging
+within one or two halves without diverging at full-scale input.
 
 The update is delayed by one pair. The row that phase p uses in pair m holds
 every update from pairs up to ``m - 2``, and none from pair ``m - 1``. The

@@ -26,44 +26,47 @@ module adapt_fir #(
     output reg                  y_update,
     output reg  [15:0]          y_a,
     output reg  [15:0]          y_b,
+    output wire [15:0]          next_y_a,
     output wire                 busy
 );
 
     localparam DELAY = TAPS / 2;
     localparam ROW = 18 * TAPS;
-    localparam HALF = (TAPS + 1) / 2;
+    localparam GROUP = 4;
+    localparam GROUPS = (TAPS + GROUP - 1) / GROUP;
+    localparam DIGITS = 27 * TAPS;
     localparam [ROW-1:0] IDENTITY = {{(ROW-18){1'b0}}, 18'h10000} << (18 * DELAY);
 
     reg         [ROW-1:0]  row_hold;
-    reg         [ROW-1:0]  row_a;
-    reg         [ROW-1:0]  row_b;
+    reg         [DIGITS-1:0] digits_a;
+    reg         [DIGITS-1:0] digits_b;
+    reg                    part_valid;
     reg                    product_valid;
     reg                    sum_valid;
     reg                    round_valid;
+    reg         [2:0]      part_phase;
     reg         [2:0]      product_phase;
     reg         [2:0]      sum_phase;
     reg         [2:0]      round_phase;
+    reg         [3:0]      part_flags;
     reg         [3:0]      product_flags;
     reg         [3:0]      sum_flags;
     reg         [3:0]      round_flags;
-    reg  signed [36:0]     part_a0;
-    reg  signed [36:0]     part_a1;
-    reg  signed [36:0]     part_b0;
-    reg  signed [36:0]     part_b1;
-    reg  signed [36:0]     group_a0;
-    reg  signed [36:0]     group_a1;
-    reg  signed [36:0]     group_b0;
-    reg  signed [36:0]     group_b1;
+    reg         [37*GROUPS-1:0] part_a;
+    reg         [37*GROUPS-1:0] part_b;
+    reg         [37*GROUPS-1:0] group_a;
+    reg         [37*GROUPS-1:0] group_b;
     reg         [20:0]     round_a;
     reg         [20:0]     round_b;
 
     wire        [7:0]      row_clk;
+    wire        [DIGITS-1:0] digits;
     wire        [34*TAPS-1:0] product_a;
     wire        [34*TAPS-1:0] product_b;
     // The fraction bits below the rounding point are dropped
     /* verilator lint_off UNUSEDSIGNAL */
-    wire        [36:0]     total_a;
-    wire        [36:0]     total_b;
+    reg         [36:0]     total_a;
+    reg         [36:0]     total_b;
     /* verilator lint_on UNUSEDSIGNAL */
     wire        [15:0]     limit_a;
     wire        [15:0]     limit_b;
@@ -93,70 +96,80 @@ module adapt_fir #(
         end
     endgenerate
 
-    // Select the row one cycle before the load, then copy it for each sample
+    // Select the row one cycle before the load
     always @(posedge clk) begin
         row_hold <= coef[ROW*row_select +: ROW];
     end
 
+    // Encode every coefficient as radix-4 digits once, and copy the digits
+    // for each sample. The products then start from registered selects.
+    genvar j;
+    generate
+        for (j = 0; j < TAPS; j = j + 1) begin : g_encode
+            booth_digits #(
+                .WIDTH (18)
+            ) u_digits (
+                .value  (row_hold[18*j +: 18]),
+                .digits (digits[27*j +: 27])
+            );
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        row_a <= row_hold;
-        row_b <= row_hold;
+        digits_a <= digits;
+        digits_b <= digits;
     end
 
     // Multiply every tap of both samples
-    genvar j;
     generate
         for (j = 0; j < TAPS; j = j + 1) begin : g_tap
-            split_product #(
-                .WIDTH (18)
+            booth_product #(
+                .DIGITS (9),
+                .PART   (3)
             ) u_product_a (
                 .clk     (clk),
-                .factor  (row_a[18*j +: 18]),
+                .digits  (digits_a[27*j +: 27]),
                 .sample  (window_a[16*j +: 16]),
                 .product (product_a[34*j +: 34])
             );
 
-            split_product #(
-                .WIDTH (18)
+            booth_product #(
+                .DIGITS (9),
+                .PART   (3)
             ) u_product_b (
                 .clk     (clk),
-                .factor  (row_b[18*j +: 18]),
+                .digits  (digits_b[27*j +: 27]),
                 .sample  (window_b[16*j +: 16]),
                 .product (product_b[34*j +: 34])
             );
         end
     endgenerate
 
-    // Add the products in two groups per sample
+    // Add the products in groups of four taps
     integer k;
     always @* begin
-        group_a0 = 37'sd0;
-        group_b0 = 37'sd0;
-        for (k = 0; k < HALF; k = k + 1) begin
-            group_a0 = group_a0 + $signed({{3{product_a[34*k+33]}}, product_a[34*k +: 34]});
-            group_b0 = group_b0 + $signed({{3{product_b[34*k+33]}}, product_b[34*k +: 34]});
-        end
-    end
-
-    always @* begin
-        group_a1 = 37'sd0;
-        group_b1 = 37'sd0;
-        for (k = HALF; k < TAPS; k = k + 1) begin
-            group_a1 = group_a1 + $signed({{3{product_a[34*k+33]}}, product_a[34*k +: 34]});
-            group_b1 = group_b1 + $signed({{3{product_b[34*k+33]}}, product_b[34*k +: 34]});
+        group_a = {37*GROUPS{1'b0}};
+        group_b = {37*GROUPS{1'b0}};
+        for (k = 0; k < TAPS; k = k + 1) begin
+            group_a[37*(k/GROUP) +: 37] = group_a[37*(k/GROUP) +: 37] + {{3{product_a[34*k+33]}}, product_a[34*k +: 34]};
+            group_b[37*(k/GROUP) +: 37] = group_b[37*(k/GROUP) +: 37] + {{3{product_b[34*k+33]}}, product_b[34*k +: 34]};
         end
     end
 
     always @(posedge clk) begin
-        part_a0 <= group_a0;
-        part_a1 <= group_a1;
-        part_b0 <= group_b0;
-        part_b1 <= group_b1;
+        part_a <= group_a;
+        part_b <= group_b;
     end
 
     // Join the groups, round and drop 16 fraction bits
-    assign total_a = part_a0 + part_a1 + 37'sd32768;
-    assign total_b = part_b0 + part_b1 + 37'sd32768;
+    always @* begin
+        total_a = 37'd32768;
+        total_b = 37'd32768;
+        for (k = 0; k < GROUPS; k = k + 1) begin
+            total_a = total_a + part_a[37*k +: 37];
+            total_b = total_b + part_b[37*k +: 37];
+        end
+    end
 
     always @(posedge clk) begin
         round_a <= total_a[36:16];
@@ -185,15 +198,19 @@ module adapt_fir #(
         y_b <= limit_b;
     end
 
+    assign next_y_a = limit_a;
+
     // Carry the sample flags down the pipeline
     always @(posedge clk) begin
         if (!rst_n || clear) begin
+            part_valid <= 1'b0;
             product_valid <= 1'b0;
             sum_valid <= 1'b0;
             round_valid <= 1'b0;
             y_valid <= 1'b0;
         end else begin
-            product_valid <= issue_valid;
+            part_valid <= issue_valid;
+            product_valid <= part_valid;
             sum_valid <= product_valid;
             round_valid <= sum_valid;
             y_valid <= round_valid;
@@ -201,11 +218,13 @@ module adapt_fir #(
     end
 
     always @(posedge clk) begin
-        product_phase <= issue_phase;
+        part_phase <= issue_phase;
+        product_phase <= part_phase;
         sum_phase <= product_phase;
         round_phase <= sum_phase;
         y_phase <= round_phase;
-        product_flags <= {issue_update, issue_tag, issue_real_a, issue_real_b};
+        part_flags <= {issue_update, issue_tag, issue_real_a, issue_real_b};
+        product_flags <= part_flags;
         sum_flags <= product_flags;
         round_flags <= sum_flags;
         y_update <= round_flags[3];
@@ -214,6 +233,6 @@ module adapt_fir #(
         y_real_b <= round_flags[0];
     end
 
-    assign busy = product_valid | sum_valid | round_valid | y_valid;
+    assign busy = part_valid | product_valid | sum_valid | round_valid | y_valid;
 
 endmodule

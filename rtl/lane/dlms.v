@@ -14,7 +14,7 @@ module dlms #(
     input  wire                 y_valid,
     input  wire [2:0]           y_phase,
     input  wire                 y_update,
-    input  wire [15:0]          y_a,
+    input  wire [15:0]          next_y_a,
     input  wire [8*18*TAPS-1:0] coef,
     output wire [7:0]           write_en,
     output wire [18*TAPS-1:0]   write_row,
@@ -24,15 +24,23 @@ module dlms #(
     localparam ROW = 18 * TAPS;
 
     reg  [15:0]         desired [1:4];
-    reg  [16*TAPS-1:0]  window_delay [1:5];
+    reg  [16:0]         difference;
+    reg  [16*TAPS-1:0]  window_delay [1:6];
     reg                 error_valid;
     reg  [2:0]          error_phase;
-    reg  signed [15:0]  error;
+    reg  [24*TAPS-1:0]  error;
+    reg                 part_valid;
+    reg  [2:0]          part_phase;
     reg                 product_valid;
     reg  [2:0]          product_phase;
+    reg  [7:0]          read_select;
+    reg  [3:0]          step_size;
+    reg  [32:0]         half;
     reg                 step_valid;
     reg  [2:0]          step_phase;
     reg  [16*TAPS-1:0]  step;
+    reg  [ROW-1:0]      row_old;
+    reg  [ROW-1:0]      row_read;
 
     // The blend's three fraction bits are dropped
     /* verilator lint_off UNUSEDSIGNAL */
@@ -40,10 +48,9 @@ module dlms #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire        [7:0]   enable;
     wire                update;
-    wire signed [16:0]  difference;
     wire        [15:0]  difference_limited;
+    wire        [23:0]  error_digits;
     wire        [32*TAPS-1:0] product;
-    wire        [ROW-1:0] row_old;
 
     // Interpolate phase 0 to the sample's instant
     assign blend = $signed({1'b0, 4'd8 - {1'b0, issue_phase}}) * $signed(reference_a) + $signed({2'b0, issue_phase}) * $signed(reference_b);
@@ -58,7 +65,7 @@ module dlms #(
 
     always @(posedge clk) begin
         window_delay[1] <= window_a;
-        for (i = 2; i <= 5; i = i + 1)
+        for (i = 2; i <= 6; i = i + 1)
             window_delay[i] <= window_delay[i-1];
     end
 
@@ -67,8 +74,14 @@ module dlms #(
     assign enable = {adapt_en, 1'b0};
     assign update = y_valid && y_update && enable[y_phase];
 
-    // Form the error, zero when nothing updates so the products stay quiet
-    assign difference = $signed({desired[4][15], desired[4]}) - $signed({y_a[15], y_a});
+    // Subtract y as it is registered, a cycle ahead of the error
+    always @(posedge clk) begin
+        difference <= {desired[4][15], desired[4]} - {next_y_a[15], next_y_a};
+    end
+
+    // Form the error as radix-4 digits, zero when nothing updates so the
+    // products stay quiet. Each tap gets its own copy of the digits to spare
+    // the fan-out.
 
     sat_limit #(
         .IN  (17),
@@ -76,6 +89,13 @@ module dlms #(
     ) u_limit (
         .value   (difference),
         .limited (difference_limited)
+    );
+
+    booth_digits #(
+        .WIDTH (16)
+    ) u_digits (
+        .value  (difference_limited),
+        .digits (error_digits)
     );
 
     always @(posedge clk) begin
@@ -87,44 +107,55 @@ module dlms #(
 
     always @(posedge clk) begin
         error_phase <= y_phase;
-        error <= update ? $signed(difference_limited) : 16'sd0;
+        error <= update ? {TAPS{error_digits}} : {24*TAPS{1'b0}};
     end
 
     // Multiply the error by every tap, in two stages
     genvar j;
     generate
         for (j = 0; j < TAPS; j = j + 1) begin : g_tap
-            split_product #(
-                .WIDTH (16)
+            booth_product #(
+                .DIGITS (8),
+                .PART   (3)
             ) u_product (
                 .clk     (clk),
-                .factor  (error),
-                .sample  (window_delay[5][16*j +: 16]),
+                .digits  (error[24*j +: 24]),
+                .sample  (window_delay[6][16*j +: 16]),
                 .product (product[32*j +: 32])
             );
         end
     endgenerate
 
     always @(posedge clk) begin
-        if (!rst_n || clear)
+        if (!rst_n || clear) begin
+            part_valid <= 1'b0;
             product_valid <= 1'b0;
-        else
-            product_valid <= error_valid;
+        end else begin
+            part_valid <= error_valid;
+            product_valid <= part_valid;
+        end
     end
 
     always @(posedge clk) begin
-        product_phase <= error_phase;
+        part_phase <= error_phase;
+        product_phase <= part_phase;
     end
 
-    // Scale by 2^-(16+mu)
+    // Hold the step size and its rounding half
+    always @(posedge clk) begin
+        step_size <= mu;
+        half <= 33'd1 << (5'd15 + {1'b0, mu});
+    end
+
+    // Round and scale by 2^-(16+mu). The rounded sum needs a 33rd bit.
     generate
         for (j = 0; j < TAPS; j = j + 1) begin : g_step
             // Only the low half survives a shift of 16 or more
             /* verilator lint_off UNUSEDSIGNAL */
-            wire signed [31:0] scaled;
+            wire signed [32:0] scaled;
             /* verilator lint_on UNUSEDSIGNAL */
 
-            assign scaled = $signed(product[32*j +: 32]) >>> (5'd16 + {1'b0, mu});
+            assign scaled = ($signed({product[32*j+31], product[32*j +: 32]}) + $signed(half)) >>> (5'd16 + {1'b0, step_size});
 
             always @(posedge clk) begin
                 step[16*j +: 16] <= scaled[15:0];
@@ -143,9 +174,24 @@ module dlms #(
         step_phase <= product_phase;
     end
 
-    // Accumulate into the row in one cycle, saturating at 18 bits
-    assign row_old = coef[ROW*step_phase +: ROW];
+    // Read the row a cycle ahead of its write. No other write can reach the
+    // same row in between, because a row is written at most once a pair.
+    always @(posedge clk) begin
+        read_select <= 8'd1 << part_phase;
+    end
 
+    integer r;
+    always @* begin
+        row_read = {ROW{1'b0}};
+        for (r = 0; r < 8; r = r + 1)
+            row_read = row_read | ({ROW{read_select[r]}} & coef[ROW*r +: ROW]);
+    end
+
+    always @(posedge clk) begin
+        row_old <= row_read;
+    end
+
+    // Accumulate into the row in one cycle, saturating at 18 bits
     generate
         for (j = 0; j < TAPS; j = j + 1) begin : g_accumulate
             wire signed [18:0] sum;
@@ -164,6 +210,6 @@ module dlms #(
 
     assign write_en = step_valid ? (8'd1 << step_phase) : 8'd0;
 
-    assign busy = error_valid | product_valid | step_valid;
+    assign busy = error_valid | part_valid | product_valid | step_valid;
 
 endmodule

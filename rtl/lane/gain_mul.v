@@ -25,7 +25,7 @@ module gain_mul (
     reg          product_valid;
     reg  [1:0]   product_slot;
     reg  [2:0]   product_flags;
-    reg  [99:0]  partial;
+    reg  [97:0]  partial;
 
     wire [31:0]  scaled;
 
@@ -72,12 +72,12 @@ module gain_mul (
             assign x1 = sample[13*k +: 13];
 
             always @(posedge clk) begin
-                partial[50*k +: 25] <= g * $signed({1'b0, x1[6:0]});
-                partial[50*k + 25 +: 25] <= g * $signed(x1[12:7]);
+                partial[49*k +: 25] <= g * $signed({1'b0, x1[6:0]});
+                partial[49*k + 25 +: 24] <= g * $signed(x1[12:7]);
             end
 
             // Join the halves, round and drop 13 fraction bits
-            assign joined = $signed({partial[50*k + 25 +: 25], 7'd0}) + $signed({{6{partial[50*k + 24]}}, partial[50*k +: 25]});
+            assign joined = $signed({partial[49*k + 25 +: 24], 7'd0}) + $signed({{6{partial[49*k + 24]}}, partial[49*k +: 25]});
             assign rounded = joined + 31'sd4096;
 
             sat_limit #(

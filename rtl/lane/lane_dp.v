@@ -53,6 +53,7 @@ module lane_dp #(
     wire                 filter_update;
     wire [15:0]          filter_a;
     wire [15:0]          filter_b;
+    wire [15:0]          next_filter_a;
     wire [7:0]           write_en;
     wire [18*TAPS-1:0]   write_row;
     wire                 offset_busy;
@@ -155,6 +156,7 @@ module lane_dp #(
         .y_update     (filter_update),
         .y_a          (filter_a),
         .y_b          (filter_b),
+        .next_y_a     (next_filter_a),
         .busy         (fir_busy)
     );
 
@@ -174,7 +176,7 @@ module lane_dp #(
         .y_valid     (filter_valid),
         .y_phase     (filter_phase),
         .y_update    (filter_update),
-        .y_a         (filter_a),
+        .next_y_a    (next_filter_a),
         .coef        (coef),
         .write_en    (write_en),
         .write_row   (write_row),

@@ -97,7 +97,7 @@ module lane_regs #(
         if (!rst_n) begin
             offset_en <= 1'b1;
             offset_shift <= 4'd10;
-            mu <= 4'd4;
+            mu <= 4'd1;
             adapt_en <= 7'd0;
         end else if (access & reg_we) begin
             if (reg_addr == ADDR_CTRL) begin

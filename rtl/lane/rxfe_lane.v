@@ -1,6 +1,6 @@
 // Receive lane partition
 module rxfe_lane #(
-    parameter TAPS = 10
+    parameter TAPS = 11
 ) (
     input  wire        adc_clk,
     input  wire        adc_rst_n,

@@ -1,6 +1,6 @@
 // Register port and top register file
 module axil_regs #(
-    parameter TAPS = 10
+    parameter TAPS = 11
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -65,7 +65,7 @@ module axil_regs #(
     wire        lane_busy = (state == WAKE) | (state == LANE);
     reg  [31:0] local_data;
 
-    // Handshake outputs drop at once with either reset input
+    // Force the handshakes low in reset
 
     assign s_axil_awready = awready_q & force_n;
     assign s_axil_wready = wready_q & force_n;
@@ -96,7 +96,7 @@ module axil_regs #(
         endcase
     end
 
-    // One transaction at a time, writes first
+    // Serve one transaction, writes first
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -17,13 +17,13 @@ module clk_rst (
     output wire       core_reset_n,
     output wire       cfg_reset_n,
     output wire       cfg_force_n,
+    output wire       core_force_n,
     output wire       lane_cfg_rst_n,
     output reg        cfg_phase
 );
 
     wire       cfg_divided;
     wire       cfg_in_n;
-    wire       core_force_unused;
 
     reg        divider_run;
     reg        divider_shadow;
@@ -38,7 +38,7 @@ module clk_rst (
     wire core_hold = (core_hold_count != 5'd0);
     wire cfg_tail = (cfg_tail_count != 3'd0);
 
-    // Root clock muxes
+    // Select the root clocks
 
     clk_mux u_core_mux (
         .clk0    (core_clk),
@@ -54,17 +54,17 @@ module clk_rst (
         .clk_out (cfg_root)
     );
 
-    // Core reset
+    // Synchronize the core reset
 
     rst_sync u_core_sync (
         .clk         (core_root),
         .rst_in_n    (core_rst_n),
         .scan_mode   (scan_mode),
         .rst_n       (core_reset_n),
-        .rst_force_n (core_force_unused)
+        .rst_force_n (core_force_n)
     );
 
-    // Divider, restarted one cycle after the core reset ends
+    // Restart the divider after the core reset
 
     always @(posedge core_root) begin
         divider_run <= core_reset_n;
@@ -113,7 +113,7 @@ module clk_rst (
         .rst_force_n (cfg_force_n)
     );
 
-    // Core gate enables, open in reset and for 16 cycles after it
+    // Open the core gates in reset and 16 cycles after
 
     always @(posedge core_root) begin
         if (!core_reset_n)
@@ -132,8 +132,8 @@ module clk_rst (
         end
     end
 
-    // Cfg gate enables, open in reset and for 4 cycles after it, so that
-    // each lane's own synchronizer sees the reset end
+    // Keep the cfg gates open for 4 cycles after a reset, so that each
+    // lane's own synchronizer sees the reset end
 
     always @(posedge cfg_root) begin
         if (!cfg_reset_n)
@@ -149,7 +149,7 @@ module clk_rst (
             lane_cfg_en <= lane_cfg_on | {4{cfg_tail}};
     end
 
-    // Root gates
+    // Gate the lane and frame-buffer clocks
 
     clk_gate u_lane0_core_gate (
         .clk     (core_root),

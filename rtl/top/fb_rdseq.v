@@ -77,7 +77,7 @@ module fb_rdseq (
     reg  [2:0]   queue_tail;
     reg  [3:0]   queue_count;
 
-    // Completion of a half in every column
+    // Gather column completions
 
     wire [3:0] done_even = column_done & ~column_parity;
     wire [3:0] done_odd = column_done & column_parity;
@@ -98,7 +98,7 @@ module fb_rdseq (
         end
     end
 
-    // Reader state seen by the slot decision
+    // Choose a slot for the next half
 
     wire       issue = pending_valid[0] & (credit_used < CREDITS);
     wire       read_last = (read_index == 10'd1023);
@@ -133,8 +133,10 @@ module fb_rdseq (
     assign pass_next[2] = ~pass_slot_queued & (~pass_slot_read | (read_index[9:8] > 2'd2));
     assign pass_next[3] = ~pass_slot_queued & ~pass_slot_read;
 
+    // Hold every column back in the cycle after a placement, while the
+    // pass flags still refer to the previous verdict's slot
     always @(posedge clk) begin
-        if (!rst_n | clear)
+        if (!rst_n | clear | decide)
             column_pass <= 4'd0;
         else
             column_pass <= pass_next;
@@ -158,9 +160,9 @@ module fb_rdseq (
         end
     end
 
-    // Slot table. At each completion the next half takes the slot that the
-    // reader releases first, and keeps it only if the release comes within
-    // the verdict delay.
+    // Keep the slot table. At each completion the next half takes the slot
+    // that the reader releases first, and keeps it only if the release comes
+    // within the verdict delay.
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -217,7 +219,7 @@ module fb_rdseq (
         end
     end
 
-    // Halves ready to send, oldest first
+    // Queue complete halves, oldest first
 
     wire push = complete & entry_keep[complete_parity];
     wire push_slot = entry_slot[complete_parity];
@@ -284,7 +286,7 @@ module fb_rdseq (
         end
     end
 
-    // Follow each beat through the banks and the column mux
+    // Track each beat through the banks
 
     always @(posedge clk) begin
         if (!rst_n | clear) begin
@@ -320,7 +322,7 @@ module fb_rdseq (
         end
     end
 
-    // Output register with a queue behind it for up_ready stalls
+    // Drive the uplink registers from the queue
 
     wire out_free = ~up_valid | up_ready;
     wire from_queue = out_free & (queue_count != 4'd0);

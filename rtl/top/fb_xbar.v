@@ -172,7 +172,7 @@ module fb_xbar #(
         read_slot_b <= read_slot_a;
     end
 
-    // Bank pins; a write and a read never meet in one bank
+    // Drive the bank pins
 
     assign bank_ce = read_ce | write_ce;
     assign bank_we = write_ce;

@@ -1,6 +1,6 @@
 // Receive front-end top
 module rxfe_top #(
-    parameter TAPS = 10
+    parameter TAPS = 11
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,
@@ -60,6 +60,8 @@ module rxfe_top #(
     wire          core_reset_n;
     wire          cfg_reset_n;
     wire          cfg_force_n;
+    wire          core_force_n;
+    wire          up_valid_q;
     wire          lane_cfg_rst_n;
     wire [3:0]    lane_core_on;
     wire          fb_on;
@@ -148,6 +150,7 @@ module rxfe_top #(
         .core_reset_n   (core_reset_n),
         .cfg_reset_n    (cfg_reset_n),
         .cfg_force_n    (cfg_force_n),
+        .core_force_n   (core_force_n),
         .lane_cfg_rst_n (lane_cfg_rst_n),
         .cfg_phase      (cfg_phase)
     );
@@ -699,6 +702,10 @@ module rxfe_top #(
 
     // Read sequencer
 
+    // Drop the uplink valid as soon as the core reset is asserted, so that
+    // no beat can be taken while the reader is in reset
+    assign up_valid = up_valid_q & core_force_n;
+
     fb_rdseq u_rdseq (
         .clk           (fb_clk),
         .rst_n         (core_reset_n),
@@ -723,7 +730,7 @@ module rxfe_top #(
         .busy          (fb_busy),
         .up_data       (up_data),
         .up_half       (up_half),
-        .up_valid      (up_valid),
+        .up_valid      (up_valid_q),
         .up_last       (up_last),
         .up_ready      (up_ready)
     );

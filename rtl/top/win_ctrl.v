@@ -40,7 +40,11 @@ module win_ctrl (
     reg        clear_seen;
 
     wire closing = close_req | ~rx_q;
+
+    // Compare one position early, so the registered win_stop rises at a
+    // reference position from 32 to 1000
     wire stop_window = ref_run & (ref_pos >= 10'd31) & (ref_pos <= 10'd999);
+
     wire dwell_done = (dwell == 3'd4);
     wire clear_pulse = overrun_clear & ~clear_seen;
 
@@ -60,7 +64,7 @@ module win_ctrl (
         end
     end
 
-    // Window sequence
+    // Step through the window
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -141,7 +145,7 @@ module win_ctrl (
         end
     end
 
-    // Start 16 cycles after the first marked word, reference half 16 later
+    // Time the start and the reference half
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -161,6 +165,9 @@ module win_ctrl (
         end else begin
             if (state == OPEN & ~sync_seen & (sync_q != 4'd0) & ~closing)
                 sync_seen <= 1'b1;
+            // The pulse reaches sync_q one cycle late and lead counts from the
+            // cycle after that, so lead 13 puts win_start 16 cycles after the
+            // pulse, and lead 29 starts the reference half 16 cycles later.
             if (sync_seen & ~ref_run)
                 lead <= lead + 5'd1;
             win_start <= sync_seen & ~ref_run & (lead == 5'd13);
@@ -174,8 +181,7 @@ module win_ctrl (
         end
     end
 
-    // Count discarded halves; a write clears, and a discard in the same
-    // cycle still counts
+    // Count discarded halves. A discard in the cycle of a clear still counts.
 
     always @(posedge clk) begin
         if (!rst_n) begin
