@@ -195,8 +195,8 @@ A half is 32 frames (2,048 samples of a lane, 1,024 core cycles). The lane
 counts ``win_stop`` in the half of the last word delivered before the edge
 that first samples it. It reads every word of that half and then the first
 word of the next half, whose samples serve only as the filter's look-ahead.
-It then stops reading, and ``win_busy`` falls at the same edge as the last
-``smp_valid``. If no time 0 exists when ``win_stop`` is first sampled, the
+It then stops reading, and ``win_busy`` falls once the last tagged sample has
+left on ``smp_*`` and the last update has been written. If no time 0 exists when ``win_stop`` is first sampled, the
 lane stops reading at once and tags nothing. The lane must see ``win_open``
 low for at least one edge between windows.
 
@@ -222,42 +222,50 @@ its halves complete in step with the other lanes.
 Stage table
 ~~~~~~~~~~~
 
-Cycle t0 is the cycle in which ``phase_seq`` issues phase p of pair m. The
-words have been corrected by ``offset_est`` and ``gain_mul`` before they enter
-``phase_seq``, two samples a cycle, because the filter of one sample needs the
-corrected neighbours from the words around it.
+Cycle t0 is the cycle in which ``phase_seq`` registers the tap windows of
+phase p of pair m. The words have been corrected by ``offset_est`` and
+``gain_mul`` before they enter ``phase_seq``, two samples a cycle, because the
+filter of one sample needs the corrected neighbours from the words around it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 14 86
 
    * - Cycle
      - Action
    * - t0 - 1
-     - The row mux selects row p of the coefficient bank
+     - The row mux selects row p, registered
    * - t0
-     - Tap windows of samples A and B and row p are registered, the row in
-       replicated copies
+     - Tap windows of samples A and B loaded or slid. Row p is radix-4
+       encoded, one copy per sample
    * - t0 + 1, t0 + 2
-     - Twenty products, in two stages
+     - The 2 x ``TAPS`` products: digit-group sums, then the joined products
    * - t0 + 3, t0 + 4
-     - Adder trees, rounding and saturation. ``y`` of A and B registered at
-       the end of t0 + 4
+     - Sums of up to four taps, then the joined sum with rounding
    * - t0 + 5
-     - ``e = sat_16(d - y)`` registered (d is formed alongside, from the
-       pair's phase-0 samples)
-   * - t0 + 6, t0 + 7
-     - ``TAPS`` products ``e * x2``, in two stages
-   * - t0 + 8
-     - Shift, add and saturate, written into row p through the row's clock
-       gate at the end of the cycle
+     - Saturation, ``y`` registered. ``d - y`` is formed alongside (``d`` is
+       ready from t0 + 1)
+   * - t0 + 6
+     - ``e`` saturated and registered as radix-4 digits, one copy per tap,
+       and zero for a sample that does not update
+   * - t0 + 7, t0 + 8
+     - The ``TAPS`` products ``e * x2``
    * - t0 + 9
+     - Rounding constant added and shifted by ``16 + MU``. Row p is read for
+       the add
+   * - t0 + 10
+     - 18-bit add with saturation, written into row p through the row's
+       clock gate at the end of the cycle
+   * - t0 + 11
      - The updated row is visible
 
 The row is read again for pair m + 1 in cycle t0 + 7, before the write, and
 for pair m + 2 in cycle t0 + 15, after it. A sample's delay to the update that
-it causes is therefore 9 core cycles, within the specification's bound of 12,
+it causes is therefore 11 core cycles, within the specification's bound of 12,
 and the model's one-pair delay holds. No stage may be added inside this loop.
+The corrected samples leave ``lane_dp`` in cycle t0 + 7, and the lane keeps
+``win_busy`` high until the window's last update has been written, 3 cycles
+after its last sample.
 
 Top
 ---
@@ -349,4 +357,5 @@ Model results
 
 The bit-exact model in ``model/`` runs the correction on a synthetic stream
 with known gain, skew and offset mismatch, and on 64 independent element
-signals.
+signals. Its results, the signal model's bandwidth and the word-length
+evidence are in the model chapter.

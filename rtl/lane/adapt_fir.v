@@ -58,16 +58,16 @@ module adapt_fir #(
     reg         [37*GROUPS-1:0] group_b;
     reg         [20:0]     round_a;
     reg         [20:0]     round_b;
-
-    wire        [7:0]      row_clk;
-    wire        [DIGITS-1:0] digits;
-    wire        [34*TAPS-1:0] product_a;
-    wire        [34*TAPS-1:0] product_b;
     // The fraction bits below the rounding point are dropped
     /* verilator lint_off UNUSEDSIGNAL */
     reg         [36:0]     total_a;
     reg         [36:0]     total_b;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    wire        [7:0]      row_clk;
+    wire        [DIGITS-1:0] digits;
+    wire        [34*TAPS-1:0] product_a;
+    wire        [34*TAPS-1:0] product_b;
     wire        [15:0]     limit_a;
     wire        [15:0]     limit_b;
 

@@ -82,7 +82,6 @@ module dlms #(
     // Form the error as radix-4 digits, zero when nothing updates so the
     // products stay quiet. Each tap gets its own copy of the digits to spare
     // the fan-out.
-
     sat_limit #(
         .IN  (17),
         .OUT (16)
