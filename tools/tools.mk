@@ -1,0 +1,26 @@
+# Tool commands
+
+# Thread counts
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+PNR_ROUTE_THREADS ?= 8
+
+# Synthesis: gatesyn with the team's script
+# $(SYNTH) TOP NETLIST SDC FILE..; SYNTH_PARAMS, SYNTH_BLACKBOX and
+# SYNTH_MACRO_LIBS in the environment add parameters, black boxes and Liberty
+SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+
+# Place and route: laypnr runs the flow's Tcl stages, called as $(PNR) -exit SCRIPT
+PNR = FLOW_HOOKS=tools/hooks laypnr -no_splash -threads $(PNR_THREADS)
+PNR_ROUTE = FLOW_HOOKS=tools/hooks laypnr -no_splash -threads $(PNR_ROUTE_THREADS)
+
+# Simulation and equivalence
+SIM = poppy
+EQUIV = eqcheck
+
+# Open tools: pictures and the Python with klayout
+OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_splash
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+# Versions, for the run records
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version; openroad -version
