@@ -1,0 +1,342 @@
+Constraints and budgets
+=======================
+
+The design is timed in two modes. The functional mode (``func``) times the
+core, configuration and converter clocks, and the scan shift mode (``shift``)
+times ``scan_clk`` alone. Each level has one SDC file per mode in
+``constraints/``, written in picoseconds and femtofarads. The same file
+serves synthesis, the layout flow and sign-off.
+
+Lane partition
+--------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Port
+     - Period (ps)
+     - Relation
+   * - ``core_clk``
+     - func
+     - ``core_clk``
+     - 740.7
+     - reference
+   * - ``cfg_clk``
+     - func
+     - ``cfg_clk``
+     - 1,481.4
+     - rises with every other ``core_clk`` edge, timed with it
+   * - ``adc_clk``
+     - func
+     - ``adc_clk``
+     - 2,963
+     - unknown phase, crosses only where listed below
+   * - ``scan_clk``
+     - shift
+     - ``scan_clk``
+     - 10,000
+     - the only clock of its mode
+
+The lane's root muxes pass the functional clocks while ``scan_mode`` is low
+and ``scan_clk`` while it is high, so ``scan_mode`` is held at 0 in ``func``
+and at 1 in ``shift``. ``scan_en`` is held at 1 in ``shift``.
+
+Every clock has 25 ps of setup and 8 ps of hold uncertainty. Cell and net
+delays are derated by 5% early and late. The lane holds no SRAM, so no
+instance takes the 10% derate of a macro with a typical view only.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top drives every lane input from a register and takes every lane output
+into a register, through a port buffer and a wire of at most the 12 um
+channel. Both sides of such a path need room for a clock-to-output delay, a
+buffer and some wire, and the side that holds logic needs more. The lane's
+inputs feed some decoding before their first register (``win_*``, the
+register bus address), and its outputs leave straight from registers. The
+period is therefore split so that each side gets 40% of it for its part and
+20% stays as margin for the clock trees of the two levels:
+
+* An input arrives 40% of its clock's period after the mean clock arrival at
+  the lane's registers (``set_input_delay -max``).
+* An output is due 40% of the period after that edge, which is an output
+  delay of 60% (``set_output_delay -max``).
+* Minimum delays are 0, so every port keeps its hold check against a
+  register of the top clocked at the same time as the lane's.
+
+A path of the top from its register to the lane pin must then fit into 40% of
+the period as well, clock-to-output included. At SS a flop's clock-to-output
+delay is 60 to 80 ps and a port buffer about 25 ps, so 296 ps on ``core_clk``
+leaves about 190 ps for the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``win_open``, ``win_start``, ``win_stop``
+     - ``core_clk``
+     - 296.3
+     -
+   * - ``win_sync``, ``win_busy``, ``smp_*``
+     - ``core_clk``
+     -
+     - 444.4
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - 592.6
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     -
+     - 888.8
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - ``core_clk``
+     - 296.3
+     - 444.4
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``cfg_clk``
+     - 592.6
+     - 888.8
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``adc_clk``
+     - 1,185.2
+     - 1,777.8
+   * - ``adc_data``, ``adc_sync``
+     - ``adc_clk`` at the pin
+     - 300 to 1,300
+     -
+
+The converter data is valid 300 to 1,300 ps after ``adc_clk`` rises at the
+pin. These inputs are therefore timed from the clock port, not from the
+registers, and the lane's ``adc_clk`` tree must stay short enough for the
+capture registers to meet both ends of that window.
+
+In ``shift`` every data port takes the same shares of the 10 ns scan period.
+
+Every input, clocks included, is driven by a ``BUFx4_ASAP7_75t_R``, and every
+output drives 5 fF.
+
+Asynchronous inputs
+~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n``, ``cfg_rst_n`` and ``adc_rst_n`` are asserted asynchronously
+and released through a reset synchronizer in their own domain. ``scan_en`` is
+static in ``func`` while it reaches registers of all three clocks. The paths
+from these ports are bounded to one core period (740.7 ps) and have no hold
+check. ``cfg_rst_n`` also forces ``reg_ack`` low through gates, and that path
+keeps the same bound inside the lane.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only the converter FIFO crosses from ``adc_clk`` to ``core_clk``:
+
+* The Gray-coded write pointer and the converter's live flag enter the core
+  domain through two-flop synchronizers. Paths into their first stages are
+  bounded to one core period, which keeps the pointer's bits within one
+  converter cycle of each other.
+* The 97-bit entries are read through the read multiplexer at least two
+  entries behind the write pointer, so an entry is stable for a full
+  converter cycle before it is read. Paths from the entries into core
+  registers are bounded to one core period.
+
+Neither kind has a hold check. Any other path between ``adc_clk`` and the
+core clocks is timed as synchronous and fails, so a new crossing cannot pass
+unnoticed.
+
+Scan chains
+~~~~~~~~~~~
+
+The lane has 8 chains, each within one clock domain, so that no shift path
+crosses between asynchronous clocks. Chains 0 to 5 hold the ``core_clk``
+registers, chain 6 the ``cfg_clk`` registers and chain 7 the ``adc_clk``
+registers. A chain never ends on the first stage of a synchronizer. In
+``func`` the chain ports are timed on their chain's clock, which lets the
+flow repair hold on the shift paths.
+
+Timing views
+~~~~~~~~~~~~
+
+The lane's Liberty views are written from a copy of the ``func`` file without
+its ``set_driving_cell`` lines, because the timing model would otherwise count
+the input driver into every arc. Each corner is written in a session of its
+own.
+
+Power landing grid
+------------------
+
+The lane's grid has M1 and M2 rails under every row and M5 straps 0.12 um
+wide. The top feeds the lane through stacked vias from its M6 straps, and
+these land only on the lane's supply pins, which are short M5 shapes on the
+straps. The lane's own IR analysis thus counts the drop along its straps
+between landings, and the specification's 2.5% per rail is shared as 0.75%
+inside the lane and 1.75% at the top.
+
+All coordinates below are in micrometres from the lower-left corner of the
+lane's die, and are the same in every copy of the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - VDD
+     - VSS
+   * - M5 strap centres (x)
+     - 2.7 + 10.8 k
+     - 8.1 + 10.8 k
+   * - Landing rows (y)
+     - 5.4 + 21.6 j
+     - 16.2 + 21.6 j
+   * - Supply pin
+     - M5, 0.12 x 1.08, centred on strap and row
+     - M5, 0.12 x 1.08, centred on strap and row
+
+A landing exists wherever a strap and a row of its own supply meet inside the
+core. The top places its M6 straps for each supply on that supply's landing
+rows over the lanes, and puts a via stack at every landing pin.
+
+Top
+---
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Defined on
+     - Period (ps)
+     - Relation
+   * - ``core_clk``
+     - func
+     - port ``core_clk``
+     - 740.7
+     - reference, reaches every register through the root mux
+   * - ``cfg_clk``
+     - func
+     - ``u_clk_rst.u_div.u_buf/Y``
+     - 1,481.4
+     - generated, divided by 2 from ``core_clk``, timed with it
+   * - ``adc_clk0`` to ``adc_clk3``
+     - func
+     - ports ``adc_clk{k}``
+     - 2,963
+     - unknown phase, reaches only the lane above its pins
+   * - ``scan_clk``
+     - shift
+     - port ``scan_clk``
+     - 10,000
+     - the only clock of its mode
+
+``cfg_clk`` is defined on the output of the divider's buffer, because a
+generated clock on the divider flop's own output stops the tree builder. The
+flattened netlist joins hierarchy levels with a dot, so that pin is named
+``u_clk_rst.u_div.u_buf/Y``. At the top no register takes a converter clock,
+so ``adc_clk{k}`` runs from its pin into lane k only, and it is left related
+to the other clocks so that any path between them fails visibly.
+
+Uncertainty, derates and test controls are as in the lane. The two SRAM
+kinds have a typical view only, so their cell delays are derated by 10%
+early and late, which every figure that rests on them marks as an estimate.
+In ``func`` the tester holds ``scan_mode``, ``scan_en`` and the chain inputs
+low. In ``shift`` ``scan_mode`` and ``scan_en`` are held high, which also
+holds every root clock gate open.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+     - Source
+   * - ``adc_data{k}``, ``adc_sync{k}``
+     - ``adc_clk{k}`` at the pin
+     - 300 to 1,300
+     -
+     - specification
+   * - ``rx_window``
+     - ``core_clk``
+     - 300
+     -
+     - specification
+   * - ``up_data``, ``up_half``, ``up_valid``, ``up_last``
+     - ``core_clk``
+     -
+     - 330
+     - specification
+   * - ``up_ready``
+     - ``core_clk``
+     - 330
+     -
+     - project
+   * - ``cfg_phase``
+     - ``core_clk``
+     -
+     - 330
+     - project
+   * - ``s_axil_*``
+     - ``cfg_clk``
+     - 800
+     - 800
+     - specification
+   * - ``scan_out`` (func)
+     - the chain's clock
+     -
+     - 0
+     - project
+   * - every data port (shift)
+     - ``scan_clk``
+     - 4,000
+     - 6,000
+     - project
+
+All but the converter inputs count from the mean clock arrival at the top's
+registers, and every minimum delay is 0. The uplink's receiver keeps 330 ps
+of the cycle for its own input, so its ``up_ready`` register is taken to use
+the same 330 ps before the pin. The register master that reads
+``cfg_phase`` sits on ``core_clk`` like that receiver and gets the same
+budget. The chain outputs carry register values in ``func`` and are read
+only in ``shift``, so in ``func`` they get the whole cycle of their chain's
+clock: the top's chains 0 to 6 and each lane's chains 0 to 5 on
+``core_clk``, the top's chain 7 and each lane's chain 6 on ``cfg_clk``, and
+each lane's chain 7 on its converter clock. In ``shift`` every data port
+takes 40% of the scan period in and 60% out, as in the lanes, so a chain
+through a lane has the same budget as one of the top's own.
+
+Every input, clocks included, is driven by a ``BUFx4_ASAP7_75t_R``, and every
+output drives 5 fF.
+
+Lane boundary
+~~~~~~~~~~~~~
+
+The lanes are timed by their Liberty views. Each lane input is driven from a
+register or a clock gate of the top and each lane output is taken into a
+register, so the lane's own budgets of 40% of the period on each side leave
+the top's register-to-pin and pin-to-register paths 40% as well (296 ps on
+``core_clk``, 593 ps on ``cfg_clk``), clock-to-output included.
+
+Asynchronous inputs
+~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n``, ``cfg_rst_n`` and ``adc_rst_n{k}`` are asserted
+asynchronously and released through a synchronizer in their own domain, at
+the top or in the lane. Their paths are bounded to one core period (740.7 ps)
+and have no hold check. Either reset input also forces the register port's
+``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low through
+gates. A register output on ``cfg_clk`` has one cfg cycle less the 800 ps
+port budget, so that forcing path is bounded to one cfg period (1,481.4 ps)
+instead.
