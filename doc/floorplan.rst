@@ -1,0 +1,319 @@
+Top floorplan
+=============
+
+The top (``rxfe_top``) is a rectangle with the four lane partitions in a row
+along its south edge and a band above them that holds the 20 SRAMs and the
+top's own logic. Each lane sits directly over its converter's pins, the
+uplink leaves from the centre of the north edge, and the register port, the
+clocks, the resets and scan enter on the west edge. The floorplan script
+(``flow/top/1_floorplan.tcl``) finds every macro by its master and name,
+computes the sizes below from the LEF views and the netlist, and prints each
+figure as it goes, so the numbers here are the ones that you see in its log.
+
+Outline
+-------
+
+The lanes set the width. Each lane is 105.192 x 133.65 um (its own
+floorplan sizes it at 68% utilization), and the channel between two lanes is
+9.72 um, which is below the specification's 12 um for plain channels. A lane
+origin must lie on the 48 nm grid of M4 and M5, so that the lane's pins land
+on the top's tracks, and the lane pitch is 114.912 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - Core margin, each side
+     - 1.08
+     - 1.08
+   * - Inset of the lane row from the core edge, each side
+     - 0.54
+     -
+   * - Four lanes at a pitch of 114.912
+     - 449.928
+     - 133.65
+   * - Routing gap between lanes and SRAMs
+     -
+     - 1.08
+   * - SRAM row
+     -
+     - 42.0
+   * - Uplink strip along the north edge
+     -
+     - 1.62
+   * - Core, rounded up to sites and rows
+     - 451.062
+     - 178.47
+   * - Die
+     - 453.222
+     - 180.63
+
+The planned outline was about 450 x 190 um for a top of 30,000 cells. The
+synthesized top holds 8,400 cells and 1,400 um2 of standard cells, a
+quarter of that estimate, so the band above the lanes needs no more height
+than the SRAM row, and the die comes out 9 um lower. When the lane's LEF
+changes, the script follows it.
+
+SRAM row
+--------
+
+Every lane has a column above it with its corner-turn buffer
+(``fakeregfile_64x64``, 8.36 x 28 um) and its four frame banks
+(``fakeram_256x64``, 16.72 x 42 um). Bank ``4k+2s+b`` belongs to lane k and
+slot s. Both macros have all their pins on one edge, on M4, so each SRAM is
+paired with a mirrored neighbour and the two pin edges face one logic channel.
+The columns are built as follows:
+
+* Lanes 0 and 2 build their column eastward from their west edge: the slot 0
+  pair, the slot 1 pair, then the corner-turn buffer.
+* Lanes 1 and 3 build theirs westward from their east edge in the same order.
+* The corner-turn buffers of lanes 0 and 1 therefore meet as a pair over the
+  channel between those lanes, and so do those of lanes 2 and 3.
+* In each pair the western macro is mirrored (``MY``, pins east) and the
+  eastern one is not (``R0``, pins west).
+
+The ten channels carry all of the top's logic next to the pins that it
+drives. The corner-turn read and the frame-bank write of one column stay
+inside the column, and the read sequencer's registers fill the channels
+nearest the centre of the north edge, where the uplink pins are. The clock
+unit ``clk_rst`` sits in the centre gap between the columns of lanes 1 and 2,
+so that its trees reach both halves of the die alike. A region holds its 44
+cells (root muxes, divider, root gates and their enable registers) there,
+and other cells may share the gap.
+
+Utilization and channel width
+-----------------------------
+
+Utilization is the area of standard cells and taps over the area of the
+placement rows. The rows are cut around every macro with a halo of 1.08 um
+sideways and 0.54 um above and below, and they are removed from the lane row
+and from every plain channel. The starting utilization is the
+specification's 62%.
+
+The channel width follows from the cells. The script swaps the flops for
+scan flops first, adds 3% for taps, and divides by 62%. The rows of the
+centre gap and of the uplink strip count first, and the ten channels take
+the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells after the scan swap
+     - 1,608 um2
+   * - Rows needed at 62%, taps included
+     - 2,672 um2
+   * - Rows in the centre gap and the uplink strip
+     - 853 um2
+   * - Channel width, halos included, on the 48 nm grid
+     - 6.384 um
+   * - Rows after cutting
+     - 2,732 um2
+   * - Cells and taps after tapping
+     - 1,713 um2
+   * - Utilization at the floorplan
+     - 62.7%
+
+A channel is never narrower than 4.8 um, which leaves room for the hold
+buffers that the SRAM inputs need at every corner. What a column leaves over
+goes into the two gaps behind its pairs (9.43 um each). These gaps, the space
+above each corner-turn buffer and the lane row carry only wires and have no
+rows.
+
+Timing-driven placement and repair add buffers and upsize cells, so the
+placed design lies above the starting figure (76.2%, with 3,000 buffers from
+the timing-driven placement, 680 port buffers and 300 repair buffers). The
+layout check allows the placed figure up to 15 points above the plan and 5
+below.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Placement
+   * - ``adc_clk{k}``, ``adc_rst_n{k}``, ``adc_data{k}[95:0]``, ``adc_sync{k}``
+     - south
+     - on M5, each straight under the lane pin on the same net
+   * - ``up_data``, ``up_half``, ``up_valid``, ``up_last``, ``up_ready``
+     - north
+     - within 120 um around the centre of the edge
+   * - ``core_clk``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``,
+       ``rx_window``, ``s_axil_*``, ``scan_*``
+     - west
+     - beside the band, above the lanes
+
+Because each converter pin lies under its lane pin, the converter paths are a
+straight M5 wire with a port buffer and never cross the die (finding R7 of
+the design review).
+
+Power grid
+----------
+
+The grid is built by ``flow/top/2_pdn.tcl`` from a bump array on M9 down to
+the cell rails, the SRAM pins and the lanes' supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - Placement
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - over the rows and across the SRAMs
+   * - M6
+     - horizontal
+     - 0.288
+     - 21.6
+     - on the lanes' supply rows
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+     - joins M6 to M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - on the lanes' supply rows
+   * - M9
+     - vertical
+     - 1.6
+     - 10.0
+     - two straps of each rail under every bump
+
+The lanes' supply pins are short M5 shapes at a landing grid that both
+levels share: VDD straps at x = 2.7 + 10.8k and VSS straps at x = 8.1 + 10.8k,
+with VDD rows at y = 5.4 + 21.6j and VSS rows at y = 16.2 + 21.6j, all in the
+lane's own coordinates. The top places its M8 straps on those rows across the
+whole die, and a stacked via joins each landing to the M8 strap above it, so
+the lane's own run counts the drop along its M5 straps (finding R8). The
+SRAMs' supply pins are M4 strips across the whole macro, and vias join them
+to the M5 straps that cross them.
+
+pdngen's default via arrays break the kit's rules above M6, so the joins from
+M6 to M7 and from M7 to M8 use a cut pitch of 0.08 um, and those from M8 to
+M9 one of 0.114 um.
+
+Bumps and drop
+~~~~~~~~~~~~~~
+
+Bumps of 16 um sit on a 30 um checkerboard centred on the die, VDD where the
+row and column numbers add up even. That gives 15 x 6 bumps, 45 for each
+rail, and each rail has a bump every 60 um along a column. The M9 straps are
+placed so that every bump covers two straps of its own rail, and sign-off
+feeds each of them at three heights within the pad. The layout run writes
+those points to ``build/top/power_sources.toml`` for sign-off's
+``power.sources``.
+
+The top's share of the static drop is the specification's 1.75% per rail
+(12 mV at the typical 0.7 V). M9 is thin in the kit, about 0.4 ohm a
+square, so a 1.6 um strap has 0.25 ohm/um, and the strap width sets the
+drop. The estimate below takes 30 mW for each lane, the specification's
+3 mW and 1.5 mW for the SRAMs and 10 mW for the top's cells, 184 mW over
+0.082 mm2, or 2.2 W/mm2:
+
+* A strap serves a 10 um wide stripe, which draws 32 uA for every um of its
+  length at 0.7 V.
+* Fed under bumps 60 um apart, its drop midway is 32 uA/um x 0.25 ohm/um x
+  (60 um)^2 / 8 = 3.6 mV, or 0.5% of the supply.
+* The M8 mesh, which runs across the M9 straps every 21.6 um, spreads the
+  current to the straps that no bump covers and to the landings.
+
+Half of the top's share is thus left for the M8 rows, the via stacks and
+the spread around each bump. The straps of 1.6 um are the widest that the
+closing notes saw pass the deck on M8 and M9. This is an estimate; sign-off's
+IR check on the routed top is the figure that counts.
+
+Scan
+----
+
+The top has eight chains of its own on ``scan_in[7:0]`` and
+``scan_out[7:0]``. Seven chains take the flops on ``core_clk`` and one takes
+those on ``cfg_clk``, so that no chain crosses between the two root branches.
+The flops are swapped for scan flops at the floorplan and stitched by
+location after a first global placement: each chain takes a vertical stripe
+of the die and snakes down and back up through it. No chain may end on the
+first stage of a synchronizer. The lanes' chains pass straight from
+``scan_in[8k+15:8k+8]`` to lane k and back.
+
+Running the stages
+------------------
+
+Each stage reads the database of the one before it from ``build/top/`` and
+writes its own, so you can restart from any of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Writes
+   * - ``make floorplan-top``
+     - ``flow/top/1_floorplan.tcl``
+     - ``1_floorplan.odb``: outline, macros, rows, taps, pins, scan flops
+   * - ``make pdn-top``
+     - ``flow/top/2_pdn.tcl``
+     - ``2_pdn.odb`` and ``power_sources.toml``
+   * - ``make place-top``
+     - ``flow/top/3_place.tcl``
+     - ``3_place.odb`` and ``place.def``: chains, placement, repair and the
+       slow-corner timing in ``reports/``
+   * - ``make pictures-top``
+     - ``flow/top/picture.tcl``
+     - ``floorplan.png`` and ``placement.png``
+   * - ``make check-layout``
+     - ``scripts/check_layout.tcl``
+     - the layout check of both levels
+
+Layout check
+------------
+
+``scripts/check_layout.tcl`` runs in openroad and reads a level's placed DEF
+and its settings file, named by ``LAYOUT_LEVEL`` (``lane`` or ``top``),
+``LAYOUT_DEF`` and ``LAYOUT_SETTINGS`` in the environment. It prints one line
+for each item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - utilization
+     - the placed figure lies between 5 points below and 15 points above the
+       plan (68% in a lane, 62% at the top)
+   * - keep-outs
+     - no row comes within the halo of any macro
+   * - pins
+     - every port lies on its planned side (lane: converter ports south, the
+       rest north; top as in the table above)
+   * - orientation
+     - every SRAM's pin edge faces the pin edge of a mirrored partner
+   * - chains
+     - eight chains run from ``scan_in[i]`` to ``scan_out[i]``
+   * - chain-ends
+     - no chain ends on a synchronizer's first stage
+   * - aim, chain-count, layers
+     - the settings aim at the planned utilization, name eight chains and end
+       the signal layers at M5 (lane) or M7 (top)
+
+It exits with 1 on any failed item or on a missing input.
+``make check-layout-test`` moves ``up_valid`` to the south edge of the placed
+top (``tests/cases/layout_pin_moved``) and passes only when the check then
+fails on ``pins``.

@@ -1,0 +1,35 @@
+# Lane abstract views
+
+source flow/lane/settings.tcl
+source flow/common/kit.tcl
+set flow_corner $::env(VIEW_CORNER)
+read_db $build_dir/4_place.odb
+source flow/common/libraries.tcl
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+# Drop the port drivers for the timing model
+# write_timing_model counts an input's driving cell into every arc, and the
+# top times its own drivers, so the views are read from a copy without them.
+set source [open $func_sdc]
+set lines [split [read $source] "\n"]
+close $source
+set views_sdc $views_dir/rxfe_lane.$flow_corner.sdc
+set copy [open $views_sdc w]
+puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
+close $copy
+read_sdc $views_sdc
+estimate_parasitics -placement
+
+# Write the Liberty view of this corner
+puts "views: timing model at the $flow_corner corner"
+write_timing_model -library_name rxfe_lane_$flow_corner -cell_name $design $views_dir/${design}_$flow_corner.lib
+
+# Write the LEF once
+# Every layer up to M5 is blocked over the whole lane, so the top routes
+# across it on M6 and M7 alone and reaches the lane only at its pins.
+if {$flow_corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    puts "views: wrote $views_dir/$design.lef"
+}
+puts "views: wrote $views_dir/${design}_$flow_corner.lib"

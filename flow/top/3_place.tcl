@@ -1,0 +1,71 @@
+# Top placement
+
+source flow/top/setup.tcl
+source flow/common/scan.tcl
+load_stage 2_pdn
+set block [ord::get_db_block]
+
+# Read constraints
+read_sdc $func_sdc
+set_dont_use $kit_dont_use
+set_routing_layers -signal $route_layers
+
+# Apply the tool's own placement settings
+run_hook place
+
+# Free the scan enable
+# Functional mode holds scan_en and the chain inputs low. The flow leaves them
+# free, so that the shift paths are timed and get their hold repaired.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_in[*]}]
+
+# Place a first time
+global_placement -timing_driven -density $place_density -random_seed $place_seed -pad_left 1 -pad_right 1
+puts "top: first placement done"
+
+# Stitch the chains
+# Every chain port of the top gets a net of its own first, because synthesis
+# ties the unused chain outputs to one net with functional outputs and leaves
+# the chain inputs unconnected.
+foreach {clock index} $scan_chains {
+    foreach port [list scan_in\[$index\] scan_out\[$index\]] {
+        set bterm [$block findBTerm $port]
+        if {[$bterm getNet] ne "NULL"} { $bterm disconnect }
+        $bterm connect [odb::dbNet_create $block ${port}_net]
+    }
+}
+scan_stitch $block $scan_chains $sync_first_stage $kit_port_buffer
+source flow/common/supplies.tcl
+
+# Place again with the chains
+global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed -pad_left 1 -pad_right 1
+puts "top: placement with chains done"
+
+# Buffer the ports and repair
+# Ports held by case analysis get no buffer from buffer_ports.
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+source flow/common/supplies.tcl
+puts "top: slew, load, fanout and setup repaired"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report placed timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $build_dir/reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/place_electrical.rpt
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "top: placed at %s, WNS %.1f ps, TNS %.1f ps" $flow_corner $wns $tns]
+report_wns
+report_tns
+report_design_area
+
+save_stage 3_place
+write_def $build_dir/place.def

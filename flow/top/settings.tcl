@@ -1,0 +1,43 @@
+# Top settings
+
+set design rxfe_top
+set build_dir build/top
+set netlist build/synth/rxfe_top.v
+set func_sdc constraints/rxfe_top.func.sdc
+set shift_sdc constraints/rxfe_top.shift.sdc
+set lane_views build/lane/views
+
+# Floorplan
+# The SRAM channels are sized from the netlist with its scan flops and taps
+# at the starting utilization. Halos keep rows off every macro edge.
+set core_utilization 0.62
+set core_margin 1.08
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set tap_distance 25
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set uplink_span 120.0
+
+# Power grid
+# The lanes' supply pins sit at this landing grid in lane coordinates: rows
+# 21.6 um apart, VSS 10.8 um above VDD. The top's M6 and M8 straps run on
+# those rows.
+set landing_pitch 21.6
+set landing_y {VDD 5.4 VSS 16.2}
+
+# Scan
+# Seven chains on the core clock and one on the configuration clock, so that
+# no chain mixes the two root branches. Chain i uses scan_in[i] and
+# scan_out[i]; bits 8 to 39 belong to the lanes.
+set scan_chains {core_clk 0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 cfg_clk 7}
+set sync_first_stage {*stage1*}
+
+# Placement
+set place_density 0.70
+set place_seed 1
+
+# Routing
+set route_layers M2-M7

@@ -1,0 +1,56 @@
+# Top level: floorplan, grid, placement, pictures and the layout check
+
+TOP := $(BUILD)/top
+TOP_SETTINGS := flow/top/settings.tcl flow/top/setup.tcl $(COMMON_TCL)
+TOP_SHIFT_SDC := constraints/rxfe_top.shift.sdc
+TOP_LANE_VIEWS ?= $(LANE)/views
+TOP_NETLIST ?= $(BUILD)/synth/rxfe_top.v
+TOP_ENV := TOP_NETLIST=$(TOP_NETLIST) LANE_VIEWS=$(TOP_LANE_VIEWS)
+TOP_LANE_FILES := $(TOP_LANE_VIEWS)/rxfe_lane.lef $(TOP_LANE_VIEWS)/rxfe_lane_slow.lib
+
+.PHONY: top floorplan-top pdn-top place-top pictures-top check-layout check-layout-test clean-top
+
+top: place-top pictures-top
+
+floorplan-top: $(TOP)/1_floorplan.stamp
+$(TOP)/1_floorplan.stamp: $(BUILD)/synth/rxfe_top.stamp FORCE
+	$(call stage,floorplan-top,$@,flow/top/1_floorplan.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_NETLIST) $(TOP_LANE_FILES),$(TOP)/1_floorplan.odb,\
+		$(TOP_ENV) $(PNR) -exit flow/top/1_floorplan.tcl,$(TOP)/logs/1_floorplan.log)
+
+pdn-top: $(TOP)/2_pdn.stamp
+$(TOP)/2_pdn.stamp: $(TOP)/1_floorplan.stamp FORCE
+	$(call stage,pdn-top,$@,flow/top/2_pdn.tcl $(TOP_SETTINGS) $<,$(TOP)/2_pdn.odb,\
+		$(TOP_ENV) $(PNR) -exit flow/top/2_pdn.tcl,$(TOP)/logs/2_pdn.log)
+
+place-top: $(TOP)/3_place.stamp
+$(TOP)/3_place.stamp: $(TOP)/2_pdn.stamp FORCE
+	$(call stage,place-top,$@,flow/top/3_place.tcl $(TOP_SETTINGS) $(TOP_SDC) $<,$(TOP)/3_place.odb,\
+		$(TOP_ENV) $(PNR) -exit flow/top/3_place.tcl,$(TOP)/logs/3_place.log)
+
+pictures-top: $(TOP)/pictures.stamp
+$(TOP)/pictures.stamp: $(TOP)/3_place.stamp FORCE
+	$(call stage,pictures-top floorplan,$(TOP)/floorplan_picture.stamp,flow/top/picture.tcl $(TOP)/2_pdn.stamp,$(TOP)/floorplan.png,\
+		$(TOP_ENV) PICTURE_DEF=$(TOP)/2_pdn.def PICTURE_IMAGE=$(TOP)/floorplan.png $(OPENROAD) -exit flow/top/picture.tcl,$(TOP)/logs/floorplan_picture.log)
+	$(call stage,pictures-top placement,$@,flow/top/picture.tcl $<,$(TOP)/placement.png,\
+		$(TOP_ENV) PICTURE_VIEW=placement PICTURE_DEF=$(TOP)/place.def PICTURE_IMAGE=$(TOP)/placement.png $(OPENROAD) -exit flow/top/picture.tcl,$(TOP)/logs/placement_picture.log)
+
+# Layout check of both placed levels
+check-layout: place-lane place-top
+	LAYOUT_LEVEL=lane LAYOUT_DEF=$(LANE)/place.def LAYOUT_SETTINGS=flow/lane/settings.tcl \
+		$(OPENROAD) -exit scripts/check_layout.tcl 2>&1 | grep -E '^(PASS|FAIL|  |check_layout)'
+	LAYOUT_LEVEL=top LAYOUT_DEF=$(TOP)/place.def LAYOUT_SETTINGS=flow/top/settings.tcl LANE_VIEWS=$(TOP_LANE_VIEWS) \
+		$(OPENROAD) -exit scripts/check_layout.tcl 2>&1 | grep -E '^(PASS|FAIL|  |check_layout)'
+
+# The check must fail on a placed top whose uplink valid pin was moved south
+check-layout-test: place-top
+	@mkdir -p $(TOP)/cases
+	$(PYTHON) tests/cases/layout_pin_moved/make_case.py $(TOP)/place.def $(TOP)/cases/pin_moved.def
+	@if LAYOUT_LEVEL=top LAYOUT_DEF=$(TOP)/cases/pin_moved.def LAYOUT_SETTINGS=flow/top/settings.tcl LANE_VIEWS=$(TOP_LANE_VIEWS) \
+		$(OPENROAD) -exit scripts/check_layout.tcl > $(TOP)/cases/pin_moved.log 2>&1; then \
+		echo "check-layout-test: the moved pin passed the check"; exit 1; fi
+	@grep -E '^(PASS|FAIL)' $(TOP)/cases/pin_moved.log
+	@grep -q '^FAIL pins' $(TOP)/cases/pin_moved.log || { echo "check-layout-test: failed, but not on the pins"; exit 1; }
+	@echo "check-layout-test: the moved pin failed the check, as it must"
+
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,49 @@
+#!/bin/bash
+# CI steps
+set -uo pipefail
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step, log it and count it
+step() {
+    local name=$1
+    shift
+    echo "ci: $name"
+    local start=$(date +%s)
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $(( $(date +%s) - start )) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $(( $(date +%s) - start )) s, last lines of $out/$name.log:"
+        tail -n 25 "$out/$name.log"
+    fi
+}
+
+# Check the model's golden vectors
+step model_vectors python3 model/vectors.py --check
+
+# Run the benches and mutants of both levels
+step lane_function signoff run signoff/rxfe_lane.toml --only lock,design,bench,mutants --out "$out/lane_function"
+step top_function signoff run signoff/rxfe_top.toml --only lock,design,bench,mutants --out "$out/top_function"
+
+# Build both levels at full size as far as the flow goes
+step lane_flow make place-lane views-lane
+step top_flow make place-top
+
+# Check constraints and taps on the placed layouts
+step lane_early signoff run signoff/rxfe_lane.toml --early build/lane/place.def --out "$out/lane_early"
+step top_early signoff run signoff/rxfe_top.toml --early build/top/place.def --out "$out/top_early"
+
+# Hold the placed layouts to the floorplan and scan targets
+step layout_check make check-layout
+step layout_check_fails_on_bad_input make check-layout-test
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
