@@ -27,3 +27,40 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan ports in shift mode: the tester drives at 40% of 10 ns and strobes at 60%
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 6.0]
+
+# Receiver's ready, budgeted as the uplink outputs
+[[timing.port]]
+name = "up_ready"
+modes = ["func"]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = "cfg_phase"
+modes = ["func"]
+output_ns = [0.0, 0.33]
+
+# Chain outputs in the functional mode hold no budget of their own
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+# In shift the lanes' converter domains shift on scan_clk through the lane's
+# own mux, and the lane's view refers them to its adc_clk pin
+[[timing.clock]]
+name = "adc_clk*"
+modes = ["shift"]
+period_ns = 10.0
