@@ -52,11 +52,11 @@ name = "cfg_phase"
 modes = ["func"]
 output_ns = [0.0, 0.33]
 
-# Chain outputs in the functional mode hold no budget of their own
+# Chain outputs in the functional mode get 10% of their chain clock's period
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.074]
 
 # In shift the lanes' converter domains shift on scan_clk through the lane's
 # own mux, and the lane's view refers them to its adc_clk pin

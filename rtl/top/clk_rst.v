@@ -17,12 +17,12 @@ module clk_rst (
     output wire       core_reset_n,
     output wire       cfg_reset_n,
     output wire       cfg_force_n,
-    output wire       core_force_n,
     output wire       lane_cfg_rst_n,
     output reg        cfg_phase
 );
 
     wire       cfg_divided;
+    wire       core_force_unused;
     wire       cfg_in_n;
 
     reg        divider_run;
@@ -61,7 +61,7 @@ module clk_rst (
         .rst_in_n    (core_rst_n),
         .scan_mode   (scan_mode),
         .rst_n       (core_reset_n),
-        .rst_force_n (core_force_n)
+        .rst_force_n (core_force_unused)
     );
 
     // Restart the divider after the core reset

@@ -325,12 +325,15 @@ module fb_rdseq (
     // Drive the uplink registers from the queue
 
     wire out_free = ~up_valid | up_ready;
-    wire from_queue = out_free & (queue_count != 4'd0);
-    wire from_mid = out_free & (queue_count == 4'd0) & mid_valid;
+    wire queue_any = (queue_count != 4'd0);
+    wire from_queue = out_free & queue_any;
+    wire from_mid = out_free & ~queue_any & mid_valid;
     wire to_queue = mid_valid & ~from_mid;
 
+    // Write the tail entry whenever a beat arrives and advance the tail only
+    // when the beat stays, so that up_ready never reaches the queue's enables
     always @(posedge clk) begin
-        if (to_queue)
+        if (mid_valid)
             queue[queue_tail] <= {mid_last, mid_half, mid_data};
     end
 
@@ -369,11 +372,13 @@ module fb_rdseq (
         end
     end
 
+    // Select the source without up_ready, so that it gates only the load
+    wire [127:0] next_data = queue_any ? queue[queue_head][127:0] : mid_data;
+    wire next_ready = queue_any | mid_valid;
+
     always @(posedge clk) begin
-        if (from_queue)
-            up_data <= queue[queue_head][127:0];
-        else if (from_mid)
-            up_data <= mid_data;
+        if (out_free & next_ready)
+            up_data <= next_data;
     end
 
     assign busy = (column_active != 4'd0) | (column_done != 4'd0) | complete | pending_valid[0] | (credit_used != 4'd0);

@@ -60,7 +60,8 @@ module rxfe_top #(
     wire          core_reset_n;
     wire          cfg_reset_n;
     wire          cfg_force_n;
-    wire          core_force_n;
+    wire          up_force_n;
+    wire          up_reset_unused;
     wire          up_valid_q;
     wire          lane_cfg_rst_n;
     wire [3:0]    lane_core_on;
@@ -150,7 +151,6 @@ module rxfe_top #(
         .core_reset_n   (core_reset_n),
         .cfg_reset_n    (cfg_reset_n),
         .cfg_force_n    (cfg_force_n),
-        .core_force_n   (core_force_n),
         .lane_cfg_rst_n (lane_cfg_rst_n),
         .cfg_phase      (cfg_phase)
     );
@@ -703,8 +703,17 @@ module rxfe_top #(
     // Read sequencer
 
     // Drop the uplink valid as soon as the core reset is asserted, so that
-    // no beat can be taken while the reader is in reset
-    assign up_valid = up_valid_q & core_force_n;
+    // no beat can be taken while the reader is in reset. The synchronizer
+    // sits by the uplink registers, away from the clock unit.
+    rst_sync u_up_rst (
+        .clk         (fb_clk),
+        .rst_in_n    (core_rst_n),
+        .scan_mode   (scan_mode),
+        .rst_n       (up_reset_unused),
+        .rst_force_n (up_force_n)
+    );
+
+    assign up_valid = up_valid_q & up_force_n;
 
     fb_rdseq u_rdseq (
         .clk           (fb_clk),
