@@ -75,10 +75,12 @@ set_output_delay {*}$cfg_edge -max 800 $axil_outputs
 set_output_delay {*}$cfg_edge -min 0 $axil_outputs
 
 # Chain outputs
-# They carry register values in this mode and are only read in shift, so they
-# get the whole cycle of their chain's clock. The top's chains 0 to 6 and
-# each lane's chains 0 to 5 are on core_clk, the top's chain 7 and each
-# lane's chain 6 on cfg_clk, and each lane's chain 7 on its converter clock.
+# They carry register values in this mode and are read only in shift, so
+# they keep all but a tenth of their chain's clock period. The top's chains 0
+# to 6 and each lane's chains 0 to 5 are on core_clk, the top's chain 7 and
+# each lane's chain 6 on cfg_clk, and each lane's chain 7 on its converter
+# clock.
+set chain_share 0.10
 set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set cfg_chains [get_ports {scan_out[7]}]
 foreach lane {0 1 2 3} {
@@ -88,12 +90,12 @@ foreach lane {0 1 2 3} {
     }
     lappend cfg_chains [get_ports "scan_out\[[expr {$base + 6}]\]"]
     set adc_chain [get_ports "scan_out\[[expr {$base + 7}]\]"]
-    set_output_delay -clock adc_clk$lane -max 0 $adc_chain
+    set_output_delay -clock adc_clk$lane -max [expr {$chain_share * $adc_period}] $adc_chain
     set_output_delay -clock adc_clk$lane -min 0 $adc_chain
 }
-set_output_delay {*}$core_edge -max 0 $core_chains
+set_output_delay {*}$core_edge -max [expr {$chain_share * $core_period}] $core_chains
 set_output_delay {*}$core_edge -min 0 $core_chains
-set_output_delay {*}$cfg_edge -max 0 $cfg_chains
+set_output_delay {*}$cfg_edge -max [expr {$chain_share * $cfg_period}] $cfg_chains
 set_output_delay {*}$cfg_edge -min 0 $cfg_chains
 
 # adc_clk: converter data

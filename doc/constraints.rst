@@ -170,6 +170,40 @@ its ``set_driving_cell`` lines, because the timing model would otherwise count
 the input driver into every arc. Each corner is written in a session of its
 own.
 
+Outline
+~~~~~~~
+
+The lane's outline follows from its synthesized netlist, so that it tracks
+``TAPS`` and the RTL. The floorplan stage sums the cell area, adds what the
+scan swap will add (each ``DFFHQNxN`` becomes the wider ``SDFHxN``) and the
+taps (one at each row end and one every 50 um, which keeps every cell within
+25 um of a tap), and divides by the specification's starting utilization of
+68%. The core keeps the planned aspect of 134 to 105, rounded up to whole
+sites (0.054 um) and rows (0.27 um), and the die adds a margin of 1.08 um on
+every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value at ``TAPS`` = 11
+   * - Synthesized cell area
+     - 8,514 um2 (57,717 cells, 10,876 registers)
+   * - Added by the scan swap
+     - 793 um2
+   * - Core
+     - 104.004 x 132.840 um (492 rows of 1,926 sites)
+   * - Die
+     - 106.164 x 135.000 um
+   * - Utilization at the floorplan, taps included
+     - 67.8%
+
+Placement, its repairs and the port buffers bring the cells to about 70% of
+the core. The converter pins lie in bus order over the middle 90% of the
+south edge, with ``adc_sync``, ``adc_clk`` and ``adc_rst_n`` at its centre.
+Every other port lies on the middle 60% of the north edge. Pins are on M5,
+and signals route on M2 to M5.
+
 Power landing grid
 ------------------
 
@@ -236,14 +270,23 @@ Clocks
      - shift
      - port ``scan_clk``
      - 10,000
-     - the only clock of its mode
+     - shifts every chain
+   * - ``adc_clk0`` to ``adc_clk3``
+     - shift
+     - ports ``adc_clk{k}``
+     - 10,000
+     - scan_clk's waveform, for the lanes' views
 
 ``cfg_clk`` is defined on the output of the divider's buffer, because a
 generated clock on the divider flop's own output stops the tree builder. The
 flattened netlist joins hierarchy levels with a dot, so that pin is named
 ``u_clk_rst.u_div.u_buf/Y``. At the top no register takes a converter clock,
 so ``adc_clk{k}`` runs from its pin into lane k only, and it is left related
-to the other clocks so that any path between them fails visibly.
+to the other clocks so that any path between them fails visibly. In
+``shift`` scan_clk shifts each lane's converter domain through the lane's own
+root mux, but the lane's timing view refers those registers and its chain 7
+to its ``adc_clk`` pin. Each ``adc_clk{k}`` port therefore carries a clock
+with scan_clk's waveform in that mode.
 
 Uncertainty, derates and test controls are as in the lane. The two SRAM
 kinds have a typical view only, so their cell delays are derated by 10%
@@ -296,7 +339,7 @@ Port budgets
    * - ``scan_out`` (func)
      - the chain's clock
      -
-     - 0
+     - 10% of its period
      - project
    * - every data port (shift)
      - ``scan_clk``
@@ -310,8 +353,8 @@ of the cycle for its own input, so its ``up_ready`` register is taken to use
 the same 330 ps before the pin. The register master that reads
 ``cfg_phase`` sits on ``core_clk`` like that receiver and gets the same
 budget. The chain outputs carry register values in ``func`` and are read
-only in ``shift``, so in ``func`` they get the whole cycle of their chain's
-clock: the top's chains 0 to 6 and each lane's chains 0 to 5 on
+only in ``shift``, so in ``func`` they keep all but a tenth of their chain's
+clock period: the top's chains 0 to 6 and each lane's chains 0 to 5 on
 ``core_clk``, the top's chain 7 and each lane's chain 6 on ``cfg_clk``, and
 each lane's chain 7 on its converter clock. In ``shift`` every data port
 takes 40% of the scan period in and 60% out, as in the lanes, so a chain
@@ -334,9 +377,17 @@ Asynchronous inputs
 
 ``core_rst_n``, ``cfg_rst_n`` and ``adc_rst_n{k}`` are asserted
 asynchronously and released through a synchronizer in their own domain, at
-the top or in the lane. Their paths are bounded to one core period (740.7 ps)
-and have no hold check. Either reset input also forces the register port's
-``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low through
-gates. A register output on ``cfg_clk`` has one cfg cycle less the 800 ps
-port budget, so that forcing path is bounded to one cfg period (1,481.4 ps)
-instead.
+the top or in the lane. An assertion reaches registers of both synchronous
+clocks, and through gates the register port's ``awready``, ``wready``,
+``arready``, ``bvalid`` and ``rvalid`` and each lane's ``reg_ack``. A
+register output on ``cfg_clk`` has one cfg cycle less the 800 ps port
+budget, so the reset paths are bounded to one cfg period (1,481.4 ps) and
+have no hold check.
+
+The core reset holds the configuration domain in reset for 4 cfg cycles
+after the divider restarts, through a register of the clock unit
+(``u_clk_rst.cfg_hold_n``) that joins the reset inputs before the same gates.
+Its paths through each lane's ``cfg_rst_n`` pin and into the forced
+handshake outputs are assertions as well and take the same bound. Its path
+into the configuration domain's own synchronizer is timed as an ordinary
+``core_clk`` to ``cfg_clk`` path.

@@ -13,11 +13,12 @@ figure as it goes, so the numbers here are the ones that you see in its log.
 Outline
 -------
 
-The lanes set the width. Each lane is 105.192 x 133.65 um (its own
-floorplan sizes it at 68% utilization), and the channel between two lanes is
-9.72 um, which is below the specification's 12 um for plain channels. A lane
-origin must lie on the 48 nm grid of M4 and M5, so that the lane's pins land
-on the top's tracks, and the lane pitch is 114.912 um.
+The lanes set the width. The lane's own floorplan sizes it at 68%
+utilization, and the figures below are those of its current view, 106.164 x
+135.0 um. The channel between two lanes is 9.72 um, which is below the
+specification's 12 um for plain channels. A lane origin must lie on the
+48 nm grid of M4 and M5, so that the lane's pins land on the top's tracks,
+which makes the lane pitch 115.92 um.
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +32,9 @@ on the top's tracks, and the lane pitch is 114.912 um.
    * - Inset of the lane row from the core edge, each side
      - 0.54
      -
-   * - Four lanes at a pitch of 114.912
-     - 449.928
-     - 133.65
+   * - Four lanes at a pitch of 115.92
+     - 453.924
+     - 135.0
    * - Routing gap between lanes and SRAMs
      -
      - 1.08
@@ -44,16 +45,16 @@ on the top's tracks, and the lane pitch is 114.912 um.
      -
      - 1.62
    * - Core, rounded up to sites and rows
-     - 451.062
-     - 178.47
+     - 455.058
+     - 179.82
    * - Die
-     - 453.222
-     - 180.63
+     - 457.218
+     - 181.98
 
 The planned outline was about 450 x 190 um for a top of 30,000 cells. The
 synthesized top holds 8,400 cells and 1,400 um2 of standard cells, a
 quarter of that estimate, so the band above the lanes needs no more height
-than the SRAM row, and the die comes out 9 um lower. When the lane's LEF
+than the SRAM row, and the die comes out 8 um lower. When the lane's LEF
 changes, the script follows it.
 
 SRAM row
@@ -80,8 +81,9 @@ inside the column, and the read sequencer's registers fill the channels
 nearest the centre of the north edge, where the uplink pins are. The clock
 unit ``clk_rst`` sits in the centre gap between the columns of lanes 1 and 2,
 so that its trees reach both halves of the die alike. A region holds its 44
-cells (root muxes, divider, root gates and their enable registers) there,
-and other cells may share the gap.
+cells (root muxes, divider, root gates and their enable registers) in the
+lowest 10.8 um of the gap, just above the lanes' clock pins. The placer keeps
+other cells out of that region, and the rest of the gap is open to them.
 
 Utilization and channel width
 -----------------------------
@@ -103,31 +105,30 @@ the rest:
    * - Figure
      - Value
    * - Cells after the scan swap
-     - 1,608 um2
+     - 1,615 um2
    * - Rows needed at 62%, taps included
-     - 2,672 um2
+     - 2,683 um2
    * - Rows in the centre gap and the uplink strip
-     - 853 um2
+     - 862 um2
    * - Channel width, halos included, on the 48 nm grid
-     - 6.384 um
+     - 6.432 um
    * - Rows after cutting
-     - 2,732 um2
+     - 2,757 um2
    * - Cells and taps after tapping
-     - 1,713 um2
+     - 1,720 um2
    * - Utilization at the floorplan
-     - 62.7%
+     - 62.4%
 
 A channel is never narrower than 4.8 um, which leaves room for the hold
 buffers that the SRAM inputs need at every corner. What a column leaves over
-goes into the two gaps behind its pairs (9.43 um each). These gaps, the space
+goes into the two gaps behind its pairs (9.86 um each). These gaps, the space
 above each corner-turn buffer and the lane row carry only wires and have no
 rows.
 
 Timing-driven placement and repair add buffers and upsize cells, so the
-placed design lies above the starting figure (76.2%, with 3,000 buffers from
-the timing-driven placement, 680 port buffers and 300 repair buffers). The
-layout check allows the placed figure up to 15 points above the plan and 5
-below.
+placed design lies above the starting figure (73.2%, with 3,200 buffers and
+inverters from timing-driven placement and repair and 680 port buffers). The layout check allows the placed figure up to 15
+points above the plan and 5 below.
 
 Pins
 ----
@@ -208,8 +209,9 @@ SRAMs' supply pins are M4 strips across the whole macro, and vias join them
 to the M5 straps that cross them.
 
 pdngen's default via arrays break the kit's rules above M6, so the joins from
-M6 to M7 and from M7 to M8 use a cut pitch of 0.08 um, and those from M8 to
-M9 one of 0.114 um.
+M6 to M7 use cut pitches of 0.34 x 0.08 um, those from M7 to M8 and the lane
+stacks 0.08 um, and those from M8 to M9 0.114 um. Only the kit's deck on the
+final GDS will confirm them.
 
 Bumps and drop
 ~~~~~~~~~~~~~~
@@ -273,10 +275,10 @@ writes its own, so you can restart from any of them:
      - ``2_pdn.odb`` and ``power_sources.toml``
    * - ``make place-top``
      - ``flow/top/3_place.tcl``
-     - ``3_place.odb`` and ``place.def``: chains, placement, repair and the
-       slow-corner timing in ``reports/``
+     - ``3_place.odb``, ``place.def`` and ``place.v``: chains, placement,
+       repair and the slow-corner timing in ``reports/``
    * - ``make pictures-top``
-     - ``flow/top/picture.tcl``
+     - ``flow/common/picture.tcl``
      - ``floorplan.png`` and ``placement.png``
    * - ``make check-layout``
      - ``scripts/check_layout.tcl``

@@ -2,11 +2,12 @@
 
 TOP := $(BUILD)/top
 TOP_SETTINGS := flow/top/settings.tcl flow/top/setup.tcl $(COMMON_TCL)
-TOP_SHIFT_SDC := constraints/rxfe_top.shift.sdc
 TOP_LANE_VIEWS ?= $(LANE)/views
 TOP_NETLIST ?= $(BUILD)/synth/rxfe_top.v
 TOP_ENV := TOP_NETLIST=$(TOP_NETLIST) LANE_VIEWS=$(TOP_LANE_VIEWS)
 TOP_LANE_FILES := $(TOP_LANE_VIEWS)/rxfe_lane.lef $(TOP_LANE_VIEWS)/rxfe_lane_slow.lib
+TOP_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(TOP_LANE_VIEWS)/rxfe_lane.lef
 
 .PHONY: top floorplan-top pdn-top place-top pictures-top check-layout check-layout-test clean-top
 
@@ -29,10 +30,10 @@ $(TOP)/3_place.stamp: $(TOP)/2_pdn.stamp FORCE
 
 pictures-top: $(TOP)/pictures.stamp
 $(TOP)/pictures.stamp: $(TOP)/3_place.stamp FORCE
-	$(call stage,pictures-top floorplan,$(TOP)/floorplan_picture.stamp,flow/top/picture.tcl $(TOP)/2_pdn.stamp,$(TOP)/floorplan.png,\
-		$(TOP_ENV) PICTURE_DEF=$(TOP)/2_pdn.def PICTURE_IMAGE=$(TOP)/floorplan.png $(OPENROAD) -exit flow/top/picture.tcl,$(TOP)/logs/floorplan_picture.log)
-	$(call stage,pictures-top placement,$@,flow/top/picture.tcl $<,$(TOP)/placement.png,\
-		$(TOP_ENV) PICTURE_VIEW=placement PICTURE_DEF=$(TOP)/place.def PICTURE_IMAGE=$(TOP)/placement.png $(OPENROAD) -exit flow/top/picture.tcl,$(TOP)/logs/placement_picture.log)
+	$(call stage,pictures-top floorplan,$(TOP)/floorplan_picture.stamp,flow/common/picture.tcl $(TOP)/2_pdn.stamp,$(TOP)/floorplan.png,\
+		PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(TOP)/2_pdn.def PICTURE_IMAGE=$(TOP)/floorplan.png $(OPENROAD) -exit flow/common/picture.tcl,$(TOP)/logs/floorplan_picture.log)
+	$(call stage,pictures-top placement,$@,flow/common/picture.tcl $<,$(TOP)/placement.png,\
+		PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_VIEW=placement PICTURE_DEF=$(TOP)/place.def PICTURE_IMAGE=$(TOP)/placement.png $(OPENROAD) -exit flow/common/picture.tcl,$(TOP)/logs/placement_picture.log)
 
 # Layout check of both placed levels
 check-layout: place-lane place-top

@@ -39,6 +39,23 @@ proc stage_latency {clock} {
     list $early $late [expr {$late - $early}]
 }
 
+# Read the functional and the shift constraints as two modes
+# Shift gets scenes of its own at each corner, so that every repair also sees
+# the hold paths that scan_clk times through all three trees at once.
+proc read_modes {} {
+    global func_sdc shift_sdc flow_corners
+    set ::clock_tree_built 1
+    read_sdc -mode func $func_sdc
+    read_sdc -mode shift $shift_sdc
+    foreach corner $flow_corners {
+        define_scene shift_$corner -mode shift -liberty [kit_liberty $corner]
+    }
+    foreach mode {shift func} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+}
+
 # Print and save the figures of a stage
 proc stage_report {stage clocks} {
     global build_dir
@@ -55,6 +72,11 @@ proc stage_report {stage clocks} {
     lappend lines [format "setup_tns_ps %.1f" [total_negative_slack -max]]
     lappend lines [format "hold_wns_ps %.1f" [worst_slack -min]]
     lappend lines [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+    foreach name [concat $::flow_corners [lmap corner $::flow_corners { string cat shift_ $corner }]] {
+        if {[catch {worst_slack -max -scene $name} setup]} continue
+        lappend lines [format "setup_wns_%s_ps %.1f" $name $setup]
+        lappend lines [format "hold_wns_%s_ps %.1f" $name [worst_slack -min -scene $name]]
+    }
     foreach clock $clocks {
         set range [stage_latency $clock]
         if {$range eq ""} continue

@@ -5,12 +5,14 @@ source flow/common/kit.tcl
 source flow/common/scan.tcl
 read_db $build_dir/2_pdn.odb
 source flow/common/libraries.tcl
-read_sdc $func_sdc
 set block [ord::get_db_block]
 
 # Swap the flops
 scan_swap $block scan_en
 source flow/common/supplies.tcl
+
+# Read the constraints on the scan flops, whose clocks sort them into chains
+read_sdc $func_sdc
 
 # Place roughly for the chain order
 puts "scan: first global placement"

@@ -28,8 +28,8 @@ repair_design
 puts [format "place: after limit repair, WNS %.1f ps" [worst_slack -max]]
 
 # Repair setup
-# Some scan flops are left driving long wires after the placement. Sizing them
-# now keeps the clock tree from being built around false critical paths.
+# Placement leaves some weak scan flops driving long wires. They are sized
+# here, so that the clock tree starts from a placement that meets setup.
 puts "place: repairing setup"
 repair_timing -setup
 source flow/common/supplies.tcl
@@ -41,22 +41,27 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Report
+# Cells and area leave the taps out, and utilization counts them as sign-off does.
 set cells 0
-set flops 0
 set scan_flops 0
 set area 0.0
+set tap_area 0.0
 set dbu [[$block getTech] getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+        set tap_area [expr {$tap_area + $cell_area}]
+        continue
+    }
     incr cells
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {$area + $cell_area}]
     if {[$master findMTerm SI] ne "NULL"} {
         incr scan_flops
     }
 }
 set core [$block getCoreArea]
-set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]
+set utilization [expr {100.0 * ($area + $tap_area) / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]
 set summary [format "cells %d\nscan_flops %d\ncell_area_um2 %.1f\nutilization_pct %.1f\nwns_ps %.1f\ntns_ps %.1f" \
     $cells $scan_flops $area $utilization [worst_slack -max] [total_negative_slack -max]]
 puts "place: [string map {"\n" ", "} $summary]"

@@ -18,11 +18,13 @@ run_hook cts
 # Find the clock roots
 # Each functional clock enters through its root mux, whose output feeds every
 # register of that clock. The tree builder starts from the clock ports and
-# balances the eight row clock gates of the filter against the free branches,
-# so the roots are only listed here.
+# balances the eight row clock gates of the filter against the free branches.
+# The muxes stay as they are, because a copy would put its own buffers on the
+# way from scan_clk.
 foreach clock {core_clk cfg_clk adc_clk} {
     set mux_pins [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"]
     set mux [get_cells -of_objects $mux_pins]
+    set_dont_touch $mux
     set sinks [llength [all_registers -clock $clock -clock_pins]]
     puts "cts: $clock enters at [get_full_name $mux], $sinks register clock pins"
 }
@@ -45,8 +47,7 @@ report_cts -out_file $build_dir/reports/5_cts_tree.rpt
 stage_report 5_cts_tree {core_clk cfg_clk adc_clk}
 
 # Move port budgets to the mean arrival
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -placement
 
 # Repair limits, setup and hold

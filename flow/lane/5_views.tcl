@@ -3,7 +3,7 @@
 source flow/lane/settings.tcl
 source flow/common/kit.tcl
 set flow_corner $::env(VIEW_CORNER)
-read_db $build_dir/4_place.odb
+read_db $::env(VIEW_SOURCE)
 source flow/common/libraries.tcl
 set views_dir $build_dir/views
 file mkdir $views_dir
@@ -18,8 +18,17 @@ set views_sdc $views_dir/rxfe_lane.$flow_corner.sdc
 set copy [open $views_sdc w]
 puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
 close $copy
+
+# Time the clocks through the tree once it is built, and routed wires by
+# extraction
+set view_stage $::env(VIEW_STAGE)
+set ::clock_tree_built [expr {$view_stage ne "placed"}]
 read_sdc $views_sdc
-estimate_parasitics -placement
+if {$view_stage eq "routed"} {
+    extract_parasitics -ext_model_file $kit_rcx_rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Write the Liberty view of this corner
 puts "views: timing model at the $flow_corner corner"

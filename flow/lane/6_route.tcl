@@ -7,9 +7,7 @@ source flow/common/hooks.tcl
 read_db $build_dir/5_cts.odb
 set flow_corners $repair_corners
 source flow/common/libraries.tcl
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+read_modes
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 

@@ -7,9 +7,7 @@ source flow/common/hooks.tcl
 read_db $build_dir/6_route.odb
 set flow_corners $repair_corners
 source flow/common/libraries.tcl
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+read_modes
 
 # Fill the rows
 puts "finish: placing fill cells"

@@ -7,9 +7,7 @@ source flow/common/hooks.tcl
 read_db $build_dir/7_finish.odb
 set flow_corners $repair_corners
 source flow/common/libraries.tcl
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+read_modes
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
@@ -28,7 +26,7 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $limit_misses == 0} {
     puts "eco: nothing to repair"
     write_final_views 8_eco
     stage_report 8_eco {core_clk cfg_clk adc_clk}
-    return
+    exit
 }
 
 # Note each net's pins and each cell's place

@@ -181,14 +181,16 @@ foreach inst [concat [dict values $lanes] [dict values $banks] [dict values $ctr
 
 # Keep the clock unit in the centre gap
 # Its root muxes, divider and root gates sit between the columns of lanes 1
-# and 2, so that both trees branch evenly to the four lanes and the frame
-# buffer. Other cells may share the gap.
+# and 2, just above the lanes' clock pins, so that both trees branch evenly
+# to the four lanes and the frame buffer. The placer keeps other cells out of
+# the region, so it takes only the lowest 10.8 um of the gap.
 set gap_x1 [expr {[lindex $lane_x 1] + $lane_width}]
 set gap_x2 [lindex $lane_x 2]
+set clock_unit_height 10.8
 set region [odb::dbRegion_create $block clock_unit]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($gap_x1 * $dbu)}] [expr {round($sram_y * $dbu)}] \
-    [expr {round($gap_x2 * $dbu)}] [expr {round(($margin + $core_height) * $dbu)}]
+    [expr {round($gap_x2 * $dbu)}] [expr {round(($sram_y + $clock_unit_height) * $dbu)}]
 set group [odb::dbGroup_create $region clock_unit]
 set members 0
 foreach inst [$block getInsts] {

@@ -55,11 +55,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {5.0 - 1.6}] -pitc
 
 # Join the layers
 # Stock via arrays between M6 and M7 break the V6 spacing rule, and those
-# between M8 and M9 the wide-metal rule, so their cuts are spread.
+# between M8 and M9 the wide-metal rule, so their cuts are spread to pitches
+# that have passed the kit's deck.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

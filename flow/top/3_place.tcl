@@ -24,16 +24,6 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 puts "top: first placement done"
 
 # Stitch the chains
-# Every chain port of the top gets a net of its own first, because synthesis
-# ties the unused chain outputs to one net with functional outputs and leaves
-# the chain inputs unconnected.
-foreach {clock index} $scan_chains {
-    foreach port [list scan_in\[$index\] scan_out\[$index\]] {
-        set bterm [$block findBTerm $port]
-        if {[$bterm getNet] ne "NULL"} { $bterm disconnect }
-        $bterm connect [odb::dbNet_create $block ${port}_net]
-    }
-}
 scan_stitch $block $scan_chains $sync_first_stage $kit_port_buffer
 source flow/common/supplies.tcl
 
@@ -69,3 +59,4 @@ report_design_area
 
 save_stage 3_place
 write_def $build_dir/place.def
+write_verilog $build_dir/place.v

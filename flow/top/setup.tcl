@@ -17,13 +17,23 @@ set sram_libs [lmap name $sram_masters { string cat $kit_lib_dir/ $name .lib }]
 
 # Read libraries
 # Standard cells come first, because the first Liberty sets the units (ps, fF).
+# With flow_corners set, every corner is read as a named corner, the SRAMs'
+# single typical view included.
 proc read_top_libraries {} {
-    global sram_libs lane_views flow_corner
+    global sram_libs lane_views
     uplevel #0 source flow/common/libraries.tcl
-    foreach file $sram_libs { read_liberty $file }
-    set lane_lib $lane_views/rxfe_lane_$flow_corner.lib
-    if {![file exists $lane_lib]} { error "top: $lane_lib is missing" }
-    read_liberty $lane_lib
+    foreach corner $::flow_corners {
+        set lane_lib $lane_views/rxfe_lane_$corner.lib
+        if {![file exists $lane_lib]} { error "top: $lane_lib is missing" }
+        set files [concat $sram_libs [list $lane_lib]]
+        foreach file $files {
+            if {[llength $::flow_corners] > 1} {
+                read_liberty -corner $corner $file
+            } else {
+                read_liberty $file
+            }
+        }
+    }
 }
 
 proc read_top_lefs {} {
