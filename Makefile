@@ -78,11 +78,18 @@ $(LANE)/4_place.stamp: $(LANE)/3_scan.stamp FORCE
 	$(call stage,place-lane,$@,flow/lane/4_place.tcl $(LANE_SETTINGS) $(LANE_SDC) $<,$(LANE)/4_place.odb,\
 		$(PNR) -exit flow/lane/4_place.tcl,$(LANE)/logs/4_place.log)
 
-# One session for each corner, so that no view takes another corner's delays
+# One session for each corner, so that no view takes another corner's delays.
+# The views come from the placement until the route flow's make include
+# names its last database in LANE_VIEWS_FROM, so that the top then sees the
+# lane's real clock tree and wires.
+LANE_VIEWS_FROM ?= 4_place
+view_stage = $(if $(filter 4_place,$(1)),placed,$(if $(filter 5_cts,$(1)),tree,routed))
+.SECONDEXPANSION:
 views-lane: $(foreach corner,$(LANE_CORNERS),$(LANE)/views/$(corner).stamp)
-$(LANE)/views/%.stamp: $(LANE)/4_place.stamp FORCE
+$(LANE)/views/%.stamp: $$(LANE)/$$(LANE_VIEWS_FROM).stamp FORCE
 	$(call stage,views-lane $*,$@,flow/lane/5_views.tcl $(LANE_SETTINGS) $(LANE_SDC) $<,$(LANE)/views/rxfe_lane_$*.lib,\
-		VIEW_CORNER=$* $(PNR) -exit flow/lane/5_views.tcl,$(LANE)/logs/5_views_$*.log)
+		VIEW_CORNER=$* VIEW_SOURCE=$(LANE)/$(LANE_VIEWS_FROM).odb VIEW_STAGE=$(call view_stage,$(LANE_VIEWS_FROM)) \
+		$(PNR) -exit flow/lane/5_views.tcl,$(LANE)/logs/5_views_$*.log)
 
 pictures-lane: $(LANE)/pictures.stamp
 $(LANE)/pictures.stamp: $(LANE)/4_place.stamp FORCE
@@ -121,4 +128,4 @@ versions:
 # ---------------------------------------------------------------------------
 # Later stages, the top's flow, simulation, model and checks
 
--include mk/route.mk mk/top.mk mk/sim.mk mk/ci.mk
+-include mk/route.mk mk/top.mk mk/sim.mk mk/ci.mk mk/checks.mk
