@@ -64,3 +64,10 @@ output_ns = [0.0, 0.074]
 name = "adc_clk*"
 modes = ["shift"]
 period_ns = 10.0
+
+# Scan chains are stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched by location after placement"
