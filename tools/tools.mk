@@ -16,6 +16,9 @@ PNR_ROUTE = FLOW_HOOKS=tools/hooks laypnr -no_splash -threads $(PNR_ROUTE_THREAD
 
 # Simulation and equivalence
 SIM = poppy
+
+# Four-state runs of the project's own checks: $(call SIM_CHECK,FILE_LIST,TOP)
+SIM_CHECK = $(SIM) sim --threads 4 -nospecify -f $(1) --top $(2)
 EQUIV = eqcheck
 
 # Open tools: pictures and the Python with klayout
