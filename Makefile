@@ -128,4 +128,4 @@ versions:
 # ---------------------------------------------------------------------------
 # Later stages, the top's flow, simulation, model and checks
 
--include mk/route.mk mk/top.mk mk/sim.mk mk/ci.mk mk/checks.mk
+-include mk/route.mk mk/top.mk mk/sim.mk mk/ci.mk mk/checks.mk tools/equiv.mk

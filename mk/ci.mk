@@ -17,3 +17,12 @@ signoff-function:
 signoff-early: place-lane place-top
 	signoff run signoff/rxfe_lane.toml --early $(BUILD)/lane/place.def --out $(CI_DIR)/lane_early
 	signoff run signoff/rxfe_top.toml --early $(BUILD)/top/place.def --out $(CI_DIR)/top_early
+
+# Rebuild both levels to GDS and sign them off, outside CI
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-lane views-lane
+	signoff run signoff/rxfe_lane.toml --out $(BUILD)/signoff/rxfe_lane
+	$(MAKE) gds-top
+	signoff run signoff/rxfe_top.toml --out $(BUILD)/signoff/rxfe_top
+	$(MAKE) checks

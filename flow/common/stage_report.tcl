@@ -41,19 +41,28 @@ proc stage_latency {clock} {
 
 # Read the functional and the shift constraints as two modes
 # Shift gets scenes of its own at each corner, so that every repair also sees
-# the hold paths that scan_clk times through all three trees at once.
+# the hold paths that scan_clk times through all three trees at once. The
+# scenes come first, because the shift constraints count port budgets from
+# the mean arrival in them. Macros and blocks add their Liberty of each
+# corner through the array macro_liberty.
 proc read_modes {} {
-    global func_sdc shift_sdc flow_corners
+    global func_sdc shift_sdc flow_corners flow_scenes
     set ::clock_tree_built 1
     read_sdc -mode func $func_sdc
-    read_sdc -mode shift $shift_sdc
+    set_mode shift
+    set flow_scenes $flow_corners
     foreach corner $flow_corners {
-        define_scene shift_$corner -mode shift -liberty [kit_liberty $corner]
+        set libraries [kit_liberty $corner]
+        if {[info exists ::macro_liberty($corner)]} {
+            lappend libraries {*}$::macro_liberty($corner)
+        }
+        define_scene shift_$corner -mode shift -liberty $libraries
+        lappend flow_scenes shift_$corner
     }
-    foreach mode {shift func} {
-        set_mode $mode
-        set_propagated_clock [all_clocks]
-    }
+    read_sdc -mode shift $shift_sdc
+    set_propagated_clock [all_clocks]
+    set_mode func
+    set_propagated_clock [all_clocks]
 }
 
 # Print and save the figures of a stage
@@ -72,9 +81,9 @@ proc stage_report {stage clocks} {
     lappend lines [format "setup_tns_ps %.1f" [total_negative_slack -max]]
     lappend lines [format "hold_wns_ps %.1f" [worst_slack -min]]
     lappend lines [format "hold_tns_ps %.1f" [total_negative_slack -min]]
-    foreach name [concat $::flow_corners [lmap corner $::flow_corners { string cat shift_ $corner }]] {
-        if {[catch {worst_slack -max -scene $name} setup]} continue
-        lappend lines [format "setup_wns_%s_ps %.1f" $name $setup]
+    set scenes [expr {[info exists ::flow_scenes] ? $::flow_scenes : $::flow_corners}]
+    foreach name $scenes {
+        lappend lines [format "setup_wns_%s_ps %.1f" $name [worst_slack -max -scene $name]]
         lappend lines [format "hold_wns_%s_ps %.1f" $name [worst_slack -min -scene $name]]
     }
     foreach clock $clocks {
@@ -94,13 +103,12 @@ proc stage_report {stage clocks} {
 }
 
 # Extract the routed wires and time on them
-# The timer takes the extraction through a SPEF file, once for each corner.
+# The kit has one set of extraction rules, so the timer takes the same SPEF
+# file for every scene of both modes.
 proc extract_wires {spef_file} {
     extract_parasitics -ext_model_file $::kit_rcx_rules
     write_spef $spef_file
-    foreach corner $::flow_corners {
-        read_spef -corner $corner $spef_file
-    }
+    read_spef $spef_file
     puts "extract: wrote $spef_file"
 }
 

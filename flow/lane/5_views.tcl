@@ -26,6 +26,8 @@ set ::clock_tree_built [expr {$view_stage ne "placed"}]
 read_sdc $views_sdc
 if {$view_stage eq "routed"} {
     extract_parasitics -ext_model_file $kit_rcx_rules
+    write_spef $views_dir/$design.$flow_corner.spef
+    read_spef $views_dir/$design.$flow_corner.spef
 } else {
     estimate_parasitics -placement
 }

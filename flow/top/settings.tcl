@@ -41,3 +41,20 @@ set place_seed 1
 
 # Routing
 set route_layers M2-M7
+
+# Clock tree
+# Trunks run on M5 to M7, which pass over the lanes and the SRAMs, and LVT
+# buffers drive every level, as in the lanes.
+set clock_trunk_layers M5-M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set adc_clock_buffer BUFx6f_ASAP7_75t_L
+
+# Timing repair
+set repair_corners {slow fast}
+set hold_margin 10
+
+# Routing
+set route_threads 8

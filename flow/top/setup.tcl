@@ -61,3 +61,21 @@ proc save_stage {name} {
     write_def $build_dir/$name.def
     puts "top: saved $build_dir/$name.odb and $name.def"
 }
+
+# Read the functional and the shift constraints as two modes
+# The shift scenes name the SRAM and lane views as well as the cells, because
+# every macro must have a library in each scene.
+proc read_top_modes {} {
+    global func_sdc shift_sdc flow_corners sram_libs lane_views
+    set ::clock_tree_built 1
+    read_sdc -mode func $func_sdc
+    read_sdc -mode shift $shift_sdc
+    foreach corner $flow_corners {
+        set libraries [concat [kit_liberty $corner] $sram_libs [list $lane_views/rxfe_lane_$corner.lib]]
+        define_scene shift_$corner -mode shift -liberty $libraries
+    }
+    foreach mode {shift func} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+}

@@ -4,7 +4,7 @@
 import sys
 
 # Write a DEF of twenty cells
-# Four of them are hold buffers, about a fifth of the area, and half of the
+# Four of them are hold buffers, nearly a quarter of the area, and half of the
 # cells are SLVT.
 lines = [
     "VERSION 5.8 ;",

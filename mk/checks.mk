@@ -1,0 +1,185 @@
+# Project checks beyond sign-off
+
+CHECKS := $(BUILD)/checks
+CHECK_PYTHON := python3
+STA := sta -no_splash
+VERILATOR := verilator
+CELL_MODELS := $(CHECKS)/cells/cells.v
+MACRO_MODELS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_64x64.v
+MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+LANE_VIEW_LEF := $(LANE)/views/rxfe_lane.lef
+LANE_VIEW_LIB := $(LANE)/views/rxfe_lane_slow.lib
+CHECK_SIM := $(call SIM_CHECK,{files},{top})
+
+# Layouts that the checks read
+# Each can be pointed at another stage's output on make's command line.
+LANE_PLACED_NETLIST ?= $(LANE)/place.v
+TOP_PLACED_NETLIST ?= $(TOP)/place.v
+LANE_FLOORPLAN_DEF ?= $(LANE)/1_floorplan.def
+TOP_FLOORPLAN_DEF ?= $(TOP)/1_floorplan.def
+LANE_CELLS_DEF ?= $(LANE)/final.def
+TOP_CELLS_DEF ?= $(TOP)/final.def
+LANE_FINAL_DEF ?= $(LANE)/final.def
+LANE_FINAL_SPEF ?= $(LANE)/final.spef
+LANE_FINAL_NETLIST ?= $(LANE)/final.v
+TOP_FINAL_DEF ?= $(TOP)/final.def
+TOP_FINAL_SPEF ?= $(TOP)/final.spef
+TOP_FINAL_NETLIST ?= $(TOP)/final.v
+LANE_SIGNOFF_REPORT ?= $(BUILD)/signoff/rxfe_lane/report.json
+TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/rxfe_top/report.json
+SKEW_SCHEDULE ?=
+TOP_WORKLOAD ?= +test=workload +seed=1
+
+.PHONY: checks checks-now checks-routed checks-selftest check-cells \
+	check-scan-lane check-scan-top check-reset-rtl check-reset-netlist \
+	check-floorplan check-hold-slvt-lane check-hold-slvt-top check-clock-lane check-clock-top \
+	check-power check-flat-timing check-flat-ir
+
+# Every check, and those that the placed layouts allow
+checks: checks-now checks-routed
+checks-now: check-scan-lane check-scan-top check-reset-rtl check-reset-netlist check-floorplan
+checks-routed: check-hold-slvt-lane check-hold-slvt-top check-clock-lane check-clock-top \
+	check-power check-flat-timing check-flat-ir
+
+# Cell models from the kit's Liberty
+check-cells: $(CELL_MODELS)
+$(CELL_MODELS): scripts/checks/cell_models.py
+	$(CHECK_PYTHON) scripts/checks/cell_models.py --output $@
+
+# Scan shift through every chain
+check-scan-lane: $(CELL_MODELS)
+	$(CHECK_PYTHON) scripts/checks/scan_shift.py --level lane --netlist $(LANE_PLACED_NETLIST) --top rxfe_lane \
+		--cells $(CELL_MODELS) --work $(CHECKS)/scan_shift/lane --simulator '$(CHECK_SIM)'
+
+# The top's chains 8 to 39 run through the lanes' own netlists
+check-scan-top: $(CELL_MODELS)
+	$(CHECK_PYTHON) scripts/checks/scan_shift.py --level top --netlist $(TOP_PLACED_NETLIST) --top rxfe_top --chains 40 \
+		--cells $(CELL_MODELS) --models $(MACRO_MODELS) --block rxfe_lane=$(LANE_PLACED_NETLIST) \
+		--work $(CHECKS)/scan_shift/top --simulator '$(CHECK_SIM)'
+
+# Control outputs after reset, on the RTL and the synthesized netlists
+check-reset-rtl: $(CELL_MODELS)
+	$(CHECK_PYTHON) scripts/checks/reset_unknowns.py --level lane-rtl --bench scripts/checks/reset_lane_bench.sv \
+		--top reset_lane_bench --sources $(call json_files,designs/rxfe_lane.json) --cells $(CELL_MODELS) \
+		--work $(CHECKS)/reset_unknowns/lane_rtl --simulator '$(CHECK_SIM)'
+	$(CHECK_PYTHON) scripts/checks/reset_unknowns.py --level top-rtl --bench scripts/checks/reset_top_bench.sv \
+		--top reset_top_bench --sources $(call json_files,designs/rxfe_top.json) $(MACRO_MODELS) --cells $(CELL_MODELS) \
+		--work $(CHECKS)/reset_unknowns/top_rtl --simulator '$(CHECK_SIM)'
+
+check-reset-netlist: $(CELL_MODELS)
+	$(CHECK_PYTHON) scripts/checks/reset_unknowns.py --level lane-netlist --bench scripts/checks/reset_lane_bench.sv \
+		--top reset_lane_bench --sources $(BUILD)/synth/rxfe_lane.v --cells $(CELL_MODELS) \
+		--work $(CHECKS)/reset_unknowns/lane_netlist --simulator '$(CHECK_SIM)'
+	$(CHECK_PYTHON) scripts/checks/reset_unknowns.py --level top-netlist --bench scripts/checks/reset_top_bench.sv \
+		--top reset_top_bench --sources $(BUILD)/synth/rxfe_top.v $(BUILD)/synth/rxfe_lane.v $(MACRO_MODELS) \
+		--cells $(CELL_MODELS) --work $(CHECKS)/reset_unknowns/top_netlist --simulator '$(CHECK_SIM)'
+
+# Starting utilization and plain channels
+check-floorplan:
+	CHECK_LEVEL=lane CHECK_DEF=$(LANE_FLOORPLAN_DEF) $(OPENROAD) -exit scripts/checks/floorplan_targets.tcl 2>&1 \
+		| grep -E '^(PASS|FAIL|floorplan_targets)'
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_FLOORPLAN_DEF) LANE_LEF=$(LANE_VIEW_LEF) \
+		$(OPENROAD) -exit scripts/checks/floorplan_targets.tcl 2>&1 | grep -E '^(PASS|FAIL|floorplan_targets)'
+
+# Hold buffer area and SLVT share of each level
+check-hold-slvt-lane:
+	CHECK_LEVEL=lane CHECK_DEF=$(LANE_CELLS_DEF) $(OPENROAD) -exit scripts/checks/hold_slvt.tcl 2>&1 \
+		| grep -E '^(PASS|FAIL|hold_slvt)'
+
+check-hold-slvt-top:
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_CELLS_DEF) LANE_LEF=$(LANE_VIEW_LEF) $(OPENROAD) -exit scripts/checks/hold_slvt.tcl 2>&1 \
+		| grep -E '^(PASS|FAIL|hold_slvt)'
+
+# Clock insertion and skew
+# The lane's run writes its arrivals, which the top's run adds to its own.
+check-clock-lane:
+	CHECK_LEVEL=lane CHECK_DEF=$(LANE_FINAL_DEF) CHECK_SPEF=$(LANE_FINAL_SPEF) CHECK_SDC=$(LANE_SDC) \
+		CHECK_FIGURES=$(CHECKS)/clock_tree/lane_arrivals.txt SKEW_SCHEDULE=$(SKEW_SCHEDULE) \
+		$(OPENROAD) -exit scripts/checks/clock_tree.tcl 2>&1 | grep -E '^(PASS|FAIL|clock_tree)'
+
+check-clock-top: check-clock-lane
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_FINAL_DEF) CHECK_SPEF=$(TOP_FINAL_SPEF) CHECK_SDC=$(TOP_SDC) \
+		LANE_LEF=$(LANE_VIEW_LEF) LANE_LIB=$(LANE_VIEW_LIB) \
+		CHECK_FIGURES=$(CHECKS)/clock_tree/lane_arrivals.txt SKEW_SCHEDULE=$(SKEW_SCHEDULE) \
+		$(OPENROAD) -exit scripts/checks/clock_tree.tcl 2>&1 | grep -E '^(PASS|FAIL|clock_tree)'
+
+# Idle against full-load power, from the top's workload on the final netlists
+check-power: $(CELL_MODELS)
+	$(CHECK_PYTHON) scripts/checks/idle_power.py --level top --bench-top rxfe_top_tb \
+		--sources $(CELL_MODELS) $(MACRO_MODELS) $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) tb/rxfe_top_tb.sv \
+		--plusargs '$(TOP_WORKLOAD)' --design rxfe_top --netlists $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
+		--libs $(MACRO_LIBS) --spef $(TOP_FINAL_SPEF) $(foreach index,0 1 2 3,u_lane$(index)=$(LANE_FINAL_SPEF)) \
+		--scope TOP/rxfe_top_tb/dut --work $(CHECKS)/idle_power/top --verilator '$(VERILATOR)' --timer '$(STA)'
+
+# Flat timing in both modes at both corners
+# Every session runs even when one fails, and the target fails at the end.
+check-flat-timing:
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/rxfe_top.$$mode.sdc \
+			FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
+			FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_LANE_SPEF=$(LANE_FINAL_SPEF) \
+			$(STA) -exit scripts/checks/flat_timing.tcl > $(CHECKS)/flat_timing_$${mode}_$${corner}.log 2>&1 || failed=1; \
+			grep -E '^(PASS|FAIL|flat_timing)' $(CHECKS)/flat_timing_$${mode}_$${corner}.log; \
+		done; \
+	done; \
+	exit $$failed
+
+# Sum of both levels' static IR drop
+check-flat-ir:
+	$(CHECK_PYTHON) scripts/checks/flat_ir.py --lane $(LANE_SIGNOFF_REPORT) --top $(TOP_SIGNOFF_REPORT)
+
+# Each check on its bad input
+# A check passes this test only when it exits with 1, a judged failure, and
+# names the item that the case breaks.
+# $(call expect_failure,NAME,PATTERN,COMMAND)
+define expect_failure
+	@echo "checks-selftest: $(1)"
+	@status=0; $(3) > $(CHECKS)/cases/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+		tail -n 15 $(CHECKS)/cases/$(1).log; \
+		echo "checks-selftest: $(1) exited with $$status on its bad input, 1 expected"; exit 1; \
+	fi; \
+	if ! grep -q -E '$(2)' $(CHECKS)/cases/$(1).log; then \
+		echo "checks-selftest: $(1) failed, but not on '$(2)'"; exit 1; \
+	fi; \
+	grep -E '^FAIL' $(CHECKS)/cases/$(1).log | head -n 3
+endef
+
+checks-selftest: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/cases
+	$(CHECK_PYTHON) tests/cases/scan_shift/make_case.py $(CHECKS)/cases/scan_case.v
+	$(call expect_failure,scan_shift,^FAIL case chain 2:,\
+		$(CHECK_PYTHON) scripts/checks/scan_shift.py --level case --netlist $(CHECKS)/cases/scan_case.v --top scan_case \
+		--cells $(CELL_MODELS) --work $(CHECKS)/cases/scan_shift --simulator '$(CHECK_SIM)')
+	$(call expect_failure,reset_unknowns,^FAIL case smp_valid:,\
+		$(CHECK_PYTHON) scripts/checks/reset_unknowns.py --level case --bench scripts/checks/reset_lane_bench.sv \
+		--top reset_lane_bench --sources tests/cases/reset_unknowns/lane_without_reset.v --cells $(CELL_MODELS) \
+		--work $(CHECKS)/cases/reset_unknowns --simulator '$(CHECK_SIM)')
+	$(CHECK_PYTHON) tests/cases/clock_tree/make_case.py $(CHECKS)/cases/clock_case.def
+	$(call expect_failure,clock_tree,^FAIL lane core_clk skew:,\
+		CHECK_LEVEL=lane CHECK_DEF=$(CHECKS)/cases/clock_case.def CHECK_SDC=tests/cases/clock_tree/case.sdc \
+		CHECK_FIGURES=$(CHECKS)/cases/clock_arrivals.txt $(OPENROAD) -exit scripts/checks/clock_tree.tcl)
+	$(CHECK_PYTHON) tests/cases/hold_slvt/make_case.py $(CHECKS)/cases/hold_case.def
+	$(call expect_failure,hold_slvt,^FAIL case hold buffer area:,\
+		CHECK_LEVEL=case CHECK_DEF=$(CHECKS)/cases/hold_case.def $(OPENROAD) -exit scripts/checks/hold_slvt.tcl)
+	@grep -q '^FAIL case SLVT cells' $(CHECKS)/cases/hold_slvt.log || { echo "checks-selftest: hold_slvt passed the SLVT share"; exit 1; }
+	$(CHECK_PYTHON) tests/cases/floorplan_targets/make_case.py $(CHECKS)/cases/floorplan_case.def
+	$(call expect_failure,floorplan_targets,^FAIL top plain channels:,\
+		CHECK_LEVEL=top CHECK_DEF=$(CHECKS)/cases/floorplan_case.def $(OPENROAD) -exit scripts/checks/floorplan_targets.tcl)
+	@grep -q '^FAIL top starting utilization' $(CHECKS)/cases/floorplan_targets.log || { echo "checks-selftest: floorplan_targets passed the utilization"; exit 1; }
+	$(call expect_failure,idle_power,^FAIL case idle power:,\
+		$(CHECK_PYTHON) scripts/checks/idle_power.py --level case --bench-top power_case_bench \
+		--sources $(CELL_MODELS) tests/cases/idle_power/power_case.v tests/cases/idle_power/power_case_bench.sv \
+		--design power_case --netlists tests/cases/idle_power/power_case.v --sdc tests/cases/idle_power/case.sdc \
+		--scope TOP/power_case_bench/dut --work $(CHECKS)/cases/idle_power --verilator '$(VERILATOR)' --timer '$(STA)')
+	$(CHECK_PYTHON) tests/cases/flat_timing/make_case.py $(CHECKS)/cases/flat_timing
+	$(call expect_failure,flat_timing,^FAIL func slow setup:,\
+		FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_timing/case.sdc FLAT_ESTIMATE=1 \
+		FLAT_TOP_NETLIST=$(CHECKS)/cases/flat_timing/top.v FLAT_LANE_NETLIST=$(CHECKS)/cases/flat_timing/lane.v \
+		$(STA) -exit scripts/checks/flat_timing.tcl)
+	$(call expect_failure,flat_ir,^FAIL flat static IR drop:,\
+		$(CHECK_PYTHON) scripts/checks/flat_ir.py --lane tests/cases/flat_ir/lane_report.json --top tests/cases/flat_ir/top_report.json)
+	@echo "checks-selftest: every check failed on its bad input, as it must"

@@ -1,0 +1,88 @@
+# Flat timing across the levels
+
+set check_name flat_timing
+source flow/common/kit.tcl
+source scripts/checks/read_layout.tcl
+
+foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_TOP_NETLIST FLAT_LANE_NETLIST} {
+    if {![info exists ::env($name)]} { check_stop "$name is not set" }
+}
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+if {$corner ni {slow fast}} { check_stop "FLAT_CORNER must be slow or fast" }
+check_say "$mode mode at the $corner corner, top and lanes in one netlist"
+
+# Read one corner
+# A session holds one corner only, so that no clock takes another corner's
+# latency.
+set kit_vts {RVT LVT SLVT}
+foreach file [kit_liberty $corner] { read_liberty $file }
+foreach name {fakeram_256x64 fakeregfile_64x64} { read_liberty $kit_lib_dir/$name.lib }
+
+# Link the top over the lane's netlist
+foreach file [list $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_NETLIST)] {
+    check_input $file
+    if {[catch {read_verilog $file} message]} { check_stop "netlist unreadable: $message" }
+}
+if {[catch {link_design rxfe_top} message]} { check_stop "link failed: $message" }
+set lanes [lsort [lmap cell [get_cells u_lane*] { get_full_name $cell }]]
+if {[llength $lanes] != 4} { check_stop "the top holds [llength $lanes] lanes, 4 expected" }
+
+# Read the constraints with the clock trees built
+check_input $::env(FLAT_SDC)
+set ::clock_tree_built 1
+if {[catch {read_sdc $::env(FLAT_SDC)} message]} { check_stop "SDC unreadable: $message" }
+set_propagated_clock [all_clocks]
+
+# Repeat the lane's own crossings in each copy
+# The top's SDC sees each lane only at its pins. The crossings inside a lane
+# take the bounds that the lane's SDC gives them, here on that lane's own
+# converter clock, because a flat run has no lane-level clock of that name.
+if {$mode eq "func"} {
+    set core_period [get_property [get_clocks core_clk] period]
+    foreach lane $lanes {
+        set index [string index $lane end]
+        set converter [get_clocks adc_clk$index]
+        set sync_inputs [get_pins "$lane/u_fifo.u_pointer_sync.stage1*/D $lane/u_fifo.u_live_sync.stage1*/D"]
+        set fifo_entries [get_cells $lane/u_fifo.entry*]
+        if {[llength $sync_inputs] == 0 || [llength $fifo_entries] == 0} {
+            check_stop "$lane has no converter synchronizer or FIFO entry of the expected names"
+        }
+        set_max_delay $core_period -ignore_clock_latency -from $converter -to $sync_inputs
+        set_false_path -hold -from $converter -to $sync_inputs
+        set_max_delay $core_period -ignore_clock_latency -from $fifo_entries -to [get_clocks core_clk]
+        set_false_path -hold -from $fifo_entries -to [get_clocks core_clk]
+    }
+    check_say "applied the lane crossings to [llength $lanes] lanes"
+}
+
+# Read the parasitics of each level
+if {[info exists ::env(FLAT_TOP_SPEF)] && [info exists ::env(FLAT_LANE_SPEF)]} {
+    check_input $::env(FLAT_TOP_SPEF)
+    check_input $::env(FLAT_LANE_SPEF)
+    if {[catch {read_spef $::env(FLAT_TOP_SPEF)} message]} { check_stop "top SPEF unreadable: $message" }
+    foreach lane $lanes {
+        check_say "reading the lane's parasitics for $lane"
+        if {[catch {read_spef -path $lane $::env(FLAT_LANE_SPEF)} message]} {
+            check_stop "lane SPEF unreadable for $lane: $message"
+        }
+    }
+} elseif {[info exists ::env(FLAT_ESTIMATE)]} {
+    check_item "parasitics" 0 "none read, so every wire counts as ideal" "both levels' SPEF"
+} else {
+    check_stop "FLAT_TOP_SPEF and FLAT_LANE_SPEF are not set"
+}
+
+# Judge setup and hold
+# Each check prints its worst path's end, so a miss can be told apart as the
+# top's, a lane's or a crossing of the boundary.
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+foreach {kind limit_sense} {max setup min hold} {
+    set slack [worst_slack -$kind]
+    if {![string is double -strict $slack]} { check_stop "no $limit_sense slack" }
+    set tns [total_negative_slack -$kind]
+    check_item "$mode $corner $limit_sense" [expr {$slack >= 0}] \
+        [format "worst slack %.1f ps, total negative %.1f ps" $slack $tns] "0 ps"
+}
+check_finish
