@@ -45,3 +45,6 @@ picture-route-lane: $(LANE)/route_picture.stamp
 $(LANE)/route_picture.stamp: $(LANE)/8_eco.stamp FORCE
 	$(call stage,picture-route-lane,$@,flow/common/picture.tcl $<,$(LANE)/route.png,\
 		PICTURE_VIEW=route PICTURE_DEF=$(LANE)/final.def PICTURE_IMAGE=$(LANE)/route.png $(OPENROAD) -exit flow/common/picture.tcl,$(LANE)/logs/route_picture.log)
+
+# Hand-off views come from the last routed database
+LANE_VIEWS_FROM := 8_eco

@@ -1,4 +1,5 @@
-# Top level: floorplan, grid, placement, pictures and the layout check
+# Top level: floorplan, grid, placement, clock trees, routing, GDS, pictures
+# and the layout check
 
 TOP := $(BUILD)/top
 TOP_SETTINGS := flow/top/settings.tcl flow/top/setup.tcl $(COMMON_TCL)
@@ -10,6 +11,7 @@ TOP_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(TOP_LANE_VIEWS)/rxfe_lane.lef
 
 .PHONY: top floorplan-top pdn-top place-top pictures-top check-layout check-layout-test clean-top
+.PHONY: cts-top route-top finish-top eco-top gds-top picture-route-top
 
 top: place-top pictures-top
 
@@ -34,6 +36,51 @@ $(TOP)/pictures.stamp: $(TOP)/3_place.stamp FORCE
 		PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(TOP)/2_pdn.def PICTURE_IMAGE=$(TOP)/floorplan.png $(OPENROAD) -exit flow/common/picture.tcl,$(TOP)/logs/floorplan_picture.log)
 	$(call stage,pictures-top placement,$@,flow/common/picture.tcl $<,$(TOP)/placement.png,\
 		PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_VIEW=placement PICTURE_DEF=$(TOP)/place.def PICTURE_IMAGE=$(TOP)/placement.png $(OPENROAD) -exit flow/common/picture.tcl,$(TOP)/logs/placement_picture.log)
+
+# Clock trees, routing, fill and the timing ECO
+# Each stage reads the database of the one before it. Routing and the ECO run
+# with the router's thread count pinned.
+TOP_ROUTE_INPUTS := $(TOP_SETTINGS) $(TOP_SDC) constraints/rxfe_top.shift.sdc $(TOP_LANE_FILES) \
+	$(TOP_LANE_VIEWS)/rxfe_lane_fast.lib $(wildcard tools/hooks/top/*.tcl)
+
+cts-top: $(TOP)/4_cts.stamp
+$(TOP)/4_cts.stamp: $(TOP)/3_place.stamp FORCE
+	$(call stage,cts-top,$@,flow/top/4_cts.tcl $(TOP_ROUTE_INPUTS) $<,$(TOP)/4_cts.odb,\
+		$(TOP_ENV) $(PNR) -exit flow/top/4_cts.tcl,$(TOP)/logs/4_cts.log)
+
+route-top: $(TOP)/5_route.stamp
+$(TOP)/5_route.stamp: $(TOP)/4_cts.stamp FORCE
+	$(call stage,route-top,$@,flow/top/5_route.tcl $(TOP_ROUTE_INPUTS) $<,$(TOP)/5_route.odb,\
+		$(TOP_ENV) $(PNR_ROUTE) -exit flow/top/5_route.tcl,$(TOP)/logs/5_route.log)
+
+finish-top: $(TOP)/6_finish.stamp
+$(TOP)/6_finish.stamp: $(TOP)/5_route.stamp FORCE
+	$(call stage,finish-top,$@,flow/top/6_finish.tcl $(TOP_ROUTE_INPUTS) $<,$(TOP)/6_finish.odb,\
+		$(TOP_ENV) $(PNR) -exit flow/top/6_finish.tcl,$(TOP)/logs/6_finish.log)
+
+# The ECO writes final.def, final.v and final.spef again, or leaves the
+# finished layout as it is when nothing fails
+eco-top: $(TOP)/7_eco.stamp
+$(TOP)/7_eco.stamp: $(TOP)/6_finish.stamp FORCE
+	$(call stage,eco-top,$@,flow/top/7_eco.tcl $(TOP_ROUTE_INPUTS) $<,$(TOP)/7_eco.odb,\
+		$(TOP_ENV) $(PNR_ROUTE) -exit flow/top/7_eco.tcl,$(TOP)/logs/7_eco.log)
+
+# GDS of the routed top
+# The lane's GDS fills its cell, and the SRAMs have no layout in the kit, so
+# their cells stay empty.
+TOP_MACRO_LEFS := $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeregfile_64x64.lef $(TOP_LANE_VIEWS)/rxfe_lane.lef
+gds-top: $(TOP)/final_gds.stamp
+$(TOP)/final_gds.stamp: $(TOP)/7_eco.stamp $(LANE)/final_gds.stamp FORCE
+	$(call stage,gds-top,$@,flow/common/gds_merge.py $(TOP)/7_eco.stamp $(LANE)/final.gds,$(TOP)/final.gds,\
+		$(PYTHON) flow/common/gds_merge.py --def $(TOP)/final.def --tech $(KIT_LYT) --tech-lef $(KIT_TECH_LEF) \
+		--lef $(KIT_CELL_LEFS) $(TOP_MACRO_LEFS) --gds $(KIT_CELL_GDS) $(LANE)/final.gds \
+		--allow-empty 'fake.*' --output $(TOP)/final.gds,$(TOP)/logs/gds.log)
+
+picture-route-top: $(TOP)/route_picture.stamp
+$(TOP)/route_picture.stamp: $(TOP)/7_eco.stamp FORCE
+	$(call stage,picture-route-top,$@,flow/common/picture.tcl $<,$(TOP)/route.png,\
+		PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_VIEW=route PICTURE_DEF=$(TOP)/final.def PICTURE_IMAGE=$(TOP)/route.png \
+		$(OPENROAD) -exit flow/common/picture.tcl,$(TOP)/logs/route_picture.log)
 
 # Layout check of both placed levels
 check-layout: place-lane place-top

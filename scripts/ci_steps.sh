@@ -44,6 +44,10 @@ step top_early signoff run signoff/rxfe_top.toml --early build/top/place.def --o
 step layout_check make check-layout
 step layout_check_fails_on_bad_input make check-layout-test
 
+# Run the project's own checks and show that each fails on its bad input
+step own_checks make checks-now
+step own_checks_fail_on_bad_inputs make checks-selftest
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
