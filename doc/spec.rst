@@ -339,7 +339,14 @@ Clocks
      - top port, shift mode only
 
 At each level a ``clk_mux`` at the root of every functional clock selects
-``scan_clk`` while ``scan_mode`` is high. The top clock unit holds one
+``scan_clk`` while ``scan_mode`` is high.
+
+Insertion delay is counted at the slow corner to every register's clock pin,
+through the lane's own tree. For ``core_clk`` it starts at the top's port
+(limit 650 ps). For ``cfg_clk`` it starts at the divider's output, where the
+clock is defined (limit 450 ps), because the path from the ``core_clk`` port
+to the divider is part of ``core_clk``'s tree. For each ``adc_clk`` it starts
+at the top's converter pin (limit 380 ps). The top clock unit holds one
 ``core_clk`` gate and one ``cfg_clk`` gate per lane and one ``core_clk`` gate
 for the frame buffer. Their enables sit in flops that ``core_rst_n`` resets.
 
