@@ -9,7 +9,6 @@ set flow_corners $repair_corners
 source flow/common/libraries.tcl
 read_sdc $func_sdc
 set_dont_use $kit_dont_use
-set block [ord::get_db_block]
 
 # Tool settings of this stage
 set cts_extra_args {}
@@ -19,11 +18,12 @@ run_hook cts
 # Each functional clock enters through its root mux, whose output feeds every
 # register of that clock. The tree builder starts from the clock ports and
 # balances the eight row clock gates of the filter against the free branches.
-# The muxes stay as they are, because a copy would put its own buffers on the
-# way from scan_clk.
+# The muxes take the clock buffers' LVT and are then kept from the builder,
+# because a copy of one would put its own buffers on the way from scan_clk.
 foreach clock {core_clk cfg_clk adc_clk} {
     set mux_pins [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"]
     set mux [get_cells -of_objects $mux_pins]
+    replace_cell $mux [string map {_R _L} [get_property $mux ref_name]]
     set_dont_touch $mux
     set sinks [llength [all_registers -clock $clock -clock_pins]]
     puts "cts: $clock enters at [get_full_name $mux], $sinks register clock pins"

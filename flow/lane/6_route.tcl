@@ -9,7 +9,6 @@ set flow_corners $repair_corners
 source flow/common/libraries.tcl
 read_modes
 set_dont_use $kit_dont_use
-set block [ord::get_db_block]
 
 # Tool settings of this stage
 run_hook route
@@ -50,10 +49,11 @@ stage_report 6_groute {core_clk cfg_clk adc_clk}
 write_db $build_dir/6_groute.odb
 puts "route: wrote $build_dir/6_groute.odb"
 
-# Stop before a long detailed route that cannot close
-# A setup miss beyond a twentieth of the core period at global route has
-# never been mended by the repairs that follow.
-set wns_floor [expr {-0.05 * 740.7}]
+# Stop before a detailed route that cannot close
+# Repairs on extracted wires recover only a few picoseconds, so detailed
+# routing starts only when setup misses by less than a twentieth of the core
+# period at global route.
+set wns_floor [expr {-0.05 * [get_property [get_clocks core_clk] period]}]
 set wns [worst_slack -max]
 if {$wns < $wns_floor} {
     error [format "route: setup WNS %.1f ps at global route is below %.1f ps" $wns $wns_floor]
@@ -69,12 +69,9 @@ detailed_route -output_drc $build_dir/reports/6_route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 
 # Count the router's markers
-set markers 0
-if {[file exists $build_dir/reports/6_route_drc.rpt]} {
-    set report [open $build_dir/reports/6_route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-}
+set report [open $build_dir/reports/6_route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
 puts "route: $markers router DRC violations"
 
 # Save before extraction, which drops the router's patches

@@ -121,12 +121,9 @@ puts "eco: detailed route"
 detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_end_iter 64 -verbose 1
-set markers 0
-if {[file exists $build_dir/reports/8_eco_drc.rpt]} {
-    set report [open $build_dir/reports/8_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-}
+set report [open $build_dir/reports/8_eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
 puts "eco: $markers router DRC violations"
 if {$markers > 0} {
     error "eco: $markers router DRC violations left"

@@ -12,7 +12,7 @@ set top_clocks {core_clk cfg_clk}
 
 # Tool settings of this stage
 set cts_extra_args {}
-run_hook cts
+run_hook top/cts
 
 # Strengthen the root cells
 # cfg_clk counts its insertion delay from the core_clk port, through the
@@ -94,9 +94,26 @@ $divider_clock connect $root_net
 set_dont_touch [get_cells $divider_name]
 puts "cts: divider clocked from [$root_net getName]"
 
+# Give the divider's scan successor a net of its own
+# The divider's output net belongs to the clock network, where repairs add no
+# cell, and the next flop on its chain is clocked some 350 ps later. A buffer
+# of its own on that link lets hold repair pad it.
+set divider_output [[$divider findITerm QN] getNet]
+foreach load [$divider_output getITerms] {
+    if {[[$load getMTerm] getName] ne "SI"} continue
+    set successor [string map {[ \\[ ] \\]} [[$load getInst] getName]]
+    insert_buffer -load_pins [get_pins $successor/SI] -buffer_cell $kit_hold_buffer \
+        -buffer_name hold_divider_scan -net_name divider_scan
+    puts "cts: scan link from the divider to [[$load getInst] getName] split"
+}
+
 # Hang the SRAMs on the register tree
-# Each SRAM clock pin joins the leaf net, among those of the registers that
-# shared its net before the tree, whose driver is nearest to the pin.
+# Each SRAM clock pin weighs as much as some 40 register clock pins, so it
+# gets a buffer of its own. That buffer copies the leaf buffer, among those
+# of the registers that shared the SRAM's net before the tree, that stands
+# nearest to the pin, and it hangs on the same parent net, so the SRAM is
+# clocked with the registers around it.
+set sram_index 0
 foreach entry $sram_clock_pins {
     lassign $entry iterm registers
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -112,42 +129,33 @@ foreach entry $sram_clock_pins {
             lassign [[$driver getInst] getLocation] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
+                set best [$driver getInst]
                 set best_distance $distance
             }
         }
     }
     if {$best eq ""} {
-        error "cts: no leaf net found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        error "cts: no leaf buffer found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    $iterm connect $best
-    puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    set parent [[lindex [lmap input [$best getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }] 0] getNet]
+    $iterm connect $parent
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [[$best getMaster] getName] \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index]
+    incr sram_index
+    puts [format "cts: %s beside %s, on %s" $pin_name [$best getName] [$parent getName]]
 }
-
-# Buffer the converter clocks
-# Each adc_clk port runs straight into its lane and gets no tree. The lanes
-# leave no rows by their pins, so the buffer stands in the first row above
-# its lane, next to the converter data's port buffers.
-foreach lane {0 1 2 3} {
-    set port_box [[lindex [[$block findBTerm adc_clk$lane] getBPins] 0] getBBox]
-    set lane_box [[$block findInst u_lane$lane] getBBox]
-    set x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-    set y [expr {[$lane_box yMax] / double($dbu) + 1.0}]
-    insert_buffer -net [get_nets adc_clk$lane] -buffer_cell $adc_clock_buffer -location [list $x $y] \
-        -buffer_name adc_clk${lane}_buf -net_name adc_clk${lane}_buffered
-}
-puts "cts: converter clocks buffered"
 
 # Time with the trees
-read_top_modes
+read_modes
 estimate_parasitics -placement
 report_cts -out_file $build_dir/reports/4_cts_tree.rpt
 stage_report 4_cts_tree $top_clocks
 
 # Repair limits, setup and hold
 puts "cts: repairing limits"
-repair_design
+repair_design {*}$limit_margins
 puts "cts: repairing setup and hold"
 repair_timing -setup -hold -hold_margin $hold_margin
 

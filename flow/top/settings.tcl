@@ -53,8 +53,11 @@ set clock_cluster_diameter 40
 set adc_clock_buffer BUFx6f_ASAP7_75t_L
 
 # Timing repair
+# Slew and load keep a tenth of their limits in hand, because sign-off's
+# extraction read a few pins just over the lanes' 320 ps input limit.
 set repair_corners {slow fast}
 set hold_margin 10
+set limit_margins {-slew_margin 10 -cap_margin 10}
 
 # Routing
 set route_threads 8

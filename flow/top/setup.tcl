@@ -18,7 +18,8 @@ set sram_libs [lmap name $sram_masters { string cat $kit_lib_dir/ $name .lib }]
 # Read libraries
 # Standard cells come first, because the first Liberty sets the units (ps, fF).
 # With flow_corners set, every corner is read as a named corner, the SRAMs'
-# single typical view included.
+# single typical view included. The macro views of each corner are kept for
+# the shift mode's scenes.
 proc read_top_libraries {} {
     global sram_libs lane_views
     uplevel #0 source flow/common/libraries.tcl
@@ -26,6 +27,7 @@ proc read_top_libraries {} {
         set lane_lib $lane_views/rxfe_lane_$corner.lib
         if {![file exists $lane_lib]} { error "top: $lane_lib is missing" }
         set files [concat $sram_libs [list $lane_lib]]
+        set ::macro_liberty($corner) $files
         foreach file $files {
             if {[llength $::flow_corners] > 1} {
                 read_liberty -corner $corner $file
@@ -60,22 +62,4 @@ proc save_stage {name} {
     write_db $build_dir/$name.odb
     write_def $build_dir/$name.def
     puts "top: saved $build_dir/$name.odb and $name.def"
-}
-
-# Read the functional and the shift constraints as two modes
-# The shift scenes name the SRAM and lane views as well as the cells, because
-# every macro must have a library in each scene.
-proc read_top_modes {} {
-    global func_sdc shift_sdc flow_corners sram_libs lane_views
-    set ::clock_tree_built 1
-    read_sdc -mode func $func_sdc
-    read_sdc -mode shift $shift_sdc
-    foreach corner $flow_corners {
-        set libraries [concat [kit_liberty $corner] $sram_libs [list $lane_views/rxfe_lane_$corner.lib]]
-        define_scene shift_$corner -mode shift -liberty $libraries
-    }
-    foreach mode {shift func} {
-        set_mode $mode
-        set_propagated_clock [all_clocks]
-    }
 }

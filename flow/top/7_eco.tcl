@@ -1,0 +1,141 @@
+# Top timing ECO
+
+source flow/top/setup.tcl
+source flow/common/stage_report.tcl
+set flow_corners $repair_corners
+load_stage 6_finish
+read_modes
+set_dont_use $kit_dont_use
+set block [ord::get_db_block]
+set top_clocks {core_clk cfg_clk}
+
+# Tool settings of this stage
+run_hook top/eco
+
+# Time the routed design
+extract_wires $build_dir/7_eco_before.spef
+stage_report 7_eco_before $top_clocks
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set limit_misses [regexp -all -line {VIOLATED} $limits]
+set setup_wns [worst_slack -max]
+set hold_wns [worst_slack -min]
+puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d limit violations" $setup_wns $hold_wns $limit_misses]
+if {$setup_wns >= 0 && $hold_wns >= 0 && $limit_misses == 0} {
+    puts "eco: nothing to repair"
+    write_final_views 7_eco
+    stage_report 7_eco $top_clocks
+    exit
+}
+
+# Note each net's pins and each cell's place
+proc eco_snapshot {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    list $cells $nets
+}
+
+# Open the routed design for edits
+puts "eco: removing fill"
+remove_fillers
+lassign [eco_snapshot $block] cells_before nets_before
+global_route -start_incremental
+
+# Repair only what fails
+# Hold repair runs only on a real miss, because it would otherwise pad every
+# end that meets hold within the margin.
+if {$limit_misses > 0} {
+    puts "eco: repairing limits"
+    repair_design
+}
+if {$setup_wns < 0} {
+    puts "eco: repairing setup"
+    repair_timing -setup
+}
+if {$hold_wns < 0} {
+    puts "eco: repairing hold"
+    repair_timing -hold -hold_margin $hold_margin
+}
+
+# Legalize the new and changed cells only
+# Cells that the repair left alone are locked, so their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    set before [dict get $cells_before $name]
+    if {[lindex $before 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+source flow/common/supplies.tcl
+
+# Drop the wires of every net whose pins changed or moved
+lassign [eco_snapshot $block] cells_after nets_after
+set moved {}
+dict for {name place} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+        dict set moved $name 1
+    }
+}
+set rewired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [dict get $nets_after $name]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+        if {[dict exists $moved [file dirname $pin]]} {
+            set changed 1
+            break
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "eco: [dict size $moved] cells new or changed, $rewired nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
+
+# Route the changed nets
+lassign [split $route_layers -] bottom_layer top_layer
+set_thread_count $route_threads
+puts "eco: detailed route"
+detailed_route -output_drc $build_dir/reports/7_eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter 64 -verbose 1
+set markers 0
+if {[file exists $build_dir/reports/7_eco_drc.rpt]} {
+    set report [open $build_dir/reports/7_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+}
+puts "eco: $markers router DRC violations"
+if {$markers > 0} {
+    error "eco: $markers router DRC violations left"
+}
+
+# Fill again and save
+filler_placement $kit_fill_cells
+source flow/common/supplies.tcl
+check_placement -verbose
+write_final_views 7_eco
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/reports/7_eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $build_dir/reports/7_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/7_eco_limits.rpt
+stage_report 7_eco $top_clocks
