@@ -103,10 +103,20 @@ module adc_fifo (
     wire        run_rise = conv_run & ~run_seen;
     wire        boundary = (frame_pos == 3'd0);
     wire        near = (frame_pos == 3'd1) | (frame_pos == 3'd2) | (frame_pos == 3'd6) | (frame_pos == 3'd7);
-    wire        lock = hunting & ~recentre & boundary & head_mark;
-    wire        adjust = hunting & ~recentre & ~holdoff & head_mark & near;
-    wire        take = conv_run & (aligned | lock);
-    wire [2:0]  skip = adjust ? frame_pos : 3'd0;
+
+    // The read at the re-centring slot is already the first of the hunt, so
+    // it must not see the hunt state left from before the re-centring.
+    wire        hunt_now = hunting | recentre;
+    wire        aligned_now = aligned & ~recentre;
+    wire        holdoff_now = holdoff & ~recentre;
+    wire        lock = hunt_now & boundary & head_mark;
+    wire        adjust = hunt_now & ~holdoff_now & head_mark & near;
+    wire        take = conv_run & (aligned_now | lock);
+
+    // form both next pointers ahead of the late mark bit
+    wire [2:0]  next_plain = read_addr + 3'd1;
+    wire [2:0]  next_moved = read_addr + 3'd1 + frame_pos;
+    wire [2:0]  next_ptr = adjust ? next_moved : next_plain;
 
     // count the four core cycles of a converter word
     always @(posedge clk) begin
@@ -145,10 +155,10 @@ module adc_fifo (
         end else if (clear) begin
             primed <= 1'b0;
         end else if (recentre) begin
-            read_ptr <= centre_ptr + {2'd0, read_now};
+            read_ptr <= read_now ? next_ptr : centre_ptr;
             primed <= 1'b1;
         end else if (read_now) begin
-            read_ptr <= read_ptr + 3'd1 + skip;
+            read_ptr <= next_ptr;
         end
     end
 
@@ -166,19 +176,14 @@ module adc_fifo (
             aligned <= 1'b0;
             hunting <= 1'b0;
             holdoff <= 1'b0;
+        end else if (read_now) begin
+            aligned <= aligned_now | lock;
+            hunting <= hunt_now & ~lock;
+            holdoff <= ~boundary & (holdoff_now | adjust);
         end else if (recentre) begin
             aligned <= 1'b0;
             hunting <= 1'b1;
             holdoff <= 1'b0;
-        end else if (read_now) begin
-            if (lock) begin
-                aligned <= 1'b1;
-                hunting <= 1'b0;
-            end
-            if (boundary)
-                holdoff <= 1'b0;
-            else if (adjust)
-                holdoff <= 1'b1;
         end
     end
 

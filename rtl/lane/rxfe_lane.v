@@ -148,6 +148,7 @@ module rxfe_lane #(
         .rd_valid  (rd_valid),
         .rd_mark   (rd_mark),
         .rd_real   (rd_real),
+        .conv_run  (conv_run),
         .dp_busy   (dp_busy),
         .y_valid   (y_valid),
         .clear     (clear),

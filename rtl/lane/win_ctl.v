@@ -8,6 +8,7 @@ module win_ctl (
     input  wire       rd_valid,
     input  wire       rd_mark,
     input  wire       rd_real,
+    input  wire       conv_run,
     input  wire       dp_busy,
     input  wire       y_valid,
     output reg        clear,
@@ -22,6 +23,7 @@ module win_ctl (
     reg       open_seen;
     reg       timed;
     reg       armed;
+    reg       blind;
     reg [2:0] armed_reads;
     reg [7:0] word_count;
     reg       stop_seen;
@@ -33,8 +35,9 @@ module win_ctl (
     // word to start on. It takes a substituted sixth word after win_start
     // (or fourteenth, and so on) as time 0, the middle of the range in which
     // the lanes' marked words arrive, and the converter rejoins later
-    // through the FIFO's alignment.
-    wire nominal = ~rd_real & (armed_reads == 3'd5);
+    // through the FIFO's alignment. A running converter still hunting for
+    // its frame must wait for its marked word instead.
+    wire nominal = blind & ~rd_real & (armed_reads == 3'd5);
     wire start_word = rd_valid & armed & (rd_real ? rd_mark : nominal);
     wire from_start = timed | start_word;
     wire lookahead = stop_seen & (word_count == 8'd0);
@@ -65,12 +68,16 @@ module win_ctl (
     always @(posedge clk) begin
         if (!rst_n) begin
             armed <= 1'b0;
+            blind <= 1'b0;
             armed_reads <= 3'd0;
             timed <= 1'b0;
         end else if (rise) begin
             armed <= 1'b0;
+            blind <= 1'b0;
             timed <= 1'b0;
         end else begin
+            if (armed & ~conv_run)
+                blind <= 1'b1;
             if (rd_valid & armed)
                 armed_reads <= armed_reads + 3'd1;
             if (start_word) begin
@@ -79,6 +86,7 @@ module win_ctl (
             end
             if (win_start & win_open & ~timed & ~done_next) begin
                 armed <= 1'b1;
+                blind <= ~conv_run;
                 armed_reads <= 3'd0;
             end
             if (stop_early)
