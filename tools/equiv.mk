@@ -1,0 +1,47 @@
+# Equivalence with the RTL
+
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_PROVE := tclsh tools/equiv/prove.tcl
+
+# Netlists under proof
+# Each level proves the last netlist of its flow. The top's flow ends at
+# placement until its routing stages exist; the stage include that adds them
+# sets both top variables to its final netlist and stamp.
+EQUIV_LANE_NETLIST ?= $(LANE)/final.v
+EQUIV_LANE_AFTER ?= $(LANE)/8_eco.stamp
+EQUIV_TOP_NETLIST ?= $(BUILD)/top/place.v
+EQUIV_TOP_AFTER ?= $(BUILD)/top/3_place.stamp
+
+# Synthesis stages, which guide the search
+EQUIV_LANE_HINTS ?= $(BUILD)/synth/rxfe_lane/stages
+EQUIV_TOP_HINTS ?= $(BUILD)/synth/rxfe_top/stages
+
+# The lane's slow view defines the black box, as in the top's synthesis
+EQUIV_TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+	$(LANE)/views/rxfe_lane_slow.lib
+
+.PHONY: equiv equiv-lane equiv-top equiv-selftest
+
+equiv: equiv-lane equiv-top
+
+# Lane at its own level
+equiv-lane: $(EQUIV_LANE_AFTER)
+	$(EQUIV_PROVE) -design designs/rxfe_lane.json -netlist $(EQUIV_LANE_NETLIST) \
+		-job tools/equiv/rxfe_lane.yaml -hints $(EQUIV_LANE_HINTS) -remove_port scan_out \
+		-out $(EQUIV_DIR)/lane
+
+# Top with the lanes as black boxes, compared at their pins
+equiv-top: $(EQUIV_TOP_AFTER)
+	$(EQUIV_PROVE) -design designs/rxfe_top.json -netlist $(EQUIV_TOP_NETLIST) \
+		-job tools/equiv/rxfe_top.yaml -hints $(EQUIV_TOP_HINTS) -blackbox rxfe_lane \
+		$(foreach lib,$(EQUIV_TOP_MACRO_LIBS),-macro_lib $(lib)) \
+		-remove_port scan_out -out $(EQUIV_DIR)/top
+
+# Lane netlist with one gate changed, which must be found different
+equiv-selftest: $(EQUIV_LANE_AFTER)
+	tclsh tests/cases/equiv_bad/make_case.tcl $(EQUIV_LANE_NETLIST) $(EQUIV_DIR)/selftest_bad.v
+	$(EQUIV_PROVE) -design designs/rxfe_lane.json -netlist $(EQUIV_DIR)/selftest_bad.v \
+		-job tools/equiv/rxfe_lane.yaml -hints $(EQUIV_LANE_HINTS) -remove_port scan_out \
+		-expect different \
+		-out $(EQUIV_DIR)/selftest
