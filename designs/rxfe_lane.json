@@ -71,7 +71,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=golden +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_cfg +seed=3",
+      "+test=reset_adc +seed=4",
+      "+test=gaps +seed=5",
+      "+test=stops +seed=6",
+      "+test=regs +seed=7",
+      "+test=arith +seed=8",
+      "+test=adc_start +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

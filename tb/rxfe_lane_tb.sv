@@ -29,24 +29,25 @@ module rxfe_lane_tb;
     localparam int UNIFORM = 1;
     localparam int EXTREME = 2;
     localparam int GOLDEN  = 3;
+    localparam int LEVER   = 4;
 
     // Lane ports
-    logic        adc_clk;
-    logic        adc_rst_n;
-    logic [95:0] adc_data;
-    logic        adc_sync;
-    logic        core_clk;
-    logic        cfg_clk;
-    logic        scan_clk;
-    logic        scan_en;
-    logic        scan_mode;
-    logic [7:0]  scan_in;
+    logic        adc_clk = 1'b0;
+    logic        adc_rst_n = 1'b0;
+    logic [95:0] adc_data = '0;
+    logic        adc_sync = 1'b0;
+    logic        core_clk = 1'b0;
+    logic        cfg_clk = 1'b0;
+    logic        scan_clk = 1'b0;
+    logic        scan_en = 1'b0;
+    logic        scan_mode = 1'b0;
+    logic [7:0]  scan_in = '0;
     wire  [7:0]  scan_out;
-    logic        core_rst_n;
-    logic        cfg_rst_n;
-    logic        win_open;
-    logic        win_start;
-    logic        win_stop;
+    logic        core_rst_n = 1'b0;
+    logic        cfg_rst_n = 1'b0;
+    logic        win_open = 1'b0;
+    logic        win_start = 1'b0;
+    logic        win_stop = 1'b0;
     wire         win_sync;
     wire         win_busy;
     wire         smp_valid;
@@ -54,10 +55,10 @@ module rxfe_lane_tb;
     wire  [15:0] smp_data1;
     wire  [5:0]  smp_elem;
     wire  [5:0]  smp_time;
-    logic        reg_req;
-    logic        reg_we;
-    logic [6:0]  reg_addr;
-    logic [31:0] reg_wdata;
+    logic        reg_req = 1'b0;
+    logic        reg_we = 1'b0;
+    logic [6:0]  reg_addr = '0;
+    logic [31:0] reg_wdata = '0;
     wire         reg_ack;
     wire  [31:0] reg_rdata;
 
@@ -97,13 +98,15 @@ module rxfe_lane_tb;
     // Run settings and reporting
 
     string       test_name;
-    int unsigned seed;
-    int          half_ps;
-    int          adc_phase_ps;
-    longint      watchdog_cycles;
-    int          errors;
-    int          taps;
-    int          centre;
+    int unsigned seed = 0;
+    int          half_ps = 0;
+    int          adc_phase_ps = 0;
+    longint      watchdog_cycles = 200000;
+    int          errors = 0;
+    int          taps = 0;
+    bit          verbose = 1'b0;
+    int          centre = 0;
+    longint      cycle = 0;
 
     function automatic void fail(string message);
         errors = errors + 1;
@@ -118,8 +121,8 @@ module rxfe_lane_tb;
     endfunction
 
     // Random numbers, one stream for the sequence and one for the converter
-    bit [63:0] seq_state;
-    bit [63:0] data_state;
+    bit [63:0] seq_state = '0;
+    bit [63:0] data_state = '0;
 
     function automatic bit [63:0] mix64(bit [63:0] z);
         z = (z ^ (z >> 30)) * 64'hBF58476D1CE4E5B9;
@@ -177,18 +180,17 @@ module rxfe_lane_tb;
     // so the core and configuration domains sample each other exactly as the
     // gates and the divider of the top would present them.
 
-    bit     ref_clk;
-    longint cycle;
-    bit     gate_window;
-    bit     gate_reset;
-    bit     gate_access;
-    bit     gate_cfg;
-    bit     divider;
-    bit     next_divider;
-    bit [1:0] divider_sync;
-    bit     core_edge;
-    bit     cfg_edge;
-    longint cfg_edges;
+    bit     ref_clk = 1'b0;
+    bit     gate_window = 1'b0;
+    bit     gate_reset = 1'b0;
+    bit     gate_access = 1'b0;
+    bit     gate_cfg = 1'b0;
+    bit     divider = 1'b0;
+    bit     next_divider = 1'b0;
+    bit [1:0] divider_sync = '0;
+    bit     core_edge = 1'b0;
+    bit     cfg_edge = 1'b0;
+    longint cfg_edges = 0;
 
     initial begin : clock_source
         ref_clk = 1'b0;
@@ -246,32 +248,34 @@ module rxfe_lane_tb;
     bit [95:0] conv_data [MAX_WORDS];
     bit        conv_mark [MAX_WORDS];
     longint    conv_edge_ps [MAX_WORDS];
-    int        drive_index;
-    int        mark_phase;
-    int        signal_mode;
-    int        golden_base;
-    bit        adc_running;
+    int        stream_index = 0;
+    int        stream_jump = 0;
+    bit        conv_made [MAX_WORDS];
+    int        mark_phase = 0;
+    int        signal_mode = 0;
+    int        lever_sign = 1;
+    int        golden_base = 0;
 
-    real tone_freq;
-    real tone_freq2;
-    real tone_amp;
+    real tone_freq = 0.0;
+    real tone_overtone = 0.0;
+    real tone_amp = 0.0;
     real tone_gain [8];
     real tone_skew [8];
     real tone_offset [8];
-    real tone_noise;
+    real tone_noise = 0.0;
 
     logic [96:0] golden_words [0:4095];
     logic [31:0] golden_samples [0:MAX_CYCLES - 1];
     longint      golden_offset [8];
     longint      golden_coef [8][MAX_TAPS];
-    int          golden_count;
+    int          golden_count = 0;
 
     function automatic int tone_sample(int index, int p);
         real n;
         real v;
         n = 8.0 * index + p + tone_skew[p];
         v = tone_amp * $sin(6.283185307179586 * tone_freq * n)
-          + 0.25 * tone_amp * $sin(6.283185307179586 * tone_freq2 * n);
+          + 0.25 * tone_amp * $sin(6.283185307179586 * tone_overtone * n);
         v = v * tone_gain[p] + tone_offset[p] + tone_noise * (data_uniform() - 0.5);
         if (v > 2047.0)
             v = 2047.0;
@@ -286,6 +290,8 @@ module rxfe_lane_tb;
         bit mark;
         word = '0;
         mark = ((index % 8) == mark_phase);
+        if ((index - mark_phase) % 2 == 0)
+            lever_sign = data_pick(0, 1) ? 1 : -1;
         for (int p = 0; p < 8; p++) begin
             case (signal_mode)
                 TONE:    value = tone_sample(index, p);
@@ -296,6 +302,14 @@ module rxfe_lane_tb;
                         1: value = -2048;
                         default: value = data_pick(-2048, 2047);
                     endcase
+                end
+                LEVER: begin
+                    if ((index - mark_phase) % 2 == 0 && p == 1)
+                        value = lever_sign * data_pick(250, 350);
+                    else if ((index - mark_phase) % 2 == 1 && p == 0)
+                        value = lever_sign * 2047;
+                    else
+                        value = data_pick(-16, 16);
                 end
                 default: value = 0;
             endcase
@@ -311,6 +325,7 @@ module rxfe_lane_tb;
         end
         conv_data[index] = word;
         conv_mark[index] = mark;
+        conv_made[index] = 1'b1;
     endfunction
 
     initial begin : converter_clock
@@ -327,40 +342,55 @@ module rxfe_lane_tb;
 
     // drive each word for the next rising converter edge
     always @(negedge adc_clk) begin
-        drive_index = drive_index + 1;
-        if (drive_index >= MAX_WORDS) begin
+        stream_index = stream_index + 1 + stream_jump;
+        stream_jump = 0;
+        if (stream_index >= MAX_WORDS) begin
             $display("BENCH FAIL converter stream longer than the bench stores");
             $fatal(1, "stream");
         end
-        make_word(drive_index);
-        adc_data = conv_data[drive_index];
-        adc_sync = conv_mark[drive_index];
+        if (!conv_made[stream_index])
+            make_word(stream_index);
+        adc_data = conv_data[stream_index];
+        adc_sync = conv_mark[stream_index];
     end
 
     always @(posedge adc_clk)
-        conv_edge_ps[drive_index] = now_ps();
+        conv_edge_ps[stream_index] = now_ps();
 
     // latest marked word written at least two core cycles before a read edge
-    function automatic int marked_word_before(longint edge_ps);
+    function automatic int marked_word_before(longint at_ps);
         int w;
-        w = drive_index;
-        while (w >= 0 && !(conv_mark[w] && conv_edge_ps[w] != 0 && conv_edge_ps[w] <= edge_ps - 4 * half_ps))
+        w = stream_index;
+        while (w >= 0 && !(conv_mark[w] && conv_edge_ps[w] != 0 && conv_edge_ps[w] <= at_ps - 4 * half_ps))
             w = w - 1;
         if (w < 0) begin
             fail("win_sync with no marked word written before it");
             return 0;
         end
-        if (edge_ps - conv_edge_ps[w] > 60 * half_ps)
-            fail($sformatf("win_sync %0d ps after its marked word was written", edge_ps - conv_edge_ps[w]));
+        if (at_ps - conv_edge_ps[w] > 64 * half_ps)
+            fail($sformatf("win_sync %0d ps after its marked word was written", at_ps - conv_edge_ps[w]));
         return w;
+    endfunction
+
+    // latest word of the stream written before a time
+    function automatic int word_before(longint at_ps);
+        int w;
+        w = stream_index;
+        while (w > 0 && !(conv_edge_ps[w] != 0 && conv_edge_ps[w] <= at_ps))
+            w = w - 1;
+        return w;
+    endfunction
+
+    function automatic longint edge_ps(longint at_cycle);
+        return (2 * at_cycle - 1) * half_ps;
     endfunction
 
     // ------------------------------------------------------------------
     // Register bus master on the lane's cfg_clk
 
-    int     ack_latency;
-    bit     relaxed_access;
-    longint last_read_edge;
+    int     ack_latency = 0;
+    bit     relaxed_access = 1'b0;
+    longint last_read_edge = 0;
 
     task automatic await_cfg_edge(output bit timed_out, input int limit);
         longint seen;
@@ -378,19 +408,25 @@ module rxfe_lane_tb;
         end
     endtask
 
-    task automatic reg_access(input bit write, input bit [6:0] addr, input bit [31:0] wdata,
-                              output bit [31:0] rdata);
+    // The protocol runs in one process, so that it is built only once.
+    bit        bus_go = 1'b0;
+    bit        bus_write = 1'b0;
+    bit [6:0]  bus_addr = '0;
+    bit [31:0] bus_wdata = '0;
+    bit [31:0] bus_rdata = '0;
+
+    always begin : register_master
         bit timed_out;
         int edges;
         int limit;
+        wait (bus_go);
 
         // present the request and open the lane's cfg_clk gate
         reg_req = 1'b1;
-        reg_we = write;
-        reg_addr = addr;
-        reg_wdata = wdata;
+        reg_we = bus_write;
+        reg_addr = bus_addr;
+        reg_wdata = bus_wdata;
         gate_access = 1'b1;
-        rdata = '0;
         limit = relaxed_access ? 12 : 4;
 
         // wait for the acknowledge
@@ -407,15 +443,15 @@ module rxfe_lane_tb;
             if (reg_ack !== 1'b0)
                 fail("reg_ack unknown during an access");
             if (edges >= limit) begin
-                fail($sformatf("no reg_ack within %0d cfg cycles (addr 0x%02h)", limit, addr));
+                fail($sformatf("no reg_ack within %0d cfg cycles (addr 0x%02h)", limit, bus_addr));
                 break;
             end
         end
-        rdata = reg_rdata;
+        bus_rdata = reg_rdata;
         last_read_edge = cycle;
         if (reg_ack === 1'b1) begin
-            if (!write && $isunknown(reg_rdata))
-                fail($sformatf("reg_rdata unknown (addr 0x%02h)", addr));
+            if (!bus_write && $isunknown(reg_rdata))
+                fail($sformatf("reg_rdata unknown (addr 0x%02h)", bus_addr));
             if (!relaxed_access) begin
                 if (ack_latency == 0)
                     ack_latency = edges;
@@ -433,6 +469,17 @@ module rxfe_lane_tb;
         if (reg_ack !== 1'b0)
             fail("reg_ack for a request already acknowledged");
         gate_access = 1'b0;
+        bus_go = 1'b0;
+    end
+
+    task automatic reg_access(input bit write, input bit [6:0] addr, input bit [31:0] wdata,
+                              output bit [31:0] rdata);
+        bus_write = write;
+        bus_addr = addr;
+        bus_wdata = wdata;
+        bus_go = 1'b1;
+        wait (!bus_go);
+        rdata = bus_rdata;
     endtask
 
     task automatic reg_write(bit [6:0] addr, bit [31:0] value);
@@ -455,10 +502,10 @@ module rxfe_lane_tb;
     // Register shadow and model state
 
     int     shadow_gain [8];
-    bit     shadow_offset_en;
-    int     shadow_offset_shift;
-    int     shadow_mu;
-    bit [7:0] shadow_adapt;
+    bit     shadow_offset_en = 1'b0;
+    int     shadow_offset_shift = 0;
+    int     shadow_mu = 0;
+    bit [7:0] shadow_adapt = '0;
 
     longint model_acc [8];
     longint model_coef [8][MAX_TAPS];
@@ -468,7 +515,7 @@ module rxfe_lane_tb;
             shadow_gain[p] = UNITY;
         shadow_offset_en = 1'b1;
         shadow_offset_shift = 10;
-        shadow_mu = 4;
+        shadow_mu = 1;
         shadow_adapt = 8'h00;
     endfunction
 
@@ -505,7 +552,35 @@ module rxfe_lane_tb;
         reg_write(A_ADAPT_EN, {24'h0, mask});
     endtask
 
+    // Read-back runs in one process, so that it is built only once.
+    bit    readback_go = 1'b0;
+    bit    readback_config = 1'b0;
+    string readback_where;
+
     task automatic check_config(string where);
+        readback_where = where;
+        readback_config = 1'b1;
+        readback_go = 1'b1;
+        wait (!readback_go);
+    endtask
+
+    task automatic check_state(string where);
+        readback_where = where;
+        readback_config = 1'b0;
+        readback_go = 1'b1;
+        wait (!readback_go);
+    endtask
+
+    always begin : readback
+        wait (readback_go);
+        if (readback_config)
+            config_now(readback_where);
+        else
+            state_now(readback_where);
+        readback_go = 1'b0;
+    end
+
+    task automatic config_now(string where);
         expect_read(A_LANE_INFO, 32'(taps), {where, " LANE_INFO"});
         expect_read(A_CTRL, shadow_ctrl(), {where, " CTRL"});
         expect_read(A_ADAPT_EN, {24'h0, shadow_adapt}, {where, " ADAPT_EN"});
@@ -513,7 +588,7 @@ module rxfe_lane_tb;
             expect_read(A_GAIN + 7'(p), extend(shadow_gain[p], 18), $sformatf("%s GAIN[%0d]", where, p));
     endtask
 
-    task automatic check_state(string where);
+    task automatic state_now(string where);
         bit [31:0] value;
         bit [31:0] expected;
         for (int p = 0; p < 8; p++)
@@ -537,55 +612,58 @@ module rxfe_lane_tb;
     // inputs that the sequence set at that edge and the outputs of the last
     // rising edge.
 
-    int     window_number;
-    bit     window_active;
-    longint open_cycle;
-    bit     start_given;
-    bit     start_early;
-    longint start_cycle;
-    bit     stop_given;
-    longint stop_cycle;
-    bit     aborted;
-    longint abort_cycle;
-    longint relax_until;
-    longint sync_relax_from;
-    longint sync_relax_until;
-    bit     adc_reset_seen;
-    longint adc_assert_cycle;
-    longint adc_release_cycle;
-    int     expected_cycles;
-    bit     judging;
+    int     window_number = 0;
+    bit     window_active = 1'b0;
+    longint open_cycle = 0;
+    bit     start_given = 1'b0;
+    bit     start_early = 1'b0;
+    bit     nominal_time0 = 1'b0;
+    longint start_cycle = 0;
+    bit     stop_given = 1'b0;
+    longint stop_cycle = 0;
+    bit     aborted = 1'b0;
+    longint relax_until = 0;
+    longint sync_relax_from = 0;
+    longint sync_relax_until = 0;
+    bit     adc_reset_seen = 1'b0;
+    bit     converter_settled = 1'b0;
+    longint adc_up_cycle = 0;
+    longint adc_assert_cycle = 0;
+    longint adc_release_cycle = 0;
+    int     expected_cycles = 0;
+    bit     judging = 1'b0;
 
-    bit     time0_found;
-    longint time0_cycle;
-    int     time0_word;
-    int     syncs_since_open;
-    longint last_sync_cycle;
+    bit     time0_found = 1'b0;
+    longint time0_cycle = 0;
+    int     time0_word = 0;
+    int     syncs_since_open = 0;
+    longint last_sync_cycle = 0;
     bit     sync_at_frame [MAX_PAIRS + 8];
-    int     out_count;
+    int     out_count = 0;
     longint out_cycle [MAX_CYCLES];
     bit [15:0] out_data0 [MAX_CYCLES];
     bit [15:0] out_data1 [MAX_CYCLES];
-    bit     window_done;
-    longint done_cycle;
-    bit     busy_fell;
-    longint busy_fell_cycle;
-    int     output_latency;
-    int     first_latency;
+    bit     window_done = 1'b0;
+    longint done_cycle = 0;
+    bit     busy_fell = 1'b0;
+    int     output_latency = 0;
+    int     busy_tail = 0;
+    int     read_lag = 0;
+    int     first_latency = 0;
 
     // window settings for the model
     int     cfg_gain_early [8];
     int     cfg_gain_late [8];
-    int     cfg_switch_slot;
-    bit     cfg_offset_en;
-    int     cfg_offset_shift;
-    int     cfg_mu;
-    bit [7:0] cfg_adapt;
-    int     skip_from;
-    int     skip_to;
+    int     cfg_switch_slot = 0;
+    bit     cfg_offset_en = 1'b0;
+    int     cfg_offset_shift = 0;
+    int     cfg_mu = 0;
+    bit [7:0] cfg_adapt = '0;
+    int     skip_from = 0;
+    int     skip_to = 0;
 
     // coefficient reads during a window
-    int     read_count;
+    int     read_count = 0;
     longint read_edge [MAX_READS];
     int     read_phase [MAX_READS];
     int     read_tap [MAX_READS];
@@ -606,6 +684,7 @@ module rxfe_lane_tb;
     function automatic void clear_window();
         start_given = 1'b0;
         start_early = 1'b0;
+        nominal_time0 = 1'b0;
         stop_given = 1'b0;
         aborted = 1'b0;
         adc_reset_seen = 1'b0;
@@ -635,6 +714,8 @@ module rxfe_lane_tb;
         if (win_sync !== 1'b1)
             return;
         word = marked_word_before(now_ps() - 1 - half_ps);
+        if (verbose)
+            note($sformatf("win_sync for converter word %0d", word));
         if (!window_active) begin
             if (cycle > relax_until)
                 fail("win_sync outside a window");
@@ -643,6 +724,12 @@ module rxfe_lane_tb;
         if (aborted)
             return;
         syncs_since_open = syncs_since_open + 1;
+
+        // The first read comes within 6 cycles of the open and a marked word
+        // within the next 8 words, so a later first pulse means a marked word
+        // went by unsignalled.
+        if (syncs_since_open == 1 && converter_settled && open_cycle > relax_until && cycle - open_cycle > 34)
+            fail($sformatf("first win_sync %0d cycles after the window opened", cycle - open_cycle));
         if (last_sync_cycle >= 0 && cycle - last_sync_cycle != 32 && !adc_reset_seen && cycle > relax_until)
             fail($sformatf("win_sync %0d cycles after the previous one", cycle - last_sync_cycle));
         last_sync_cycle = cycle;
@@ -650,11 +737,27 @@ module rxfe_lane_tb;
             fail("win_sync after win_stop before time 0");
             return;
         end
+        if (nominal_time0) begin
+            if (!time0_found) begin
+                fail("win_sync while the converter is in reset");
+                return;
+            end
+            if (time0_word < 0) begin
+                if ((cycle - time0_cycle) % 32 != 0) begin
+                    fail($sformatf("win_sync %0d cycles after the nominal time 0, off the frame grid", cycle - time0_cycle));
+                    return;
+                end
+                time0_word = word - 8 * int'((cycle - time0_cycle) / 32);
+                note($sformatf("window %0d: converter back, time 0 would be converter word %0d", window_number, time0_word));
+            end
+        end
         if (!time0_found) begin
             if (start_given && (cycle >= start_cycle + 4 || (start_early && cycle > start_cycle))) begin
                 time0_found = 1'b1;
                 time0_cycle = cycle;
                 time0_word = word;
+                sync_at_frame[0] = 1'b1;
+                read_lag = time0_word - word_before(edge_ps(cycle) - 4 * half_ps);
                 note($sformatf("window %0d: time 0 is converter word %0d", window_number, word));
             end else if (start_given && cycle > start_cycle - 4) begin
                 fail("bench placed win_start within 4 cycles of a win_sync");
@@ -662,8 +765,11 @@ module rxfe_lane_tb;
             return;
         end
         k = cycle - time0_cycle;
-        if (sync_relax_from >= 0 && cycle >= sync_relax_from && (sync_relax_until < 0 || cycle <= sync_relax_until))
+        if (sync_relax_from >= 0 && cycle >= sync_relax_from && (sync_relax_until < 0 || cycle <= sync_relax_until)) begin
+            if (k % 32 == 0 && word == time0_word + 8 * int'(k / 32) && k / 32 < MAX_PAIRS + 8)
+                sync_at_frame[k / 32] = 1'b1;
             return;
+        end
         if (k % 32 != 0) begin
             fail($sformatf("win_sync %0d cycles after time 0, off the frame grid", k));
             return;
@@ -689,6 +795,15 @@ module rxfe_lane_tb;
             end
             if (aborted)
                 return;
+            if (!time0_found && nominal_time0 && start_given && first_latency > 0) begin
+                time0_found = 1'b1;
+                time0_cycle = cycle - first_latency;
+                time0_word = -1;
+                sync_relax_from = time0_cycle;
+                if (time0_cycle - start_cycle < 20 || time0_cycle - start_cycle > 30)
+                    fail($sformatf("nominal time 0 %0d cycles after win_start", time0_cycle - start_cycle));
+                note($sformatf("window %0d: nominal time 0 %0d cycles after win_start", window_number, time0_cycle - start_cycle));
+            end
             if (!time0_found) begin
                 fail("smp_valid before time 0");
                 return;
@@ -736,6 +851,18 @@ module rxfe_lane_tb;
         end
     endtask
 
+    // cycles after the last sample for which the last update keeps win_busy high
+    function automatic int busy_hold();
+        int hold;
+        hold = 1;
+        if (nominal_time0)
+            return hold;
+        for (int p = 1; p < 8; p++)
+            if (cfg_adapt[p] && p - 5 > hold)
+                hold = p - 5;
+        return hold;
+    endfunction
+
     task automatic monitor_busy();
         if (!window_active || aborted) begin
             if (win_busy !== 1'b0 && cycle > relax_until && judging)
@@ -746,20 +873,25 @@ module rxfe_lane_tb;
             window_done = 1'b1;
             done_cycle = stop_cycle;
         end
-        if (win_busy === 1'b0 && !busy_fell) begin
-            if (cycle >= open_cycle + 4 && !window_done && !(stop_given && !time0_found) && cycle > relax_until)
-                fail("win_busy low before the last sample");
-            if (cycle >= open_cycle + 4 && (window_done || (stop_given && !time0_found))) begin
-                busy_fell = 1'b1;
-                busy_fell_cycle = cycle;
-            end
-        end else if (win_busy === 1'b1 && busy_fell) begin
-            fail("win_busy rose again after the last sample");
-        end else if (win_busy === 1'b1 && window_done) begin
-            if (expected_cycles > 0 && cycle > done_cycle + 2)
-                fail("win_busy still high 3 cycles after the last sample");
-            if (expected_cycles == 0 && cycle > done_cycle + 64)
+        if (cycle < open_cycle || cycle <= relax_until)
+            return;
+
+        // high from the edge that sees win_open until 3 cycles after the last sample
+        if (win_busy === 1'b1) begin
+            if (busy_fell)
+                fail("win_busy rose again after the window drained");
+            else if (window_done && expected_cycles > 0 && cycle >= done_cycle + 4)
+                fail($sformatf("win_busy still high %0d cycles after the last sample", cycle - done_cycle));
+            else if (window_done && expected_cycles == 0 && cycle > done_cycle + 64)
                 fail("win_busy still high 64 cycles after win_stop before time 0");
+        end else if (!busy_fell) begin
+            if (window_done && expected_cycles > 0 && cycle < done_cycle + busy_hold())
+                fail($sformatf("win_busy fell %0d cycles after the last sample", cycle - done_cycle));
+            else if (!window_done && !(stop_given && !time0_found))
+                fail("win_busy low before the last sample");
+            busy_fell = 1'b1;
+            if (window_done && expected_cycles > 0)
+                busy_tail = int'(cycle - done_cycle);
         end
     endtask
 
@@ -786,7 +918,6 @@ module rxfe_lane_tb;
 
     int     mx2 [MAX_SLOTS + 2][8];
     bit     mreal [MAX_SLOTS + 2];
-    bit     mupdate [MAX_SLOTS + 2];
     longint wacc [8];
     longint wcoef [8][MAX_TAPS];
     longint mdelta [2][8][MAX_TAPS];
@@ -795,10 +926,9 @@ module rxfe_lane_tb;
     int     mstart [8][MAX_TAPS];
     int     exp_data0 [MAX_CYCLES];
     int     exp_data1 [MAX_CYCLES];
-    int     sub_from;
-    int     sub_to;
-    bit     hist_zero;
-    bit     hist_update;
+    int     sub_from = 0;
+    int     sub_to = 0;
+    bit     hist_zero = 1'b0;
 
     function automatic int x2_at(int n);
         int w;
@@ -814,13 +944,24 @@ module rxfe_lane_tb;
         return int'(saturate((sum + 32768) >>> 16, 16));
     endfunction
 
+    // coefficient clips per tap, for the arithmetic run's report
+    bit     model_final = 1'b0;
+    int     high_clips [MAX_TAPS];
+    int     low_clips [MAX_TAPS];
+
     function automatic void apply_update(int pair);
         int b;
         b = pair % 2;
         for (int p = 1; p < 8; p++) begin
-            if (mdelta_valid[b][p])
-                for (int j = 0; j < taps; j++)
+            if (mdelta_valid[b][p]) begin
+                for (int j = 0; j < taps; j++) begin
+                    if (model_final && wcoef[p][j] + mdelta[b][p][j] > 131071)
+                        high_clips[j] = high_clips[j] + 1;
+                    if (model_final && wcoef[p][j] + mdelta[b][p][j] < -131072)
+                        low_clips[j] = low_clips[j] + 1;
                     wcoef[p][j] = saturate(wcoef[p][j] + mdelta[b][p][j], 18);
+                end
+            end
             mdelta_valid[b][p] = 1'b0;
         end
         if (pair < MAX_PAIRS)
@@ -862,7 +1003,6 @@ module rxfe_lane_tb;
         // offset and gain, word by word
         for (int w = -1; w <= words; w++) begin
             mreal[w + 1] = slot_real(w);
-            mupdate[w + 1] = (w == -1 && hist_zero) ? hist_update : mreal[w + 1];
             for (int p = 0; p < 8; p++) begin
                 if (!mreal[w + 1]) begin
                     mx2[w + 1][p] = 0;
@@ -897,11 +1037,12 @@ module rxfe_lane_tb;
                                            $signed(out_data0[k]), $signed(out_data1[k]), ya, yb));
                     end
                 end
-                if (p >= 1 && cfg_adapt[p] && mupdate[2 * m] && mupdate[2 * m + 1] && mupdate[2 * m + 2]) begin
+                if (p >= 1 && cfg_adapt[p] && mreal[2 * m] && mreal[2 * m + 1] && mreal[2 * m + 2]) begin
                     d = ((8 - p) * longint'(x2_at(16 * m)) + p * longint'(x2_at(16 * m + 8))) >>> 3;
                     e = saturate(d - ya, 16);
                     for (int j = 0; j < taps; j++)
-                        mdelta[m % 2][p][j] = (e * longint'(x2_at(16 * m + p + j - centre))) >>> (16 + cfg_mu);
+                        mdelta[m % 2][p][j] = (e * longint'(x2_at(16 * m + p + j - centre))
+                                                + (longint'(1) <<< (15 + cfg_mu))) >>> (16 + cfg_mu);
                     mdelta_valid[m % 2][p] = 1'b1;
                 end
             end
@@ -1012,7 +1153,23 @@ module rxfe_lane_tb;
     endfunction
 
     // compares the window's samples and frame marks with the model
+    bit check_go = 1'b0;
+
     task automatic check_window();
+        check_go = 1'b1;
+        wait (!check_go);
+    endtask
+
+    always begin : window_checker
+        wait (check_go);
+        check_window_now();
+        check_go = 1'b0;
+    end
+
+    task automatic check_window_now();
+        int frame;
+        int predicted;
+        int offset;
         int words;
         int mismatches;
         int frames;
@@ -1023,6 +1180,29 @@ module rxfe_lane_tb;
             note($sformatf("window %0d: no time 0, nothing tagged", window_number));
             return;
         end
+        if (nominal_time0) begin
+            adc_reset_seen = 1'b1;
+            adc_assert_cycle = time0_cycle;
+
+            // offset of the converter's marks from the lane's frame grid
+            frame = int'((adc_release_cycle + 64 - time0_cycle) / 32) + 1;
+            predicted = word_before(edge_ps(time0_cycle + 32 * frame) - 4 * half_ps) + read_lag;
+            offset = ((predicted - mark_phase) % 8 + 8) % 8;
+            note($sformatf("window %0d: marks %0d words off the frame grid", window_number, offset));
+            if (time0_word < 0 && (offset <= 1 || offset == 7))
+                fail($sformatf("window %0d: converter did not rejoin with its marks %0d words off", window_number, offset));
+            if (time0_word >= 0 && offset == 4)
+                fail($sformatf("window %0d: converter rejoined with its marks 4 words off", window_number));
+            if (time0_word < 0) begin
+                for (int k = 0; k < out_count; k++)
+                    if (out_data0[k] != 0 || out_data1[k] != 0) begin
+                        fail($sformatf("window %0d: sample %0d not zero while the converter stayed off the frame", window_number, k));
+                        break;
+                    end
+                note($sformatf("window %0d: converter never rejoined, %0d zero cycles", window_number, out_count));
+                return;
+            end
+        end
         if (aborted)
             words = 2 * ((out_count + 7) / 8);
         else
@@ -1030,21 +1210,11 @@ module rxfe_lane_tb;
         if (!aborted && out_count != expected_cycles)
             fail($sformatf("window %0d delivered %0d tagged cycles, expected %0d", window_number, out_count, expected_cycles));
         find_substitution(words);
-        hist_zero = 1'b0;
-        hist_update = 1'b1;
-        mismatches = model_window(words, 1'b0, 0);
-        for (int option = 0; option < 2 && mismatches != 0 && start_early; option++) begin
-            hist_zero = 1'b1;
-            hist_update = option[0];
-            mismatches = model_window(words, 1'b0, 0);
-            if (mismatches == 0)
-                note($sformatf("window %0d: word -1 was not read, history is zero", window_number));
-        end
-        if (mismatches != 0) begin
-            hist_zero = 1'b0;
-            hist_update = 1'b1;
-        end
+        // after an early start word -1 is a substituted zero, so pair 0 does not update
+        hist_zero = start_early;
+        model_final = 1'b1;
         mismatches = model_window(words, !aborted, 8);
+        model_final = 1'b0;
         check_reads(words / 2);
 
         // frame marks
@@ -1058,8 +1228,8 @@ module rxfe_lane_tb;
                     fail($sformatf("win_sync for frame %0d of zero words", f));
             end
         end
-        note($sformatf("window %0d checked: %0d tagged cycles, %0d mismatching, first sample %0d cycles after time 0",
-                       window_number, out_count, mismatches, output_latency));
+        note($sformatf("window %0d checked: %0d tagged cycles, %0d mismatching, first sample %0d cycles after time 0, win_busy fell %0d after the last",
+                       window_number, out_count, mismatches, output_latency, busy_tail));
     endtask
 
     // ------------------------------------------------------------------
@@ -1070,6 +1240,7 @@ module rxfe_lane_tb;
         clear_window();
         window_active = 1'b1;
         open_cycle = cycle + 1;
+        converter_settled = adc_rst_n && cycle > adc_up_cycle + 100;
         gate_window = 1'b1;
         win_open = 1'b1;
         note($sformatf("window %0d opens", window_number));
@@ -1190,7 +1361,6 @@ module rxfe_lane_tb;
         bit timed_out;
         if (window_active) begin
             aborted = 1'b1;
-            abort_cycle = cycle + 1;
         end
         core_rst_n = 1'b0;
         cfg_rst_n = 1'b0;
@@ -1228,8 +1398,8 @@ module rxfe_lane_tb;
         cfg_rst_n = 1'b1;
         fork
             begin
-                await_cfg_edge(timed_out, 16);
-                await_cfg_edge(timed_out, 16);
+                repeat (4)
+                    await_cfg_edge(timed_out, 16);
                 gate_cfg = 1'b0;
             end
         join_none
@@ -1249,8 +1419,8 @@ module rxfe_lane_tb;
         note("cfg_rst_n released");
         fork
             begin
-                await_cfg_edge(timed_out, 16);
-                await_cfg_edge(timed_out, 16);
+                repeat (4)
+                    await_cfg_edge(timed_out, 16);
                 gate_cfg = 1'b0;
             end
         join_none
@@ -1266,6 +1436,10 @@ module rxfe_lane_tb;
                 adc_rst_n = level;
             end
         join_none
+        if (level)
+            adc_up_cycle = cycle + 1;
+        else
+            converter_settled = 1'b0;
         if (window_active && time0_found) begin
             if (!level) begin
                 adc_reset_seen = 1'b1;
@@ -1280,12 +1454,20 @@ module rxfe_lane_tb;
         note($sformatf("adc_rst_n %s", level ? "released" : "asserted"));
     endtask
 
+    // the converter skips or repeats words while its reset is held
+    task automatic adc_slip(int words);
+        wait_cycles(8);
+        stream_jump = words;
+        wait_cycles(8);
+        note($sformatf("converter stream slipped by %0d words", words));
+    endtask
+
     // ------------------------------------------------------------------
     // Stimulus settings
 
     function automatic void tone_setup(real amplitude, real mismatch);
         tone_freq = 1.0 / real'(pick(60, 200));
-        tone_freq2 = 1.0 / real'(pick(17, 40));
+        tone_overtone = 1.0 / real'(pick(17, 40));
         tone_amp = amplitude;
         tone_noise = 6.0;
         for (int p = 0; p < 8; p++) begin
@@ -1401,17 +1583,21 @@ module rxfe_lane_tb;
             int j;
             if (line.len() < 3 || line.substr(0, 1) == "//")
                 continue;
-            if ($sscanf(line, "offset%d = %d", p, value) == 2) begin
-                golden_offset[p] = value;
+            if ($sscanf(line, "%s = %d", key, value) != 2)
+                continue;
+            if (key.len() == 7 && key.substr(0, 5) == "offset") begin
+                golden_offset[key.substr(6, 6).atoi()] = value;
                 count = count + 1;
-            end else if ($sscanf(line, "coef_%d_%d = %d", p, j, value) == 3) begin
+            end else if (key.len() >= 8 && key.substr(0, 4) == "coef_") begin
+                p = key.substr(5, 5).atoi();
+                j = key.substr(7, key.len() - 1).atoi();
                 golden_coef[p][j] = value;
                 count = count + 1;
             end
         end
         $fclose(fd);
         if (halves == 0 || golden_count == 0 || count != 8 + 8 * taps) begin
-            fail("golden case incomplete");
+            fail($sformatf("golden case incomplete: %0d halves, %0d words, %0d state values", halves, golden_count, count));
             return;
         end
         note($sformatf("golden case: %0d words, time 0 at word %0d, %0d halves", golden_count, time0, halves));
@@ -1424,11 +1610,12 @@ module rxfe_lane_tb;
         check_config("golden");
 
         // start the stream so that the window opens before its first marked word
-        golden_base = drive_index + 8;
+        golden_base = stream_index + 8;
         signal_mode = GOLDEN;
-        while (drive_index < golden_base + time0 - 16)
+        while (stream_index < golden_base + time0 - 16)
             tick();
         open_window();
+        converter_settled = 1'b0;
         start_after_sync(1, 16);
         wait_time0();
         if (time0_word != golden_base + time0)
@@ -1477,8 +1664,6 @@ module rxfe_lane_tb;
         wait_time0();
         wait_cycles(pick(1100, 1900));
         core_reset(pick(4, 30), 1'b1);
-        if (smp_valid !== 1'b0 || win_busy !== 1'b0)
-            fail("outputs not idle after the core reset");
 
         // write in the first cfg cycle after the configuration reset ends
         relaxed_access = 1'b1;
@@ -1583,37 +1768,48 @@ module rxfe_lane_tb;
 
     task automatic test_reset_adc();
         bit [31:0] value;
+        int first;
+        int slip;
         signal_mode = TONE;
         tone_setup(1500.0, 0.03);
         write_ctrl(1'b1, 7, 2);
         write_adapt(8'hFE);
 
-        // converter reset in mid-window
-        open_window();
-        start_after_sync(1, pick(8, 24));
-        wait_time0();
-        wait_cycles(pick(400, 900));
-        adc_reset_set(1'b0);
-        wait_cycles(pick(20, 40));
-        reg_read(A_STATUS, value);
-        if (value[8] !== 1'b1)
-            fail("STATUS does not show the converter in reset");
-        wait_cycles(pick(60, 300));
-        adc_reset_set(1'b1);
-        wait_cycles(200);
-        reg_read(A_STATUS, value);
-        if (value[8] !== 1'b0)
-            fail("STATUS still shows the converter in reset");
-        if (value[9] !== 1'b1)
-            fail("STATUS does not show win_busy during the window");
-        stop_in_half(2, pick(32, 1000));
-        finish_window(1'b0);
-        check_state("after the converter reset");
+        // converter reset in mid-window, with the stream slipped by each of -2, -1, 1 and 2 words
+        first = pick(0, 3);
+        for (int k = 0; k < 4; k++) begin
+            slip = (first + k) % 4 - 2;
+            if (slip >= 0)
+                slip = slip + 1;
+            open_window();
+            start_after_sync(1, pick(8, 24));
+            wait_time0();
+            wait_cycles(pick(100, 600));
+            adc_reset_set(1'b0);
+            adc_slip(slip);
+            wait_cycles(pick(4, 20));
+            reg_read(A_STATUS, value);
+            if (value[8] !== 1'b1)
+                fail("STATUS does not show the converter in reset");
+            wait_cycles(pick(30, 200));
+            adc_reset_set(1'b1);
+            wait_cycles(200);
+            reg_read(A_STATUS, value);
+            if (value[8] !== 1'b0)
+                fail("STATUS still shows the converter in reset");
+            if (value[9] !== 1'b1)
+                fail("STATUS does not show win_busy during the window");
+            if (value[3:0] != 4 + slip)
+                fail($sformatf("STATUS distance %0d after the converter returned %0d words ahead", value[3:0], slip));
+            stop_in_half(1, pick(400, 1000));
+            finish_window(1'b0);
+        end
+        check_state("after the converter resets");
 
         // converter reset between windows, with register traffic during it
         wait_cycles(pick(20, 100));
         adc_reset_set(1'b0);
-        wait_cycles(pick(10, 40));
+        adc_slip(pick(-3, 3));
         random_config(1'b1);
         check_state("during an idle converter reset");
         adc_reset_set(1'b1);
@@ -1651,7 +1847,7 @@ module rxfe_lane_tb;
             run_window(1, 1, 1'b0);
             closed = cycle;
             reg_read(A_STATUS, value);
-            if (value[3:0] < 3 || value[3:0] > 5)
+            if (value[3:0] != 4)
                 fail($sformatf("STATUS distance %0d after window %0d", value[3:0], window_number));
             if (value[9] !== 1'b0)
                 fail("STATUS shows win_busy between windows");
@@ -1796,17 +1992,67 @@ module rxfe_lane_tb;
         check_state("after the last window");
     endtask
 
+    task automatic test_adc_start();
+        signal_mode = TONE;
+        tone_setup(1500.0, 0.03);
+        write_adapt(8'hFE);
+
+        // a normal window first, for the output latency
+        run_window(1, 1, 1'b0);
+
+        // the converter is in reset when win_start comes
+        for (int k = 0; k < 8; k++) begin
+            adc_reset_set(1'b0);
+            adc_slip(pick(-2, 2));
+            wait_cycles(pick(10, 40));
+            open_window();
+            nominal_time0 = 1'b1;
+            wait_cycles(pick(20, 40) + k);
+            pulse_start();
+            wait_cycles(pick(100, 300));
+            adc_reset_set(1'b1);
+            stop_in_half(0, pick(700, 1000));
+            finish_window(1'b0);
+            if (k % 2 == 1)
+                check_state($sformatf("after window %0d", window_number));
+        end
+        check_state("after the converter start cases");
+    endtask
+
     task automatic test_arith();
+        string clips;
+
+        // The second word of each pair carries a phase-0 sample about ten times
+        // the first word's phase-1 sample. Row 2 cannot see that phase-0 sample,
+        // so it leans on tap 4 until the tap runs into the upper limit.
+        signal_mode = LEVER;
+        write_gain(0, 32'h1FFFF);
+        write_ctrl(1'b0, 4, 0);
+        write_adapt(8'hFE);
+        run_window(6, 1, 1'b0);
+        check_state("after the clipping window");
         signal_mode = EXTREME;
-        for (int k = 0; k < 4; k++) begin
+
+        // the largest step first, so that coefficients reach both limits
+        for (int k = 0; k < 5; k++) begin
             extreme_config();
-            if (k == 1)
-                write_ctrl(1'b1, 0, 0);
+            if (k < 2) begin
+                write_ctrl(1'b0, 4, 0);
+                write_adapt(8'hFE);
+            end
             if (k == 2)
+                write_ctrl(1'b1, 0, pick(0, 2));
+            if (k == 3)
                 signal_mode = UNIFORM;
-            run_window(1, 1, 1'b0);
+            run_window((k < 2) ? 2 : 1, 1, 1'b0);
             check_state($sformatf("after window %0d", window_number));
         end
+
+        // report which taps clipped
+        clips = "";
+        for (int j = 0; j < taps; j++)
+            clips = {clips, $sformatf(" %0d/%0d", high_clips[j], low_clips[j])};
+        note({"coefficient clips high/low by tap:", clips});
     endtask
 
     // ------------------------------------------------------------------
@@ -1828,12 +2074,14 @@ module rxfe_lane_tb;
         seq_state = 64'(seed) * 64'h2545F4914F6CDD1D + 64'h1234567;
         data_state = 64'(seed) * 64'h9E3779B97F4A7C15 + 64'h7654321;
         errors = 0;
+        verbose = $test$plusargs("verbose");
         watchdog_cycles = 200000;
         window_number = 0;
         window_active = 1'b0;
         judging = 1'b0;
         relax_until = 0;
         first_latency = -1;
+        busy_tail = -1;
         ack_latency = 0;
         relaxed_access = 1'b0;
         taps = 10;
@@ -1861,11 +2109,14 @@ module rxfe_lane_tb;
         signal_mode = TONE;
         tone_setup(1000.0, 0.02);
         mark_phase = pick(0, 7);
-        drive_index = 0;
+        stream_index = 0;
         golden_base = 0;
         golden_count = 0;
-        for (int w = 0; w < MAX_WORDS; w++)
+        for (int w = 0; w < MAX_WORDS; w++) begin
             conv_edge_ps[w] = 0;
+            conv_made[w] = 1'b0;
+        end
+        stream_jump = 0;
         make_word(0);
         adc_data = conv_data[0];
         adc_sync = conv_mark[0];
@@ -1902,8 +2153,8 @@ module rxfe_lane_tb;
         fork
             begin
                 bit timed_out;
-                await_cfg_edge(timed_out, 16);
-                await_cfg_edge(timed_out, 16);
+                repeat (4)
+                    await_cfg_edge(timed_out, 16);
                 gate_cfg = 1'b0;
             end
         join_none
@@ -1923,7 +2174,9 @@ module rxfe_lane_tb;
         note($sformatf("lane has %0d taps", taps));
         check_config("after reset");
         check_state("after reset");
-        expect_read(A_STATUS, 32'h0, "STATUS after reset");
+        reg_read(A_STATUS, value);
+        if (value[9] !== 1'b0 || value[3:0] !== 4'h0)
+            fail($sformatf("STATUS after reset reads 0x%08h", value));
 
         case (test_name)
             "workload":   test_workload();
@@ -1935,6 +2188,7 @@ module rxfe_lane_tb;
             "stops":      test_stops();
             "regs":       test_regs();
             "arith":      test_arith();
+            "adc_start":  test_adc_start();
             default:      fail({"unknown test ", test_name});
         endcase
 

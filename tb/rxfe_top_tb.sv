@@ -141,6 +141,11 @@ module rxfe_top_tb;
     bit  golden_mode = 1'b0;
     event step_event;
 
+    // Loop bounds held in variables, so that loops around waits stay loops
+    int  lane_count = LANES;
+    int  phase_count = PHASES;
+    int  coef_slots = 12;
+
     // Failure reports
     function automatic void fail(string message);
         errors = errors + 1;
@@ -559,6 +564,8 @@ module rxfe_top_tb;
     axi_request_t axi_queue [$];
     axi_request_t axi_current;
     int        axi_state = 0;
+    bit        axi_side_read = 1'b0;
+    bit        axi_side_pending = 1'b0;
     bit        axi_addr_done = 1'b0;
     bit        axi_data_done = 1'b0;
     int        axi_age = 0;
@@ -595,7 +602,7 @@ module rxfe_top_tb;
     bit        seen_cfg_rst_n = 1'b0;
 
     function automatic void axi_start();
-        if (axi_state != 0 || axi_queue.size() == 0 || !core_rst_n || !cfg_rst_n)
+        if (axi_state != 0 || axi_side_pending || axi_side_read || axi_queue.size() == 0 || !core_rst_n || !cfg_rst_n)
             return;
         axi_current = axi_queue.pop_front();
         axi_state = 1;
@@ -612,6 +619,7 @@ module rxfe_top_tb;
             if (axi_both) begin
                 s_axil_araddr = REG_SCRATCH;
                 s_axil_arvalid = 1'b1;
+                axi_side_pending = 1'b1;
             end
         end else begin
             s_axil_araddr = axi_current.addr;
@@ -628,6 +636,8 @@ module rxfe_top_tb;
                      axi_current.addr);
         end
         axi_state = 0;
+        axi_side_pending = 1'b0;
+        axi_side_read = 1'b0;
         s_axil_awvalid = 1'b0;
         s_axil_wvalid = 1'b0;
         s_axil_arvalid = 1'b0;
@@ -651,7 +661,6 @@ module rxfe_top_tb;
         end
     endfunction
 
-    bit axi_side_read = 1'b0;
 
     function automatic void axi_step();
         if (!core_rst_n || !cfg_rst_n)
@@ -664,6 +673,15 @@ module rxfe_top_tb;
             if (seen_rvalid && !(axi_state == 2 && !axi_current.write) && !axi_side_read)
                 fail("rvalid without a read waiting for it");
 
+            // the side read is taken only after the write
+            if (axi_side_pending && seen_arvalid && seen_arready) begin
+                if (axi_state == 1 && !axi_addr_done)
+                    fail("read served ahead of a waiting write");
+                s_axil_arvalid = 1'b0;
+                axi_side_pending = 1'b0;
+                axi_side_read = 1'b1;
+            end
+
             case (axi_state)
                 1: begin
                     if (axi_current.write) begin
@@ -673,12 +691,6 @@ module rxfe_top_tb;
                             axi_data_done = 1'b1;
                         if (seen_awready != seen_wready)
                             fail("awready and wready differ");
-                        if (axi_both && seen_arvalid && seen_arready) begin
-                            if (!axi_addr_done)
-                                fail("read served ahead of a waiting write");
-                            s_axil_arvalid = 1'b0;
-                            axi_side_read = 1'b1;
-                        end
                         if (axi_addr_done)
                             s_axil_awvalid = 1'b0;
                         if (axi_data_done)
@@ -706,7 +718,7 @@ module rxfe_top_tb;
             endcase
 
             // the side read of SCRATCH
-            if (axi_side_read && seen_rvalid && seen_rready && axi_state == 0) begin
+            if (axi_side_read && seen_rvalid && seen_rready && !(axi_state == 2 && !axi_current.write)) begin
                 axi_side_read = 1'b0;
                 if (seen_rdata !== shadow_scratch)
                     fail($sformatf("SCRATCH read beside a write gives 0x%08h, expected 0x%08h",
@@ -719,11 +731,12 @@ module rxfe_top_tb;
 
         if (axi_state != 0) begin
             axi_age = axi_age + 1;
-            if (axi_age == 400)
+            if (axi_age == 400) begin
                 fail($sformatf("register access to 0x%03h gets no response", axi_current.addr));
+                axi_abandon();
+            end
         end
-        if (axi_state == 0 && !axi_side_read)
-            axi_start();
+        axi_start();
     endfunction
 
     // ------------------------------------------------------------------
@@ -1362,10 +1375,12 @@ module rxfe_top_tb;
     // ------------------------------------------------------------------
 
     task automatic tick(int count);
+        /* verilator no_inline_task */
         repeat (count) @(step_event);
     endtask
 
     task automatic axi_post(bit write, bit [11:0] addr, bit [31:0] data, bit check);
+        /* verilator no_inline_task */
         axi_request_t request;
         request.write = write;
         request.addr = addr;
@@ -1376,9 +1391,10 @@ module rxfe_top_tb;
     endtask
 
     task automatic axi_wait_idle();
+        /* verilator no_inline_task */
         int waited;
         waited = 0;
-        while ((axi_queue.size() != 0 || axi_state != 0 || axi_side_read) && waited < 20000) begin
+        while ((axi_queue.size() != 0 || axi_state != 0 || axi_side_read || axi_side_pending) && waited < 20000) begin
             tick(1);
             waited = waited + 1;
         end
@@ -1387,17 +1403,20 @@ module rxfe_top_tb;
     endtask
 
     task automatic reg_write(bit [11:0] addr, bit [31:0] data);
+        /* verilator no_inline_task */
         axi_post(1'b1, addr, data, 1'b0);
         axi_wait_idle();
     endtask
 
     task automatic reg_read(bit [11:0] addr, output bit [31:0] data);
+        /* verilator no_inline_task */
         axi_post(1'b0, addr, 0, 1'b0);
         axi_wait_idle();
         data = axi_last_rdata;
     endtask
 
     task automatic reg_check(bit [11:0] addr);
+        /* verilator no_inline_task */
         axi_post(1'b0, addr, 0, 1'b1);
         axi_wait_idle();
     endtask
@@ -1408,39 +1427,42 @@ module rxfe_top_tb;
 
     // Every register of the map, against the shadows and the model
     task automatic check_all_registers();
+        /* verilator no_inline_task */
         $display("%0t cycle %0d: reading every register", $realtime, cycle);
         reg_check(REG_ID);
         reg_check(REG_CONFIG);
         reg_check(REG_OVERRUN);
         reg_check(REG_SCRATCH);
         reg_check(12'h014);
-        for (int k = 0; k < LANES; k++) begin
+        for (int k = 0; k < lane_count; k++) begin
             reg_check(lane_reg(k, LANE_INFO));
             reg_check(lane_reg(k, LANE_CTRL));
             reg_check(lane_reg(k, LANE_ADAPT));
             reg_check(lane_reg(k, 12'h010));
-            for (int p = 0; p < PHASES; p++) begin
+            for (int p = 0; p < phase_count; p++) begin
                 reg_check(lane_reg(k, LANE_GAIN + 12'(4 * p)));
                 reg_check(lane_reg(k, LANE_OFFSET + 12'(4 * p)));
-                for (int j = 0; j < 12; j++)
+                for (int j = 0; j < coef_slots; j++)
                     reg_check(lane_reg(k, LANE_COEF + 12'(4 * (12 * p + j))));
             end
         end
     endtask
 
     task automatic check_offsets();
-        for (int k = 0; k < LANES; k++)
-            for (int p = 0; p < PHASES; p++)
+        /* verilator no_inline_task */
+        for (int k = 0; k < lane_count; k++)
+            for (int p = 0; p < phase_count; p++)
                 axi_post(1'b0, lane_reg(k, LANE_OFFSET + 12'(4 * p)), 0, 1'b1);
         axi_wait_idle();
     endtask
 
     task automatic check_status_idle();
+        /* verilator no_inline_task */
         bit [31:0] value;
         reg_read(REG_STATUS, value);
         if (value[1:0] != 0)
             fail($sformatf("STATUS is 0x%08h between windows", value));
-        for (int k = 0; k < LANES; k++) begin
+        for (int k = 0; k < lane_count; k++) begin
             reg_read(lane_reg(k, LANE_STATUS), value);
             if (value[9] != 0 || value[8] != !adc_rst_n[k])
                 fail($sformatf("lane %0d STATUS is 0x%08h between windows", k, value));
@@ -1449,6 +1471,7 @@ module rxfe_top_tb;
 
     // Open a window; back-to-back windows get their time once the last one drains
     task automatic open_window(int ident_lane, bit back_to_back);
+        /* verilator no_inline_task */
         int w;
         w = win_count;
         win_count = win_count + 1;
@@ -1461,7 +1484,7 @@ module rxfe_top_tb;
         win_finished[w] = 1'b0;
         win_received[w] = 0;
         win_beats[w] = 0;
-        for (int k = 0; k < LANES; k++) begin
+        for (int k = 0; k < lane_count; k++) begin
             win_zero_ok[w][k] = !adc_rst_n[k];
             win_in_reset[w][k] = !adc_rst_n[k];
             win_switch[w][k] = 1'b0;
@@ -1478,7 +1501,7 @@ module rxfe_top_tb;
         int earliest;
         int read_cycle;
         earliest = 1 << 30;
-        for (int k = 0; k < LANES; k++)
+        for (int k = 0; k < lane_count; k++)
             if (!win_in_reset[w][k]) begin
                 read_cycle = cycle - 4 * (captured[cycle % HISTORY][k] - 8 * win_frame0[w]) + 19;
                 if (read_cycle < earliest)
@@ -1488,6 +1511,7 @@ module rxfe_top_tb;
     endfunction
 
     task automatic close_window(int halves);
+        /* verilator no_inline_task */
         rx_window = 1'b0;
         win_halves[win_count - 1] = halves;
         $display("%0t cycle %0d: window %0d closes, %0d halves expected", $realtime, cycle, win_count - 1, halves);
@@ -1495,6 +1519,7 @@ module rxfe_top_tb;
 
     // Close at a position of the window's half count, counted from the estimated start of half 0
     task automatic close_at(int position);
+        /* verilator no_inline_task */
         int w;
         int target;
         int half;
@@ -1512,6 +1537,7 @@ module rxfe_top_tb;
 
     // Wait until window w has delivered its halves
     task automatic wait_window(int w);
+        /* verilator no_inline_task */
         int waited;
         waited = 0;
         while (!win_finished[w] && waited < 8000) begin
@@ -1527,11 +1553,13 @@ module rxfe_top_tb;
 
     // Wait for the block to go idle after a window
     task automatic wait_idle(int count);
+        /* verilator no_inline_task */
         tick(count);
     endtask
 
     // Wait for a converter word boundary and a cycle within the word
     task automatic align_to_frame(int k, int word_in_frame, int cycle_in_word);
+        /* verilator no_inline_task */
         int start;
         start = captured[cycle % HISTORY][k];
         while (captured[cycle % HISTORY][k] == start || ((captured[cycle % HISTORY][k] % 8) + 8) % 8 != word_in_frame)
@@ -1540,6 +1568,7 @@ module rxfe_top_tb;
     endtask
 
     task automatic core_reset_begin();
+        /* verilator no_inline_task */
         core_rst_n = 1'b0;
         core_reset_cycle = cycle;
         reset_acted_cycle = (cycle + 3 > reset_acted_cycle) ? reset_acted_cycle : cycle + 3;
@@ -1554,6 +1583,7 @@ module rxfe_top_tb;
     endtask
 
     task automatic core_reset_end();
+        /* verilator no_inline_task */
         core_rst_n = 1'b1;
         core_release_cycle = cycle;
         cfg_steady_from = cycle + 8;
@@ -1563,6 +1593,7 @@ module rxfe_top_tb;
     endtask
 
     task automatic cfg_reset_begin();
+        /* verilator no_inline_task */
         cfg_rst_n = 1'b0;
         axi_abandon();
         axi_side_read = 1'b0;
@@ -1571,12 +1602,14 @@ module rxfe_top_tb;
     endtask
 
     task automatic cfg_reset_end();
+        /* verilator no_inline_task */
         cfg_rst_n = 1'b1;
         axi_start();
         $display("%0t cycle %0d: cfg_rst_n released", $realtime, cycle);
     endtask
 
     task automatic adc_reset_begin(int k);
+        /* verilator no_inline_task */
         adc_rst_n[k] = 1'b0;
         adc_assert_cycle[k] = cycle;
         adc_assert_word[k] = captured[cycle % HISTORY][k];
@@ -1586,6 +1619,7 @@ module rxfe_top_tb;
     endtask
 
     task automatic adc_reset_end(int k);
+        /* verilator no_inline_task */
         adc_rst_n[k] = 1'b1;
         adc_release_word[k] = captured[cycle % HISTORY][k];
         $display("%0t cycle %0d: adc_rst_n%0d released at converter word %0d", $realtime, cycle, k, adc_release_word[k]);
@@ -1593,15 +1627,16 @@ module rxfe_top_tb;
 
     // Power-on reset and the first register reads
     task automatic bench_reset();
+        /* verilator no_inline_task */
         bit [31:0] value;
         shadow_reset();
-        for (int k = 0; k < LANES; k++)
+        for (int k = 0; k < lane_count; k++)
             model_reset(k);
         core_rst_n = 1'b0;
         cfg_rst_n = 1'b0;
         reset_acted_cycle = 4;
         tick(24);
-        for (int k = 0; k < LANES; k++)
+        for (int k = 0; k < lane_count; k++)
             adc_rst_n[k] = 1'b1;
         tick(16);
         core_rst_n = 1'b1;
@@ -1616,15 +1651,16 @@ module rxfe_top_tb;
             fail($sformatf("CONFIG reads 0x%08h", value));
         else
             taps = int'(value[3:0]);
-        for (int k = 0; k < LANES; k++)
+        for (int k = 0; k < lane_count; k++)
             model_reset(k);
         $display("%0t cycle %0d: the block has %0d taps", $realtime, cycle, taps);
         reg_check(REG_ID);
-        for (int k = 0; k < LANES; k++)
+        for (int k = 0; k < lane_count; k++)
             reg_check(lane_reg(k, LANE_INFO));
     endtask
 
     task automatic finish_run();
+        /* verilator no_inline_task */
         int w;
         tick(50);
         if (sb_window >= 0)
@@ -1643,8 +1679,9 @@ module rxfe_top_tb;
 
     // Program gains of every lane, some far from unity
     task automatic program_gains(bit far_gains);
-        for (int k = 0; k < LANES; k++)
-            for (int p = 0; p < PHASES; p++) begin
+        /* verilator no_inline_task */
+        for (int k = 0; k < lane_count; k++)
+            for (int p = 0; p < phase_count; p++) begin
                 longint gain;
                 gain = UNITY + longint'(random_range(-9000, 9000));
                 if (far_gains && (k + p) % 7 == 3)
@@ -1662,6 +1699,7 @@ module rxfe_top_tb;
 
     // Sustained window for throughput and power, then idle
     task automatic test_workload();
+        /* verilator no_inline_task */
         int w;
         real samples_per_cycle;
         real idle_start;
@@ -1691,6 +1729,7 @@ module rxfe_top_tb;
 
     // Replay of the reference model's top case
     task automatic test_golden();
+        /* verilator no_inline_task */
         int w;
         $readmemh("tests/cases/top_golden/expected.hex", golden_beats);
         // the case opens its window before its first marked word
@@ -1711,6 +1750,7 @@ module rxfe_top_tb;
 
     // Core reset in mid-traffic, with a register burst in flight
     task automatic test_reset_core();
+        /* verilator no_inline_task */
         int w;
         bit [31:0] value;
         program_gains(1'b0);
@@ -1759,6 +1799,7 @@ module rxfe_top_tb;
 
     // Configuration reset in mid-window: the window runs on with reset gains
     task automatic test_reset_cfg();
+        /* verilator no_inline_task */
         int w;
         program_gains(1'b0);
 
@@ -1791,7 +1832,7 @@ module rxfe_top_tb;
         end
         tick(17);
         cfg_reset_begin();
-        for (int k = 0; k < LANES; k++)
+        for (int k = 0; k < lane_count; k++)
             win_switch[w][k] = 1'b1;
         tick(10);
         axi_queue.delete();
@@ -1817,6 +1858,7 @@ module rxfe_top_tb;
 
     // Converter resets: mid-half, short ones, one across a window start
     task automatic test_converter();
+        /* verilator no_inline_task */
         int w;
         bit [31:0] value;
         program_gains(1'b0);
@@ -1883,10 +1925,11 @@ module rxfe_top_tb;
 
     // Windows opened at every eighth of a converter cycle, with converter skews
     task automatic test_align();
+        /* verilator no_inline_task */
         int w;
         for (int i = 0; i < 8; i++) begin
             if (i > 0) begin
-                for (int k = 0; k < LANES; k++)
+                for (int k = 0; k < lane_count; k++)
                     adc_extra_ps[k] = adc_period_ps / 8 + ((i % 2 == 1 && k == i % 4) ? 500 : 0);
                 tick(12);
             end
@@ -1903,6 +1946,7 @@ module rxfe_top_tb;
 
     // Windows closed at several places in a half, and back-to-back windows
     task automatic test_close();
+        /* verilator no_inline_task */
         int w;
         align_to_frame(0, 4, 1);
         open_window(0, 1'b0);
@@ -1944,9 +1988,10 @@ module rxfe_top_tb;
 
     // Register traffic and resets between windows leave the coefficients alone
     task automatic test_registers();
+        /* verilator no_inline_task */
         int w;
         program_gains(1'b1);
-        for (int k = 0; k < LANES; k++) begin
+        for (int k = 0; k < lane_count; k++) begin
             axi_post(1'b1, lane_reg(k, LANE_CTRL), 32'h0002_0601 + 32'(k << 8), 1'b0);
             axi_post(1'b1, lane_reg(k, LANE_ADAPT), 32'hFF, 1'b0);
         end
@@ -1962,7 +2007,7 @@ module rxfe_top_tb;
         check_all_registers();
 
         // writes, reads and a converter reset of every lane, adaptation still enabled
-        for (int k = 0; k < LANES; k++) begin
+        for (int k = 0; k < lane_count; k++) begin
             adc_reset_begin(k);
             axi_post(1'b1, lane_reg(k, LANE_CTRL), 32'h0001_0A01, 1'b0);
             axi_post(1'b0, lane_reg(k, LANE_STATUS), 0, 1'b0);
@@ -2004,6 +2049,7 @@ module rxfe_top_tb;
 
     // Uplink stalls against the stall tolerance
     task automatic test_stall(int burst, int discards);
+        /* verilator no_inline_task */
         int w;
         program_gains(1'b0);
         stall_half = 1;
@@ -2049,9 +2095,10 @@ module rxfe_top_tb;
 
     // Random stalls and register traffic, with adaptation on
     task automatic test_random();
+        /* verilator no_inline_task */
         int w;
         program_gains(1'b1);
-        for (int k = 0; k < LANES; k++) begin
+        for (int k = 0; k < lane_count; k++) begin
             axi_post(1'b1, lane_reg(k, LANE_ADAPT), 32'(random_next() & 32'hFE), 1'b0);
             axi_post(1'b1, lane_reg(k, LANE_CTRL), 32'h0003_0501 + 32'(k << 16), 1'b0);
         end
@@ -2094,6 +2141,7 @@ module rxfe_top_tb;
     endfunction
 
     task automatic predict_frame0();
+        /* verilator no_inline_task */
         tick(14);
         predict_frame0_now(win_count - 1);
     endtask
@@ -2113,13 +2161,13 @@ module rxfe_top_tb;
         if (random_state == 0)
             random_state = 1;
         data_key = random_next();
-        for (int k = 0; k < LANES; k++)
-            for (int p = 0; p < PHASES; p++)
+        for (int k = 0; k < lane_count; k++)
+            for (int p = 0; p < phase_count; p++)
                 adc_dc[k][p] = ((k * 8 + p) * 37) % 201 - 100;
         for (int i = 0; i < HISTORY; i++)
-            for (int k = 0; k < LANES; k++)
+            for (int k = 0; k < lane_count; k++)
                 captured[i][k] = -1;
-        for (int k = 0; k < LANES; k++) begin
+        for (int k = 0; k < lane_count; k++) begin
             adc_start_ps[k] = random_range(0, adc_period_ps - 1);
             zero_state[k] = 0;
             adc_assert_word[k] = 0;

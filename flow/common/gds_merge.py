@@ -18,6 +18,30 @@ def macro_names(lef_files):
     return names
 
 
+def shape_counts(layout, cell):
+    return [cell.shapes(layer).size() for layer in layout.layer_indexes()]
+
+
+def fold_copies(layout):
+    # A block's GDS brings its own copies of the kit cells, which the reader
+    # renames NAME$N. Their instances go back to the kit cell of that name,
+    # so that every cell keeps the library's name.
+    copies = []
+    for cell in layout.each_cell():
+        match = re.fullmatch(r"(.+)\$\d+", cell.name)
+        if match and layout.cell(match.group(1)) is not None:
+            copies.append((cell.cell_index(), layout.cell(match.group(1)).cell_index()))
+    for copy_index, base_index in copies:
+        copy = layout.cell(copy_index)
+        base = layout.cell(base_index)
+        if copy.bbox() != base.bbox() or shape_counts(layout, copy) != shape_counts(layout, base):
+            sys.exit(f"gds_merge: {copy.name} differs from {base.name}")
+        for parent in list(copy.each_parent_inst()):
+            parent.child_inst().cell_index = base_index
+        layout.delete_cell(copy_index)
+    return len(copies)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -51,6 +75,10 @@ def main():
     layout = db.Layout()
     print(f"gds_merge: reading {args.def_file}", flush=True)
     layout.read(args.def_file, options)
+
+    folded = fold_copies(layout)
+    if folded:
+        print(f"gds_merge: {folded} copies of cells folded into the cells of the same name")
 
     top_cells = list(layout.each_top_cell())
     if len(top_cells) != 1:

@@ -27,9 +27,18 @@ proc stage_cells {block} {
 # Clock arrival at the registers of one clock, at the slow corner
 # The arrival helper that the SDC sources gives each register's latency
 # midway between early and late, leaving out clock gates, so its spread is
-# the skew that the partition's limit bounds.
+# the skew that the partition's limit bounds. Where the helper lacks that
+# list, the timer's latency report stands in, derates included.
 proc stage_latency {clock} {
-    if {![dict size [set found [::clock_arrival::sinks $clock]]]} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        with_output_to_variable text { report_clock_latency -clocks $clock -scenes [lindex $::flow_corners 0] }
+        if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $text -> early late]} {
+            return {}
+        }
+        return [list $early $late [expr {$late - $early}]]
+    }
+    set found [::clock_arrival::sinks $clock]
+    if {![dict size $found]} {
         return {}
     }
     set corner [expr {[dict exists $found slow] ? "slow" : [lindex [dict keys $found] 0]}]

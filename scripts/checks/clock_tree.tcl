@@ -153,6 +153,20 @@ foreach clock {core_clk cfg_clk adc_clk} {
     }
 }
 
+# Arrival at a generated clock's own source
+# A generated clock's insertion delay counts from the pin where it is
+# defined (cfg_clk on the divider's buffer), so that arrival is taken off
+# its figures. The core tree ahead of the divider counts in core_clk's own
+# figure. A clock defined on a port starts at 0.
+proc clock_origin {clock} {
+    set clock_object [get_clocks $clock]
+    if {![get_property $clock_object is_generated]} { return 0.0 }
+    set source [lindex [get_property $clock_object sources] 0]
+    set arrival [get_property $source arrival_max_rise]
+    if {![string is double -strict $arrival]} { check_stop "no clock arrival at the source of $clock" }
+    return $arrival
+}
+
 # Judge the top with its lanes
 # Each lane's registers see the top's arrival at the lane's clock pin plus
 # the lane's own arrivals. The converter clocks are one per lane.
@@ -162,10 +176,17 @@ foreach lane_clock {core_clk cfg_clk adc_clk} {
     lassign [dict get $lane_figures $lane_clock] lane_early lane_late
     set ends {}
     set top_range {}
+    set origin 0.0
     if {$lane_clock ne "adc_clk"} {
         if {[llength [get_clocks -quiet $lane_clock]] == 0} { check_stop "the SDC defines no $lane_clock" }
-        set top_range [split_sinks $lane_clock [sink_arrivals $lane_clock]]
-        lassign $top_range early late count
+        set origin [clock_origin $lane_clock]
+        if {$origin != 0.0} {
+            check_say [format "%s counts from its source, reached %.1f ps after the core_clk port" $lane_clock $origin]
+        }
+        lassign [split_sinks $lane_clock [sink_arrivals $lane_clock]] early late count
+        set early [expr {$early - $origin}]
+        set late [expr {$late - $origin}]
+        set top_range [list $early $late $count]
         check_say [format "%s: %d top registers from %.1f to %.1f ps" $lane_clock $count $early $late]
         lappend ends $early $late
     }
@@ -176,6 +197,7 @@ foreach lane_clock {core_clk cfg_clk adc_clk} {
         set pin [get_pins $lane/$lane_clock]
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival]} { check_stop "no clock arrival at $lane/$lane_clock" }
+        set arrival [expr {$arrival - $origin}]
         check_say [format "%s: %.1f ps at %s, so %.1f to %.1f ps at its registers" \
             $lane_clock $arrival $lane/$lane_clock [expr {$arrival + $lane_early}] [expr {$arrival + $lane_late}]]
         set insertion [expr {$arrival + $lane_late}]
