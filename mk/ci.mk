@@ -10,8 +10,8 @@ ci:
 
 # Check the bench, coverage and mutants of both levels
 signoff-function:
-	signoff run signoff/rxfe_lane.toml --only lock,design,bench,mutants --out $(CI_DIR)/lane_function
-	signoff run signoff/rxfe_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top_function
+	signoff run signoff/rxfe_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lane_function
+	signoff run signoff/rxfe_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top_function
 
 # Check both levels' constraints and taps on the placed layouts
 signoff-early: place-lane place-top

@@ -13,10 +13,14 @@ TOP_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 .PHONY: top floorplan-top pdn-top place-top pictures-top check-layout check-layout-test clean-top
 .PHONY: cts-top route-top finish-top eco-top gds-top picture-route-top
 
-top: place-top pictures-top
+top: gds-top pictures-top picture-route-top
+
+# The top reads every corner's view of the routed lane, unless another
+# folder of views is named.
+TOP_LANE_STAMPS := $(if $(filter $(LANE)/views,$(TOP_LANE_VIEWS)),$(foreach corner,$(LANE_CORNERS),$(LANE)/views/$(corner).stamp))
 
 floorplan-top: $(TOP)/1_floorplan.stamp
-$(TOP)/1_floorplan.stamp: $(BUILD)/synth/rxfe_top.stamp FORCE
+$(TOP)/1_floorplan.stamp: $(BUILD)/synth/rxfe_top.stamp $(TOP_LANE_STAMPS) FORCE
 	$(call stage,floorplan-top,$@,flow/top/1_floorplan.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_NETLIST) $(TOP_LANE_FILES),$(TOP)/1_floorplan.odb,\
 		$(TOP_ENV) $(PNR) -exit flow/top/1_floorplan.tcl,$(TOP)/logs/1_floorplan.log)
 

@@ -29,16 +29,24 @@ step() {
 step model_vectors python3 model/vectors.py --check
 
 # Run the benches and mutants of both levels
-step lane_function signoff run signoff/rxfe_lane.toml --only lock,design,bench,mutants --out "$out/lane_function"
-step top_function signoff run signoff/rxfe_top.toml --only lock,design,bench,mutants --out "$out/top_function"
+step lane_function signoff run signoff/rxfe_lane.toml --only lock,design,bench,coverage,mutants --out "$out/lane_function"
+step top_function signoff run signoff/rxfe_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 
-# Build both levels at full size as far as the flow goes
-step lane_flow make place-lane views-lane
-step top_flow make place-top
+# Build both levels at full size through detailed routing
+step lane_flow make gds-lane views-lane
+step top_flow make gds-top
 
 # Check constraints and taps on the placed layouts
 step lane_early signoff run signoff/rxfe_lane.toml --early build/lane/place.def --out "$out/lane_early"
 step top_early signoff run signoff/rxfe_top.toml --early build/top/place.def --out "$out/top_early"
+
+# Judge slack and routing of both routed levels against the pending list
+step lane_routed signoff run signoff/rxfe_lane.toml --only slack,routing --out "$out/lane_routed"
+step top_routed signoff run signoff/rxfe_top.toml --only slack,routing --out "$out/top_routed"
+
+# Prove each level's last netlist equal to its RTL
+step equivalence make equiv
+step equivalence_fails_on_bad_netlist make equiv-selftest
 
 # Hold the placed layouts to the floorplan and scan targets
 step layout_check make check-layout
