@@ -101,11 +101,21 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/top_golden"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=golden",
+      "+test=reset_core +seed=2",
+      "+test=reset_cfg +seed=3",
+      "+test=converter +seed=4",
+      "+test=align +seed=5",
+      "+test=close +seed=6",
+      "+test=registers +seed=7",
+      "+test=stall_inside +seed=8",
+      "+test=stall_beyond +seed=9",
+      "+test=random +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

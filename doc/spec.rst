@@ -185,8 +185,12 @@ After every re-centring the read side hunts for the frame. It substitutes
 zeros until a marked word with converter data is read at a frame boundary of
 the lane's time index (before time 0 any marked word counts). At a window
 start, the few history words before the first marked word are therefore
-zeros. They never reach a tagged sample, because time 0 is the second marked
-word or later.
+zeros. For the lane that leads the window start, time 0 is its second marked
+word, so a full frame of converter data precedes it. A lane that re-centres
+just after that frame's marked word takes its first marked word as time 0.
+It then starts with a zero history word before time 0, which enters the
+first taps, and by the update qualification below it adapts nothing from
+pair 0.
 
 Window stop in the lane
 ~~~~~~~~~~~~~~~~~~~~~~~

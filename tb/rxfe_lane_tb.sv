@@ -21,9 +21,7 @@ module rxfe_lane_tb;
     localparam bit [6:0] A_OFFSET    = 7'h18;
     localparam bit [6:0] A_COEF      = 7'h20;
 
-    localparam bit [31:0] CTRL_RESET = 32'h0004_0A01;
-    localparam bit [31:0] CTRL_MASK  = 32'h000F_0F01;
-    localparam int        UNITY      = 32'h10000;
+    localparam int UNITY = 32'h10000;
 
     localparam int TONE    = 0;
     localparam int UNIFORM = 1;
@@ -146,7 +144,7 @@ module rxfe_lane_tb;
     endfunction
 
     // ------------------------------------------------------------------
-    // Arithmetic helpers
+    // Arithmetic
 
     function automatic longint saturate(longint value, int bits);
         longint high;
@@ -460,11 +458,15 @@ module rxfe_lane_tb;
             end
         end
 
-        // hold the request one more cycle, as the top does, and drop it
+        // hold the request one more cycle, as the top does, and drop it with
+        // the other request lines set to values that the lane must ignore
         await_cfg_edge(timed_out, 8);
         if (reg_ack !== 1'b0)
             fail("reg_ack high for more than one cycle");
         reg_req = 1'b0;
+        reg_we = 1'b1;
+        reg_addr = 7'(pick(0, 127));
+        reg_wdata = 32'(pick(0, 32'h7FFFFFFF));
         await_cfg_edge(timed_out, 8);
         if (reg_ack !== 1'b0)
             fail("reg_ack for a request already acknowledged");
@@ -1866,6 +1868,7 @@ module rxfe_lane_tb;
     endtask
 
     task automatic test_stops();
+        bit [1:0] parities;
         signal_mode = TONE;
         tone_setup(1600.0, 0.03);
         random_config(1'b1);
@@ -1883,14 +1886,22 @@ module rxfe_lane_tb;
         stop_in_half(1, pick(960, 1000));
         finish_window(1'b1);
 
-        // win_start at once, so time 0 may be the first word read
-        open_window();
-        tick();
-        start_now(1'b1);
-        wait_time0();
-        stop_in_half(0, pick(200, 800));
-        finish_window(1'b0);
-        check_state("after the early start");
+        // win_start at once, so that time 0 is the first marked word read,
+        // until both parities of the history words before it have been seen
+        parities = 2'b00;
+        for (int k = 0; k < 8 && parities != 2'b11; k++) begin
+            wait_cycles(pick(5, 40));
+            open_window();
+            tick();
+            start_now(1'b1);
+            wait_time0();
+            parities[((time0_cycle - open_cycle - 3) / 4) % 2] = 1'b1;
+            stop_in_half(0, pick(24, 200));
+            finish_window(1'b0);
+        end
+        if (parities != 2'b11)
+            fail("early starts saw one parity of history words only");
+        check_state("after the early starts");
 
         // win_stop before time 0, without and with win_start
         wait_cycles(pick(5, 50));
@@ -2033,7 +2044,7 @@ module rxfe_lane_tb;
         check_state("after the clipping window");
         signal_mode = EXTREME;
 
-        // the largest step first, so that coefficients reach both limits
+        // extreme data and gains, the largest step in the first two windows
         for (int k = 0; k < 5; k++) begin
             extreme_config();
             if (k < 2) begin

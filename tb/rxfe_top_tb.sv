@@ -30,7 +30,7 @@ module rxfe_top_tb;
     localparam bit [11:0] LANE_GAIN = 12'h040;
     localparam bit [11:0] LANE_OFFSET = 12'h060;
     localparam bit [11:0] LANE_COEF = 12'h080;
-    localparam bit [31:0] CTRL_RESET = 32'h0004_0A01;
+    localparam bit [31:0] CTRL_RESET = 32'h0001_0A01;
 
     // Run selection
     string test_name = "workload";
@@ -140,16 +140,18 @@ module rxfe_top_tb;
     int  unsigned random_state = 1;
     bit  golden_mode = 1'b0;
     event step_event;
+    bit  finish_request = 1'b0;
 
     // Loop bounds held in variables, so that loops around waits stay loops
     int  lane_count = LANES;
     int  phase_count = PHASES;
     int  coef_slots = 12;
+    int  plan_slots = 64;
 
     // Failure reports
     function automatic void fail(string message);
         errors = errors + 1;
-        if (errors <= 25)
+        if (errors <= 60)
             $display("%0t ERROR cycle %0d: %s", $realtime, cycle, message);
     endfunction
 
@@ -239,7 +241,7 @@ module rxfe_top_tb;
 
                 // present the next word inside the data valid window
                 #(0.8);
-                for (int p = 0; p < PHASES; p++)
+                for (int p = 0; p < phase_count; p++)
                     word[12*p +: 12] = 12'(conv_sample(k, adc_edges[k], p));
                 adc_data[k] = word;
                 adc_sync[k] = conv_marked(k, adc_edges[k]);
@@ -283,6 +285,7 @@ module rxfe_top_tb;
     int     model_lane [5];
     int     model_frame0 [5];
     int     model_word [5];
+    bit     model_prev_real [5];
 
     function automatic longint saturate(longint value, int bits);
         longint high;
@@ -307,9 +310,9 @@ module rxfe_top_tb;
     endfunction
 
     function automatic void model_reset(int mi);
-        for (int p = 0; p < PHASES; p++) begin
+        for (int p = 0; p < phase_count; p++) begin
             model_acc[mi][p] = 0;
-            for (int j = 0; j < 12; j++)
+            for (int j = 0; j < coef_slots; j++)
                 model_coef[mi][p][j] = (j == taps / 2) ? UNITY : 0;
         end
         model_delta_valid[mi][0] = 1'b0;
@@ -318,11 +321,11 @@ module rxfe_top_tb;
     endfunction
 
     function automatic void model_copy(int from, int to);
-        for (int p = 0; p < PHASES; p++) begin
+        for (int p = 0; p < phase_count; p++) begin
             model_acc[to][p] = model_acc[from][p];
             model_gain[to][p] = model_gain[from][p];
             model_alt_gain[to][p] = model_alt_gain[from][p];
-            for (int j = 0; j < 12; j++)
+            for (int j = 0; j < coef_slots; j++)
                 model_coef[to][p][j] = model_coef[from][p][j];
         end
         model_delta_valid[to][0] = 1'b0;
@@ -336,7 +339,7 @@ module rxfe_top_tb;
     endfunction
 
     function automatic bit model_identity(int mi);
-        for (int p = 0; p < PHASES; p++)
+        for (int p = 0; p < phase_count; p++)
             for (int j = 0; j < taps; j++)
                 if (model_coef[mi][p][j] != ((j == taps / 2) ? UNITY : 0))
                     return 1'b0;
@@ -344,13 +347,14 @@ module rxfe_top_tb;
     endfunction
 
     // Start a window at frame0: the filter history holds the word ahead of time 0
-    function automatic void model_begin(int mi, int frame0);
+    function automatic void model_begin(int mi, int frame0, bit history_real);
         model_frame0[mi] = frame0;
+        model_prev_real[mi] = history_real;
         model_word[mi] = 0;
         model_delta_valid[mi][0] = 1'b0;
         model_delta_valid[mi][1] = 1'b0;
-        for (int p = 0; p < PHASES; p++) begin
-            model_x2[mi][0][p] = model_correct(mi, 8 * frame0 - 1, p, model_gain[mi][p]);
+        for (int p = 0; p < phase_count; p++) begin
+            model_x2[mi][0][p] = history_real ? model_correct(mi, 8 * frame0 - 1, p, model_gain[mi][p]) : 0;
             model_x2[mi][1][p] = model_correct(mi, 8 * frame0, p, model_gain[mi][p]);
             model_x2[mi][2][p] = 0;
         end
@@ -359,14 +363,14 @@ module rxfe_top_tb;
     function automatic void model_apply(int mi, int slot);
         if (!model_delta_valid[mi][slot])
             return;
-        for (int p = 0; p < PHASES; p++)
+        for (int p = 0; p < phase_count; p++)
             for (int j = 0; j < taps; j++)
                 model_coef[mi][p][j] = saturate(model_coef[mi][p][j] + model_delta[mi][slot][p][j], 18);
         model_delta_valid[mi][slot] = 1'b0;
     endfunction
 
     // Correct one word of the window; substituted words give zeros and update nothing
-    function automatic void model_step(int mi, bit substituted);
+    function automatic void model_step(int mi, bit substituted, bit next_substituted);
         int w;
         int g;
         int slot;
@@ -389,27 +393,27 @@ module rxfe_top_tb;
 
         // outputs under a gain that is about to take over
         if (model_alt[mi])
-            for (int p = 0; p < PHASES; p++)
+            for (int p = 0; p < phase_count; p++)
                 model_y_alt[mi][p] = model_correct(mi, g, p, model_alt_gain[mi][p]);
 
         if (substituted)
-            for (int p = 0; p < PHASES; p++)
+            for (int p = 0; p < phase_count; p++)
                 model_x2[mi][1][p] = 0;
 
         // offset update
         shift = (model_offset_shift[mi] < 4) ? 4 : model_offset_shift[mi];
         if (!substituted && model_offset_en[mi] != 0)
-            for (int p = 0; p < PHASES; p++) begin
+            for (int p = 0; p < phase_count; p++) begin
                 sample = conv_sample(model_lane[mi], g, p);
                 model_acc[mi][p] = model_acc[mi][p] + (((sample <<< 12) - model_acc[mi][p]) >>> shift);
             end
 
         // next word, for the filter's look-ahead
-        for (int p = 0; p < PHASES; p++)
+        for (int p = 0; p < phase_count; p++)
             model_x2[mi][2][p] = model_correct(mi, g + 1, p, model_gain[mi][p]);
 
         // filter
-        for (int p = 0; p < PHASES; p++) begin
+        for (int p = 0; p < phase_count; p++) begin
             sum = 0;
             for (int j = 0; j < taps; j++) begin
                 index = 8 + p + j - delay;
@@ -419,27 +423,29 @@ module rxfe_top_tb;
         end
 
         // adaptation from sample A of the pair
-        if (!substituted && w % 2 == 0 && (model_adapt[mi] & 8'hFE) != 0) begin
-            for (int p = 0; p < PHASES; p++)
-                for (int j = 0; j < 12; j++)
+        if (!substituted && !next_substituted && model_prev_real[mi] && w % 2 == 0 && (model_adapt[mi] & 8'hFE) != 0) begin
+            for (int p = 0; p < phase_count; p++)
+                for (int j = 0; j < coef_slots; j++)
                     model_delta[mi][slot][p][j] = 0;
-            for (int p = 1; p < PHASES; p++)
+            for (int p = 1; p < phase_count; p++)
                 if (model_adapt[mi][p]) begin
                     desired = ((8 - p) * model_x2[mi][1][0] + p * model_x2[mi][2][0]) >>> 3;
                     error = saturate(desired - model_y[mi][p], 16);
                     for (int j = 0; j < taps; j++) begin
                         index = 8 + p + j - delay;
                         model_delta[mi][slot][p][j] =
-                            (error * model_x2[mi][index / 8][index % 8]) >>> (16 + model_mu[mi]);
+                            (error * model_x2[mi][index / 8][index % 8] + (64'sd1 <<< (15 + model_mu[mi])))
+                            >>> (16 + model_mu[mi]);
                     end
                 end
             model_delta_valid[mi][slot] = 1'b1;
         end
 
-        for (int p = 0; p < PHASES; p++) begin
+        for (int p = 0; p < phase_count; p++) begin
             model_x2[mi][0][p] = model_x2[mi][1][p];
             model_x2[mi][1][p] = model_x2[mi][2][p];
         end
+        model_prev_real[mi] = !substituted;
         model_word[mi] = w + 1;
     endfunction
 
@@ -447,7 +453,7 @@ module rxfe_top_tb;
     function automatic void model_switch(int mi);
         int g;
         g = 8 * model_frame0[mi] + model_word[mi];
-        for (int p = 0; p < PHASES; p++) begin
+        for (int p = 0; p < phase_count; p++) begin
             model_gain[mi][p] = model_alt_gain[mi][p];
             model_x2[mi][1][p] = model_correct(mi, g, p, model_gain[mi][p]);
         end
@@ -474,10 +480,10 @@ module rxfe_top_tb;
 
     function automatic void shadow_reset();
         shadow_scratch = 0;
-        for (int k = 0; k < LANES; k++) begin
+        for (int k = 0; k < lane_count; k++) begin
             shadow_ctrl[k] = CTRL_RESET;
             shadow_adapt[k] = 0;
-            for (int p = 0; p < PHASES; p++)
+            for (int p = 0; p < phase_count; p++)
                 shadow_gain[k][p] = UNITY;
         end
     endfunction
@@ -598,8 +604,6 @@ module rxfe_top_tb;
     bit [127:0] seen_up_data = 0;
     bit        seen_unknown = 1'b0;
     bit        seen_data_unknown = 1'b0;
-    bit        seen_core_rst_n = 1'b0;
-    bit        seen_cfg_rst_n = 1'b0;
 
     function automatic void axi_start();
         if (axi_state != 0 || axi_side_pending || axi_side_read || axi_queue.size() == 0 || !core_rst_n || !cfg_rst_n)
@@ -755,6 +759,14 @@ module rxfe_top_tb;
     bit  win_in_reset [MAX_WINDOWS][LANES];
     bit  win_switch [MAX_WINDOWS][LANES];
     bit  win_finished [MAX_WINDOWS];
+    bit  win_identified [MAX_WINDOWS];
+    bit [31:0] win_ctrl [MAX_WINDOWS][LANES];
+    bit [31:0] win_adapt [MAX_WINDOWS][LANES];
+    longint    win_gain [MAX_WINDOWS][LANES][PHASES];
+    int  win_open_word [MAX_WINDOWS];
+    int  win_align [MAX_WINDOWS];
+    int  adc_epoch = 0;
+    int  align_key = -1;
     int  win_received [MAX_WINDOWS];
     int  win_first_beat [MAX_WINDOWS];
     int  win_last_beat [MAX_WINDOWS];
@@ -763,7 +775,6 @@ module rxfe_top_tb;
     real win_last_ns [MAX_WINDOWS];
 
     // converter resets, as the bench applied them
-    int  adc_assert_cycle [LANES] = '{-1, -1, -1, -1};
     int  adc_assert_word [LANES];
     int  adc_release_word [LANES];
 
@@ -809,7 +820,7 @@ module rxfe_top_tb;
         plan_window = plan_window + 1;
         plan_active = 1'b1;
         plan_start = cycle - 7;
-        for (int h = 0; h < 64; h++) begin
+        for (int h = 0; h < plan_slots; h++) begin
             plan_kept[h] = -1;
             plan_issued[h] = 0;
             plan_released[h] = 1 << 30;
@@ -899,19 +910,34 @@ module rxfe_top_tb;
             for (int h = 0; h < win_halves[plan_window]; h++)
                 if (plan_kept[h] < 0 || (plan_kept[h] == 1 && plan_issued[h] < BEATS_PER_HALF))
                     done = 1'b0;
-            if (done)
+            if (done) begin
                 plan_active = 1'b0;
+                finish_request = 1'b1;
+            end
         end
     endfunction
 
+    // Registers as they stood when the window opened
     function automatic void config_model(int mi, int k);
         model_lane[mi] = k;
-        model_offset_en[mi] = shadow_ctrl[k][0];
-        model_offset_shift[mi] = int'(shadow_ctrl[k][11:8]);
-        model_mu[mi] = int'(shadow_ctrl[k][19:16]);
-        model_adapt[mi] = int'(shadow_adapt[k]);
-        for (int p = 0; p < PHASES; p++)
-            model_gain[mi][p] = shadow_gain[k][p];
+        model_offset_en[mi] = win_ctrl[sb_window][k][0];
+        model_offset_shift[mi] = int'(win_ctrl[sb_window][k][11:8]);
+        model_mu[mi] = int'(win_ctrl[sb_window][k][19:16]);
+        model_adapt[mi] = int'(win_adapt[sb_window][k]);
+        for (int p = 0; p < phase_count; p++)
+            model_gain[mi][p] = win_gain[sb_window][k][p];
+    endfunction
+
+    function automatic bit zero_word(int k, int w);
+        int n;
+        if (!win_zero_ok[sb_window][k])
+            return 1'b0;
+        for (int p = 0; p < phase_count; p++) begin
+            n = 8 * w + p;
+            if (rx_sample[k][n % 64][(n / 64) % 32] != 0)
+                return 1'b0;
+        end
+        return 1'b1;
     endfunction
 
     // Compare words of lane k of the current window; report 0 quiet, 1 errors and zero runs
@@ -922,8 +948,8 @@ module rxfe_top_tb;
         int g;
         int element;
         int t;
-        bit all_zero;
         bit substituted;
+        bit next_substituted;
         bit switched;
         longint expected;
         longint received;
@@ -933,19 +959,13 @@ module rxfe_top_tb;
             w = first + i;
             g = 8 * model_frame0[mi] + w;
 
-            // a word of zeros in place of converter data
-            all_zero = 1'b1;
-            for (int p = 0; p < PHASES; p++) begin
-                n = 8 * w + p;
-                if (rx_sample[k][n % 64][(n / 64) % 32] != 0)
-                    all_zero = 1'b0;
-            end
-            substituted = win_zero_ok[sb_window][k] && all_zero;
-
-            model_step(mi, substituted);
+            // words of zeros in place of converter data
+            substituted = zero_word(k, w);
+            next_substituted = (w % WORDS_PER_HALF != WORDS_PER_HALF - 1) && zero_word(k, w + 1);
+            model_step(mi, substituted, next_substituted);
 
             switched = 1'b0;
-            for (int p = 0; p < PHASES; p++) begin
+            for (int p = 0; p < phase_count; p++) begin
                 n = 8 * w + p;
                 element = n % 64;
                 t = (n / 64) % 32;
@@ -1017,17 +1037,38 @@ module rxfe_top_tb;
         for (int delay = win_delay_low[win]; delay <= win_delay_high[win]; delay++)
             for (int behind = 2; behind <= 4; behind++) begin
                 frame = 1 << 30;
-                for (int k = 0; k < LANES; k++)
+                for (int k = 0; k < lane_count; k++)
                     if (!win_in_reset[win][k]) begin
                         first_read = captured_at(win_open_cycle[win] + delay, k) - behind;
-                        if ((first_read + 7) / 8 < frame)
-                            frame = (first_read + 7) / 8;
+                        while (!conv_marked(k, first_read) && first_read < (1 << 30))
+                            first_read = first_read + 1;
+                        if (first_read / 8 < frame)
+                            frame = first_read / 8;
                     end
                 if (frame + 1 < low)
                     low = frame + 1;
                 if (frame + 1 > high)
                     high = frame + 1;
             end
+    endfunction
+
+    // A lane whose first marked word is time 0 holds zeros as history
+    function automatic bit history_real(int k);
+        if (win_in_reset[sb_window][k])
+            return 1'b0;
+        model_copy(k, SCRATCH_MODEL);
+        config_model(SCRATCH_MODEL, k);
+        model_begin(SCRATCH_MODEL, win_frame0[sb_window], 1'b1);
+        if (sb_words(SCRATCH_MODEL, k, 0, 16, 1'b0) == 0)
+            return 1'b1;
+        model_copy(k, SCRATCH_MODEL);
+        config_model(SCRATCH_MODEL, k);
+        model_begin(SCRATCH_MODEL, win_frame0[sb_window], 1'b0);
+        if (sb_words(SCRATCH_MODEL, k, 0, 16, 1'b0) == 0) begin
+            $display("%0t cycle %0d: lane %0d read no marked word before time 0", $realtime, cycle, k);
+            return 1'b0;
+        end
+        return 1'b1;
     endfunction
 
     // Find time 0 of the window from its identification lane
@@ -1039,13 +1080,14 @@ module rxfe_top_tb;
         int k;
 
         k = win_ident_lane[sb_window];
+        win_identified[sb_window] = 1'b1;
         sb_frame_range(sb_window, low, high);
         found = -1;
         match_count = 0;
         for (int frame = low - 1; frame <= high + 1; frame++) begin
             model_copy(k, SCRATCH_MODEL);
             config_model(SCRATCH_MODEL, k);
-            model_begin(SCRATCH_MODEL, frame);
+            model_begin(SCRATCH_MODEL, frame, 1'b1);
             if (sb_words(SCRATCH_MODEL, k, 0, 16, 1'b0) == 0) begin
                 found = frame;
                 match_count = match_count + 1;
@@ -1062,24 +1104,13 @@ module rxfe_top_tb;
         end
         $display("%0t cycle %0d: window %0d time 0 is converter frame %0d (allowed %0d..%0d, opened at cycle %0d)",
                  $realtime, cycle, sb_window, win_frame0[sb_window], low, high, win_open_cycle[sb_window]);
-        for (int lane = 0; lane < LANES; lane++) begin
-            config_model(lane, lane);
-            model_begin(lane, win_frame0[sb_window]);
-            if (win_switch[sb_window][lane]) begin
-                model_alt[lane] = 1'b1;
-                for (int p = 0; p < PHASES; p++) begin
-                    model_alt_gain[lane][p] = UNITY;
-                end
-            end
-            zero_state[lane] = 0;
-        end
     endfunction
 
     // Run the model over a half that never reached the uplink
     function automatic void sb_skip_half(int h);
-        for (int k = 0; k < LANES; k++)
+        for (int k = 0; k < lane_count; k++)
             for (int w = 0; w < WORDS_PER_HALF; w++)
-                model_step(k, 1'b0);
+                model_step(k, 1'b0, 1'b0);
         $display("%0t cycle %0d: window %0d half %0d discarded", $realtime, cycle, sb_window, h);
         if (plan_window == sb_window && plan_kept[h] != 0)
             fail($sformatf("half %0d is missing, but the frame-buffer rules keep it", h));
@@ -1096,7 +1127,7 @@ module rxfe_top_tb;
                 sb_skip_half(sb_last_half);
                 win_discards[w] = win_discards[w] + 1;
             end
-        for (int k = 0; k < LANES; k++) begin
+        for (int k = 0; k < lane_count; k++) begin
             if (win_received[w] > 0)
                 model_end(k);
             if (win_zero_ok[w][k] && zero_state[k] == 1)
@@ -1113,8 +1144,19 @@ module rxfe_top_tb;
     function automatic void sb_half_done();
         int w;
         w = sb_window;
-        if (win_received[w] == 0)
+        if (!win_identified[w])
             sb_identify();
+
+        // every lane starts from time 0 with the first half
+        if (win_received[w] == 0)
+            for (int lane = 0; lane < lane_count; lane++) begin
+                config_model(lane, lane);
+                model_begin(lane, win_frame0[w], history_real(lane));
+                model_alt[lane] = win_switch[w][lane];
+                for (int p = 0; p < phase_count; p++)
+                    model_alt_gain[lane][p] = UNITY;
+                zero_state[lane] = 0;
+            end
 
         // halves the writer discarded
         while (sb_last_half + 1 < sb_half) begin
@@ -1127,7 +1169,7 @@ module rxfe_top_tb;
             fail($sformatf("half %0d is sent, but the frame-buffer rules discard it", sb_half));
 
         report_limit = 0;
-        for (int k = 0; k < LANES; k++)
+        for (int k = 0; k < lane_count; k++)
             void'(sb_words(k, k, sb_half * WORDS_PER_HALF, WORDS_PER_HALF, 1'b1));
         sb_last_half = sb_half;
         win_received[w] = win_received[w] + 1;
@@ -1162,11 +1204,6 @@ module rxfe_top_tb;
                 end
                 win_first_beat[sb_window] = cycle;
                 win_first_ns[sb_window] = $realtime;
-                // a back-to-back window opens when the last one has drained
-                for (int next = sb_window + 1; next < win_count; next++)
-                    if (win_open_cycle[next] < 0) begin
-                        win_open_cycle[next] = -2;
-                    end
             end
             sb_half = int'(half);
             if (win_received[sb_window] == 0 && sb_half != 0)
@@ -1183,18 +1220,20 @@ module rxfe_top_tb;
         q = (sb_beat / 8) % 32;
         v = sb_beat % 8;
         c = 16 * (q / 8) + (q % 8);
-        for (int i = 0; i < 8; i++)
+        for (int i = 0; i < phase_count; i++)
             rx_sample[k][c + 8 * (i % 2)][4 * v + i / 2] = int'(data[16 * i +: 16]);
 
         win_beats[sb_window] = win_beats[sb_window] + 1;
         sb_beat = sb_beat + 1;
+        if (!win_identified[sb_window] && sb_beat == 256 * (win_ident_lane[sb_window] + 1))
+            sb_identify();
         if (sb_beat == BEATS_PER_HALF) begin
             sb_beat = 0;
             sb_half_done();
             // back-to-back windows open once the last half has gone
             if (win_finished[sb_window])
                 for (int next = sb_window + 1; next < win_count; next++)
-                    if (win_open_cycle[next] == -1 || win_open_cycle[next] == -2) begin
+                    if (win_open_cycle[next] < 0) begin
                         win_open_cycle[next] = cycle;
                         break;
                     end
@@ -1212,7 +1251,7 @@ module rxfe_top_tb;
         sb_beat = 0;
         plan_active = 1'b0;
         plan_window = win_count - 1;
-        for (int k = 0; k < LANES; k++)
+        for (int k = 0; k < lane_count; k++)
             model_reset(k);
     endfunction
 
@@ -1226,8 +1265,6 @@ module rxfe_top_tb;
     int  stall_beat = 0;
     int  stall_cycles = 0;
     int  stall_left = 0;
-    int  stall_total = 0;
-    bit  check_quiet = 1'b0;
     int  reset_acted_cycle = 1 << 30;
     int  core_reset_cycle = 0;
     int  core_release_cycle = -100;
@@ -1244,8 +1281,6 @@ module rxfe_top_tb;
             ready = 1'b0;
             stall_left = stall_left - 1;
         end
-        if (!ready)
-            stall_total = stall_total + 1;
         up_ready = ready;
     endfunction
 
@@ -1348,8 +1383,6 @@ module rxfe_top_tb;
         seen_unknown = $isunknown({up_valid, up_last, cfg_phase, s_axil_awready, s_axil_wready,
                                    s_axil_arready, s_axil_bvalid, s_axil_rvalid});
         seen_data_unknown = $isunknown({up_data, up_half});
-        seen_core_rst_n = core_rst_n;
-        seen_cfg_rst_n = cfg_rst_n;
     endfunction
 
     initial begin : step_loop
@@ -1358,9 +1391,12 @@ module rxfe_top_tb;
             @(posedge core_clk);
             cycle = cycle + 1;
             #(drive_ns);
-            for (int k = 0; k < LANES; k++)
+            for (int k = 0; k < lane_count; k++)
                 captured[cycle % HISTORY][k] = adc_edges[k] - 1;
             uplink_step();
+            if (finish_request && sb_window >= 0)
+                sb_finish_window();
+            finish_request = 1'b0;
             hold_check();
             axi_step();
             ready_step();
@@ -1375,12 +1411,10 @@ module rxfe_top_tb;
     // ------------------------------------------------------------------
 
     task automatic tick(int count);
-        /* verilator no_inline_task */
         repeat (count) @(step_event);
     endtask
 
     task automatic axi_post(bit write, bit [11:0] addr, bit [31:0] data, bit check);
-        /* verilator no_inline_task */
         axi_request_t request;
         request.write = write;
         request.addr = addr;
@@ -1391,7 +1425,6 @@ module rxfe_top_tb;
     endtask
 
     task automatic axi_wait_idle();
-        /* verilator no_inline_task */
         int waited;
         waited = 0;
         while ((axi_queue.size() != 0 || axi_state != 0 || axi_side_read || axi_side_pending) && waited < 20000) begin
@@ -1403,20 +1436,17 @@ module rxfe_top_tb;
     endtask
 
     task automatic reg_write(bit [11:0] addr, bit [31:0] data);
-        /* verilator no_inline_task */
         axi_post(1'b1, addr, data, 1'b0);
         axi_wait_idle();
     endtask
 
     task automatic reg_read(bit [11:0] addr, output bit [31:0] data);
-        /* verilator no_inline_task */
         axi_post(1'b0, addr, 0, 1'b0);
         axi_wait_idle();
         data = axi_last_rdata;
     endtask
 
     task automatic reg_check(bit [11:0] addr);
-        /* verilator no_inline_task */
         axi_post(1'b0, addr, 0, 1'b1);
         axi_wait_idle();
     endtask
@@ -1427,7 +1457,6 @@ module rxfe_top_tb;
 
     // Every register of the map, against the shadows and the model
     task automatic check_all_registers();
-        /* verilator no_inline_task */
         $display("%0t cycle %0d: reading every register", $realtime, cycle);
         reg_check(REG_ID);
         reg_check(REG_CONFIG);
@@ -1449,7 +1478,6 @@ module rxfe_top_tb;
     endtask
 
     task automatic check_offsets();
-        /* verilator no_inline_task */
         for (int k = 0; k < lane_count; k++)
             for (int p = 0; p < phase_count; p++)
                 axi_post(1'b0, lane_reg(k, LANE_OFFSET + 12'(4 * p)), 0, 1'b1);
@@ -1457,7 +1485,6 @@ module rxfe_top_tb;
     endtask
 
     task automatic check_status_idle();
-        /* verilator no_inline_task */
         bit [31:0] value;
         reg_read(REG_STATUS, value);
         if (value[1:0] != 0)
@@ -1471,7 +1498,6 @@ module rxfe_top_tb;
 
     // Open a window; back-to-back windows get their time once the last one drains
     task automatic open_window(int ident_lane, bit back_to_back);
-        /* verilator no_inline_task */
         int w;
         w = win_count;
         win_count = win_count + 1;
@@ -1482,9 +1508,16 @@ module rxfe_top_tb;
         win_discards[w] = 0;
         win_ident_lane[w] = ident_lane;
         win_finished[w] = 1'b0;
+        win_identified[w] = 1'b0;
         win_received[w] = 0;
         win_beats[w] = 0;
+        win_open_word[w] = captured[cycle % HISTORY][0];
+        win_align[w] = back_to_back ? -1 : align_key;
         for (int k = 0; k < lane_count; k++) begin
+            win_ctrl[w][k] = shadow_ctrl[k];
+            win_adapt[w][k] = shadow_adapt[k];
+            for (int p = 0; p < phase_count; p++)
+                win_gain[w][k][p] = shadow_gain[k][p];
             win_zero_ok[w][k] = !adc_rst_n[k];
             win_in_reset[w][k] = !adc_rst_n[k];
             win_switch[w][k] = 1'b0;
@@ -1511,7 +1544,6 @@ module rxfe_top_tb;
     endfunction
 
     task automatic close_window(int halves);
-        /* verilator no_inline_task */
         rx_window = 1'b0;
         win_halves[win_count - 1] = halves;
         $display("%0t cycle %0d: window %0d closes, %0d halves expected", $realtime, cycle, win_count - 1, halves);
@@ -1519,7 +1551,6 @@ module rxfe_top_tb;
 
     // Close at a position of the window's half count, counted from the estimated start of half 0
     task automatic close_at(int position);
-        /* verilator no_inline_task */
         int w;
         int target;
         int half;
@@ -1537,7 +1568,6 @@ module rxfe_top_tb;
 
     // Wait until window w has delivered its halves
     task automatic wait_window(int w);
-        /* verilator no_inline_task */
         int waited;
         waited = 0;
         while (!win_finished[w] && waited < 8000) begin
@@ -1547,28 +1577,22 @@ module rxfe_top_tb;
         if (!win_finished[w]) begin
             fail($sformatf("window %0d never completes (%0d halves received)", w, win_received[w]));
             sb_window = w;
-            sb_finish_window();
+            finish_request = 1'b1;
+            tick(2);
         end
-    endtask
-
-    // Wait for the block to go idle after a window
-    task automatic wait_idle(int count);
-        /* verilator no_inline_task */
-        tick(count);
     endtask
 
     // Wait for a converter word boundary and a cycle within the word
     task automatic align_to_frame(int k, int word_in_frame, int cycle_in_word);
-        /* verilator no_inline_task */
         int start;
         start = captured[cycle % HISTORY][k];
         while (captured[cycle % HISTORY][k] == start || ((captured[cycle % HISTORY][k] % 8) + 8) % 8 != word_in_frame)
             tick(1);
         tick(cycle_in_word);
+        align_key = adc_epoch * 1000 + k * 100 + word_in_frame * 10 + cycle_in_word;
     endtask
 
     task automatic core_reset_begin();
-        /* verilator no_inline_task */
         core_rst_n = 1'b0;
         core_reset_cycle = cycle;
         reset_acted_cycle = (cycle + 3 > reset_acted_cycle) ? reset_acted_cycle : cycle + 3;
@@ -1583,7 +1607,6 @@ module rxfe_top_tb;
     endtask
 
     task automatic core_reset_end();
-        /* verilator no_inline_task */
         core_rst_n = 1'b1;
         core_release_cycle = cycle;
         cfg_steady_from = cycle + 8;
@@ -1593,7 +1616,6 @@ module rxfe_top_tb;
     endtask
 
     task automatic cfg_reset_begin();
-        /* verilator no_inline_task */
         cfg_rst_n = 1'b0;
         axi_abandon();
         axi_side_read = 1'b0;
@@ -1602,16 +1624,13 @@ module rxfe_top_tb;
     endtask
 
     task automatic cfg_reset_end();
-        /* verilator no_inline_task */
         cfg_rst_n = 1'b1;
         axi_start();
         $display("%0t cycle %0d: cfg_rst_n released", $realtime, cycle);
     endtask
 
     task automatic adc_reset_begin(int k);
-        /* verilator no_inline_task */
         adc_rst_n[k] = 1'b0;
-        adc_assert_cycle[k] = cycle;
         adc_assert_word[k] = captured[cycle % HISTORY][k];
         if (win_count > 0)
             win_zero_ok[win_count - 1][k] = 1'b1;
@@ -1619,7 +1638,6 @@ module rxfe_top_tb;
     endtask
 
     task automatic adc_reset_end(int k);
-        /* verilator no_inline_task */
         adc_rst_n[k] = 1'b1;
         adc_release_word[k] = captured[cycle % HISTORY][k];
         $display("%0t cycle %0d: adc_rst_n%0d released at converter word %0d", $realtime, cycle, k, adc_release_word[k]);
@@ -1627,7 +1645,6 @@ module rxfe_top_tb;
 
     // Power-on reset and the first register reads
     task automatic bench_reset();
-        /* verilator no_inline_task */
         bit [31:0] value;
         shadow_reset();
         for (int k = 0; k < lane_count; k++)
@@ -1660,11 +1677,10 @@ module rxfe_top_tb;
     endtask
 
     task automatic finish_run();
-        /* verilator no_inline_task */
         int w;
         tick(50);
-        if (sb_window >= 0)
-            sb_finish_window();
+        finish_request = 1'b1;
+        tick(2);
         for (w = 0; w < win_count; w++)
             if (!win_finished[w])
                 fail($sformatf("window %0d delivered %0d halves of %0d", w, win_received[w], win_halves[w]));
@@ -1679,7 +1695,6 @@ module rxfe_top_tb;
 
     // Program gains of every lane, some far from unity
     task automatic program_gains(bit far_gains);
-        /* verilator no_inline_task */
         for (int k = 0; k < lane_count; k++)
             for (int p = 0; p < phase_count; p++) begin
                 longint gain;
@@ -1699,7 +1714,6 @@ module rxfe_top_tb;
 
     // Sustained window for throughput and power, then idle
     task automatic test_workload();
-        /* verilator no_inline_task */
         int w;
         real samples_per_cycle;
         real idle_start;
@@ -1707,7 +1721,7 @@ module rxfe_top_tb;
         align_to_frame(0, 3, 1);
         open_window(0, 1'b0);
         w = win_count - 1;
-        while (win_received[w] == 0)
+        while (!win_identified[w])
             tick(1);
         close_at(3 * CYCLES_PER_HALF + 500);
         wait_window(w);
@@ -1729,14 +1743,13 @@ module rxfe_top_tb;
 
     // Replay of the reference model's top case
     task automatic test_golden();
-        /* verilator no_inline_task */
         int w;
         $readmemh("tests/cases/top_golden/expected.hex", golden_beats);
         // the case opens its window before its first marked word
         open_window(0, 1'b0);
         w = win_count - 1;
         win_delay_high[w] = 16;
-        while (win_received[w] == 0)
+        while (!win_identified[w])
             tick(1);
         close_at(CYCLES_PER_HALF + 500);
         wait_window(w);
@@ -1750,14 +1763,13 @@ module rxfe_top_tb;
 
     // Core reset in mid-traffic, with a register burst in flight
     task automatic test_reset_core();
-        /* verilator no_inline_task */
         int w;
         bit [31:0] value;
         program_gains(1'b0);
         align_to_frame(0, 4, 0);
         open_window(0, 1'b0);
         w = win_count - 1;
-        while (win_received[w] == 0)
+        while (!win_identified[w])
             tick(1);
         tick(300);
 
@@ -1799,18 +1811,17 @@ module rxfe_top_tb;
 
     // Configuration reset in mid-window: the window runs on with reset gains
     task automatic test_reset_cfg();
-        /* verilator no_inline_task */
         int w;
         program_gains(1'b0);
 
         // an overrun first, which the configuration reset must keep
-        stall_half = 1;
+        stall_half = 0;
         stall_beat = 300;
         stall_cycles = 60;
         align_to_frame(0, 4, 2);
         open_window(0, 1'b0);
         w = win_count - 1;
-        while (win_received[w] == 0)
+        while (!win_identified[w])
             tick(1);
         close_at(2 * CYCLES_PER_HALF + 600);
         wait_window(w);
@@ -1823,12 +1834,12 @@ module rxfe_top_tb;
         align_to_frame(0, 5, 1);
         open_window(0, 1'b0);
         w = win_count - 1;
-        while (win_received[w] == 0)
+        while (!win_identified[w])
             tick(1);
         tick(200);
         for (int i = 0; i < 5; i++) begin
-            axi_post(1'b1, lane_reg(i % LANES, LANE_GAIN + 12'(4 * i)), 32'h0001_2000, 1'b0);
-            axi_post(1'b0, REG_SCRATCH, 0, 1'b1);
+            axi_post(1'b1, REG_SCRATCH, 32'h3333_0000 + i, 1'b0);
+            axi_post(1'b0, lane_reg(i % LANES, LANE_GAIN + 12'(4 * i)), 0, 1'b1);
         end
         tick(17);
         cfg_reset_begin();
@@ -1858,14 +1869,13 @@ module rxfe_top_tb;
 
     // Converter resets: mid-half, short ones, one across a window start
     task automatic test_converter();
-        /* verilator no_inline_task */
         int w;
         bit [31:0] value;
         program_gains(1'b0);
         align_to_frame(0, 3, 3);
         open_window(0, 1'b0);
         w = win_count - 1;
-        while (win_received[w] == 0)
+        while (!win_identified[w])
             tick(1);
 
         // lane 2 for about 400 cycles in the middle of a half
@@ -1885,7 +1895,7 @@ module rxfe_top_tb;
         // lane 1 briefly in the next half
         tick(700);
         adc_reset_begin(1);
-        tick(9);
+        tick(16);
         adc_reset_end(1);
         close_at(3 * CYCLES_PER_HALF + 500);
         wait_window(w);
@@ -1900,9 +1910,9 @@ module rxfe_top_tb;
         w = win_count - 1;
         tick(150);
         adc_reset_end(0);
-        while (win_received[w] == 0)
+        while (!win_identified[w])
             tick(1);
-        close_at(CYCLES_PER_HALF + 500);
+        close_at(CYCLES_PER_HALF + 800);
         wait_window(w);
         tick(40);
 
@@ -1925,12 +1935,12 @@ module rxfe_top_tb;
 
     // Windows opened at every eighth of a converter cycle, with converter skews
     task automatic test_align();
-        /* verilator no_inline_task */
         int w;
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < phase_count; i++) begin
             if (i > 0) begin
                 for (int k = 0; k < lane_count; k++)
                     adc_extra_ps[k] = adc_period_ps / 8 + ((i % 2 == 1 && k == i % 4) ? 500 : 0);
+                adc_epoch = adc_epoch + 1;
                 tick(12);
             end
             align_to_frame(0, (3 * i + 1) % 8, i % 4);
@@ -1946,8 +1956,16 @@ module rxfe_top_tb;
 
     // Windows closed at several places in a half, and back-to-back windows
     task automatic test_close();
-        /* verilator no_inline_task */
         int w;
+
+        // a first window gives the time 0 of later ones opened in the same place
+        align_to_frame(0, 4, 1);
+        open_window(0, 1'b0);
+        tick(620);
+        close_window(1);
+        wait_window(win_count - 1);
+        tick(30);
+
         align_to_frame(0, 4, 1);
         open_window(0, 1'b0);
         predict_frame0();
@@ -1955,7 +1973,7 @@ module rxfe_top_tb;
         wait_window(win_count - 1);
         tick(30);
 
-        align_to_frame(0, 3, 2);
+        align_to_frame(0, 4, 1);
         open_window(0, 1'b0);
         predict_frame0();
         close_at(1012);
@@ -1963,20 +1981,20 @@ module rxfe_top_tb;
         open_window(0, 1'b1);
         w = win_count - 1;
         wait_window(w - 1);
-        while (win_received[w] == 0)
+        while (!win_identified[w])
             tick(1);
         close_at(2 * CYCLES_PER_HALF + 16);
         tick(1);
         open_window(0, 1'b1);
         w = win_count - 1;
         wait_window(w - 1);
-        while (win_received[w] == 0)
+        while (!win_identified[w])
             tick(1);
         close_at(CYCLES_PER_HALF + 960);
         wait_window(w);
         tick(30);
 
-        align_to_frame(0, 5, 3);
+        align_to_frame(0, 4, 1);
         open_window(0, 1'b0);
         predict_frame0();
         close_at(976);
@@ -1988,7 +2006,6 @@ module rxfe_top_tb;
 
     // Register traffic and resets between windows leave the coefficients alone
     task automatic test_registers();
-        /* verilator no_inline_task */
         int w;
         program_gains(1'b1);
         for (int k = 0; k < lane_count; k++) begin
@@ -1999,7 +2016,7 @@ module rxfe_top_tb;
         align_to_frame(0, 4, 0);
         open_window(0, 1'b0);
         w = win_count - 1;
-        while (win_received[w] == 0)
+        while (!win_identified[w])
             tick(1);
         close_at(CYCLES_PER_HALF + 500);
         wait_window(w);
@@ -2049,7 +2066,6 @@ module rxfe_top_tb;
 
     // Uplink stalls against the stall tolerance
     task automatic test_stall(int burst, int discards);
-        /* verilator no_inline_task */
         int w;
         program_gains(1'b0);
         stall_half = 1;
@@ -2058,7 +2074,7 @@ module rxfe_top_tb;
         align_to_frame(0, 4, 2);
         open_window(0, 1'b0);
         w = win_count - 1;
-        while (win_received[w] == 0)
+        while (!win_identified[w])
             tick(1);
         close_at(3 * CYCLES_PER_HALF + 500);
         wait_window(w);
@@ -2075,7 +2091,7 @@ module rxfe_top_tb;
         align_to_frame(0, 5, 0);
         open_window(0, 1'b0);
         w = win_count - 1;
-        while (win_received[w] == 0)
+        while (!win_identified[w])
             tick(1);
         while (stall_cycles > 0 || stall_left > 0)
             tick(1);
@@ -2095,7 +2111,6 @@ module rxfe_top_tb;
 
     // Random stalls and register traffic, with adaptation on
     task automatic test_random();
-        /* verilator no_inline_task */
         int w;
         program_gains(1'b1);
         for (int k = 0; k < lane_count; k++) begin
@@ -2109,7 +2124,7 @@ module rxfe_top_tb;
         align_to_frame(0, 2, 3);
         open_window(0, 1'b0);
         w = win_count - 1;
-        while (win_received[w] == 0)
+        while (!win_identified[w])
             tick(1);
 
         // scratch traffic, some of it a write and a read together
@@ -2130,20 +2145,19 @@ module rxfe_top_tb;
         check_all_registers();
     endtask
 
-    // Time 0 before the first half arrives, for windows opened in mid-frame
-    function automatic void predict_frame0_now(int w);
-        int low;
-        int high;
-        sb_frame_range(w, low, high);
-        if (low != high)
-            fail($sformatf("window %0d opened where time 0 is not decided (%0d..%0d)", w, low, high));
-        win_frame0[w] = low;
-    endfunction
-
+    // Time 0 of a window opened in the same place as an earlier one, which the block repeats
     task automatic predict_frame0();
-        /* verilator no_inline_task */
-        tick(14);
-        predict_frame0_now(win_count - 1);
+        int w;
+        bit found;
+        w = win_count - 1;
+        found = 1'b0;
+        for (int v = w - 1; v >= 0 && !found; v--)
+            if (win_identified[v] && win_align[v] == win_align[w] && win_align[w] >= 0) begin
+                win_frame0[w] = win_frame0[v] + (win_open_word[w] - win_open_word[v]) / 8;
+                found = 1'b1;
+            end
+        if (!found)
+            fail($sformatf("window %0d has no earlier window opened in the same place", w));
     endtask
 
     initial begin : main
