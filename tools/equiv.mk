@@ -4,13 +4,11 @@ EQUIV_DIR := $(BUILD)/equiv
 EQUIV_PROVE := tclsh tools/equiv/prove.tcl
 
 # Netlists under proof
-# Each level proves the last netlist of its flow. The top's flow ends at
-# placement until its routing stages exist; the stage include that adds them
-# sets both top variables to its final netlist and stamp.
+# Each level proves the last netlist of its flow, written by its ECO stage.
 EQUIV_LANE_NETLIST ?= $(LANE)/final.v
 EQUIV_LANE_AFTER ?= $(LANE)/8_eco.stamp
-EQUIV_TOP_NETLIST ?= $(BUILD)/top/place.v
-EQUIV_TOP_AFTER ?= $(BUILD)/top/3_place.stamp
+EQUIV_TOP_NETLIST ?= $(TOP)/final.v
+EQUIV_TOP_AFTER ?= $(TOP)/7_eco.stamp
 
 # Synthesis stages, which guide the search
 EQUIV_LANE_HINTS ?= $(BUILD)/synth/rxfe_lane/stages

@@ -45,7 +45,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # Build and report
 puts "synth: mapping"
-synthesize
+synthesize -stages $report_dir/stages
 report_results > $report_dir/results.rpt
 report_cell_usage > $report_dir/cells.rpt
 report_design_area > $report_dir/area.rpt

@@ -48,6 +48,9 @@ foreach file [list $design $netlist $template {*}$macro_libs] {
         fail "$file is missing"
     }
 }
+if {$hints ne "" && ![file isdirectory $hints]} {
+    fail "the hint folder $hints is missing"
+}
 
 # Design files and top
 set channel [open $design]
@@ -137,9 +140,6 @@ puts "equiv: netlist copied without [join $removed_ports {, }]"
 # Synthesis stages as hints
 set hint_key ""
 if {$hints ne ""} {
-    if {![file isdirectory $hints]} {
-        fail "the hint folder $hints is missing"
-    }
     file copy -force $hints $work/in/stages
     set hint_key "hints: \['in/stages'\]\n"
 }
@@ -151,6 +151,7 @@ close $channel
 if {![regexp -line {^budget_wall_s:\s*(\d+)} $settings -> budget]} {
     fail "$template sets no budget_wall_s"
 }
+
 # Boxes that a macro Liberty defines come from it, because the hint stages
 # can read no other definition.
 set box_file ""
