@@ -64,7 +64,10 @@ hold, which is the sign-off's. With the muxes left alone the trees are about
 25 ps longer, because the mux can no longer be sized or copied to share its
 load. SLVT cells stay at 0%.
 
-The sign-off's slack, electrical, placement and routing groups passed on the
-second layout (30 of 30 slack items). DRC, LVS, power, IR drop and the
-logic checks were not run here. The flow from placement to GDS takes about
-five minutes, of which detailed routing on 8 threads takes under a minute.
+The sign-off's slack, electrical, placement, routing and clocks groups passed
+on the second layout (30 of 30 slack items, 16 of 16 clock items, setup slack
+25 ps and hold slack 10 ps). The next layout, which differs only in LVT root
+muxes and a one-flop RTL change, passed DRC (36 of 154 windows, 9,442 markers
+in rules that stock blocks break too) and LVS. Power, IR drop and the logic
+checks were not run here. The flow from placement to GDS takes five to six
+minutes, of which detailed routing on 8 threads takes one to two.

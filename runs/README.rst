@@ -1,0 +1,133 @@
+Runs
+====
+
+Every run that decided something is in the table, failed ones too. Slack is
+the flow's own figure at the slow corner (SS) unless the run is a sign-off
+run. Hold is the worst over every scene of the run. Area is standard-cell
+area. The records beside this file give the cause and fix of each decisive
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 14 9 7 8 8 7 9 18
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - TAPS 10 synthesis
+     - lane
+     - synthesis
+     - -44 (est.)
+     -
+     -
+     -
+     -
+     - 50,498
+     - ``2026-12-21-lane-taps-sizing.rst``
+   * - TAPS 11 trial placement
+     - lane
+     - placement
+     - +10.6
+     - 0
+     -
+     -
+     -
+     - 61,517
+     - ``2026-12-21-lane-taps-sizing.rst``
+   * - Booth datapath placement
+     - lane
+     - placement
+     - +32.1
+     - 0
+     -
+     -
+     -
+     - 60,479
+     - ``2026-12-21-lane-taps-sizing.rst``
+   * - Top placement, stand-in lane
+     - top
+     - placement
+     - -232
+     -
+     -
+     -
+     -
+     - 12,963
+     -
+   * - Top placement, real lane views
+     - top
+     - placement
+     - -34.9
+     - -4.35
+     -
+     -
+     -
+     - 12,963
+     - ``2026-12-21-top-uplink-timing.rst``
+   * - Top placement, uplink fix
+     - top
+     - placement
+     - +23.2
+     - 0
+     -
+     -
+     -
+     - 12,167
+     - ``2026-12-21-top-uplink-timing.rst``
+   * - First routed lane, func repair only
+     - lane
+     - GDS
+     - +17.2
+     - 0
+     - -116 (shift, sign-off)
+     - 0
+     - 0
+     - 62,601
+     - ``2026-12-21-lane-route.rst``
+   * - Routed lane, both modes repaired
+     - lane
+     - GDS
+     - +21.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 61,972
+     - ``2026-12-21-lane-route.rst``
+   * - First routed top
+     - top
+     - GDS
+     - +21.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 16,141
+     - ``2026-12-21-top-route.rst``
+   * - Routed top, routed lane views
+     - top
+     - GDS
+     - +13.5
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 14,682
+     - ``2026-12-21-top-route.rst``
+   * - Lane sign-off, whole run
+     - lane
+     - sign-off
+     - +22.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 63,158
+     - ``2026-12-21-lane-signoff-1.rst``
