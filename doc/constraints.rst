@@ -208,7 +208,7 @@ Power landing grid
 ------------------
 
 The lane's grid has M1 and M2 rails under every row and M5 straps 0.12 um
-wide. The top feeds the lane through stacked vias from its M6 straps, and
+wide. The top feeds the lane through stacked vias from its M8 straps, and
 these land only on the lane's supply pins, which are short M5 shapes on the
 straps. The lane's own IR analysis thus counts the drop along its straps
 between landings, and the specification's 2.5% per rail is shared as 0.75%
@@ -224,18 +224,36 @@ lane's die, and are the same in every copy of the lane.
      - VDD
      - VSS
    * - M5 strap centres (x)
-     - 2.7 + 10.8 k
-     - 8.1 + 10.8 k
+     - 2.7 + 5.4 k
+     - 5.4 + 5.4 k
    * - Landing rows (y)
-     - 5.4 + 21.6 j
-     - 16.2 + 21.6 j
+     - 2.7 + 10.8 j
+     - 8.1 + 10.8 j
    * - Supply pin
      - M5, 0.12 x 1.08, centred on strap and row
      - M5, 0.12 x 1.08, centred on strap and row
 
 A landing exists wherever a strap and a row of its own supply meet inside the
-core. The top places its M6 straps for each supply on that supply's landing
-rows over the lanes, and puts a via stack at every landing pin.
+core, which gives 247 VDD and 228 VSS pins on the current outline. The top
+places its M6 and M8 straps for each supply on that supply's landing rows,
+and puts a via stack at every landing pin.
+
+The pitches follow from the lane's current. A lane draws about 30 mW, or
+43 mA at 0.7 V, which is 3.1 uA for every um2 of its core. An M5 strap of
+0.12 um has 3.9 ohm/um, and the M1 and M2 rails together 28 ohm/um:
+
+* A strap serves a stripe of 5.4 um and carries 17 uA for every um of its
+  length. Midway between two landings 10.8 um apart it drops
+  17 uA/um x 3.9 ohm/um x (10.8 um)^2 / 8 = 0.9 mV.
+* Beyond the last landing a strap runs on for up to 7 um to the core edge,
+  where it drops 17 uA/um x 3.9 ohm/um x (7 um)^2 / 2 = 1.6 mV.
+* A rail carries 1.7 uA for every um and drops 0.2 mV midway between two
+  straps of its supply.
+
+The sum, about 2.7 mV or 0.4%, leaves room within the 0.75% (5.25 mV) for
+the clock buffers, which draw several times the mean current where they
+stand. The first grid, with a strap of each supply every 10.8 um and
+landings every 21.6 um, dropped 27 mV at the end of its straps.
 
 Top
 ---

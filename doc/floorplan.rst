@@ -181,7 +181,7 @@ the cell rails, the SRAM pins and the lanes' supply pins.
    * - M6
      - horizontal
      - 0.288
-     - 21.6
+     - 10.8
      - on the lanes' supply rows
    * - M7
      - vertical
@@ -191,7 +191,7 @@ the cell rails, the SRAM pins and the lanes' supply pins.
    * - M8
      - horizontal
      - 1.6
-     - 21.6
+     - 10.8
      - on the lanes' supply rows
    * - M9
      - vertical
@@ -200,8 +200,8 @@ the cell rails, the SRAM pins and the lanes' supply pins.
      - two straps of each rail under every bump
 
 The lanes' supply pins are short M5 shapes at a landing grid that both
-levels share: VDD straps at x = 2.7 + 10.8k and VSS straps at x = 8.1 + 10.8k,
-with VDD rows at y = 5.4 + 21.6j and VSS rows at y = 16.2 + 21.6j, all in the
+levels share: VDD straps at x = 2.7 + 5.4k and VSS straps at x = 5.4 + 5.4k,
+with VDD rows at y = 2.7 + 10.8j and VSS rows at y = 8.1 + 10.8j, all in the
 lane's own coordinates. The top places its M8 straps on those rows across the
 whole die, and a stacked via joins each landing to the M8 strap above it, so
 the lane's own run counts the drop along its M5 straps (finding R8). The
@@ -235,7 +235,7 @@ drop. The estimate below takes 30 mW for each lane, the specification's
   length at 0.7 V.
 * Fed under bumps 60 um apart, its drop midway is 32 uA/um x 0.25 ohm/um x
   (60 um)^2 / 8 = 3.6 mV, or 0.5% of the supply.
-* The M8 mesh, which runs across the M9 straps every 21.6 um, spreads the
+* The M8 mesh, which runs across the M9 straps every 10.8 um, spreads the
   current to the straps that no bump covers and to the landings.
 
 Half of the top's share is thus left for the M8 rows, the via stacks and
@@ -259,7 +259,8 @@ Running the stages
 ------------------
 
 Each stage reads the database of the one before it from ``build/top/`` and
-writes its own, so you can restart from any of them:
+writes its own, so you can restart from any of them. ``make top`` runs them
+all, from the routed lane's views in ``build/lane/views`` to the GDS:
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +281,24 @@ writes its own, so you can restart from any of them:
    * - ``make pictures-top``
      - ``flow/common/picture.tcl``
      - ``floorplan.png`` and ``placement.png``
+   * - ``make cts-top``
+     - ``flow/top/4_cts.tcl``
+     - ``4_cts.odb``: clock trees, SRAM clock pins, setup and hold repair
+   * - ``make route-top``
+     - ``flow/top/5_route.tcl``
+     - ``5_route.odb``: global and detailed routing
+   * - ``make finish-top``
+     - ``flow/top/6_finish.tcl``
+     - ``6_finish.odb``: fill and extraction
+   * - ``make eco-top``
+     - ``flow/top/7_eco.tcl``
+     - ``7_eco.odb``, ``final.def``, ``final.v`` and ``final.spef``
+   * - ``make gds-top``
+     - ``flow/common/gds_merge.py``
+     - ``final.gds``, with the lane's GDS in each lane cell
+   * - ``make picture-route-top``
+     - ``flow/common/picture.tcl``
+     - ``route.png``
    * - ``make check-layout``
      - ``scripts/check_layout.tcl``
      - the layout check of both levels

@@ -206,7 +206,9 @@ read data in ``reg_rdata`` in the same cycle. A write has taken effect in the
 lane's register bank when ``reg_ack`` is seen. The top drops ``reg_req`` in the
 cycle after ``reg_ack``, and the lane ignores a request in the cycle after its
 own acknowledge. ``reg_ack`` is forced low while the lane's configuration
-domain is in reset.
+domain is in reset. A request that is held high through a reset of the
+configuration domain is acknowledged after the reset ends, and its write
+lands.
 
 Uplink
 ------

@@ -159,7 +159,11 @@ The read side re-centres at the first read slot that comes at least 3 core
 edges after the edge that first samples ``win_open`` high, after the end of a
 core reset, or after the converter's return. That read is taken 4 entries
 behind the synchronized write pointer, and the side then reads one entry every
-4 core cycles. The converter counts as running only once its write side has
+4 core cycles. ``STATUS`` then reads a distance of 4, and after a converter
+reset that the lane has absorbed by moving its pointer s entries (s from -2
+to 2), 4 + s. The first ``win_sync`` of a window comes within 34 core cycles
+of the window's open while the converter runs. The converter counts as
+running only once its write side has
 written 4 entries after its reset. A flag on the write side records this and
 crosses like the pointer, so a re-centred pointer never lands on entries left
 from before the reset. ``adc_clk`` and ``core_clk`` share one
@@ -199,8 +203,9 @@ A half is 32 frames (2,048 samples of a lane, 1,024 core cycles). The lane
 counts ``win_stop`` in the half of the last word delivered before the edge
 that first samples it. It reads every word of that half and then the first
 word of the next half, whose samples serve only as the filter's look-ahead.
-It then stops reading, and ``win_busy`` falls once the last tagged sample has
-left on ``smp_*`` and the last update has been written. If no time 0 exists when ``win_stop`` is first sampled, the
+It then stops reading, and ``win_busy`` falls 1 to 4 cycles after the last
+tagged sample has left on ``smp_*``, once the last update of every adapting
+phase has been written. If no time 0 exists when ``win_stop`` is first sampled, the
 lane stops reading at once and tags nothing. The lane must see ``win_open``
 low for at least one edge between windows.
 
