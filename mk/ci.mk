@@ -26,3 +26,8 @@ signoff:
 	$(MAKE) gds-top
 	signoff run signoff/rxfe_top.toml --out $(BUILD)/signoff/rxfe_top
 	$(MAKE) checks
+
+# Scale the routed top's picture for the README
+.PHONY: readme-picture
+readme-picture: picture-route-top
+	convert $(BUILD)/top/route.png -resize 800x doc/images/rxfe_top_route.png
