@@ -224,7 +224,8 @@ then stays at zero for the rest of the window. From the first marked word at a
 frame boundary on, the lane delivers converter data again. A pair can be half
 real at either edge of the reset.
 
-If the converter is in reset at ``win_start``, the lane takes the sixth word
+If the converter is in reset at ``win_start``, or goes into reset before the
+lane has found time 0, the lane takes the sixth word
 read after ``win_start`` as time 0, which is then a substituted word, so that
 its halves complete in step with the other lanes.
 
