@@ -1130,8 +1130,11 @@ module rxfe_top_tb;
         for (int k = 0; k < lane_count; k++) begin
             if (win_received[w] > 0)
                 model_end(k);
-            if (win_zero_ok[w][k] && zero_state[k] == 1)
+            // a lane that starts the window in reset may find its frame too far off to rejoin
+            if (win_zero_ok[w][k] && zero_state[k] == 1 && !win_in_reset[w][k])
                 fail($sformatf("lane %0d still gives zeros at the end of window %0d", k, w));
+            if (win_zero_ok[w][k] && zero_state[k] == 1 && win_in_reset[w][k])
+                $display("%0t cycle %0d: lane %0d stays at zero for the rest of window %0d", $realtime, cycle, k, w);
         end
         if (win_received[w] + win_discards[w] != win_halves[w])
             fail($sformatf("window %0d delivered %0d halves and discarded %0d, expected %0d in all",
@@ -1496,6 +1499,21 @@ module rxfe_top_tb;
         end
     endtask
 
+    // Status while a window runs
+    task automatic check_status_open();
+        bit [31:0] value;
+        reg_read(REG_STATUS, value);
+        if (value[0] != 1 || value[1] != 0)
+            fail($sformatf("STATUS is 0x%08h inside a window", value));
+        for (int k = 0; k < lane_count; k++) begin
+            reg_read(lane_reg(k, LANE_STATUS), value);
+            if (value[9] != 1 || value[8] != !adc_rst_n[k])
+                fail($sformatf("lane %0d STATUS is 0x%08h inside a window", k, value));
+            if (adc_rst_n[k] && (value[3:0] < 2 || value[3:0] > 6))
+                fail($sformatf("lane %0d FIFO distance is %0d", k, value[3:0]));
+        end
+    endtask
+
     // Open a window; back-to-back windows get their time once the last one drains
     task automatic open_window(int ident_lane, bit back_to_back);
         int w;
@@ -1715,6 +1733,7 @@ module rxfe_top_tb;
     // Sustained window for throughput and power, then idle
     task automatic test_workload();
         int w;
+        bit [31:0] value;
         real samples_per_cycle;
         real idle_start;
         ready_mode = 0;
@@ -1724,6 +1743,10 @@ module rxfe_top_tb;
         while (!win_identified[w])
             tick(1);
         close_at(3 * CYCLES_PER_HALF + 500);
+        tick(40);
+        reg_read(REG_STATUS, value);
+        if (value[1:0] != 2'b11)
+            fail($sformatf("STATUS is 0x%08h while the window drains", value));
         wait_window(w);
         samples_per_cycle = 8.0 * win_beats[w] / (win_last_beat[w] - win_first_beat[w] + 1);
         $display("FIGURE samples_per_cycle %0.4f", samples_per_cycle);
@@ -1737,6 +1760,9 @@ module rxfe_top_tb;
         $display("FIGURE idle_start_ns %0.1f", idle_start);
         $display("FIGURE idle_end_ns %0.1f", $realtime);
         check_status_idle();
+        reg_read(REG_STATUS, value);
+        if (value[15:8] != 3)
+            fail($sformatf("STATUS gives half %0d as the last placed, not 3", value[15:8]));
         check_offsets();
         $display("FIGURE cycles %0d", cycle);
     endtask
@@ -1766,6 +1792,9 @@ module rxfe_top_tb;
         int w;
         bit [31:0] value;
         program_gains(1'b0);
+        for (int k = 0; k < lane_count; k++)
+            axi_post(1'b1, lane_reg(k, LANE_ADAPT), 32'hFE, 1'b0);
+        axi_wait_idle();
         align_to_frame(0, 4, 0);
         open_window(0, 1'b0);
         w = win_count - 1;
@@ -1882,6 +1911,7 @@ module rxfe_top_tb;
         while (cycle < half_start(w) + CYCLES_PER_HALF + 420)
             tick(1);
         adc_reset_begin(2);
+        adc_extra_ps[2] = 1000;
         tick(30);
         reg_read(lane_reg(2, LANE_STATUS), value);
         if (value[8] != 1)
@@ -1889,7 +1919,8 @@ module rxfe_top_tb;
         reg_read(lane_reg(1, LANE_STATUS), value);
         if (value[8] != 0)
             fail($sformatf("lane 1 STATUS 0x%08h shows a converter reset", value));
-        tick(370);
+        check_status_open();
+        tick(340);
         adc_reset_end(2);
 
         // lane 1 briefly in the next half
@@ -1897,10 +1928,23 @@ module rxfe_top_tb;
         adc_reset_begin(1);
         tick(16);
         adc_reset_end(1);
+
+        // lane 3 in the next half, its converter coming back a word later
+        tick(500);
+        adc_reset_begin(3);
+        adc_extra_ps[3] = adc_period_ps;
+        tick(120);
+        adc_reset_end(3);
         close_at(3 * CYCLES_PER_HALF + 500);
         wait_window(w);
         tick(40);
         check_offsets();
+
+        // bring the other converters level with converter 3 again
+        for (int k = 0; k < 3; k++)
+            adc_extra_ps[k] = adc_period_ps;
+        adc_epoch = adc_epoch + 1;
+        tick(12);
 
         // lane 0 held across the next window start, so lane 1 leads it
         adc_reset_begin(0);
@@ -2007,9 +2051,17 @@ module rxfe_top_tb;
     // Register traffic and resets between windows leave the coefficients alone
     task automatic test_registers();
         int w;
+
+        // loud input at twice unity gain and the largest step in lanes 0 and 1
+        for (int k = 0; k < 2; k++)
+            for (int p = 0; p < phase_count; p++)
+                adc_dc[k][p] = (p % 2 == 0) ? 1900 : -1900;
         program_gains(1'b1);
+        for (int k = 0; k < 2; k++)
+            for (int p = 0; p < phase_count; p++)
+                axi_post(1'b1, lane_reg(k, LANE_GAIN + 12'(4 * p)), 32'h0001_FFFF, 1'b0);
         for (int k = 0; k < lane_count; k++) begin
-            axi_post(1'b1, lane_reg(k, LANE_CTRL), 32'h0002_0601 + 32'(k << 8), 1'b0);
+            axi_post(1'b1, lane_reg(k, LANE_CTRL), (k < 2 ? 32'h0000_0600 : 32'h0002_0601) + 32'(k << 8), 1'b0);
             axi_post(1'b1, lane_reg(k, LANE_ADAPT), 32'hFF, 1'b0);
         end
         axi_wait_idle();
@@ -2084,7 +2136,7 @@ module rxfe_top_tb;
         tick(30);
         reg_check(REG_OVERRUN);
 
-        // the same budget spread over two bursts, Λ counting across halves
+        // the same budget spread over two bursts in different halves
         stall_half = 0;
         stall_beat = 900;
         stall_cycles = burst / 2;
@@ -2105,8 +2157,17 @@ module rxfe_top_tb;
                            win_discards[w], discards));
         tick(30);
         reg_check(REG_OVERRUN);
+
+        // writes elsewhere leave the count, a write to it clears it
+        for (int i = 0; i < 8; i++)
+            if (12'(4 * i) != REG_OVERRUN)
+                axi_post(1'b1, 12'(4 * i), 32'hFFFF_FFFF, 1'b0);
+        axi_post(1'b1, REG_OVERRUN + 12'h800, 0, 1'b0);
+        axi_wait_idle();
+        reg_check(REG_OVERRUN);
         reg_write(REG_OVERRUN, 0);
         reg_check(REG_OVERRUN);
+        reg_check(REG_SCRATCH);
     endtask
 
     // Random stalls and register traffic, with adaptation on
