@@ -1,6 +1,9 @@
 include = "signoff/rxfe_top.limits.toml"
 design = "designs/rxfe_top.json"
 
+# cfg_clk is divided from core_clk on the block and rises with every other edge
+related_clocks = [["cfg_clk", "core_clk"]]
+
 [files]
 synth = "build/synth/rxfe_top.v"
 def = "build/top/final.def"
@@ -71,3 +74,42 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched by location after placement"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clk_rst.u_core_sync.stage1", "u_up_rst.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset, taken by the clock unit's synchronizer and by the uplink's own"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clk_rst.u_cfg_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous configuration reset, taken by the clock unit's cfg synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["cfg_rst_n", "core_rst_n"]
+modes = ["func"]
+reason = "the raw resets force the AXI4-Lite handshake outputs and up_valid low at once, as the interface requires, and the lanes take their reset pins through their own synchronizers, proved at the lane's level"
+
+[[crossing]]
+scheme = "other"
+from = ["adc_rst_n*"]
+to = ["u_lane*.adc_rst_n"]
+modes = ["func"]
+reason = "each converter reset goes straight to the lane above its pins, whose own synchronizer on adc_clk takes it, proved at the lane's level"
+
+# AXI4-Lite fields that the register file does not use
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every access completes with OKAY, as the register map states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is 32 bits wide and word aligned, so the byte offset within a word is not decoded"
