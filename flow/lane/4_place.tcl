@@ -14,8 +14,34 @@ source flow/common/hooks.tcl
 run_hook place
 
 # Buffer the ports
+# Sign-off wants a buffer at every port that switches. Repairs once folded
+# an input's buffer into an AND gate and put an inverter pair between
+# another port and its buffer, so the port buffers and the nets between
+# them and the ports are kept. Repairs still buffer the nets behind them.
 buffer_ports
 source flow/common/supplies.tcl
+set input_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [all_inputs]] -filter "direction == input"] -filter "ref_name =~ BUF*"]
+set output_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [all_outputs]] -filter "direction == output"] -filter "ref_name =~ BUF*"]
+set_dont_touch $input_buffers
+set_dont_touch $output_buffers
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $input_buffers -filter "direction == input"]]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $output_buffers -filter "direction == output"]]
+puts "place: [llength $input_buffers] input and [llength $output_buffers] output buffers kept, with their port nets"
+
+# Keep repairs off the shift clock
+# The scan clock reaches the three root muxes over one net behind its port
+# buffer. A repair buffer there delays every tree in shift mode, the
+# converter's by most, so the net is held as it is.
+set scan_port_net [get_nets -of_objects [get_ports scan_clk]]
+set scan_buffer [get_cells -of_objects [get_pins -of_objects $scan_port_net -filter "direction == input"]]
+set scan_clock_net [get_nets -of_objects [get_pins -of_objects $scan_buffer -filter "direction == output"]]
+set scan_loads [get_cells -of_objects [get_pins -of_objects $scan_clock_net -filter "direction == input"]]
+if {[llength $scan_buffer] != 1 || [llength $scan_loads] != 3} {
+    error "place: the scan clock's port buffer should drive the three root muxes"
+}
+set_dont_touch $scan_port_net
+set_dont_touch $scan_clock_net
+puts "place: [get_full_name $scan_clock_net] to [join [lmap cell $scan_loads {get_full_name $cell}] {, }] kept from repairs"
 
 # Place for timing
 puts "place: timing-driven global placement"

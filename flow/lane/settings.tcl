@@ -24,12 +24,14 @@ set route_layers M2-M5
 
 # Power grid
 # Straps and landings are placed in die coordinates, so that the top's via
-# stacks meet the same spots in every copy of the lane.
+# stacks meet the same spots in every copy of the lane. Each supply has a
+# strap every 5.4 um and a landing row every 10.8 um, which keeps the drop
+# along a strap and along the rails between straps within 0.75%.
 set strap_width 0.12
-set strap_pitch 10.8
-set strap_x {VDD 2.7 VSS 8.1}
-set landing_pitch 21.6
-set landing_y {VDD 5.4 VSS 16.2}
+set strap_pitch 5.4
+set strap_x {VDD 2.7 VSS 5.4}
+set landing_pitch 10.8
+set landing_y {VDD 2.7 VSS 8.1}
 set landing_length 1.08
 
 # Scan
@@ -43,7 +45,7 @@ set place_density 0.72
 set place_seed 1
 
 # Clock tree
-# Trunks run on M4 and M5, whose resistance is a third of the platform's
+# Trunks run on M4 and M5, whose resistance is under half of the platform's
 # clock estimate, and LVT buffers drive every level.
 set clock_trunk_layers M4-M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
