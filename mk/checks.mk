@@ -97,10 +97,13 @@ check-clock-lane:
 		CHECK_FIGURES=$(CHECKS)/clock_tree/lane_arrivals.txt SKEW_SCHEDULE=$(SKEW_SCHEDULE) \
 		$(OPENROAD) -exit scripts/checks/clock_tree.tcl 2>&1 | grep -E '^(PASS|FAIL|clock_tree)'
 
+# The top's scheduled offsets stand in its skew schedule
+TOP_SKEW_SCHEDULE ?= flow/top/skew_schedule.txt
+
 check-clock-top: check-clock-lane
 	CHECK_LEVEL=top CHECK_DEF=$(TOP_FINAL_DEF) CHECK_SPEF=$(TOP_FINAL_SPEF) CHECK_SDC=$(TOP_SDC) \
 		LANE_LEF=$(LANE_VIEW_LEF) LANE_LIB=$(LANE_VIEW_LIB) \
-		CHECK_FIGURES=$(CHECKS)/clock_tree/lane_arrivals.txt SKEW_SCHEDULE=$(SKEW_SCHEDULE) \
+		CHECK_FIGURES=$(CHECKS)/clock_tree/lane_arrivals.txt SKEW_SCHEDULE=$(if $(SKEW_SCHEDULE),$(SKEW_SCHEDULE),$(TOP_SKEW_SCHEDULE)) \
 		$(OPENROAD) -exit scripts/checks/clock_tree.tcl 2>&1 | grep -E '^(PASS|FAIL|clock_tree)'
 
 # Idle against full-load power, from the top's workload on the final netlists
