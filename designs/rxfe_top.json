@@ -115,7 +115,8 @@
       "+test=registers +seed=7",
       "+test=stall_inside +seed=8",
       "+test=stall_beyond +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=coefficients +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -177,6 +177,11 @@ module rxfe_top_tb;
     int adc_noise = 600;
     int unsigned data_key = 0;
 
+    // phase 0 of a patterned converter alternates between two levels, word by word
+    bit pattern_on [LANES] = '{default: 1'b0};
+    int pattern_even [LANES];
+    int pattern_odd [LANES];
+
     logic [96:0] golden_adc0 [GOLDEN_WORDS];
     logic [96:0] golden_adc1 [GOLDEN_WORDS];
     logic [96:0] golden_adc2 [GOLDEN_WORDS];
@@ -203,6 +208,8 @@ module rxfe_top_tb;
             word = golden_word(k, g);
             return longint'($signed(word[12*p +: 12]));
         end
+        if (pattern_on[k] && p == 0)
+            return longint'((((g % 2) + 2) % 2 == 0) ? pattern_even[k] : pattern_odd[k]);
         hash = data_key ^ (k * 32'h9E3779B1) ^ (g * 32'h85EBCA77) ^ (p * 32'hC2B2AE3D);
         hash = hash ^ (hash >> 15);
         hash = hash * 32'h2C1B3C6D;
@@ -581,6 +588,8 @@ module rxfe_top_tb;
     bit [31:0] axi_last_rdata = 0;
     bit        axi_random_ready = 1'b0;
     bit        axi_both = 1'b0;
+    bit        axi_park = 1'b0;
+    int        axi_accept_cycle = 0;
 
     // Values seen just before each core edge
     bit        seen_cfg_edge = 1'b0;
@@ -654,6 +663,9 @@ module rxfe_top_tb;
         axi_completed = axi_completed + 1;
         if (axi_current.write) begin
             shadow_write(axi_current.addr, axi_current.data);
+            // an idle write address bus must write nothing, even on OVERRUN
+            if (axi_park)
+                s_axil_awaddr = REG_OVERRUN;
         end else begin
             axi_last_rdata = rdata;
             if (axi_current.check) begin
@@ -689,8 +701,10 @@ module rxfe_top_tb;
             case (axi_state)
                 1: begin
                     if (axi_current.write) begin
-                        if (seen_awvalid && seen_awready)
+                        if (seen_awvalid && seen_awready && !axi_addr_done) begin
                             axi_addr_done = 1'b1;
+                            axi_accept_cycle = cycle;
+                        end
                         if (seen_wvalid && seen_wready)
                             axi_data_done = 1'b1;
                         if (seen_awready != seen_wready)
@@ -2206,6 +2220,127 @@ module rxfe_top_tb;
         check_all_registers();
     endtask
 
+    // Coefficients near and at full scale, and short core resets while a lane adapts
+    task automatic test_coefficients();
+        int w;
+        int half;
+        int verdict;
+        int target;
+        bit [31:0] value;
+
+        // phase 7 of lane 0 leans on the next phase-0 sample, towards 1.67
+        pattern_on[0] = 1'b1;
+        pattern_even[0] = 2047;
+        pattern_odd[0] = 320;
+
+        // phase 1 of lane 1 leans on the previous phase-0 sample, towards 2.24, so it saturates
+        pattern_on[1] = 1'b1;
+        pattern_even[1] = 188;
+        pattern_odd[1] = 2047;
+
+        program_gains(1'b0);
+        for (int k = 0; k < 2; k++) begin
+            for (int p = 0; p < phase_count; p++)
+                axi_post(1'b1, lane_reg(k, LANE_GAIN + 12'(4 * p)), (p == 0) ? 32'h0001_FFFF : 32'h0, 1'b0);
+            axi_post(1'b1, lane_reg(k, LANE_CTRL), 32'h0000_0A00, 1'b0);
+        end
+        axi_post(1'b1, lane_reg(0, LANE_ADAPT), 32'h80, 1'b0);
+        axi_post(1'b1, lane_reg(1, LANE_ADAPT), 32'h02, 1'b0);
+        axi_post(1'b1, lane_reg(3, LANE_ADAPT), 32'hFE, 1'b0);
+        axi_post(1'b1, lane_reg(3, LANE_CTRL), 32'h0000_0A01, 1'b0);
+        axi_wait_idle();
+
+        // one overrun, with the write address parked on OVERRUN in between
+        axi_park = 1'b1;
+        reg_write(REG_OVERRUN, 0);
+        stall_half = 1;
+        stall_beat = 200;
+        stall_cycles = 60;
+
+        // lane 2 carries the only data that tells the frames apart
+        align_to_frame(0, 4, 1);
+        open_window(2, 1'b0);
+        w = win_count - 1;
+        while (!win_identified[w])
+            tick(1);
+        close_at(10 * CYCLES_PER_HALF + 500);
+        wait_window(w);
+        tick(60);
+        if (win_discards[w] != 1)
+            fail($sformatf("a 60-cycle stall discards %0d halves of window %0d", win_discards[w], w));
+        if (model_coef[0][7][6] < 3 * UNITY / 2)
+            fail($sformatf("lane 0 coefficient 7/6 only reaches 0x%05h", model_coef[0][7][6]));
+        if (model_coef[1][1][4] != 64'sd131071)
+            fail($sformatf("lane 1 coefficient 1/4 does not saturate (0x%05h)", model_coef[1][1][4]));
+        $display("%0t cycle %0d: coefficients 7/6 of lane 0 and 1/4 of lane 1 are 0x%05h and 0x%05h", $realtime,
+                 cycle, model_coef[0][7][6], model_coef[1][1][4]);
+        check_all_registers();
+        reg_check(REG_OVERRUN);
+        reg_check(REG_OVERRUN);
+        axi_park = 1'b0;
+
+        // a write to OVERRUN accepted so that its clear meets the next discard
+        stall_half = 0;
+        stall_beat = 300;
+        stall_cycles = 60;
+        align_to_frame(0, 4, 1);
+        open_window(2, 1'b0);
+        w = win_count - 1;
+        while (!win_identified[w])
+            tick(1);
+        while (!(plan_active && plan_window == w && plan_verdict_half >= 0))
+            tick(1);
+        half = plan_verdict_half;
+        verdict = plan_verdict_cycle;
+        while (cycle < verdict - 4 || !seen_cfg_edge)
+            tick(1);
+        target = cycle + 4;
+        tick(1);
+        axi_post(1'b1, REG_OVERRUN, 0, 1'b0);
+        axi_wait_idle();
+        if (axi_accept_cycle != target)
+            fail($sformatf("OVERRUN write accepted at cycle %0d, not %0d", axi_accept_cycle, target));
+
+        // The verdict that ends cycle Z+39 is counted two edges later, and
+        // the clear one edge after the accepting edge, so the clear comes one
+        // edge before the discard or with it. A discard counted with the
+        // clear or after it stays in the count.
+        expected_overruns = (target + 1 <= verdict + 2) ? 1 : 0;
+        $display("%0t cycle %0d: OVERRUN cleared at cycle %0d against a discard counted at cycle %0d", $realtime,
+                 cycle, target + 1, verdict + 2);
+        close_at(3 * CYCLES_PER_HALF + 500);
+        wait_window(w);
+        if (plan_kept[half] != 0)
+            fail($sformatf("the stall does not discard half %0d of window %0d", half, w));
+        tick(30);
+        reg_check(REG_OVERRUN);
+
+        // short core resets land at different points of lane 3's pair
+        for (int i = 0; i < 3; i++) begin
+            axi_post(1'b1, lane_reg(3, LANE_ADAPT), 32'hFE, 1'b0);
+            axi_post(1'b1, lane_reg(3, LANE_CTRL), 32'h0000_0A01, 1'b0);
+            axi_wait_idle();
+            align_to_frame(0, 4, 1);
+            open_window(2, 1'b0);
+            tick(700 + 3 * i);
+            rx_window = 1'b0;
+            core_reset_begin();
+            tick(1 + i % 2);
+            core_reset_end();
+            tick(40);
+            $display("%0t cycle %0d: coefficients after a %0d-cycle core reset", $realtime, cycle, 1 + i % 2);
+            for (int k = 0; k < lane_count; k++)
+                for (int p = 0; p < phase_count; p++)
+                    if (k == 3 || p == 0)
+                        for (int j = 0; j < taps; j++)
+                            axi_post(1'b0, lane_reg(k, LANE_COEF + 12'(4 * (12 * p + j))), 0, 1'b1);
+            axi_wait_idle();
+        end
+        reg_read(REG_OVERRUN, value);
+        if (value[15:0] != 0)
+            fail("OVERRUN is not 0 after the core resets");
+    endtask
+
     // Time 0 of a window opened in the same place as an earlier one, which the block repeats
     task automatic predict_frame0();
         int w;
@@ -2280,6 +2415,7 @@ module rxfe_top_tb;
             "stall_inside": test_stall(41, 0);
             "stall_beyond": test_stall(42, 1);
             "random": test_random();
+            "coefficients": test_coefficients();
             default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
