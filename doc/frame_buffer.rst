@@ -292,6 +292,8 @@ Resets
      - Not seen by the top. Lane k delivers zero samples in their usual
        slots, so every half still completes on time
 
-A write to ``OVERRUN`` clears the count one ``core_clk`` cycle after the
-``cfg_clk`` edge that accepts the write. A discard in that same cycle is
-counted after the clear, so the count then reads 1.
+A discard decided by the verdict at the end of cycle Z+40 is counted in
+``OVERRUN`` at the end of cycle Z+41. A write to ``OVERRUN`` clears the count
+one ``core_clk`` cycle after the ``cfg_clk`` edge that accepts the write. A
+discard counted in that same cycle is counted after the clear, so the count
+then reads 1.
