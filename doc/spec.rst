@@ -369,6 +369,37 @@ for the frame buffer. Their enables sit in flops that ``core_rst_n`` resets.
 - The frame-buffer gate is open from the window start until the last half has
   been sent, and during a core reset and for 16 cycles after it.
 
+Physical plan
+-------------
+
+The lane's outline follows from its synthesized area with the scan flops and
+taps at the starting utilization of 68%, and the top's from the lane row,
+the SRAM row and its own cells at 62% of the core left after macros,
+partitions and their halos. The derivations are in the constraints chapter
+(the lane's outline) and in the floorplan chapter (the top's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization at the floorplan
+   * - ``rxfe_lane``
+     - 106.110 x 135.000
+     - 103.950 x 132.840
+     - 67.8%
+   * - ``rxfe_top``
+     - 457.002 x 181.980
+     - 454.842 x 179.820
+     - 62.4%
+
+The lanes sit in a row on the south edge, each under its converter's pins,
+with channels of 9.76 um between them. The 20 SRAMs form one row above the
+lanes, mirrored in pairs around pin channels. The uplink leaves from the
+centre of the north edge, and the register port, clocks, resets and scan
+enter on the west edge.
+
 Model results
 -------------
 
