@@ -1,0 +1,20 @@
+name,figure,value
+rxfe_lane,bench_cycles,4096
+rxfe_lane,bench_idle_end_ns,4414.1
+rxfe_lane,bench_idle_start_ns,3674.1
+rxfe_lane,bench_load_end_ns,3645.2
+rxfe_lane,bench_load_start_ns,614.9
+rxfe_lane,bench_samples_per_cycle,2
+rxfe_lane,cell_area_um2,9811.36
+rxfe_lane,core_area_um2,13808.7
+rxfe_lane,die_area_um2,14324.9
+rxfe_lane,excepted_endpoints,22003
+rxfe_lane,exceptions,12
+rxfe_lane,hold_slack_ns,0.008928
+rxfe_lane,max_delays_ns,12.3702
+rxfe_lane,period_ns,0.7407
+rxfe_lane,power_mw,28.978
+rxfe_lane,setup_slack_ns,0.027783
+rxfe_lane,synth_cells,57594
+rxfe_lane,timed_endpoints,54551
+rxfe_lane,wire_length_um,299737
