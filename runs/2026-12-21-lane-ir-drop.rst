@@ -68,6 +68,12 @@ stacks land on every pin (1,900 stacks over the four lanes).
      - 247 / 228
      - 0.41%
      - 0.37%
+   * - Both, sign-off on the lane of 13:52
+     - 5.4 um
+     - 10.8 um
+     - 247 / 228
+     - 0.36%
+     - 0.35%
 
 The rebuilt lane (RTL of 11:58, 62,562 cells) passed ``signoff run
 --only ir,power,grid``::
@@ -81,6 +87,11 @@ The rebuilt lane (RTL of 11:58, 62,562 cells) passed ``signoff run
 The worst points are now on the rails beside the core's east and west edges,
 beyond the last strap of each supply. The lane still routes with no router
 DRC violation, and setup (+12.0 ps at SS) and hold (+10.8 ps at FF) are as
-before at the flow's own figures. A wider strap (0.24 um) was not tried,
+before at the flow's own figures.
+
+The lane was built once more at 13:52, with its port buffers kept from
+repairs (see the record of the port buffers), and passed again with 0.359%
+on VDD (2.51 mV at ``clkbuf_5_24__f__010878_``, (75.168, 96.39)) and 0.349%
+on VSS (2.44 mV at (8.829, 132.84)), at 29.0 mW. A wider strap (0.24 um) was not tried,
 because pdngen allows only 0.12 and 0.216 um near it on M5. The top's drop
 and the flat sum of both levels were not run here.

@@ -44,5 +44,6 @@ drives exactly one buffer.
      - 1.02%
      - none
 
-The sign-off's electrical group on the 13:52 lane is listed in the next
-lane record, or was not run if it is missing there.
+On the 13:52 lane ``signoff run --only slack,electrical`` passed electrical
+13 of 13 and slack 30 of 30 (setup slack 27.8 ps at SS, hold slack 8.9 ps at
+FF). Its clocks group was not run again.

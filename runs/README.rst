@@ -131,3 +131,33 @@ run.
      - 0
      - 63,158
      - ``2026-12-21-lane-signoff-1.rst``
+   * - Lane rebuild, denser grid
+     - lane
+     - GDS
+     - +23.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 62,912
+     - ``2026-12-21-lane-ir-drop.rst``
+   * - Lane sign-off, whole run 2
+     - lane
+     - SIGNOFF PASS
+     - +27.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 62,912
+     - ``2026-12-21-lane-signoff-2.rst``
+   * - Top rebuild on the routed lane views
+     - top
+     - GDS
+     - +11.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 14,602
+     - ``2026-12-21-top-skew.rst``
