@@ -1,4 +1,4 @@
-include = "signoff/rxfe_top.limits.toml"
+include = ["signoff/rxfe_top.limits.toml", "signoff/rxfe_top.power.toml"]
 design = "designs/rxfe_top.json"
 
 # cfg_clk is divided from core_clk on the block and rises with every other edge
