@@ -22,39 +22,41 @@ R12 come from the first review and S1 to S6 from the second.
      - Lanes pulse ``win_sync``. The top raises one ``win_start`` 16 cycles
        after the first pulse. Each lane starts on the first marked word
        after it. The top keeps the time index
-     - Top bench, windows opened at adc phase steps of 1/8 cycle and
-       converter skews
+     - Top bench run ``align``: windows opened at adc phase steps of 1/8
+       cycle and converter skews
    * - R2
      - The write pointer's synchronizer is stale after the lane clock was
        stopped, so re-centring lands on the writer in 1 window in 8
      - serious
      - Re-centre 3 core edges after the gate opens, after each reset, and
        at every window start. Report the distance in ``STATUS``
-     - Lane bench, idle gaps of every length modulo 8 and each reset
+     - Lane bench runs ``gaps`` (idle gaps of every length modulo 8),
+       ``reset_core`` and ``reset_adc``
    * - R3
      - A 4-cycle phase rotation needs two coefficient rows and 40
        multipliers, and the loop proof rests on the wrong reuse period
      - moderate
      - 8-cycle rotation, one row a cycle, each row used once in 8 cycles.
-       Update visible 9 cycles after its sample
-     - Stage table in the specification. Lane bench bit-exact against the
-       one-pair update delay
+       Update visible 11 cycles after its sample, within the bound of 12
+     - Stage table in the specification. Lane bench run ``regs`` reads the
+       coefficients during the first pairs of a window, and every run is bit
+       exact against the one-pair delay
    * - R4
      - A window closing shortly after a half's last word strands that half
        in the lane, and the next window sends stale data
      - serious
      - Windows end on a half boundary. Lanes finish the half, drain, and
        clear valids and filter history at the next window start
-     - Lane and top benches, windows closed at several offsets within a
-       half and back-to-back windows
+     - Lane bench run ``stops`` and top bench run ``close``: windows closed
+       at several offsets within a half and back-to-back windows
    * - R5
      - A status poll between windows opened the lane clock, and adaptation
        changed coefficients from stale words
      - serious
      - Register accesses open only the ``cfg_clk`` gate. FIFO reads, updates
        and valid are qualified by ``win_open``
-     - Lane and top benches, register accesses between windows and during
-       resets with coefficients read back unchanged
+     - Lane bench run ``regs`` and top bench run ``registers``: accesses
+       between windows and during resets, coefficients read back unchanged
    * - R6
      - With element = index mod 64, an echo on one element drives its
        neighbours' coefficients toward zero
@@ -98,15 +100,16 @@ R12 come from the first review and S1 to S6 from the second.
      - serious
      - Handshake outputs forced low by the asynchronous assertion of the
        configuration-domain reset
-     - Top bench, each reset during an AXI4-Lite burst with an access in
-       the first cycle after it
+     - Top bench runs ``reset_core`` and ``reset_cfg``: each reset during an
+       AXI4-Lite burst with an access in the first cycle after it
    * - R12
      - After one overrun the reader cannot catch up and the writer discards
        a second half
      - moderate
      - Slots taken in turn, each half numbered. After a discard the writer
        enters the first slot released
-     - Top bench, stalls just inside and beyond the derived tolerance
+     - Top bench runs ``stall_inside`` (41 cycles) and ``stall_beyond`` (42
+       cycles)
    * - S1
      - Adapting on 64 independent element signals converges to an
        interpolator of the neighbours, and the element's own signal is lost
@@ -114,7 +117,8 @@ R12 come from the first review and S1 to S6 from the second.
      - Adaptation is for calibration windows with one common signal.
        ``ADAPT_EN`` resets to 0 and is cleared for imaging, which holds the
        coefficients. The limitation is stated with the model's figures
-     - Model experiments. Lane bench run with adaptation off
+     - Model experiments. Top bench run ``registers`` and lane bench run
+       ``regs`` hold the coefficients with adaptation off
    * - S2
      - Lanes up to 12 cycles apart disagree on which half is in progress
        when ``rx_window`` falls, so the last half never completes
@@ -122,32 +126,36 @@ R12 come from the first review and S1 to S6 from the second.
      - The top chooses the last half once and raises ``win_stop`` only at a
        position of 32 to 1,000 in its reference half. Each lane stops at the
        end of that half
-     - Top bench, windows closed at several offsets, with converter skew
+     - Top bench run ``close``, with converter skew
    * - S3
      - A window that reopens during the drain reads the FIFO at the wrong
        place and loses the old half
      - serious
      - A new window opens only after every lane has drained. The FIFO
        re-centres at every rise of ``win_open``
-     - Lane and top benches, back-to-back windows
+     - Lane bench run ``stops`` (a window right after a drain) and top bench
+       run ``close`` (back-to-back windows)
    * - S4
      - An asynchronously asserted reset reaches synchronous-reset flops at
        different edges, so the step size clears before the enable
      - serious
      - Reset synchronizers clock both assertion and release. Only handshake
        outputs use the asynchronous assertion
-     - Each reset applied alone in mid-traffic in both benches
+     - Runs ``reset_core``, ``reset_cfg`` and ``reset_adc`` of the lane
+       bench, and ``reset_core``, ``reset_cfg`` and ``converter`` of the top
+       bench, each reset alone in mid-traffic
    * - S5
      - The half number had no path to the uplink, and a header beat would
        cost one cycle per half
      - moderate
      - A registered ``up_half`` output beside ``up_data``, held while
        ``up_valid`` waits, 0 at time 0, wrapping at 256
-     - Top bench, overrun runs check the gap in ``up_half``
+     - Top bench run ``stall_beyond`` checks the gap in ``up_half``
    * - S6
      - One converter's reset blocks the window start or shifts one lane's
        tags, and the halves never complete
      - serious
      - Tags count core cycles from time 0. Zero samples in the right slots
        while a converter is in reset. ``win_start`` from any running lane
-     - Top bench, converter reset in mid-half and at a window start
+     - Top bench run ``converter``: a converter reset in mid-half and one
+       held across a window start
