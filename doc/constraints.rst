@@ -236,7 +236,10 @@ lane's die, and are the same in every copy of the lane.
 A landing exists wherever a strap and a row of its own supply meet inside the
 core, which gives 247 VDD and 228 VSS pins on the current outline. The top
 places its M6 and M8 straps for each supply on that supply's landing rows,
-and puts a via stack at every landing pin.
+and puts a via stack at every landing pin. The lane's LEF blocks M1 to M5
+over the whole die except at its M5 pins, each of which stays open with
+0.1 um around it, so the top's via stacks and wires reach the pins and
+nothing else of the lane.
 
 The pitches follow from the lane's current. A lane draws about 30 mW, or
 43 mA at 0.7 V, which is 3.1 uA for every um2 of its core. An M5 strap of
@@ -248,12 +251,14 @@ The pitches follow from the lane's current. A lane draws about 30 mW, or
 * Beyond the last landing a strap runs on for up to 7 um to the core edge,
   where it drops 17 uA/um x 3.9 ohm/um x (7 um)^2 / 2 = 1.6 mV.
 * A rail carries 1.7 uA for every um and drops 0.2 mV midway between two
-  straps of its supply.
+  straps of its supply, and the via stacks from the rails up to a strap add
+  about 0.4 mV.
 
-The sum, about 2.7 mV or 0.4%, leaves room within the 0.75% (5.25 mV) for
-the clock buffers, which draw several times the mean current where they
-stand. The first grid, with a strap of each supply every 10.8 um and
-landings every 21.6 um, dropped 27 mV at the end of its straps.
+At the worst place these add up to about 2.2 mV, or 0.3%, within the 0.75%
+(5.25 mV). Sign-off measures 0.36% (2.5 mV) on the routed lane, at a clock
+buffer, which draws more than the mean current. The first grid, with
+a strap of each supply every 10.8 um and landings every 21.6 um, dropped
+27 mV (3.9%) at the end of its straps.
 
 Top
 ---

@@ -14,11 +14,11 @@ Outline
 -------
 
 The lanes set the width. The lane's own floorplan sizes it at 68%
-utilization, and the figures below are those of its current view, 106.164 x
-135.0 um. The channel between two lanes is 9.72 um, which is below the
+utilization, and the figures below are those of its current view, 106.11 x
+135.0 um. The channel between two lanes is 9.762 um, which is below the
 specification's 12 um for plain channels. A lane origin must lie on the
 48 nm grid of M4 and M5, so that the lane's pins land on the top's tracks,
-which makes the lane pitch 115.92 um.
+which makes the lane pitch 115.872 um.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,8 @@ which makes the lane pitch 115.92 um.
    * - Inset of the lane row from the core edge, each side
      - 0.54
      -
-   * - Four lanes at a pitch of 115.92
-     - 453.924
+   * - Four lanes at a pitch of 115.872
+     - 453.726
      - 135.0
    * - Routing gap between lanes and SRAMs
      -
@@ -45,10 +45,10 @@ which makes the lane pitch 115.92 um.
      -
      - 1.62
    * - Core, rounded up to sites and rows
-     - 455.058
+     - 454.842
      - 179.82
    * - Die
-     - 457.218
+     - 457.002
      - 181.98
 
 The planned outline was about 450 x 190 um for a top of 30,000 cells. The

@@ -45,7 +45,7 @@ tree.
      - 13:06, chain buffers removed
      - 13:24, SRAM buffers too
      - 14:02
-     - 14:35, final
+     - 14:35
    * - Top's own core registers (ps)
      - 571.6 to 633.2
      - 524.5 to 583.8
@@ -117,5 +117,22 @@ the lane's pins, so an earlier top's sign-off found 802 opens at the lane
 pins, 976 shorts and 180 supply shorts where the via stacks land. The
 blockage now leaves every M5 pin open with 0.1 um around it, and the
 sign-off's routing group passes on the 14:35 top (6 of 6: no opens, shorts
-or rule markers). Its timing groups are in the notes of the next run, and
-its IR check was not run here.
+or rule markers). Its slack (36 of 36) and clocks (13 of 13) groups passed,
+but electrical failed on the slew at two scan-enable pins of ``u_xbar0``
+(329.8 ps against 320 ps), because the port buffer of ``scan_en`` had been
+kept at its first size along with its port net. The top's placement now
+keeps only the nets between the ports and their buffers.
+
+The top rebuilt that way at 14:53 spreads its own registers over 51.2 ps
+(536.9 to 588.1 ps), with a core insertion of 605.6 ps, 1,186 hold buffers
+(4.4%), flow WNS +18.8 ps and hold +6.3 ps. The sign-off passed routing
+(6 of 6), electrical (13 of 13) and slack (36 of 36, setup slack 18.4 ps at
+SS, hold slack 7.4 ps at FF) on it, and its clocks group was not run again.
+The whole tree came out about 25 ps deeper, lane 0's capture registers
+needed three chain buffers removed, and the divider landed 27.6 ps off its
+-400 ps, which fails the 15 ps tolerance. Over six tops the divider's offset has ranged from -392 to
+-428 ps, so no fixed schedule holds it. It is left failing here. The fix
+that follows is to give the schedule an offset that every tree can reach
+(about -380 ps) and have the route stage delay the divider's clock to it,
+as it does for the capture registers, at a cost of up to 50 ps of cfg_clk
+insertion (350 ps of the 450 ps now).

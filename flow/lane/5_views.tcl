@@ -72,4 +72,82 @@ if {$flow_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     puts "views: wrote $views_dir/$design.lef"
 }
+
+# Open the pins in the M5 blockage
+# The blockage over the whole lane also covers the pins, so the top's wires
+# and via stacks that reach them count as shorts against it. It is written
+# again as the die less every M5 pin and a clearance around it, which holds
+# the spacing and end-of-line rules of M5. The rectangles are found in
+# slabs between the pins' edges along x.
+if {$flow_corner eq "slow"} {
+    set block [ord::get_db_block]
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set clearance [expr {round(0.1 * $dbu)}]
+    set die [$block getDieArea]
+    set width [$die xMax]
+    set height [$die yMax]
+    set holes {}
+    foreach term [$block getBTerms] {
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M5"} continue
+                lappend holes [list [expr {max(0, [$box xMin] - $clearance)}] [expr {max(0, [$box yMin] - $clearance)}] \
+                    [expr {min($width, [$box xMax] + $clearance)}] [expr {min($height, [$box yMax] + $clearance)}]]
+            }
+        }
+    }
+    set edges [list 0 $width]
+    foreach hole $holes {
+        lappend edges [lindex $hole 0] [lindex $hole 2]
+    }
+    set edges [lsort -integer -unique $edges]
+    set slabs {}
+    foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+        set spans {}
+        foreach hole $holes {
+            lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+            if {$hole_x0 < $x1 && $hole_x1 > $x0} {
+                lappend spans [list $hole_y0 $hole_y1]
+            }
+        }
+        set free {}
+        set y 0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y0 y1
+            if {$y0 > $y} { lappend free [list $y $y0] }
+            set y [expr {max($y, $y1)}]
+        }
+        if {$y < $height} { lappend free [list $y $height] }
+        if {[llength $slabs] > 0 && [lindex $slabs end 2] eq $free && [lindex $slabs end 1] == $x0} {
+            lset slabs end 1 $x1
+        } else {
+            lappend slabs [list $x0 $x1 $free]
+        }
+    }
+    set rects {}
+    foreach slab $slabs {
+        lassign $slab x0 x1 free
+        foreach span $free {
+            lassign $span y0 y1
+            lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+                [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+        }
+    }
+    set handle [open $views_dir/$design.lef]
+    set text [read $handle]
+    close $handle
+    set whole [format "    LAYER M5 ;\n     RECT  0 0 %s %s ;\n" \
+        [string trimright [string trimright [format %.3f [expr {double($width) / $dbu}]] 0] .] \
+        [string trimright [string trimright [format %.3f [expr {double($height) / $dbu}]] 0] .]]
+    set at [string first $whole $text [string first "  OBS" $text]]
+    if {$at < 0} {
+        error "views: the M5 blockage of the LEF is not the whole die"
+    }
+    set text [string replace $text $at [expr {$at + [string length $whole] - 1}] \
+        "    LAYER M5 ;\n[join $rects "\n"]\n"]
+    set handle [open $views_dir/$design.lef w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "views: M5 blockage opened at [llength $holes] pins, [llength $rects] rectangles"
+}
 puts "views: wrote $views_dir/${design}_$flow_corner.lib"

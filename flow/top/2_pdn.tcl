@@ -18,7 +18,9 @@ set core_y [um [$core yMin]]
 set lane [$block findInst u_lane0]
 set lane_y [um [lindex [$lane getLocation] 1]]
 set landing_vdd [dict get $landing_y VDD]
-puts [format "top: lane supply rows from y = %.3f um, every %.1f um" [expr {$lane_y + $landing_vdd}] $landing_pitch]
+set landing_gap [expr {[dict get $landing_y VSS] - $landing_vdd}]
+puts [format "top: lane supply rows from y = %.3f um, every %.1f um, VSS %.1f um above VDD" \
+    [expr {$lane_y + $landing_vdd}] $landing_pitch $landing_gap]
 
 # Connect supplies
 source flow/common/supplies.tcl
@@ -44,10 +46,10 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$landing_pitch / 2 - 0.288}] -pitch $landing_pitch \
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$landing_gap - 0.288}] -pitch $landing_pitch \
     -offset [expr {$lane_y + $landing_vdd - 0.144 - $core_y}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {10.8 - 0.544}] -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$landing_pitch / 2 - 1.6}] -pitch $landing_pitch \
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$landing_gap - 1.6}] -pitch $landing_pitch \
     -offset [expr {$lane_y + $landing_vdd - 0.8 - $core_y}]
 set m9_offset [expr {fmod($bump_x0 - 2.5 - 0.8 - $core_x, 10.0)}]
 if {$m9_offset < 0} { set m9_offset [expr {$m9_offset + 10.0}] }

@@ -32,8 +32,17 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 puts "top: placement with chains done"
 
 # Buffer the ports and repair
-# Ports held by case analysis get no buffer from buffer_ports.
+# Ports held by case analysis get no buffer from buffer_ports. Sign-off wants
+# a buffer at every port that switches, so the nets between the ports and
+# their buffers are kept from repairs, which in the lane once folded a port
+# buffer into logic and put inverters ahead of another. The buffers may still
+# be sized, because the one of scan_en drives a net across the whole die.
 buffer_ports
+set input_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [all_inputs]] -filter "direction == input"] -filter "ref_name =~ BUF*"]
+set output_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [all_outputs]] -filter "direction == output"] -filter "ref_name =~ BUF*"]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $input_buffers -filter "direction == input"]]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $output_buffers -filter "direction == output"]]
+puts "top: nets of [llength $input_buffers] input and [llength $output_buffers] output buffers kept"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -112,7 +112,9 @@ foreach load [$divider_output getITerms] {
 # gets a buffer of its own. That buffer copies the leaf buffer, among those
 # of the registers that shared the SRAM's net before the tree, that stands
 # nearest to the pin, and it hangs on the same parent net, so the SRAM is
-# clocked with the registers around it.
+# clocked with the registers around it. A copy of the smallest leaf buffer
+# left two frame banks 30 ps after the other SRAMs, so the copy is never
+# weaker than the SRAM clock buffer of the settings.
 set sram_index 0
 foreach entry $sram_clock_pins {
     lassign $entry iterm registers
@@ -140,11 +142,15 @@ foreach entry $sram_clock_pins {
     set parent [[lindex [lmap input [$best getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }] 0] getNet]
     $iterm connect $parent
     set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [[$best getMaster] getName] \
+    set master [[$best getMaster] getName]
+    if {[lsearch -exact $clock_buffers $master] < [lsearch -exact $clock_buffers $sram_clock_buffer]} {
+        set master $sram_clock_buffer
+    }
+    set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $master \
         -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
         -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index]
     incr sram_index
-    puts [format "cts: %s beside %s, on %s" $pin_name [$best getName] [$parent getName]]
+    puts [format "cts: %s beside %s, on %s, through a %s" $pin_name [$best getName] [$parent getName] $master]
 }
 
 # Time with the trees

@@ -21,9 +21,124 @@ global_route -verbose -guide_file $build_dir/5_route.guide \
 estimate_parasitics -global_routing
 stage_report 5_groute_first $top_clocks
 
+# Registers and chain buffers behind a gate
+# Returns the registers, the chain buffers and whether a lane's clock pin
+# lies below the net. A chain buffer is the only load of its input net and
+# drives one more buffer. Buffers on the way to a lane's clock pin are no
+# chain buffers.
+proc gate_fanout {net} {
+    set registers {}
+    set chain {}
+    set reaches_lane 0
+    set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+    foreach load $loads {
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master getName] eq "rxfe_lane"} {
+            set reaches_lane 1
+            continue
+        }
+        if {[$master isSequential]} {
+            lappend registers $inst
+            continue
+        }
+        if {[$master isBlock]} continue
+        set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+        lassign [gate_fanout [$output getNet]] below_registers below_chain below_lane
+        lappend registers {*}$below_registers
+        lappend chain {*}$below_chain
+        set next [lmap term [[$output getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+        set drives_buffer [expr {[llength $next] == 1 && ![[[[lindex $next 0] getInst] getMaster] isSequential]}]
+        if {[llength $loads] == 1 && $drives_buffer && !$below_lane} {
+            lappend chain $inst
+        }
+        set reaches_lane [expr {$reaches_lane || $below_lane}]
+    }
+    list $registers $chain $reaches_lane
+}
+
+# Clock arrival at a pin at the slow corner, midway between early and late
+proc slow_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "route: no core_clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
 # Repair on global routes
 puts "route: repairing on global routes"
 global_route -start_incremental
+
+# Find the capture registers behind each lane's root gate
+set branches {}
+foreach gate [get_cells u_clk_rst.u_lane*_core_gate.u_icg] {
+    set output [[sta::sta_to_db_inst $gate] findITerm GCLK]
+    dict set branches [get_full_name $gate] [gate_fanout [$output getNet]]
+}
+set behind_gates {}
+dict for {gate branch} $branches {
+    foreach inst [lindex $branch 0] {
+        dict set behind_gates [$inst getName] 1
+    }
+}
+
+# Take the mean arrival of the other registers
+# The arrival helper leaves out macros, clock gates and the divider, whose
+# offset the skew schedule sets.
+set arrivals {}
+set others {}
+dict for {pin time} [dict get [::clock_arrival::sinks core_clk] slow] {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    dict set arrivals $name $time
+    if {![dict exists $behind_gates $name]} {
+        lappend others $time
+    }
+}
+set target [mean $others]
+puts [format "route: %d other core registers at %.1f ps on average" [llength $others] $target]
+
+# Pull the capture registers forward
+# The tree builder balances the 44 capture registers of a lane's outputs
+# with that lane's own registers, through a chain of buffers behind the fork
+# to the lane's clock pin. That leaves them up to 50 ps after the top's other
+# registers, against the 60 ps that the top's registers may spread. Chain
+# buffers are removed while each removal brings the capture registers' mean
+# nearer to the others'.
+dict for {gate branch} $branches {
+    lassign $branch registers chain
+    set times [lmap inst $registers { expr {[dict exists $arrivals [$inst getName]] ? [dict get $arrivals [$inst getName]] : [continue]} }]
+    set late [expr {[mean $times] - $target}]
+    set stages {}
+    foreach buffer $chain {
+        set output [lindex [lmap term [$buffer getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+        set next [lindex [lmap term [[$output getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
+        set next_pin [get_pins [[$next getInst] getName]/[[$next getMTerm] getName]]
+        lappend stages [list $buffer [expr {[slow_arrival $next_pin] - [slow_arrival [get_pins [$buffer getName]/A]]}]]
+    }
+    set removed {}
+    set saved 0.0
+    while {[llength $stages] > 0} {
+        set left [expr {$late - $saved}]
+        set best [lindex [lsort -real -index 1 [lmap stage $stages { list $stage [expr {abs($left - [lindex $stage 1])}] }]] 0]
+        if {[lindex $best 1] >= abs($left)} break
+        lassign [lindex $best 0] buffer delay
+        lappend removed [$buffer getName]
+        set saved [expr {$saved + $delay}]
+        set stages [lsearch -all -inline -not -exact -index 0 $stages $buffer]
+    }
+    puts [format "route: %s clocks %d registers %.1f ps late, %d of %d chain buffers removed for %.1f ps" \
+        $gate [llength $times] $late [llength $removed] [llength $chain] $saved]
+    if {[llength $removed] > 0} {
+        remove_buffers [get_cells $removed]
+    }
+}
+
+# Repair limits, setup and hold
 repair_design {*}$limit_margins
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement

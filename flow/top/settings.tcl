@@ -22,11 +22,11 @@ set pin_layers_vertical {M5 M7}
 set uplink_span 120.0
 
 # Power grid
-# The lanes' supply pins sit at this landing grid in lane coordinates: rows
-# 21.6 um apart, VSS 10.8 um above VDD. The top's M6 and M8 straps run on
-# those rows.
-set landing_pitch 21.6
-set landing_y {VDD 5.4 VSS 16.2}
+# The lanes' supply pins sit at this landing grid in lane coordinates: rows of
+# each supply 10.8 um apart, VSS 5.4 um above VDD. The top's M6 and M8 straps
+# run on those rows.
+set landing_pitch 10.8
+set landing_y {VDD 2.7 VSS 8.1}
 
 # Scan
 # Seven chains on the core clock and one on the configuration clock, so that
@@ -50,6 +50,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set adc_clock_buffer BUFx6f_ASAP7_75t_L
 
 # Timing repair
