@@ -14,33 +14,46 @@ over a 128-bit valid/ready uplink.
 
 The picture is made by `make readme-picture` from the routed top.
 
-**The design is not signed off.** Both levels are routed to GDS, but the
-sign-off command does not yet give SIGNOFF PASS at either level. What is open
-is listed under [Status](#status) and in `signoff/pending`.
+**The design is not signed off.** The lane partition gives SIGNOFF PASS.
+The top is routed to GDS and passes every sign-off check but its static IR
+drop, which is listed in `signoff/pending` with three of the project's own
+checks (see [Status](#status)).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (the records are in
-`runs/`). Figures that rest on the SRAMs' typical-only views are estimates.
+Figures come from the runs named in the last column, whose records are in
+`runs/`. "Lane sign-off 2" is the whole run that gave SIGNOFF PASS on the
+lane of commit 378f1ad, and "top sign-off 2" the whole run on the top of
+commit dc3c835. "Own check" figures come from the project's scripts on
+those same layouts. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | Target | Limit | Lane | Top | Run |
 | --- | --- | --- | --- | --- |
-| Setup slack, every mode and corner | >= 0 | +22.4 ps | see Status | lane sign-off 1 |
-| Hold slack, every mode and corner | >= 0 | +9.9 ps | see Status | lane sign-off 1 |
+| Sign-off verdict | SIGNOFF PASS | PASS | fails on ir only | lane sign-off 2, top sign-off 2 |
+| Setup slack, every mode and corner | >= 0 | +27.8 ps | +18.4 ps (estimate) | lane sign-off 2, top sign-off 2 |
+| Hold slack, every mode and corner | >= 0 | +8.9 ps | +7.4 ps (estimate) | lane sign-off 2, top sign-off 2 |
+| Flat setup and hold across the hierarchy | >= 0 | | setup -5.3 ps, hold +10.8 ps (func, SS) | own check |
 | Sustained rate | 8 samples per cycle | 2 per lane | 8.0 | benches, workload run |
-| `core_clk` insertion | <= 650 ps | 231 to 253 ps in the lane | 633 ps, port to register | first routed top, own clock check |
-| `cfg_clk` insertion, from the divider | <= 450 ps | 165 ps in the lane | 368 ps | first routed top, own clock check |
-| `adc_clk` insertion | <= 380 ps | 155 ps in the lane | 266 ps | first routed top, own clock check |
-| Skew within a partition | <= 60 ps | 23 ps | 61.6 ps (top's own registers) | first routed top |
-| Skew across the block | <= 120 ps | | 72 ps | first routed top, own clock check |
-| Scheduled offsets realized | within 15 ps | none scheduled | 12.8 ps (divider flop) | first routed top, own clock check |
-| Hold buffers | < 7% of cell area | 1.0% | 6.4% (estimate) | routed layouts |
+| `core_clk` insertion | <= 650 ps | | 605.6 ps, port to register | own check |
+| `cfg_clk` insertion, from the divider | <= 450 ps | | 351.5 ps | own check |
+| `adc_clk` insertion | <= 380 ps | | 268.2 ps | own check |
+| Skew within a partition | <= 60 ps | 19.6 ps | 51.2 ps (top's own registers) | own check |
+| Skew across the block | <= 120 ps | | 68.7 ps (`core_clk`), 33.5 ps (`cfg_clk`) | own check |
+| Scheduled offsets realized | within 15 ps | none scheduled | 27.6 ps (divider flop) | own check |
+| Hold buffers | < 7% of cell area | 1.02% | 4.43% | own check |
 | SLVT cells | <= 35% | 0% | 0% | own check |
 | Starting utilization | 68% lane, 62% top | 67.8% | 62.4% | own check on the floorplans |
 | Plain channels | <= 12 um | | 9.76 um | own check on the floorplan |
-| Static IR drop | 0.75% lane, 1.75% top, 2.5% summed | 3.85% VDD, 2.16% VSS | not yet measured | lane sign-off 1 |
-| Cells as placed | about 73,000 lane, 30,000 top | 63,158 | 14,682 | routed layouts |
-| Power at full load | | 30.1 mW (estimate, TT) | | lane sign-off 1 |
+| Static IR drop | 0.75% lane, 1.75% top | 0.359% VDD, 0.349% VSS | 7.23% VDD (estimate) | lane sign-off 2, top sign-off 2 |
+| Idle power | <= 15% of full load | | not measured | |
+| Cells as placed | about 73,000 lane, 30,000 top | 62,912 | 14,442 | routed layouts |
+| Power at the workload | | 29.0 mW (TT) | | lane sign-off 2 |
+
+The lane comes out at 62,912 cells with `TAPS` = 11, the largest accepted
+value, because the 11-tap lane cannot reach the 73,000-cell estimate. The top
+needs about 8,400 synthesized cells where the plan estimated 30,000, and no
+logic was added to reach the estimate.
 
 ## Documents
 
@@ -82,25 +95,36 @@ failing on a bad input. It prints `N passed, N failed` at the end.
 
 ## Status
 
-The figures above come from commit 1b490b2 and the runs named in the table.
+The figures above come from commits 378f1ad (lane) and dc3c835 (top). RTL
+freeze is declared at commit 4a25c67, the last change of `rtl/`. The
+outlines are 106.110 x 135.000 um for the lane and 457.002 x 181.980 um for
+the top, derived in `doc/constraints.rst` and `doc/floorplan.rst`.
 
 Closed:
 
-- Specification, interface, frame-buffer and model chapters, and the review
-  table with the second review's cases.
+- Specification, interface, frame-buffer, model, floorplan, constraints,
+  skew schedule and integration chapters, and the review table with the
+  second review's cases.
 - RTL of both levels at full size with `TAPS` = 11, set from the trial
-  placement (61,517 placed cells at 11, against the estimate of 73,000).
-- Benches: the lane's ten runs and the top's eleven pass sign-off's bench
-  check, with lane coverage of 99.2% of lines and 99.5% of branches, and
-  mutants within the bars at both levels.
-- Both levels placed, clock trees built, routed with no overflow and no router
-  DRC violation, and streamed to GDS. Both routed netlists are proved equal to
-  the RTL.
+  placement (61,517 placed cells at 11).
+- Benches: the lane's ten runs and the top's twelve pass sign-off's bench
+  check. Coverage is 99.2% of lines and 99.5% of branches at the lane, and
+  mutants pass at both levels (top 29 of 30 and 17 of 20).
+- The lane: SIGNOFF PASS in every mode and corner, recorded in
+  `runs/signoff.csv`.
+- The top: routed with no overflow and no router DRC violation, and every
+  sign-off check but `ir` passes. Both routed netlists are proved equal to
+  their RTL.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-- Static IR drop of the lane: 3.85% on VDD against 0.75%. The lane's grid is
-  being redesigned.
-- The top's whole sign-off run, and the flat checks across the hierarchy
-  (flat timing, flat IR sum, idle power), which need both levels final.
-- The top's own core_clk skew of 61.6 ps against 60 ps.
+- The top's static IR drop: 7.23% on VDD at the corner-turn SRAM of lane 0
+  against 1.75%. The M8 and M9 mesh and the SRAM macro grid feed the SRAM
+  row too weakly, and one feed point that the grid stage writes lies on no
+  VSS wire. The flat IR sum therefore was not formed.
+- The divider flop's scheduled offset: realized 27.6 ps from the schedule,
+  against 15 ps.
+- Flat timing across the hierarchy: setup -5.3 ps in func at SS. The shift
+  mode and the fast corner of the flat check were not run.
+- Idle power against full load: the workload on the final netlists did not
+  build in Verilator within 14 GB, so there is no figure.
