@@ -16,8 +16,8 @@ The picture is made by `make readme-picture` from the routed top.
 
 **The design is not signed off.** The lane partition gives SIGNOFF PASS.
 The top is routed to GDS and passes every sign-off check but its static IR
-drop, which is listed in `signoff/pending` with three of the project's own
-checks (see [Status](#status)).
+drop and two DRC markers, which are listed in `signoff/pending` with the
+misses of the project's own checks (see [Status](#status)).
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ estimates.
 
 | Target | Limit | Lane | Top | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS | fails on ir only | lane sign-off 2, top sign-off 2 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 26 checks | FAIL, 27 passed, ir and drc failed | lane sign-off 2, top sign-off 2 |
 | Setup slack, every mode and corner | >= 0 | +27.8 ps | +18.4 ps (estimate) | lane sign-off 2, top sign-off 2 |
 | Hold slack, every mode and corner | >= 0 | +8.9 ps | +7.4 ps (estimate) | lane sign-off 2, top sign-off 2 |
 | Flat setup and hold across the hierarchy | >= 0 | | setup -5.3 ps, hold +10.8 ps (func, SS) | own check |
@@ -48,7 +48,7 @@ estimates.
 | Static IR drop | 0.75% lane, 1.75% top | 0.359% VDD, 0.349% VSS | 7.23% VDD (estimate) | lane sign-off 2, top sign-off 2 |
 | Idle power | <= 15% of full load | | not measured | |
 | Cells as placed | about 73,000 lane, 30,000 top | 62,912 | 14,442 | routed layouts |
-| Power at the workload | | 29.0 mW (TT) | | lane sign-off 2 |
+| Power at the workload | | 29.0 mW (TT) | 240.5 mW with the four lanes and the SRAMs' estimated 54 mW (estimate, TT) | lane sign-off 2, top sign-off 2 |
 
 The lane comes out at 62,912 cells with `TAPS` = 11, the largest accepted
 value, because the 11-tap lane cannot reach the 73,000-cell estimate. The top
@@ -112,11 +112,15 @@ Closed:
   mutants pass at both levels (top 29 of 30 and 17 of 20).
 - The lane: SIGNOFF PASS in every mode and corner, recorded in
   `runs/signoff.csv`.
-- The top: routed with no overflow and no router DRC violation, and every
-  sign-off check but `ir` passes. Both routed netlists are proved equal to
-  their RTL.
+- The top: routed with no overflow and no router DRC violation. Of its
+  whole sign-off run, 27 checks pass, including slack in every mode and
+  corner, clocks, routing, LVS, power and the levels check against the
+  lane's passing run. Both routed netlists are proved equal to their RTL.
 
 Open (each in `signoff/pending` with its figure):
+
+- Two DRC markers of M5.S.2 (40 nm vertical M5 spacing) at lane 0's north
+  edge in the top's GDS, which the router did not report.
 
 - The top's static IR drop: 7.23% on VDD at the corner-turn SRAM of lane 0
   against 1.75%. The M8 and M9 mesh and the SRAM macro grid feed the SRAM
