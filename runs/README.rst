@@ -161,3 +161,23 @@ run.
      - 0
      - 14,602
      - ``2026-12-21-top-skew.rst``
+   * - Top sign-off, whole run 1
+     - top
+     - sign-off
+     - not timed
+     -
+     -
+     -
+     - 802 opens
+     - 14,682
+     - ``2026-12-21-top-signoff-2.rst``
+   * - Top sign-off, whole run 2
+     - top
+     - FAIL on ir, drc
+     - +18.4
+     - 0
+     - +7.4
+     - 0
+     - 2
+     - 14,442
+     - ``2026-12-21-top-signoff-2.rst``
