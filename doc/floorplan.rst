@@ -158,7 +158,8 @@ Power grid
 ----------
 
 The grid is built by ``flow/top/2_pdn.tcl`` from a bump array on M9 down to
-the cell rails, the SRAM pins and the lanes' supply pins.
+the cell rails, the SRAM pins and the lanes' supply pins. A strap's offset in
+pdngen places its centre line.
 
 .. list-table::
    :header-rows: 1
@@ -177,12 +178,17 @@ the cell rails, the SRAM pins and the lanes' supply pins.
      - vertical
      - 0.12
      - 5.4
-     - over the rows and across the SRAMs
+     - over the rows
+   * - M5
+     - vertical
+     - 0.408
+     - 2.16
+     - over each SRAM, at least 0.5 um inside its edges
    * - M6
      - horizontal
      - 0.288
      - 10.8
-     - on the lanes' supply rows
+     - centred on the lanes' supply rows
    * - M7
      - vertical
      - 0.544
@@ -192,7 +198,7 @@ the cell rails, the SRAM pins and the lanes' supply pins.
      - horizontal
      - 1.6
      - 10.8
-     - on the lanes' supply rows
+     - centred on the lanes' supply rows
    * - M9
      - vertical
      - 1.6
@@ -202,16 +208,24 @@ the cell rails, the SRAM pins and the lanes' supply pins.
 The lanes' supply pins are short M5 shapes at a landing grid that both
 levels share: VDD straps at x = 2.7 + 5.4k and VSS straps at x = 5.4 + 5.4k,
 with VDD rows at y = 2.7 + 10.8j and VSS rows at y = 8.1 + 10.8j, all in the
-lane's own coordinates. The top places its M8 straps on those rows across the
-whole die, and a stacked via joins each landing to the M8 strap above it, so
-the lane's own run counts the drop along its M5 straps (finding R8). The
-SRAMs' supply pins are M4 strips across the whole macro, and vias join them
-to the M5 straps that cross them.
+lane's own coordinates. The top centres its M8 straps on those rows across
+the whole die, and a stacked via joins each landing to the M8 strap above it,
+so the lane's own run counts the drop along its M5 straps (finding R8).
+
+The SRAMs' supply pins are M4 strips across the whole macro. An SRAM draws
+about 8 mA in sign-off's power run (5.7 mW for a frame bank and 6.4 mW for a
+corner-turn buffer, the specification's estimate included), which the core's
+0.12 um M5 straps cannot carry: with those alone a corner-turn buffer sat
+50 mV low. Each SRAM therefore has its own M5 straps, 0.408 um wide with one
+of each rail every 2.16 um, which cross every pin strip and climb to the M8
+straps through via stacks, as at the lanes. They keep 0.5 um from the macro's
+edges, so that the router still reaches the signal pins on the pin edge, and
+each master has its own offset, because pdngen draws every strap that starts
+inside the macro.
 
 pdngen's default via arrays break the kit's rules above M6, so the joins from
-M6 to M7 use cut pitches of 0.34 x 0.08 um, those from M7 to M8 and the lane
-stacks 0.08 um, and those from M8 to M9 0.114 um. Only the kit's deck on the
-final GDS will confirm them.
+M6 to M7 use cut pitches of 0.34 x 0.08 um, those from M7 to M8 and the
+stacks from M5 to M8 0.08 um, and those from M8 to M9 0.114 um.
 
 Bumps and drop
 ~~~~~~~~~~~~~~
@@ -219,29 +233,31 @@ Bumps and drop
 Bumps of 16 um sit on a 30 um checkerboard centred on the die, VDD where the
 row and column numbers add up even. That gives 15 x 6 bumps, 45 for each
 rail, and each rail has a bump every 60 um along a column. The M9 straps are
-placed so that every bump covers two straps of its own rail, and sign-off
-feeds each of them at three heights within the pad. The layout run writes
-those points to ``build/top/power_sources.toml`` for sign-off's
-``power.sources``.
+placed so that every bump covers two straps of its own rail. The grid stage
+takes the M9 straps as built and feeds every strap of the bump's rail whose
+centre line lies under the pad at a point every 2 um along the part that the
+pad covers (16 points a bump). It writes those points to
+``build/top/power_sources.toml``, and ``make power-sources`` copies them into
+``signoff/rxfe_top.power.toml`` for sign-off's ``power.sources``. Each point
+lies on its own rail's strap, so sign-off can solve both rails.
 
 The top's share of the static drop is the specification's 1.75% per rail
 (12 mV at the typical 0.7 V). M9 is thin in the kit, about 0.4 ohm a
-square, so a 1.6 um strap has 0.25 ohm/um, and the strap width sets the
-drop. The estimate below takes 30 mW for each lane, the specification's
-3 mW and 1.5 mW for the SRAMs and 10 mW for the top's cells, 184 mW over
-0.082 mm2, or 2.2 W/mm2:
+square, so a 1.6 um strap has 0.25 ohm/um. With the lanes at 29 mW each and
+the SRAMs as above, the band of SRAMs along the north edge draws about
+125 mW over 0.02 mm2, so most of the drop lies in that band:
 
-* A strap serves a 10 um wide stripe, which draws 32 uA for every um of its
-  length at 0.7 V.
-* Fed under bumps 60 um apart, its drop midway is 32 uA/um x 0.25 ohm/um x
-  (60 um)^2 / 8 = 3.6 mV, or 0.5% of the supply.
-* The M8 mesh, which runs across the M9 straps every 10.8 um, spreads the
-  current to the straps that no bump covers and to the landings.
+* A strap serves a 10 um wide stripe. Over the lanes it draws about 32 uA
+  for every um of its length at 0.7 V, and fed under bumps 60 um apart, its
+  drop midway is 32 uA/um x 0.25 ohm/um x (60 um)^2 / 8 = 3.6 mV.
+* In the SRAM band a bump of each rail serves about 60 x 30 um, or 16 mA.
+  The M8 straps, which cross every M9 strap, spread it to the macros.
+* Inside an SRAM, its 8 mA reaches the pin strips through some 28 via stacks
+  and M5 straps of 1.75 ohm/um, each carrying current at most 5.4 um from a
+  stack, which costs about 1 mV.
 
-Half of the top's share is thus left for the M8 rows, the via stacks and
-the spread around each bump. The straps of 1.6 um are the widest that the
-closing notes saw pass the deck on M8 and M9. This is an estimate; sign-off's
-IR check on the routed top is the figure that counts.
+This is an estimate. The figure that counts is sign-off's IR check on the
+routed top, which the README gives with its run.
 
 Scan
 ----

@@ -42,16 +42,17 @@ puts [format "top: %d x %d bumps from (%.3f, %.3f), pitch %.1f um" $bump_columns
 # Rails on M1 and M2, straps on M5 and M6 for the cells, M7 to reach M8, and
 # M8 and M9 from the bumps. M8 runs on the lanes' supply rows. M9 straps are
 # 10 um apart per rail and placed so that every bump covers two of its own.
+# An offset places a strap's centre line.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$landing_gap - 0.288}] -pitch $landing_pitch \
-    -offset [expr {$lane_y + $landing_vdd - 0.144 - $core_y}]
+    -offset [expr {$lane_y + $landing_vdd - $core_y}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {10.8 - 0.544}] -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$landing_gap - 1.6}] -pitch $landing_pitch \
-    -offset [expr {$lane_y + $landing_vdd - 0.8 - $core_y}]
-set m9_offset [expr {fmod($bump_x0 - 2.5 - 0.8 - $core_x, 10.0)}]
+    -offset [expr {$lane_y + $landing_vdd - $core_y}]
+set m9_offset [expr {fmod($bump_x0 - 2.5 - $core_x, 10.0)}]
 if {$m9_offset < 0} { set m9_offset [expr {$m9_offset + 10.0}] }
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {5.0 - 1.6}] -pitch 10.0 -offset $m9_offset
 
@@ -67,17 +68,31 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the SRAMs
-# Their supply pins are M4 strips across the whole macro. The core's M5
-# straps cross them, and vias join the two. The grid's halo stays just inside
-# the rows' halo, because pdngen refuses one that reaches a row.
-define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE \
-    -halo [list [expr {$macro_halo_x - 0.08}] [expr {$macro_halo_y - 0.04}]]
-add_pdn_connect -grid srams -layers {M4 M5}
+# Their supply pins are M4 strips across the whole macro. Straps of M5 cross
+# every strip and climb to the M8 straps through via stacks, as at the lanes,
+# because each SRAM draws about 8 mA and the core's thin M5 straps alone left
+# a corner-turn buffer 50 mV low. The straps keep 0.5 um from the macro's
+# edges, so that the router still reaches the signal pins on either side,
+# and pdngen draws every strap that starts inside the macro, so each master
+# takes the offset that ends its last strap in time. A stack takes at most
+# six rows of cuts, because its M6 pad may be at most 0.64 um tall. The
+# grid's halo stays just inside the rows' halo, because pdngen refuses one
+# that reaches a row.
+foreach {master offset} {fakeram_256x64 0.78 fakeregfile_64x64 1.1} {
+    define_pdn_grid -name sram_$master -macro -cells $master -voltage_domains CORE \
+        -halo [list [expr {$macro_halo_x - 0.08}] [expr {$macro_halo_y - 0.04}]]
+    add_pdn_stripe -grid sram_$master -layer M5 -width 0.408 -spacing 0.672 -pitch 2.16 -offset $offset
+    add_pdn_connect -grid sram_$master -layers {M4 M5}
+    add_pdn_connect -grid sram_$master -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6
+}
 
 # Land on the lanes
-# A stacked via joins each lane supply pin to the M8 strap above it.
+# A stacked via joins each lane supply pin to the M8 strap above it. The pin
+# lies wholly under its strap, and a full column of cuts would leave the
+# last V7 cut no enclosure at the pin's ends, so a stack takes at most
+# twelve rows.
 define_pdn_grid -name lanes -macro -cells rxfe_lane -voltage_domains CORE -halo 0
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 12
 
 pdngen
 
@@ -93,28 +108,45 @@ foreach net {VDD VSS} {
 puts "top: $vias vias in the grid"
 
 # Write the bump sources
-# Each bump feeds the grid at three heights on every M9 strap of its rail
-# under its pad. The list goes to sign-off's power sources.
+# Each bump feeds every M9 strap of its rail that runs under its pad, at a
+# point every 2 um along the part of the strap that the pad covers. The
+# points are taken from the straps as built, so each lies on its net's wire.
+# The list goes to sign-off's power sources.
+set pad_half [expr {$bump_pad / 2.0}]
 set sources [open $build_dir/power_sources.toml w]
 foreach net {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            lappend straps [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
     set points {}
+    set fed 0
     for {set row 0} {$row < $bump_rows} {incr row} {
         for {set column 0} {$column < $bump_columns} {incr column} {
             set rail [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
             if {$rail ne $net} continue
             set x [expr {$bump_x0 + $column * $bump_pitch}]
             set y [expr {$bump_y0 + $row * $bump_pitch}]
-            foreach strap {-7.5 -2.5 2.5 7.5} {
-                set strap_net [expr {$strap == -2.5 || $strap == 7.5 ? "VDD" : "VSS"}]
-                if {$strap_net ne $net} continue
-                foreach dy {-6.0 0.0 6.0} {
-                    lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $strap}] [expr {$y + $dy}]]
+            set bump_points 0
+            foreach strap $straps {
+                lassign $strap x0 y0 x1 y1
+                if {abs(($x0 + $x1) / 2.0 - $x) > $pad_half} continue
+                set low [expr {max($y0, $y - $pad_half) + 1.0}]
+                set high [expr {min($y1, $y + $pad_half) - 1.0}]
+                for {set point_y $low} {$point_y <= $high} {set point_y [expr {$point_y + 2.0}]} {
+                    lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2.0}] $point_y]
+                    incr bump_points
                 }
             }
+            if {$bump_points == 0} { error [format "top: the %s bump at (%.3f, %.3f) covers no strap of its rail" $net $x $y] }
+            incr fed
         }
     }
     puts $sources "sources.$net = \[[join $points {, }]\]"
-    puts "top: [llength $points] source points on $net"
+    puts "top: $fed bumps feed $net at [llength $points] points"
 }
 close $sources
 puts "top: wrote $build_dir/power_sources.toml"
