@@ -87,12 +87,17 @@ if {$flow_corner eq "slow"} {
     set width [$die xMax]
     set height [$die yMax]
     set holes {}
+    set hole_nets {}
+    set pin_holes {}
     foreach term [$block getBTerms] {
         foreach pin [$term getBPins] {
             foreach box [$pin getBoxes] {
                 if {[[$box getTechLayer] getName] ne "M5"} continue
-                lappend holes [list [expr {max(0, [$box xMin] - $clearance)}] [expr {max(0, [$box yMin] - $clearance)}] \
+                set hole [list [expr {max(0, [$box xMin] - $clearance)}] [expr {max(0, [$box yMin] - $clearance)}] \
                     [expr {min($width, [$box xMax] + $clearance)}] [expr {min($height, [$box yMax] + $clearance)}]]
+                lappend holes $hole
+                dict lappend pin_holes [[$term getNet] getName] $hole
+                lappend hole_nets [[$term getNet] getName]
             }
         }
     }
@@ -133,6 +138,79 @@ if {$flow_corner eq "slow"} {
                 [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
         }
     }
+
+    # Block the lane's own wires inside the holes
+    # A lane wire of another net can end within a pin's clearance, and the
+    # top's router would then place a via beside it at less than the M5 end
+    # spacing. Each such M5 shape, vias' pads included, stays blocked, less
+    # the holes of its own net's pins, so that the top's wire onto a pin
+    # keeps its end-of-line room.
+    proc subtract_box {pieces cut} {
+        lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+        set left {}
+        foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            if {$x0 >= $cut_x1 || $x1 <= $cut_x0 || $y0 >= $cut_y1 || $y1 <= $cut_y0} {
+                lappend left $piece
+                continue
+            }
+            if {$x0 < $cut_x0} { lappend left [list $x0 $y0 $cut_x0 $y1] }
+            if {$x1 > $cut_x1} { lappend left [list $cut_x1 $y0 $x1 $y1] }
+            set middle_x0 [expr {max($x0, $cut_x0)}]
+            set middle_x1 [expr {min($x1, $cut_x1)}]
+            if {$y0 < $cut_y0} { lappend left [list $middle_x0 $y0 $middle_x1 $cut_y0] }
+            if {$y1 > $cut_y1} { lappend left [list $middle_x0 $cut_y1 $middle_x1 $y1] }
+        }
+        return $left
+    }
+    set m5 [[$block getTech] findLayer M5]
+    set shape [odb::dbShape]
+    set kept 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set boxes {}
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set outline [$via getBBox]
+                set dx [expr {[$shape xMin] - [$outline xMin]}]
+                set dy [expr {[$shape yMin] - [$outline yMin]}]
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne $m5} continue
+                    lappend boxes [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+                }
+            } elseif {[$shape getTechLayer] eq $m5} {
+                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        set own_holes [expr {[dict exists $pin_holes [$net getName]] ? [dict get $pin_holes [$net getName]] : {}}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            foreach hole $holes hole_net $hole_nets {
+                if {$hole_net eq [$net getName]} continue
+                lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+                if {$x0 < $hole_x1 && $x1 > $hole_x0 && $y0 < $hole_y1 && $y1 > $hole_y0} {
+                    set pieces [list $box]
+                    foreach own $own_holes { set pieces [subtract_box $pieces $own] }
+                    foreach piece $pieces {
+                        lassign $piece piece_x0 piece_y0 piece_x1 piece_y1
+                        lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+                            [expr {double($piece_x0) / $dbu}] [expr {double($piece_y0) / $dbu}] \
+                            [expr {double($piece_x1) / $dbu}] [expr {double($piece_y1) / $dbu}]]
+                        incr kept
+                    }
+                    break
+                }
+            }
+        }
+    }
+    puts "views: $kept pieces of lane wires blocked inside the pin clearances"
+
     set handle [open $views_dir/$design.lef]
     set text [read $handle]
     close $handle
