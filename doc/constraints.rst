@@ -311,6 +311,16 @@ root mux, but the lane's timing view refers those registers and its chain 7
 to its ``adc_clk`` pin. Each ``adc_clk{k}`` port therefore carries a clock
 with scan_clk's waveform in that mode.
 
+In scan mode each lane clocks all of its registers from its own ``scan_clk``
+pin, while the lane's ``core_clk`` pin and the top's registers hang on the
+top's core tree. The lanes' views, written in ``func``, do not show this, but
+the flat netlist does: with the pin fed straight from the port, a lane's
+registers clocked some 400 ps before the top's, and the paths from the lanes
+into the top's window control missed hold by up to 176 ps in ``shift``. The
+clock stage therefore adds delay buffers at each lane's ``scan_clk`` pin
+until it arrives with that lane's ``core_clk`` pin in ``shift``. In ``func``
+that net is idle.
+
 Uncertainty, derates and test controls are as in the lane. The two SRAM
 kinds have a typical view only, so their cell delays are derated by 10%
 early and late, which every figure that rests on them marks as an estimate.

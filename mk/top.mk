@@ -44,7 +44,7 @@ $(TOP)/pictures.stamp: $(TOP)/3_place.stamp FORCE
 # Clock trees, routing, fill and the timing ECO
 # Each stage reads the database of the one before it. Routing and the ECO run
 # with the router's thread count pinned.
-TOP_ROUTE_INPUTS := $(TOP_SETTINGS) $(TOP_SDC) constraints/rxfe_top.shift.sdc $(TOP_LANE_FILES) \
+TOP_ROUTE_INPUTS := $(TOP_SETTINGS) $(TOP_SDC) constraints/rxfe_top.shift.sdc $(TOP_LANE_FILES) flow/top/skew_schedule.txt \
 	$(TOP_LANE_VIEWS)/rxfe_lane_fast.lib $(wildcard tools/hooks/top/*.tcl)
 
 cts-top: $(TOP)/4_cts.stamp

@@ -159,6 +159,40 @@ estimate_parasitics -placement
 report_cts -out_file $build_dir/reports/4_cts_tree.rpt
 stage_report 4_cts_tree $top_clocks
 
+# Balance the lanes' scan clocks
+# In scan mode a lane clocks its registers from its own scan_clk pin, which
+# the port reaches ahead of the top's core tree, while the top's registers
+# hang at the end of that tree. The lanes' registers would then clock some
+# 400 ps before the top's, and every path from a lane into the top would miss
+# hold in shift. Delay buffers at each lane's scan_clk pin bring it level with
+# that lane's core_clk pin in shift mode.
+proc shift_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene shift_slow -digits 3 $pin }
+    if {![regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no scan_clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+foreach lane [get_cells u_lane*] {
+    set name [get_full_name $lane]
+    set scan_pin [get_pins $name/scan_clk]
+    lassign [[sta::sta_to_db_pin $scan_pin] getAvgXY] found pin_x pin_y
+    set lead [expr {[shift_arrival [get_pins $name/core_clk]] - [shift_arrival $scan_pin]}]
+    set delays 0
+    while {$lead > $scan_delay_step / 2.0} {
+        if {$delays == $scan_delay_limit} {
+            error [format "cts: %d delay buffers leave %s/scan_clk %.1f ps early" $delays $name $lead]
+        }
+        insert_buffer -load_pins $scan_pin -buffer_cell $scan_delay_cell \
+            -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+            -buffer_name ${name}_scan_delay_$delays -net_name ${name}_scan_clock_$delays
+        estimate_parasitics -placement
+        incr delays
+        set lead [expr {[shift_arrival [get_pins $name/core_clk]] - [shift_arrival $scan_pin]}]
+    }
+    puts [format "cts: %s/scan_clk behind %d delay buffers, %.1f ps ahead of its core_clk pin" $name $delays $lead]
+}
+
 # Repair limits, setup and hold
 puts "cts: repairing limits"
 repair_design {*}$limit_margins

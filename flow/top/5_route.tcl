@@ -7,6 +7,8 @@ load_stage 4_cts
 read_modes
 set_dont_use $kit_dont_use
 set top_clocks {core_clk cfg_clk}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Tool settings of this stage
 run_hook top/route
@@ -137,6 +139,44 @@ dict for {gate branch} $branches {
         remove_buffers [get_cells $removed]
     }
 }
+
+# Build the divider's scheduled offset
+# The divider flop hangs on the root mux's output, so its clock leads the
+# other core registers by the depth of the core tree, which moves by tens
+# of ps between builds. Where it leads by more than the skew schedule says,
+# delay buffers between the root and its clock pin take up the difference.
+set schedule_file [open flow/top/skew_schedule.txt]
+set scheduled ""
+foreach line [split [read $schedule_file] "\n"] {
+    if {[regexp {^\s*u_clk_rst\.u_div\.toggle\S*\s+(-?[0-9.]+)} $line -> scheduled]} break
+}
+close $schedule_file
+if {$scheduled eq ""} { error "route: the skew schedule has no offset for the divider" }
+set divider_name [get_full_name [get_cells u_clk_rst.u_div.toggle*]]
+set divider_pin [get_pins $divider_name/CLK]
+lassign [[$block findInst $divider_name] getLocation] divider_x divider_y
+set offset [expr {[slow_arrival $divider_pin] - $target}]
+puts [format "route: divider clocked %.1f ps from the others, scheduled %.1f ps" $offset $scheduled]
+set delays 0
+set step $divider_step
+while {$scheduled - $offset > $step / 2.0} {
+    if {$delays == $divider_delay_limit} {
+        error [format "route: %d delay buffers leave the divider %.1f ps early" $delays [expr {$scheduled - $offset}]]
+    }
+    unset_dont_touch [get_cells $divider_name]
+    insert_buffer -load_pins $divider_pin -buffer_cell $divider_delay_cell \
+        -location [list [expr {double($divider_x) / $dbu}] [expr {double($divider_y) / $dbu}]] \
+        -buffer_name divider_delay_$delays -net_name divider_clock_$delays
+    set_dont_touch [get_cells $divider_name]
+    estimate_parasitics -global_routing
+    incr delays
+    set before $offset
+    set offset [expr {[slow_arrival $divider_pin] - $target}]
+    set step [expr {$offset - $before}]
+    puts [format "route: %d delay buffers, divider clocked %.1f ps from the others" $delays $offset]
+    if {$step <= 0} { error "route: a delay buffer did not delay the divider" }
+}
+puts [format "route: the divider lands %.1f ps from its scheduled offset" [expr {$offset - $scheduled}]]
 
 # Repair limits, setup and hold
 repair_design {*}$limit_margins

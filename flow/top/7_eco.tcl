@@ -19,8 +19,18 @@ with_output_to_variable limits { report_check_types -max_slew -max_capacitance -
 set limit_misses [regexp -all -line {VIOLATED} $limits]
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
-puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d limit violations" $setup_wns $hold_wns $limit_misses]
-if {$setup_wns >= 0 && $hold_wns >= 0 && $limit_misses == 0} {
+set limit_room [expr {min([sta::max_slew_check_slack_limit], [sta::max_capacitance_check_slack_limit])}]
+puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d limit violations, %.1f%% of the tightest limit left" \
+    $setup_wns $hold_wns $limit_misses [expr {100.0 * $limit_room}]]
+
+# Judge with sign-off's margins
+# Sign-off's extraction read a hold into an SRAM input 2 ps below this
+# stage's figure, and a slew 0.1% over its limit that this stage read just
+# under it, so an end within these margins counts as a miss.
+set repair_limits [expr {$limit_misses > 0 || $limit_room < $eco_limit_room}]
+set repair_setup [expr {$setup_wns < $eco_setup_margin}]
+set repair_hold [expr {$hold_wns < $eco_hold_margin}]
+if {!$repair_limits && !$repair_setup && !$repair_hold} {
     puts "eco: nothing to repair"
     write_final_views 7_eco
     stage_report 7_eco $top_clocks
@@ -50,19 +60,20 @@ lassign [eco_snapshot $block] cells_before nets_before
 global_route -start_incremental
 
 # Repair only what fails
-# Hold repair runs only on a real miss, because it would otherwise pad every
-# end that meets hold within the margin.
-if {$limit_misses > 0} {
+# Each repair keeps to the ECO's small margins, because the stage's own
+# margins would pad or resize every end that meets them.
+if {$repair_limits} {
     puts "eco: repairing limits"
-    repair_design
+    set percent [expr {round(100.0 * $eco_limit_room)}]
+    repair_design -slew_margin $percent -cap_margin $percent
 }
-if {$setup_wns < 0} {
+if {$repair_setup} {
     puts "eco: repairing setup"
-    repair_timing -setup
+    repair_timing -setup -setup_margin $eco_setup_margin
 }
-if {$hold_wns < 0} {
+if {$repair_hold} {
     puts "eco: repairing hold"
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
 }
 
 # Legalize the new and changed cells only

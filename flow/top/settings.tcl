@@ -53,6 +53,20 @@ set clock_cluster_diameter 40
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set adc_clock_buffer BUFx6f_ASAP7_75t_L
 
+# Divider offset
+# Delay buffers of about 15 ps each at the slow corner bring the divider's
+# clock to its scheduled offset, at most six of them.
+set divider_delay_cell BUFx2_ASAP7_75t_L
+set divider_step 15.0
+set divider_delay_limit 6
+
+# Lanes' scan clocks
+# The same buffers delay each lane's scan_clk pin to its core_clk pin's
+# arrival in shift mode, some 400 ps.
+set scan_delay_cell BUFx2_ASAP7_75t_R
+set scan_delay_step 20.0
+set scan_delay_limit 30
+
 # Timing repair
 # Slew and load keep a tenth of their limits in hand, because sign-off's
 # extraction read a few pins just over the lanes' 320 ps input limit.
@@ -62,3 +76,11 @@ set limit_margins {-slew_margin 10 -cap_margin 10}
 
 # Routing
 set route_threads 8
+
+# ECO margins
+# Ends and pins within these of sign-off's bars are repaired on the routed
+# database: hold and setup slack in ps, and the share of a slew or load
+# limit that must stay free.
+set eco_hold_margin 3.0
+set eco_setup_margin 0.0
+set eco_limit_room 0.02
