@@ -25,7 +25,7 @@ foreach file [list $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_NETLIST)] {
     if {[catch {read_verilog $file} message]} { check_stop "netlist unreadable: $message" }
 }
 if {[catch {link_design rxfe_top} message]} { check_stop "link failed: $message" }
-set lanes [lsort [lmap cell [get_cells u_lane*] { get_full_name $cell }]]
+set lanes [lsort [lmap cell [get_cells -filter "ref_name == rxfe_lane" u_lane*] { get_full_name $cell }]]
 if {[llength $lanes] != 4} { check_stop "the top holds [llength $lanes] lanes, 4 expected" }
 
 # Read the constraints with the clock trees built

@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--timer", default="sta -no_splash")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--blocks", nargs="*", default=[], help="modules that are built once for all their instances")
     args = parser.parse_args()
     check = Check("idle_power")
 
@@ -103,13 +104,23 @@ def main():
     # Build the bench with the activity harness
     # Cells stay modules of their own, because inlining a full netlist took
     # over 14 GB. Their pins carry the activity, so nets inside the cell
-    # models and the netlist's numbered nets are not traced.
+    # models and the netlist's numbered nets are not traced. A block is built
+    # once as a hierarchical block for all its instances, because the top
+    # with four lane netlists did not build within 14 GB otherwise.
     model = "Vpower"
+    blocks = []
+    if args.blocks:
+        config = os.path.join(work, "blocks.vlt")
+        with open(config, "w") as handle:
+            handle.write("`verilator_config\n")
+            for block in args.blocks:
+                handle.write(f'hier_block -module "{block}"\n')
+        blocks = ["--hierarchical", config]
     build = [*shlex.split(args.verilator), "--cc", "--exe", "--build", "--timing", "-fno-inline",
-             "--trace-saif", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+             "--trace-saif", "-Wno-fatal", "-Wno-lint", "-Wno-style", *blocks,
              "--top-module", args.bench_top, "--prefix", model, "-Mdir", os.path.join(work, "model"),
              "-o", os.path.join(work, "power_run"), "-j", str(args.threads),
-             "-CFLAGS", f'-DPOWER_MODEL_HEADER=\\"{model}.h\\" -DPOWER_MODEL={model}',
+             "-CFLAGS", f"-DPOWER_MODEL_HEADER={model}.h -DPOWER_MODEL={model}",
              *[os.path.abspath(path) for path in args.sources], os.path.join(HERE, "power_main.cpp")]
     run(check, build, os.path.join(work, "build.log"))
 

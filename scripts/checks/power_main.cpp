@@ -7,7 +7,11 @@
 
 #include "verilated.h"
 #include "verilated_saif_c.h"
-#include POWER_MODEL_HEADER
+// The model's header comes as a bare name, because a hierarchical build
+// passes compiler flags on without their quotes
+#define POWER_STRING(name) #name
+#define POWER_HEADER(name) POWER_STRING(name)
+#include POWER_HEADER(POWER_MODEL_HEADER)
 
 // Write the activity of one time window
 // POWER_WINDOW holds "START_NS END_NS FILE". Without it the bench runs to
