@@ -88,11 +88,11 @@ foreach {master offset} {fakeram_256x64 0.78 fakeregfile_64x64 1.1} {
 
 # Land on the lanes
 # A stacked via joins each lane supply pin to the M8 strap above it. The pin
-# lies wholly under its strap, and a full column of cuts would leave the
-# last V7 cut no enclosure at the pin's ends, so a stack takes at most
-# twelve rows.
+# lies wholly under its strap, so a stack takes at most six rows of cuts, as
+# over the SRAMs: a full column left the last V7 cut no enclosure at the
+# pin's ends and an M6 pad taller than 0.64 um.
 define_pdn_grid -name lanes -macro -cells rxfe_lane -voltage_domains CORE -halo 0
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 12
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6
 
 pdngen
 
