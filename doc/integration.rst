@@ -52,6 +52,11 @@ of each other, because the window start relies on it. ``cfg_clk`` is made on
 the block. A register master on ``core_clk`` finds its phase from
 ``cfg_phase``.
 
+For scan, hold ``scan_mode`` high and drive ``scan_clk`` at up to 100 MHz.
+``scan_clk`` then reaches every register of the top and of the lanes through
+the top's core tree or through delay buffers at each lane's ``scan_clk``
+pin, which balance the two, so the 40 chains shift with one clock.
+
 Each reset may be asserted at any time and released at any time. Hold
 ``adc_rst_n{k}`` low for at least 3 ``adc_clk`` cycles. Release ``core_rst_n``
 first after power-up. The core reset also resets the configuration domain.
@@ -82,9 +87,14 @@ every output loads 5 fF.
 Power
 -----
 
-The top has its grid on M8 and M9 and is fed from a bump array. The feed
-points that sign-off uses are written by the grid stage to
-``build/top/power_sources.toml``. The static drop budget of 2.5% per rail is
+The top has its grid on M8 and M9 and is fed from a bump array of 16 um
+pads on a 30 um checkerboard, VDD where the row and column numbers add up
+even (see the floorplan document). The package must land a bump on each pad
+of that array, because the static drop was judged with the current entering
+the M9 straps under those pads only. The feed points that sign-off uses are
+written by the grid stage to ``build/top/power_sources.toml``, and ``make
+power-sources`` copies them into the top's sign-off configuration. The
+static drop budget of 2.5% per rail is
 shared as 0.75% inside a lane and 1.75% at the top, because the two drops
 add. Each lane's supply pins are short M5 shapes at the landing grid where
 the top's via stacks come down, and nowhere else, so the lane's own run

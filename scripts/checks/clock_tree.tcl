@@ -188,6 +188,8 @@ foreach lane_clock {core_clk cfg_clk adc_clk} {
         set late [expr {$late - $origin}]
         set top_range [list $early $late $count]
         check_say [format "%s: %d top registers from %.1f to %.1f ps" $lane_clock $count $early $late]
+        check_item "top $lane_clock skew" [expr {$late - $early <= $partition_skew_limit}] \
+            [format "%.1f ps over %d registers" [expr {$late - $early}] $count] "$partition_skew_limit ps"
         lappend ends $early $late
     }
     set worst_insertion 0.0
