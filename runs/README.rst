@@ -181,3 +181,33 @@ run.
      - 2
      - 14,442
      - ``2026-12-21-top-signoff-2.rst``
+   * - Top sign-off, whole run 3
+     - top
+     - FAIL on routing, slack, electrical, drc
+     - +16.9
+     - 0
+     - -0.2
+     - 0
+     - 740
+     -
+     - ``2026-12-21-top-signoff-3.rst``
+   * - Top sign-off, whole run 4
+     - top
+     - FAIL on a stale pending row, drc
+     - +22.3
+     - 0
+     - +5.0
+     - 0
+     - 170
+     -
+     - ``2026-12-21-top-signoff-3.rst``
+   * - Top sign-off, whole run 5
+     - top
+     - SIGNOFF PASS
+     - +31.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 14,360
+     - ``2026-12-21-top-signoff-3.rst``

@@ -24,16 +24,16 @@ rxfe_top,bench_idle_start_ns,4074.9
 rxfe_top,bench_load_end_ns,4000.9
 rxfe_top,bench_load_start_ns,970.6
 rxfe_top,bench_samples_per_cycle,8
-rxfe_top,cell_area_um2,2206.27
+rxfe_top,cell_area_um2,2191.1
 rxfe_top,core_area_um2,20017.6
 rxfe_top,die_area_um2,83165.2
 rxfe_top,excepted_endpoints,364
 rxfe_top,exceptions,13
-rxfe_top,hold_slack_ns,0.0074
+rxfe_top,hold_slack_ns,0.00762
 rxfe_top,max_delays_ns,11.4814
 rxfe_top,period_ns,0.7407
-rxfe_top,power_mw,240.513
-rxfe_top,setup_slack_ns,0.018436
+rxfe_top,power_mw,240.56
+rxfe_top,setup_slack_ns,0.031573
 rxfe_top,synth_cells,8454
 rxfe_top,timed_endpoints,15699
-rxfe_top,wire_length_um,464563
+rxfe_top,wire_length_um,472870

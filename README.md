@@ -14,41 +14,43 @@ over a 128-bit valid/ready uplink.
 
 The picture is made by `make readme-picture` from the routed top.
 
-**The design is not signed off.** The lane partition gives SIGNOFF PASS.
-The top is routed to GDS and passes every sign-off check but its static IR
-drop and two DRC markers, which are listed in `signoff/pending` with the
-misses of the project's own checks (see [Status](#status)).
+**The design is not signed off as a whole.** Both levels give SIGNOFF PASS
+in their last whole runs, but two of the project's own checks are open:
+flat timing misses hold by 14.3 ps on one scan path in shift, and the idle
+power against full load has no figure yet. Both are listed in
+`signoff/pending` (see [Status](#status)).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
 `runs/`. "Lane sign-off 2" is the whole run that gave SIGNOFF PASS on the
-lane of commit 378f1ad, and "top sign-off 2" the whole run on the top of
-commit dc3c835. "Own check" figures come from the project's scripts on
-those same layouts. Figures that rest on the SRAMs' typical-only views are
-estimates.
+lane of commit 378f1ad, and "top sign-off 5" the whole run that gave
+SIGNOFF PASS on the top of commit 129db95 with that lane. "Own check"
+figures come from the project's scripts on those same layouts. Figures that
+rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Lane | Top | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 26 checks | FAIL, 27 passed, ir and drc failed | lane sign-off 2, top sign-off 2 |
-| Setup slack, every mode and corner | >= 0 | +27.8 ps | +18.4 ps (estimate) | lane sign-off 2, top sign-off 2 |
-| Hold slack, every mode and corner | >= 0 | +8.9 ps | +7.4 ps (estimate) | lane sign-off 2, top sign-off 2 |
-| Flat setup and hold across the hierarchy | >= 0 | | setup -5.3 ps, hold +10.8 ps (func, SS) | own check |
+| Sign-off verdict | SIGNOFF PASS | PASS, 26 checks | PASS, 29 checks | lane sign-off 2, top sign-off 5 |
+| Setup slack, every mode and corner | >= 0 | +27.8 ps | +31.6 ps (estimate) | lane sign-off 2, top sign-off 5 |
+| Hold slack, every mode and corner | >= 0 | +8.9 ps | +7.6 ps (estimate) | lane sign-off 2, top sign-off 5 |
+| Flat setup and hold across the hierarchy | >= 0 | | func: setup +13.4 ps (SS), hold +8.9 ps (FF); shift: hold -14.3 ps (SS) on one path | own check |
 | Sustained rate | 8 samples per cycle | 2 per lane | 8.0 | benches, workload run |
-| `core_clk` insertion | <= 650 ps | | 605.6 ps, port to register | own check |
-| `cfg_clk` insertion, from the divider | <= 450 ps | | 351.5 ps | own check |
+| `core_clk` insertion | <= 650 ps | | 591.0 ps, port to register | own check |
+| `cfg_clk` insertion, from the divider | <= 450 ps | | 349.9 ps | own check |
 | `adc_clk` insertion | <= 380 ps | | 268.2 ps | own check |
-| Skew within a partition | <= 60 ps | 19.6 ps | 51.2 ps (top's own registers) | own check |
-| Skew across the block | <= 120 ps | | 68.7 ps (`core_clk`), 33.5 ps (`cfg_clk`) | own check |
-| Scheduled offsets realized | within 15 ps | none scheduled | 27.6 ps (divider flop) | own check |
-| Hold buffers | < 7% of cell area | 1.02% | 4.43% | own check |
+| Skew within a partition | <= 60 ps | 19.6 ps | 54.8 ps (top's own `core_clk` registers) | own check |
+| Skew across the block | <= 120 ps | | 69.0 ps (`core_clk`), 33.8 ps (`cfg_clk`) | own check |
+| Scheduled offsets realized | within 15 ps | none scheduled | 4.2 ps (divider flop, -420 ps) | own check |
+| Hold buffers | < 7% of cell area | 1.02% | 3.55% | own check |
 | SLVT cells | <= 35% | 0% | 0% | own check |
 | Starting utilization | 68% lane, 62% top | 67.8% | 62.4% | own check on the floorplans |
 | Plain channels | <= 12 um | | 9.76 um | own check on the floorplan |
-| Static IR drop | 0.75% lane, 1.75% top | 0.359% VDD, 0.349% VSS | 7.23% VDD (estimate) | lane sign-off 2, top sign-off 2 |
-| Idle power | <= 15% of full load | | not measured | |
-| Cells as placed | about 73,000 lane, 30,000 top | 62,912 | 14,442 | routed layouts |
-| Power at the workload | | 29.0 mW (TT) | 240.5 mW with the four lanes and the SRAMs' estimated 54 mW (estimate, TT) | lane sign-off 2, top sign-off 2 |
+| Static IR drop | 0.75% lane, 1.75% top | 0.359% VDD, 0.349% VSS | 1.25% VDD, 1.17% VSS (estimate) | lane sign-off 2, top sign-off 5 |
+| Static IR drop, both levels | 2.5% per rail | | 1.61% (estimate) | own check on both runs |
+| Idle power | <= 15% of full load | | not measured yet | |
+| Cells as placed | about 73,000 lane, 30,000 top | 62,912 | 14,336 | routed layouts |
+| Power at the workload | | 29.0 mW (TT) | 240.6 mW with the four lanes and the SRAMs (estimate, TT) | lane sign-off 2, top sign-off 5 |
 
 The lane comes out at 62,912 cells with `TAPS` = 11, the largest accepted
 value, because the 11-tap lane cannot reach the 73,000-cell estimate. The top
@@ -95,10 +97,11 @@ failing on a bad input. It prints `N passed, N failed` at the end.
 
 ## Status
 
-The figures above come from commits 378f1ad (lane) and dc3c835 (top). RTL
-freeze is declared at commit 4a25c67, the last change of `rtl/`. The
-outlines are 106.110 x 135.000 um for the lane and 457.002 x 181.980 um for
-the top, derived in `doc/constraints.rst` and `doc/floorplan.rst`.
+The figures above come from commits 378f1ad (lane) and 129db95 (top, whose
+flow and views are unchanged in later commits). RTL freeze is declared at
+commit 4a25c67, the last change of `rtl/`. The outlines are 106.110 x
+135.000 um for the lane and 457.002 x 181.980 um for the top, derived in
+`doc/constraints.rst` and `doc/floorplan.rst`.
 
 Closed:
 
@@ -112,23 +115,33 @@ Closed:
   mutants pass at both levels (top 29 of 30 and 17 of 20).
 - The lane: SIGNOFF PASS in every mode and corner, recorded in
   `runs/signoff.csv`.
-- The top: routed with no overflow and no router DRC violation. Of its
-  whole sign-off run, 27 checks pass, including slack in every mode and
-  corner, clocks, routing, LVS, power and the levels check against the
-  lane's passing run. Both routed netlists are proved equal to their RTL.
+- The top: SIGNOFF PASS in every mode and corner (whole run 5, recorded in
+  `runs/signoff.csv`), after an SRAM grid that took the static drop from
+  7.23% to 1.25%, a lane view that keeps the lane's own wires blocked near
+  its pins, and via stacks that keep the deck's M6 and V7 rules. Sign-off's
+  deck ran on 175 of the die's 874 windows, so the rest of the die is not
+  checked by it.
+- Both routed netlists are proved equal to their RTL.
+- The project's own checks on these layouts: clock insertion, skew and the
+  divider's scheduled offset, hold buffers, SLVT share, starting
+  utilization and channels, the flat IR sum (1.61%), scan shift through
+  every chain and no unknown control output after reset pass. Flat timing
+  passes in func at both corners and in shift setup.
 
 Open (each in `signoff/pending` with its figure):
 
-- Two DRC markers of M5.S.2 (40 nm vertical M5 spacing) at lane 0's north
-  edge in the top's GDS, which the router did not report.
+- Flat timing in shift: hold misses by 14.3 ps at SS on one path, from
+  `scan_in` into the first flop of a lane 0 chain. The flat reference for
+  the scan ports is the mean scan clock arrival over all the block's
+  registers, which lane 0's chain head reaches about 170 ps later, and the
+  top's flow cannot see that path, because the lane's views are written in
+  func. Hold padding on the lanes' scan inputs at the top, or lane views of
+  the shift mode, would close it.
+- Idle power against full load: the check now builds the lane netlist once
+  for its four instances and traces both windows of one workload run, but
+  no figure was available when these results were written.
 
-- The top's static IR drop: 7.23% on VDD at the corner-turn SRAM of lane 0
-  against 1.75%. The M8 and M9 mesh and the SRAM macro grid feed the SRAM
-  row too weakly, and one feed point that the grid stage writes lies on no
-  VSS wire. The flat IR sum therefore was not formed.
-- The divider flop's scheduled offset: realized 27.6 ps from the schedule,
-  against 15 ps.
-- Flat timing across the hierarchy: setup -5.3 ps in func at SS. The shift
-  mode and the fast corner of the flat check were not run.
-- Idle power against full load: the workload on the final netlists did not
-  build in Verilator within 14 GB, so there is no figure.
+Also noted: the top's new per-clock skew item of the clock check has not
+been shown failing on a bad input of its own (the check's bad input is a
+lane); `flow/top/7_eco.tcl` repeats the lane's ECO body; mutants 18, 90, 94
+and 109 survive at the top, within sign-off's bar.
