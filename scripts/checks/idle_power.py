@@ -58,7 +58,7 @@ def window_power(check, text, log):
 # The activity file counts every net as low from time 0 until tracing began,
 # so that time comes off its duration and off each low time.
 def trim_activity(check, path, text):
-    match = re.search(r"tracing from tick (\d+)", text)
+    match = re.search(rf"tracing from tick (\d+) \([^)]*\) into {re.escape(path)}$", text, re.M)
     if not match or not os.path.isfile(path):
         check.stop(f"no activity written to {path}")
     start = int(match.group(1))
@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--timer", default="sta -no_splash")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--blocks", nargs="*", default=[], help="modules that are built once for all their instances")
+    parser.add_argument("--window-sources", nargs="*", default=[],
+                        help="bench and RTL of a quicker run that finds the windows")
     args = parser.parse_args()
     check = Check("idle_power")
 
@@ -107,46 +109,64 @@ def main():
     # models and the netlist's numbered nets are not traced. A block is built
     # once as a hierarchical block for all its instances, because the top
     # with four lane netlists did not build within 14 GB otherwise.
-    model = "Vpower"
-    blocks = []
-    if args.blocks:
-        config = os.path.join(work, "blocks.vlt")
-        with open(config, "w") as handle:
-            handle.write("`verilator_config\n")
-            for block in args.blocks:
-                handle.write(f'hier_block -module "{block}"\n')
-        blocks = ["--hierarchical", config]
-    build = [*shlex.split(args.verilator), "--cc", "--exe", "--build", "--timing", "-fno-inline",
-             "--trace-saif", "-Wno-fatal", "-Wno-lint", "-Wno-style", *blocks,
-             "--top-module", args.bench_top, "--prefix", model, "-Mdir", os.path.join(work, "model"),
-             "-o", os.path.join(work, "power_run"), "-j", str(args.threads),
-             "-CFLAGS", f"-DPOWER_MODEL_HEADER={model}.h -DPOWER_MODEL={model}",
-             *[os.path.abspath(path) for path in args.sources], os.path.join(HERE, "power_main.cpp")]
-    run(check, build, os.path.join(work, "build.log"))
+    def build(name, sources, blocks):
+        options = []
+        if blocks:
+            config = os.path.join(work, f"{name}_blocks.vlt")
+            with open(config, "w") as handle:
+                handle.write("`verilator_config\n")
+                for block in blocks:
+                    handle.write(f'hier_block -module "{block}"\n')
+            options = ["--hierarchical", config]
+        model = f"V{name}"
+        binary = os.path.join(work, f"{name}_run")
+        command = [*shlex.split(args.verilator), "--cc", "--exe", "--build", "--timing", "-fno-inline",
+                   "--trace-saif", "-Wno-fatal", "-Wno-lint", "-Wno-style", *options,
+                   "--top-module", args.bench_top, "--prefix", model, "-Mdir", os.path.join(work, f"{name}_model"),
+                   "-o", binary, "-j", str(args.threads),
+                   "-CFLAGS", f"-DPOWER_MODEL_HEADER={model}.h -DPOWER_MODEL={model}",
+                   *[os.path.abspath(path) for path in sources], os.path.join(HERE, "power_main.cpp")]
+        run(check, command, os.path.join(work, f"{name}_build.log"))
+        return binary
 
-    # Run the workload once to find the windows
-    binary = os.path.join(work, "power_run")
+    def windows_of(text):
+        if "BENCH PASS" not in text or "BENCH FAIL" in text:
+            check.stop("the workload run did not pass")
+        times = []
+        for name in args.figures.split():
+            match = re.search(rf"^FIGURE {name} ([\d.]+)", text, re.M)
+            if not match:
+                check.stop(f"the workload printed no FIGURE {name}")
+            times.append(float(match.group(1)))
+        return times
+
+    # Find the windows
+    # A run of the RTL, where given, finds them far sooner than one of the
+    # netlists, and the netlists' run must then print the same times.
     plusargs = shlex.split(args.plusargs)
-    text = run(check, [binary, *plusargs], os.path.join(work, "workload.log"))
-    if "BENCH PASS" not in text or "BENCH FAIL" in text:
-        check.stop("the workload run did not pass")
-    times = []
-    for name in args.figures.split():
-        match = re.search(rf"^FIGURE {name} ([\d.]+)", text, re.M)
-        if not match:
-            check.stop(f"the workload printed no FIGURE {name}")
-        times.append(float(match.group(1)))
+    netlist_binary = build("power", args.sources, args.blocks)
+    if args.window_sources:
+        finder = build("windows", args.window_sources, [])
+    else:
+        finder = netlist_binary
+    times = windows_of(run(check, [finder, *plusargs], os.path.join(work, "windows.log")))
     load_start, load_end, idle_start, idle_end = times
     if not (load_start < load_end <= idle_start < idle_end):
         check.stop(f"the windows are out of order: {times}")
     check.say(f"load window {load_start:.1f} to {load_end:.1f} ns, idle window {idle_start:.1f} to {idle_end:.1f} ns")
 
-    # Trace each window and take its power
+    # Trace both windows in one run of the netlists
+    saifs = {window: os.path.join(work, f"{window}.saif") for window in ("load", "idle")}
+    spans = f"{load_start} {load_end} {saifs['load']} {idle_start} {idle_end} {saifs['idle']}"
+    text = run(check, [netlist_binary, *plusargs], os.path.join(work, "trace_run.log"), {"POWER_WINDOWS": spans})
+    traced = windows_of(text)
+    if any(abs(first - second) > 0.05 for first, second in zip(times, traced)):
+        check.stop(f"the netlists' run gave other windows than the run that found them: {traced} against {times}")
+
+    # Take each window's power
     powers = {}
-    for window, start, end in (("load", load_start, load_end), ("idle", idle_start, idle_end)):
-        saif = os.path.join(work, f"{window}.saif")
-        text = run(check, [binary, *plusargs], os.path.join(work, f"{window}_run.log"),
-                   {"POWER_WINDOW": f"{start} {end} {saif}"})
+    for window in ("load", "idle"):
+        saif = saifs[window]
         trim_activity(check, saif, text)
         environment = {
             "POWER_NETLISTS": " ".join(args.netlists),
@@ -161,9 +181,9 @@ def main():
         if args.spef:
             environment["POWER_SPEF"] = " ".join(entry if "=" in entry else f"={entry}" for entry in args.spef)
         log = os.path.join(work, f"{window}_power.log")
-        text = run(check, [*shlex.split(args.timer), "-exit", os.path.join(HERE, "window_power.tcl")],
-                   log, environment)
-        standard, macro, share = window_power(check, text, log)
+        text_power = run(check, [*shlex.split(args.timer), "-exit", os.path.join(HERE, "window_power.tcl")],
+                         log, environment)
+        standard, macro, share = window_power(check, text_power, log)
         check.say(f"{window}: {standard:.4f} mW of standard cells, {macro:.4f} mW of macros, "
                   f"{100 * share:.1f}% of pins annotated")
         if share < MINIMUM_ANNOTATION:
