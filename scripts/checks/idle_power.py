@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 
@@ -120,6 +121,9 @@ def main():
             options = ["--hierarchical", config]
         model = f"V{name}"
         binary = os.path.join(work, f"{name}_run")
+        # Start from an empty model folder, because the dependency files of
+        # a build in another checkout name that checkout's sources
+        shutil.rmtree(os.path.join(work, f"{name}_model"), ignore_errors=True)
         command = [*shlex.split(args.verilator), "--cc", "--exe", "--build", "--timing", "-fno-inline",
                    "--trace-saif", "-Wno-fatal", "-Wno-lint", "-Wno-style", *options,
                    "--top-module", args.bench_top, "--prefix", model, "-Mdir", os.path.join(work, f"{name}_model"),
