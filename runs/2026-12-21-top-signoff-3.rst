@@ -93,5 +93,7 @@ with the lane of commit 378f1ad::
 "Stale row" means that the check passed but ``signoff/pending`` still listed
 it, which sign-off fails. Slack, power and IR rest on the SRAMs'
 typical-only views with a 10% derate and are estimates. The deck ran on
-175 of the die's 874 windows in each run, the same windows every time, so
-the other windows are unchecked.
+175 of the die's 874 windows in each run, the same windows every time. A
+separate ``--only drc --seed 2`` run on the top of run 5 drew 175 other
+windows and passed too (3 of 3 items, 147,728 markers in rules that stock
+blocks also break). The remaining windows are unchecked.

@@ -119,8 +119,9 @@ Closed:
   `runs/signoff.csv`), after an SRAM grid that took the static drop from
   7.23% to 1.25%, a lane view that keeps the lane's own wires blocked near
   its pins, and via stacks that keep the deck's M6 and V7 rules. Sign-off's
-  deck ran on 175 of the die's 874 windows, so the rest of the die is not
-  checked by it.
+  deck runs on 175 of the die's 874 windows. A second DRC run on the same
+  top with `--seed 2` drew 175 others and also passed; the remaining
+  windows were not checked.
 - Both routed netlists are proved equal to their RTL.
 - The project's own checks on these layouts: clock insertion, skew and the
   divider's scheduled offset, hold buffers, SLVT share, starting
