@@ -112,7 +112,7 @@ check-power: $(CELL_MODELS)
 		--sources $(CELL_MODELS) $(MACRO_MODELS) $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) tb/rxfe_top_tb.sv \
 		--plusargs '$(TOP_WORKLOAD)' --design rxfe_top --netlists $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
 		--libs $(MACRO_LIBS) --spef $(TOP_FINAL_SPEF) $(foreach index,0 1 2 3,u_lane$(index)=$(LANE_FINAL_SPEF)) \
-		--blocks rxfe_lane --threads 6 \
+		--threads 6 \
 		--window-sources $(CELL_MODELS) $(call json_files,designs/rxfe_top.json) $(MACRO_MODELS) tb/rxfe_top_tb.sv \
 		--scope TOP/rxfe_top_tb/dut --work $(CHECKS)/idle_power/top --verilator '$(VERILATOR)' --timer '$(STA)'
 

@@ -92,7 +92,6 @@ def main():
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--timer", default="sta -no_splash")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--blocks", nargs="*", default=[], help="modules that are built once for all their instances")
     parser.add_argument("--window-sources", nargs="*", default=[],
                         help="bench and RTL of a quicker run that finds the windows")
     args = parser.parse_args()
@@ -107,25 +106,17 @@ def main():
     # Build the bench with the activity harness
     # Cells stay modules of their own, because inlining a full netlist took
     # over 14 GB. Their pins carry the activity, so nets inside the cell
-    # models and the netlist's numbered nets are not traced. A block is built
-    # once as a hierarchical block for all its instances, because the top
-    # with four lane netlists did not build within 14 GB otherwise.
-    def build(name, sources, blocks):
-        options = []
-        if blocks:
-            config = os.path.join(work, f"{name}_blocks.vlt")
-            with open(config, "w") as handle:
-                handle.write("`verilator_config\n")
-                for block in blocks:
-                    handle.write(f'hier_block -module "{block}"\n')
-            options = ["--hierarchical", config]
+    # models and the netlist's numbered nets are not traced. A hierarchical
+    # build of the lane fitted in 2.9 GB, but it traces a lane only at its
+    # ports (28% of the pins), so each lane is built in full.
+    def build(name, sources):
         model = f"V{name}"
         binary = os.path.join(work, f"{name}_run")
         # Start from an empty model folder, because the dependency files of
         # a build in another checkout name that checkout's sources
         shutil.rmtree(os.path.join(work, f"{name}_model"), ignore_errors=True)
         command = [*shlex.split(args.verilator), "--cc", "--exe", "--build", "--timing", "-fno-inline",
-                   "--trace-saif", "-Wno-fatal", "-Wno-lint", "-Wno-style", *options,
+                   "--trace-saif", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "--top-module", args.bench_top, "--prefix", model, "-Mdir", os.path.join(work, f"{name}_model"),
                    "-o", binary, "-j", str(args.threads),
                    "-CFLAGS", f"-DPOWER_MODEL_HEADER={model}.h -DPOWER_MODEL={model}",
@@ -148,9 +139,9 @@ def main():
     # A run of the RTL, where given, finds them far sooner than one of the
     # netlists, and the netlists' run must then print the same times.
     plusargs = shlex.split(args.plusargs)
-    netlist_binary = build("power", args.sources, args.blocks)
+    netlist_binary = build("power", args.sources)
     if args.window_sources:
-        finder = build("windows", args.window_sources, [])
+        finder = build("windows", args.window_sources)
     else:
         finder = netlist_binary
     times = windows_of(run(check, [finder, *plusargs], os.path.join(work, "windows.log")))
