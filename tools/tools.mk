@@ -19,6 +19,11 @@ SIM = poppy
 
 # Four-state runs of the project's own checks: $(call SIM_CHECK,FILE_LIST,TOP)
 SIM_CHECK = $(SIM) sim --threads 4 -nospecify -f $(1) --top $(2)
+
+# Four-state run that writes the activity of one window and stops at its
+# end, times in ticks: $(call SIM_ACTIVITY,FILE_LIST,TOP,ACTIVITY,SCOPE,START,END,STATUS)
+SIM_ACTIVITY = $(SIM) sim --threads 4 -nospecify -f $(1) --top $(2) --activity $(3) --activity-scope $(4) \
+	--activity-from $(5) -timeout $(6) --status $(7) --status-ended
 EQUIV = eqcheck
 
 # Open tools: pictures and the Python with klayout
