@@ -3,13 +3,13 @@
 CHECKS := $(BUILD)/checks
 CHECK_PYTHON := python3
 STA := sta -no_splash
-VERILATOR := verilator
 CELL_MODELS := $(CHECKS)/cells/cells.v
 MACRO_MODELS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_64x64.v
 MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 LANE_VIEW_LEF := $(LANE)/views/rxfe_lane.lef
 LANE_VIEW_LIB := $(LANE)/views/rxfe_lane_slow.lib
 CHECK_SIM := $(call SIM_CHECK,{files},{top})
+CHECK_SIM_ACTIVITY := $(call SIM_ACTIVITY,{files},{top},{activity},{scope},{start},{end},{status})
 
 # Layouts that the checks read
 # Each can be pointed at another stage's output on make's command line.
@@ -112,9 +112,9 @@ check-power: $(CELL_MODELS)
 		--sources $(CELL_MODELS) $(MACRO_MODELS) $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) tb/rxfe_top_tb.sv \
 		--plusargs '$(TOP_WORKLOAD)' --design rxfe_top --netlists $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
 		--libs $(MACRO_LIBS) --spef $(TOP_FINAL_SPEF) $(foreach index,0 1 2 3,u_lane$(index)=$(LANE_FINAL_SPEF)) \
-		--threads 6 \
 		--window-sources $(CELL_MODELS) $(call json_files,designs/rxfe_top.json) $(MACRO_MODELS) tb/rxfe_top_tb.sv \
-		--scope TOP/rxfe_top_tb/dut --work $(CHECKS)/idle_power/top --verilator '$(VERILATOR)' --timer '$(STA)'
+		--scope rxfe_top_tb/dut --work $(CHECKS)/idle_power/top \
+		--simulator '$(CHECK_SIM)' --activity-simulator '$(CHECK_SIM_ACTIVITY)' --timer '$(STA)'
 
 # Flat timing in both modes at both corners
 # Every session runs even when one fails, and the target fails at the end.
@@ -179,7 +179,8 @@ checks-selftest: $(CELL_MODELS)
 		$(CHECK_PYTHON) scripts/checks/idle_power.py --level case --bench-top power_case_bench \
 		--sources $(CELL_MODELS) tests/cases/idle_power/power_case.v tests/cases/idle_power/power_case_bench.sv \
 		--design power_case --netlists tests/cases/idle_power/power_case.v --sdc tests/cases/idle_power/case.sdc \
-		--scope TOP/power_case_bench/dut --work $(CHECKS)/cases/idle_power --verilator '$(VERILATOR)' --timer '$(STA)')
+		--scope power_case_bench/dut --work $(CHECKS)/cases/idle_power \
+		--simulator '$(CHECK_SIM)' --activity-simulator '$(CHECK_SIM_ACTIVITY)' --timer '$(STA)')
 	$(CHECK_PYTHON) tests/cases/flat_timing/make_case.py $(CHECKS)/cases/flat_timing
 	$(call expect_failure,flat_timing,^FAIL func slow setup:,\
 		FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_timing/case.sdc FLAT_ESTIMATE=1 \

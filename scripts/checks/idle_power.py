@@ -5,7 +5,6 @@ import argparse
 import os
 import re
 import shlex
-import shutil
 import subprocess
 import sys
 
@@ -58,20 +57,30 @@ def window_power(check, text, log):
 # Count a window's activity from its own start
 # The activity file counts every net as low from time 0 until tracing began,
 # so that time comes off its duration and off each low time.
-def trim_activity(check, path, text):
-    match = re.search(rf"tracing from tick (\d+) \([^)]*\) into {re.escape(path)}$", text, re.M)
-    if not match or not os.path.isfile(path):
-        check.stop(f"no activity written to {path}")
-    start = int(match.group(1))
-    with open(path) as handle:
-        activity = handle.read()
-    duration = re.search(r"\(DURATION (\d+)\)", activity)
-    if not duration or int(duration.group(1)) <= start:
-        check.stop(f"{path} has no duration past tick {start}")
-    activity = activity.replace(duration.group(0), f"(DURATION {int(duration.group(1)) - start})", 1)
-    activity = re.sub(r"\(T0 (\d+)\)", lambda low: f"(T0 {max(0, int(low.group(1)) - start)})", activity)
+def write_list(path, files):
     with open(path, "w") as handle:
-        handle.write(activity)
+        handle.write("".join(os.path.abspath(name) + "\n" for name in files))
+    return path
+
+
+# Check that a window's run ended at the window's end
+# The simulator writes the activity from the window's start and stops at its
+# end by a time-out, or by the bench's own finish at that time, which it
+# reports in its status file. Any other end is a failure of the run.
+def window_ended(check, status_path, activity_path, start_ticks, end_ticks):
+    if not os.path.isfile(status_path):
+        check.stop(f"the simulator wrote no status to {status_path}")
+    with open(status_path) as handle:
+        status = handle.read()
+    if not re.search(rf"^(timeout|finish) {end_ticks}$", status, re.M):
+        check.stop(f"the window's run did not end by its time-out at {end_ticks}: {status.strip()}")
+    if not os.path.isfile(activity_path):
+        check.stop(f"no activity written to {activity_path}")
+    with open(activity_path) as handle:
+        header = handle.read(4096)
+    duration = re.search(r"\(DURATION (\d+)\)", header)
+    if not duration or int(duration.group(1)) != end_ticks - start_ticks:
+        check.stop(f"{activity_path} does not span the window ({end_ticks - start_ticks} ticks)")
 
 
 def main():
@@ -79,6 +88,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--bench-top", required=True)
     parser.add_argument("--sources", nargs="+", required=True, help="bench, netlists and models to simulate")
+    parser.add_argument("--window-sources", nargs="*", default=[],
+                        help="bench and RTL of a quicker run that finds the windows")
     parser.add_argument("--plusargs", default="")
     parser.add_argument("--design", required=True, help="the netlist's top module")
     parser.add_argument("--netlists", nargs="+", required=True)
@@ -88,41 +99,21 @@ def main():
     parser.add_argument("--scope", required=True, help="the design's instance in the bench, with /")
     parser.add_argument("--corner", default="typical")
     parser.add_argument("--figures", default="load_start_ns load_end_ns idle_start_ns idle_end_ns")
+    parser.add_argument("--tick-ps", type=float, default=1.0, help="the bench's time precision")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
+    parser.add_argument("--activity-simulator", required=True,
+                        help="command with {files}, {top}, {activity}, {scope}, {start}, {end} and {status}")
     parser.add_argument("--timer", default="sta -no_splash")
-    parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--window-sources", nargs="*", default=[],
-                        help="bench and RTL of a quicker run that finds the windows")
     args = parser.parse_args()
     check = Check("idle_power")
 
     check.say(f"{args.level}, standard-cell power at the {args.corner} corner")
-    check.inputs(*args.sources, *args.netlists, *args.libs, *([args.sdc] if args.sdc else []),
+    check.inputs(*args.sources, *args.window_sources, *args.netlists, *args.libs, *([args.sdc] if args.sdc else []),
                  *[entry.split("=")[-1] for entry in args.spef])
     os.makedirs(args.work, exist_ok=True)
     work = os.path.abspath(args.work)
-
-    # Build the bench with the activity harness
-    # Cells stay modules of their own, because inlining a full netlist took
-    # over 14 GB. Their pins carry the activity, so nets inside the cell
-    # models and the netlist's numbered nets are not traced. A hierarchical
-    # build of the lane fitted in 2.9 GB, but it traces a lane only at its
-    # ports (28% of the pins), so each lane is built in full.
-    def build(name, sources):
-        model = f"V{name}"
-        binary = os.path.join(work, f"{name}_run")
-        # Start from an empty model folder, because the dependency files of
-        # a build in another checkout name that checkout's sources
-        shutil.rmtree(os.path.join(work, f"{name}_model"), ignore_errors=True)
-        command = [*shlex.split(args.verilator), "--cc", "--exe", "--build", "--timing", "-fno-inline",
-                   "--trace-saif", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                   "--top-module", args.bench_top, "--prefix", model, "-Mdir", os.path.join(work, f"{name}_model"),
-                   "-o", binary, "-j", str(args.threads),
-                   "-CFLAGS", f"-DPOWER_MODEL_HEADER={model}.h -DPOWER_MODEL={model}",
-                   *[os.path.abspath(path) for path in sources], os.path.join(HERE, "power_main.cpp")]
-        run(check, command, os.path.join(work, f"{name}_build.log"))
-        return binary
+    plusargs = shlex.split(args.plusargs)
 
     def windows_of(text):
         if "BENCH PASS" not in text or "BENCH FAIL" in text:
@@ -137,32 +128,34 @@ def main():
 
     # Find the windows
     # A run of the RTL, where given, finds them far sooner than one of the
-    # netlists, and the netlists' run must then print the same times.
-    plusargs = shlex.split(args.plusargs)
-    netlist_binary = build("power", args.sources)
-    if args.window_sources:
-        finder = build("windows", args.window_sources)
-    else:
-        finder = netlist_binary
-    times = windows_of(run(check, [finder, *plusargs], os.path.join(work, "windows.log")))
+    # netlists, which print no figures, because each stops at its window's end.
+    netlist_files = write_list(os.path.join(work, "netlists.f"), args.sources)
+    window_files = write_list(os.path.join(work, "windows.f"), args.window_sources or args.sources)
+    finder = args.simulator.format(files=window_files, top=args.bench_top)
+    times = windows_of(run(check, [*shlex.split(finder), *plusargs], os.path.join(work, "windows.log")))
     load_start, load_end, idle_start, idle_end = times
     if not (load_start < load_end <= idle_start < idle_end):
         check.stop(f"the windows are out of order: {times}")
     check.say(f"load window {load_start:.1f} to {load_end:.1f} ns, idle window {idle_start:.1f} to {idle_end:.1f} ns")
 
-    # Trace both windows in one run of the netlists
-    saifs = {window: os.path.join(work, f"{window}.saif") for window in ("load", "idle")}
-    spans = f"{load_start} {load_end} {saifs['load']} {idle_start} {idle_end} {saifs['idle']}"
-    text = run(check, [netlist_binary, *plusargs], os.path.join(work, "trace_run.log"), {"POWER_WINDOWS": spans})
-    traced = windows_of(text)
-    if any(abs(first - second) > 0.05 for first, second in zip(times, traced)):
-        check.stop(f"the netlists' run gave other windows than the run that found them: {traced} against {times}")
-
-    # Take each window's power
+    # Trace each window in a run of the netlists and take its power
     powers = {}
-    for window in ("load", "idle"):
-        saif = saifs[window]
-        trim_activity(check, saif, text)
+    for window, start, end in (("load", load_start, load_end), ("idle", idle_start, idle_end)):
+        saif = os.path.join(work, f"{window}.saif")
+        status = os.path.join(work, f"{window}.status")
+        for stale in (saif, status):
+            if os.path.exists(stale):
+                os.remove(stale)
+        start_ticks = round(start * 1000.0 / args.tick_ps)
+        end_ticks = round(end * 1000.0 / args.tick_ps)
+        tracer = args.activity_simulator.format(files=netlist_files, top=args.bench_top, activity=saif,
+                                                scope=args.scope.replace("/", "."), start=start_ticks,
+                                                end=end_ticks, status=status)
+        log = os.path.join(work, f"{window}_run.log")
+        check.say(f"running the netlists' {window} window, log in {log}")
+        with open(log, "w") as handle:
+            subprocess.run([*shlex.split(tracer), *plusargs], stdout=handle, stderr=subprocess.STDOUT)
+        window_ended(check, status, saif, start_ticks, end_ticks)
         environment = {
             "POWER_NETLISTS": " ".join(args.netlists),
             "POWER_DESIGN": args.design,
