@@ -65,22 +65,26 @@ def write_list(path, files):
 
 # Check that a window's run ended at the window's end
 # The simulator writes the activity from the window's start and stops at its
-# end by a time-out, or by the bench's own finish at that time, which it
-# reports in its status file. Any other end is a failure of the run.
-def window_ended(check, status_path, activity_path, start_ticks, end_ticks):
+# end by a time-out, or by the bench's own finish, which it reports in its
+# status file with the time of its last step. That step must lie within
+# 1 ns of the window's end, and the activity must span the run from the
+# window's start to it. Any other end is a failure of the run.
+def window_ended(check, status_path, activity_path, start_ticks, end_ticks, tick_ps):
     if not os.path.isfile(status_path):
         check.stop(f"the simulator wrote no status to {status_path}")
     with open(status_path) as handle:
         status = handle.read()
-    if not re.search(rf"^(timeout|finish) {end_ticks}$", status, re.M):
-        check.stop(f"the window's run did not end by its time-out at {end_ticks}: {status.strip()}")
+    ended = re.search(r"^(timeout|finish) (\d+)$", status, re.M)
+    last = int(ended.group(2)) if ended else -1
+    if not ended or not end_ticks - 1000.0 / tick_ps <= last <= end_ticks:
+        check.stop(f"the window's run did not end at {end_ticks}: {status.strip()}")
     if not os.path.isfile(activity_path):
         check.stop(f"no activity written to {activity_path}")
     with open(activity_path) as handle:
         header = handle.read(4096)
     duration = re.search(r"\(DURATION (\d+)\)", header)
-    if not duration or int(duration.group(1)) != end_ticks - start_ticks:
-        check.stop(f"{activity_path} does not span the window ({end_ticks - start_ticks} ticks)")
+    if not duration or int(duration.group(1)) != last - start_ticks:
+        check.stop(f"{activity_path} does not span the run from {start_ticks} to {last}")
 
 
 def main():
@@ -155,7 +159,7 @@ def main():
         check.say(f"running the netlists' {window} window, log in {log}")
         with open(log, "w") as handle:
             subprocess.run([*shlex.split(tracer), *plusargs], stdout=handle, stderr=subprocess.STDOUT)
-        window_ended(check, status, saif, start_ticks, end_ticks)
+        window_ended(check, status, saif, start_ticks, end_ticks, args.tick_ps)
         environment = {
             "POWER_NETLISTS": " ".join(args.netlists),
             "POWER_DESIGN": args.design,
