@@ -87,6 +87,17 @@ def window_ended(check, status_path, activity_path, start_ticks, end_ticks, tick
         check.stop(f"{activity_path} does not span the run from {start_ticks} to {last}")
 
 
+# Write names as the timer reads them
+# The simulator escapes every special character of a flattened name, where
+# the timer takes only escaped brackets, and read none of the registers'
+# pins otherwise (78% of the pins annotated).
+def timer_names(path):
+    with open(path) as handle:
+        text = handle.read()
+    with open(path, "w") as handle:
+        handle.write(re.sub(r"\\([^\[\]])", r"\1", text))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -160,6 +171,7 @@ def main():
         with open(log, "w") as handle:
             subprocess.run([*shlex.split(tracer), *plusargs], stdout=handle, stderr=subprocess.STDOUT)
         window_ended(check, status, saif, start_ticks, end_ticks, args.tick_ps)
+        timer_names(saif)
         environment = {
             "POWER_NETLISTS": " ".join(args.netlists),
             "POWER_DESIGN": args.design,
