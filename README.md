@@ -15,10 +15,9 @@ over a 128-bit valid/ready uplink.
 The picture is made by `make readme-picture` from the routed top.
 
 **The design is not signed off as a whole.** Both levels give SIGNOFF PASS
-in their last whole runs, but two of the project's own checks are open:
-flat timing misses hold by 14.3 ps on one scan path in shift, and the idle
-power against full load has no figure yet. Both are listed in
-`signoff/pending` (see [Status](#status)).
+in their last whole runs, but one of the project's own checks is open: flat
+timing misses hold by 14.3 ps on one scan path in shift at the slow corner.
+It is listed in `signoff/pending` (see [Status](#status)).
 
 ## Targets and results
 
@@ -48,7 +47,7 @@ rest on the SRAMs' typical-only views are estimates.
 | Plain channels | <= 12 um | | 9.76 um | own check on the floorplan |
 | Static IR drop | 0.75% lane, 1.75% top | 0.359% VDD, 0.349% VSS | 1.25% VDD, 1.17% VSS (estimate) | lane sign-off 2, top sign-off 5 |
 | Static IR drop, both levels | 2.5% per rail | | 1.61% (estimate) | own check on both runs |
-| Idle power | <= 15% of full load | | not measured yet | |
+| Idle power | <= 15% of full load | | 4.8% (4.41 of 92.86 mW of standard cells, TT) | own check on both windows of the workload |
 | Cells as placed | about 73,000 lane, 30,000 top | 62,912 | 14,336 | routed layouts |
 | Power at the workload | | 29.0 mW (TT) | 240.6 mW with the four lanes and the SRAMs (estimate, TT) | lane sign-off 2, top sign-off 5 |
 
@@ -125,9 +124,11 @@ Closed:
 - Both routed netlists are proved equal to their RTL.
 - The project's own checks on these layouts: clock insertion, skew and the
   divider's scheduled offset, hold buffers, SLVT share, starting
-  utilization and channels, the flat IR sum (1.61%), scan shift through
+  utilization and channels, the flat IR sum (1.61%), idle power (4.8% of
+  full load, from the simulator's activity of both windows of the workload
+  on the five final netlists with their parasitics), scan shift through
   every chain and no unknown control output after reset pass. Flat timing
-  passes in func at both corners and in shift setup.
+  passes in func at both corners, in shift setup and in shift hold at FF.
 
 Open (each in `signoff/pending` with its figure):
 
@@ -138,9 +139,6 @@ Open (each in `signoff/pending` with its figure):
   top's flow cannot see that path, because the lane's views are written in
   func. Hold padding on the lanes' scan inputs at the top, or lane views of
   the shift mode, would close it.
-- Idle power against full load: the check now builds the lane netlist once
-  for its four instances and traces both windows of one workload run, but
-  no figure was available when these results were written.
 
 Also noted: the top's new per-clock skew item of the clock check has not
 been shown failing on a bad input of its own (the check's bad input is a
