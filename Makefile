@@ -48,6 +48,8 @@ LANE_SDC := constraints/rxfe_lane.func.sdc
 LANE_SETTINGS := flow/lane/settings.tcl $(COMMON_TCL)
 LANE_PARAMS ?=
 LANE_CORNERS := slow fast typical
+LANE_SHIFT_CORNERS := slow fast
+LANE_SHIFT_SDC := constraints/rxfe_lane.shift.sdc
 
 .PHONY: lane synth-lane floorplan-lane pdn-lane scan-lane place-lane views-lane pictures-lane clean-lane
 
@@ -85,11 +87,19 @@ $(LANE)/4_place.stamp: $(LANE)/3_scan.stamp FORCE
 LANE_VIEWS_FROM ?= 4_place
 view_stage = $(if $(filter 4_place,$(1)),placed,$(if $(filter 5_cts,$(1)),tree,routed))
 .SECONDEXPANSION:
-views-lane: $(foreach corner,$(LANE_CORNERS),$(LANE)/views/$(corner).stamp)
+views-lane: $(foreach corner,$(LANE_CORNERS),$(LANE)/views/$(corner).stamp) \
+	$(foreach corner,$(LANE_SHIFT_CORNERS),$(LANE)/views/shift_$(corner).stamp)
 $(LANE)/views/%.stamp: $$(LANE)/$$(LANE_VIEWS_FROM).stamp FORCE
 	$(call stage,views-lane $*,$@,flow/lane/5_views.tcl $(LANE_SETTINGS) $(LANE_SDC) $<,$(LANE)/views/rxfe_lane_$*.lib,\
 		VIEW_CORNER=$* VIEW_SOURCE=$(LANE)/$(LANE_VIEWS_FROM).odb VIEW_STAGE=$(call view_stage,$(LANE_VIEWS_FROM)) \
 		$(PNR) -exit flow/lane/5_views.tcl,$(LANE)/logs/5_views_$*.log)
+
+# The shift mode's views, at the corners where the top repairs, carry the
+# chains' arcs that the functional views leave out.
+$(LANE)/views/shift_%.stamp: $$(LANE)/$$(LANE_VIEWS_FROM).stamp FORCE
+	$(call stage,views-lane shift $*,$@,flow/lane/5_views.tcl $(LANE_SETTINGS) $(LANE_SHIFT_SDC) $<,$(LANE)/views/rxfe_lane_shift_$*.lib,\
+		VIEW_MODE=shift VIEW_CORNER=$* VIEW_SOURCE=$(LANE)/$(LANE_VIEWS_FROM).odb VIEW_STAGE=$(call view_stage,$(LANE_VIEWS_FROM)) \
+		$(PNR) -exit flow/lane/5_views.tcl,$(LANE)/logs/5_views_shift_$*.log)
 
 pictures-lane: $(LANE)/pictures.stamp
 $(LANE)/pictures.stamp: $(LANE)/4_place.stamp FORCE

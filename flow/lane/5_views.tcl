@@ -11,10 +11,20 @@ file mkdir $views_dir
 # Drop the port drivers for the timing model
 # write_timing_model counts an input's driving cell into every arc, and the
 # top times its own drivers, so the views are read from a copy without them.
-set source [open $func_sdc]
+# Each mode gets views of its own. The shift views carry the chains: the
+# functional ones hold scan_en at 0, so a chain's head and tail have no arc
+# at the lane's pins there, and the top would time its shift paths into the
+# lane without the lane's scan clock latency.
+set view_mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+switch -- $view_mode {
+    func { set mode_sdc $func_sdc; set view_name $flow_corner }
+    shift { set mode_sdc $shift_sdc; set view_name shift_$flow_corner }
+    default { error "views: VIEW_MODE must be func or shift, not $view_mode" }
+}
+set source [open $mode_sdc]
 set lines [split [read $source] "\n"]
 close $source
-set views_sdc $views_dir/rxfe_lane.$flow_corner.sdc
+set views_sdc $views_dir/rxfe_lane.$view_name.sdc
 set copy [open $views_sdc w]
 puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
 close $copy
@@ -26,15 +36,15 @@ set ::clock_tree_built [expr {$view_stage ne "placed"}]
 read_sdc $views_sdc
 if {$view_stage eq "routed"} {
     extract_parasitics -ext_model_file $kit_rcx_rules
-    write_spef $views_dir/$design.$flow_corner.spef
-    read_spef $views_dir/$design.$flow_corner.spef
+    write_spef $views_dir/$design.$view_name.spef
+    read_spef $views_dir/$design.$view_name.spef
 } else {
     estimate_parasitics -placement
 }
 
 # Write the Liberty view of this corner
-puts "views: timing model at the $flow_corner corner"
-write_timing_model -library_name rxfe_lane_$flow_corner -cell_name $design $views_dir/${design}_$flow_corner.lib
+puts "views: timing model of the $view_mode mode at the $flow_corner corner"
+write_timing_model -library_name rxfe_lane_$view_name -cell_name $design $views_dir/${design}_$view_name.lib
 
 # Check the pulse widths of the view
 # A view written with ideal clocks gave core_clk a minimum pulse width of
@@ -46,7 +56,7 @@ foreach clock [all_clocks] {
         dict set periods [get_full_name $source] [get_property $clock period]
     }
 }
-set handle [open $views_dir/${design}_$flow_corner.lib]
+set handle [open $views_dir/${design}_$view_name.lib]
 set text [read $handle]
 close $handle
 set pattern {related_pin : "([^"]+)";\s*timing_type : min_pulse_width;\s*rise_constraint\([^)]*\) \{\s*values\("([^"]*)"\);\s*\}\s*fall_constraint\([^)]*\) \{\s*values\("([^"]*)"\)}
@@ -68,7 +78,7 @@ if {$checked == 0} {
 # Write the LEF once
 # Every layer up to M5 is blocked over the whole lane, so the top routes
 # across it on M6 and M7 alone and reaches the lane only at its pins.
-if {$flow_corner eq "slow"} {
+if {$view_mode eq "func" && $flow_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     puts "views: wrote $views_dir/$design.lef"
 }
@@ -79,7 +89,7 @@ if {$flow_corner eq "slow"} {
 # again as the die less every M5 pin and a clearance around it, which holds
 # the spacing and end-of-line rules of M5. The rectangles are found in
 # slabs between the pins' edges along x.
-if {$flow_corner eq "slow"} {
+if {$view_mode eq "func" && $flow_corner eq "slow"} {
     set block [ord::get_db_block]
     set dbu [[$block getTech] getDbUnitsPerMicron]
     set clearance [expr {round(0.1 * $dbu)}]
@@ -228,4 +238,4 @@ if {$flow_corner eq "slow"} {
     close $handle
     puts "views: M5 blockage opened at [llength $holes] pins, [llength $rects] rectangles"
 }
-puts "views: wrote $views_dir/${design}_$flow_corner.lib"
+puts "views: wrote $views_dir/${design}_$view_name.lib"
