@@ -63,11 +63,17 @@ $(TOP)/6_finish.stamp: $(TOP)/5_route.stamp FORCE
 		$(TOP_ENV) $(PNR) -exit flow/top/6_finish.tcl,$(TOP)/logs/6_finish.log)
 
 # The ECO writes final.def, final.v and final.spef again, or leaves the
-# finished layout as it is when nothing fails
+# finished layout as it is when nothing fails. Ahead of it, the finished top
+# and the routed lanes are timed flat in shift at each repair corner, one
+# session a corner, for the hold at the lanes' chain heads.
+TOP_HEADS = for corner in slow fast; do \
+		HEADS_CORNER=$$corner HEADS_TOP=$(TOP)/6_finish HEADS_LANE=$(LANE)/final \
+		HEADS_OUT=$(TOP)/reports/7_heads_$$corner.txt $(PNR) -exit flow/top/7_chain_heads.tcl || exit 1; \
+	done
 eco-top: $(TOP)/7_eco.stamp
-$(TOP)/7_eco.stamp: $(TOP)/6_finish.stamp FORCE
-	$(call stage,eco-top,$@,flow/top/7_eco.tcl $(TOP_ROUTE_INPUTS) $<,$(TOP)/7_eco.odb,\
-		$(TOP_ENV) $(PNR_ROUTE) -exit flow/top/7_eco.tcl,$(TOP)/logs/7_eco.log)
+$(TOP)/7_eco.stamp: $(TOP)/6_finish.stamp $(LANE)/8_eco.stamp FORCE
+	$(call stage,eco-top,$@,flow/top/7_eco.tcl flow/top/7_chain_heads.tcl $(TOP_ROUTE_INPUTS) $< $(LANE)/final.v $(LANE)/final.spef,$(TOP)/7_eco.odb,\
+		( $(TOP_HEADS) && $(TOP_ENV) $(PNR_ROUTE) -exit flow/top/7_eco.tcl ),$(TOP)/logs/7_eco.log)
 
 # GDS of the routed top
 # The lane's GDS fills its cell, and the SRAMs have no layout in the kit, so

@@ -15,6 +15,11 @@ check_placement -verbose
 
 # Save and time on extracted wires
 write_final_views 6_finish
+
+# Keep this stage's netlist and wires for the flat timing of the chain heads,
+# since the ECO writes the final ones again
+file copy -force $build_dir/final.v $build_dir/6_finish.v
+file copy -force $build_dir/final.spef $build_dir/6_finish.spef
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/reports/6_finish_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $build_dir/reports/6_finish_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_finish_limits.rpt

@@ -30,7 +30,37 @@ puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d limit violations, %.1
 set repair_limits [expr {$limit_misses > 0 || $limit_room < $eco_limit_room}]
 set repair_setup [expr {$setup_wns < $eco_setup_margin}]
 set repair_hold [expr {$hold_wns < $eco_hold_margin}]
-if {!$repair_limits && !$repair_setup && !$repair_hold} {
+
+# Read the chain heads' flat slacks
+# The flat timing of the finished layout gives the worst shift hold slack
+# through each lane's scan_in pins at each corner, which this session
+# cannot see (flow/top/7_chain_heads.tcl says why). An input below
+# head_hold_margin at either corner gets the shortfall as delay in front of
+# its lane pin.
+set head_needs {}
+foreach corner $repair_corners {
+    set file $build_dir/reports/7_heads_$corner.txt
+    if {![file exists $file]} { error "eco: $file is missing" }
+    set handle [open $file]
+    set read 0
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+            error "eco: unparsed line in $file: $line"
+        }
+        lassign $line pin slack
+        incr read
+        if {$slack < $head_hold_margin} {
+            dict set head_needs $pin $corner [expr {$head_hold_margin - $slack}]
+            puts [format "eco: %s has %.1f ps of shift hold at %s, %.1f ps short" $pin $slack $corner [expr {$head_hold_margin - $slack}]]
+        }
+    }
+    close $handle
+    if {$read != 32} { error "eco: $file gives $read chain inputs, 32 expected" }
+}
+set repair_heads [expr {[dict size $head_needs] > 0}]
+
+if {!$repair_limits && !$repair_setup && !$repair_hold && !$repair_heads} {
     puts "eco: nothing to repair"
     write_final_views 7_eco
     stage_report 7_eco $top_clocks
@@ -58,6 +88,51 @@ puts "eco: removing fill"
 remove_fillers
 lassign [eco_snapshot $block] cells_before nets_before
 global_route -start_incremental
+
+# Pad the chain heads
+# Delay buffers go in front of the lane pin until the earliest arrival there
+# has grown by the shortfall in the shift scene of each corner. The new nets
+# have no wires yet, so the growth is read on the buffers alone and the
+# routed wires only add to it.
+proc head_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    set early {}
+    foreach {match value} [regexp -all -inline {[rf] ([-0-9.]+):[-0-9.]+} $text] {
+        lappend early $value
+    }
+    if {[llength $early] == 0} { error "eco: no arrival at [get_full_name $pin] in $scene" }
+    tcl::mathfunc::min {*}$early
+}
+if {$repair_heads} {
+    set dbu [$block getDbUnitsPerMicron]
+    set pad_index 0
+    dict for {name needs} $head_needs {
+        set pin [get_pins $name]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        set start {}
+        foreach corner [dict keys $needs] {
+            dict set start $corner [head_arrival $pin shift_$corner]
+        }
+        set pads 0
+        while 1 {
+            set short 0
+            dict for {corner need} $needs {
+                set grown [expr {[head_arrival $pin shift_$corner] - [dict get $start $corner]}]
+                if {$grown < $need} { set short 1 }
+            }
+            if {!$short} break
+            if {$pads == $head_pad_limit} {
+                error "eco: $head_pad_limit delay buffers leave $name short of hold"
+            }
+            insert_buffer -load_pins $pin -buffer_cell $head_pad_cell \
+                -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+                -buffer_name head_pad_$pad_index -net_name head_pad_net_$pad_index
+            incr pad_index
+            incr pads
+        }
+        puts "eco: $name behind $pads delay buffers"
+    }
+}
 
 # Repair only what fails
 # Each repair keeps to the ECO's small margins, because the stage's own

@@ -84,3 +84,9 @@ set route_threads 8
 set eco_hold_margin 3.0
 set eco_setup_margin 0.0
 set eco_limit_room 0.02
+# Shift hold that the ECO keeps at each lane chain input, judged flat: it
+# covers the few ps by which the flat check's timer and this flow's differ
+# (13.5 against 14.3 ps on one path) and the wires that the pads move.
+set head_hold_margin 15.0
+set head_pad_cell BUFx2_ASAP7_75t_R
+set head_pad_limit 12
