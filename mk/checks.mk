@@ -167,6 +167,11 @@ checks-selftest: $(CELL_MODELS)
 	$(call expect_failure,clock_tree,^FAIL lane core_clk skew:,\
 		CHECK_LEVEL=lane CHECK_DEF=$(CHECKS)/cases/clock_case.def CHECK_SDC=tests/cases/clock_tree/case.sdc \
 		CHECK_FIGURES=$(CHECKS)/cases/clock_arrivals.txt $(OPENROAD) -exit scripts/checks/clock_tree.tcl)
+	$(CHECK_PYTHON) tests/cases/clock_tree/make_top_case.py $(CHECKS)/cases/clock_top
+	$(call expect_failure,clock_tree_top,^FAIL top core_clk skew:,\
+		CHECK_LEVEL=top CHECK_DEF=$(CHECKS)/cases/clock_top/top_case.def CHECK_SDC=tests/cases/clock_tree/top_case.sdc \
+		LANE_LEF=$(CHECKS)/cases/clock_top/lane_case.lef LANE_LIB=$(CHECKS)/cases/clock_top/lane_case.lib \
+		CHECK_FIGURES=$(CHECKS)/cases/clock_top/lane_arrivals.txt $(OPENROAD) -exit scripts/checks/clock_tree.tcl)
 	$(CHECK_PYTHON) tests/cases/hold_slvt/make_case.py $(CHECKS)/cases/hold_case.def
 	$(call expect_failure,hold_slvt,^FAIL case hold buffer area:,\
 		CHECK_LEVEL=case CHECK_DEF=$(CHECKS)/cases/hold_case.def $(OPENROAD) -exit scripts/checks/hold_slvt.tcl)
