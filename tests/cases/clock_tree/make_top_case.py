@@ -12,6 +12,8 @@
 import os
 import sys
 
+from case_layout import CaseLayout
+
 folder = sys.argv[1]
 os.makedirs(folder, exist_ok=True)
 lane_pins = ("core_clk", "cfg_clk", "adc_clk")
@@ -43,53 +45,15 @@ with open(os.path.join(folder, "lane_arrivals.txt"), "w") as handle:
     handle.write("core_clk {100.0 110.0} cfg_clk {90.0 100.0} adc_clk {80.0 90.0}\n")
 
 # Top: the lane, a twelve-buffer branch and four registers
-components = ["    - u_lane0 rxfe_lane + PLACED ( 40000 20000 ) N ;"]
-nets = {}
-
-
-def connect(net, instance, pin):
-    nets.setdefault(net, []).append(f"( {instance} {pin} )")
-
-
+layout = CaseLayout()
+layout.components.append("    - u_lane0 rxfe_lane + PLACED ( 40000 20000 ) N ;")
 for clock in ("core_clk", "cfg_clk", "adc_clk0"):
-    nets.setdefault(clock, []).append(f"( PIN {clock} )")
-connect("core_clk", "u_lane0", "core_clk")
-connect("cfg_clk", "u_lane0", "cfg_clk")
-connect("adc_clk0", "u_lane0", "adc_clk")
-previous = "core_clk"
-for index in range(12):
-    name = f"u_branch{index}"
-    components.append(f"    - {name} BUFx2_ASAP7_75t_R + PLACED ( {2160 * index} 10800 ) N ;")
-    connect(previous, name, "A")
-    previous = f"branch{index}"
-    connect(previous, name, "Y")
-flops = [("u_near", "core_clk"), ("u_far", previous), ("u_config0", "cfg_clk"), ("u_config1", "cfg_clk")]
-for index, (name, clock) in enumerate(flops):
-    components.append(f"    - {name} DFFHQNx1_ASAP7_75t_R + PLACED ( {4320 * index} 2160 ) N ;")
-    connect(clock, name, "CLK")
-    connect("data", name, "D")
-nets.setdefault("data", []).append("( PIN data )")
-
-ports = ("core_clk", "cfg_clk", "adc_clk0", "data")
-lines = [
-    "VERSION 5.8 ;",
-    'DIVIDERCHAR "/" ;',
-    'BUSBITCHARS "[]" ;',
-    "DESIGN clock_top_case ;",
-    "UNITS DISTANCE MICRONS 1000 ;",
-    "DIEAREA ( 0 0 ) ( 60000 40000 ) ;",
-    f"COMPONENTS {len(components)} ;",
-    *components,
-    "END COMPONENTS",
-    f"PINS {len(ports)} ;",
-]
-for index, pin in enumerate(ports):
-    lines.append(f"    - {pin} + NET {pin} + DIRECTION INPUT + USE SIGNAL "
-                 f"+ LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 {2160 * (index + 1)} ) N ;")
-lines += ["END PINS", f"NETS {len(nets)} ;"]
-for net, pins in nets.items():
-    lines.append(f"    - {net} {' '.join(pins)} ;")
-lines += ["END NETS", "END DESIGN"]
-with open(os.path.join(folder, "top_case.def"), "w") as handle:
-    handle.write("\n".join(lines) + "\n")
+    layout.port(clock)
+layout.connect("core_clk", "u_lane0", "core_clk")
+layout.connect("cfg_clk", "u_lane0", "cfg_clk")
+layout.connect("adc_clk0", "u_lane0", "adc_clk")
+far = layout.branch("core_clk", 12)
+layout.registers([("u_near", "core_clk"), ("u_far", far), ("u_config0", "cfg_clk"), ("u_config1", "cfg_clk")])
+layout.port("data")
+layout.write(os.path.join(folder, "top_case.def"), "clock_top_case", (60000, 40000))
 print(f"make_top_case: wrote the top case into {folder}, core_clk with a twelve-buffer branch among the top's registers")
