@@ -32,7 +32,7 @@ $(LANE)/7_finish.stamp: $(LANE)/6_route.stamp FORCE
 # finished layout as it is when nothing fails
 eco-lane: $(LANE)/8_eco.stamp
 $(LANE)/8_eco.stamp: $(LANE)/7_finish.stamp FORCE
-	$(call stage,eco-lane,$@,flow/lane/8_eco.tcl $(LANE_ROUTE_INPUTS) $<,$(LANE)/8_eco.odb,\
+	$(call stage,eco-lane,$@,flow/lane/8_eco.tcl flow/common/eco.tcl $(LANE_ROUTE_INPUTS) $<,$(LANE)/8_eco.odb,\
 		$(PNR_ROUTE) -exit flow/lane/8_eco.tcl,$(LANE)/logs/8_eco.log)
 
 gds-lane: $(LANE)/final_gds.stamp

@@ -72,7 +72,7 @@ TOP_HEADS = for corner in slow fast; do \
 	done
 eco-top: $(TOP)/7_eco.stamp
 $(TOP)/7_eco.stamp: $(TOP)/6_finish.stamp $(LANE)/8_eco.stamp FORCE
-	$(call stage,eco-top,$@,flow/top/7_eco.tcl flow/top/7_chain_heads.tcl $(TOP_ROUTE_INPUTS) $< $(LANE)/final.v $(LANE)/final.spef,$(TOP)/7_eco.odb,\
+	$(call stage,eco-top,$@,flow/top/7_eco.tcl flow/common/eco.tcl flow/top/7_chain_heads.tcl $(TOP_ROUTE_INPUTS) $< $(LANE)/final.v $(LANE)/final.spef,$(TOP)/7_eco.odb,\
 		( $(TOP_HEADS) && $(TOP_ENV) $(PNR_ROUTE) -exit flow/top/7_eco.tcl ),$(TOP)/logs/7_eco.log)
 
 # GDS of the routed top
