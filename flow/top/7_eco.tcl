@@ -73,7 +73,8 @@ eco_open $block
 
 # Pad the chain heads
 # Delay buffers go in front of the lane pin until the earliest arrival there
-# has grown by the shortfall in the shift scene of each corner. The new nets
+# has grown by the shortfall in the shift scene of each corner. They are
+# named as hold buffers, so that the hold buffer area counts them. The new nets
 # have no wires yet, so the growth is read on the buffers alone and the
 # routed wires only add to it.
 proc head_arrival {pin scene} {
@@ -108,7 +109,7 @@ if {$repair_heads} {
             }
             insert_buffer -load_pins $pin -buffer_cell $head_pad_cell \
                 -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-                -buffer_name head_pad_$pad_index -net_name head_pad_net_$pad_index
+                -buffer_name hold_head_$pad_index -net_name hold_head_net_$pad_index
             incr pad_index
             incr pads
         }
