@@ -321,6 +321,24 @@ clock stage therefore adds delay buffers at each lane's ``scan_clk`` pin
 until it arrives with that lane's ``core_clk`` pin in ``shift``. In ``func``
 that net is idle.
 
+The same views refer each lane chain's head to the clock pin of the chain's
+domain, so the top's flow times a path from a ``scan_in`` port into a lane
+against the wrong arrival, for chain 7 against the converter clock some
+600 ps early. Before the ECO, the finished top and four copies of the routed
+lane are therefore timed flat in ``shift`` at the slow and the fast corner,
+and the ECO adds delay buffers in front of every lane chain input that has
+less than 15 ps of hold there. The margin covers the 1 ps by which the flat
+check's timer reads the same path differently and the wires of the new
+buffers. Lane 0's ``scan_in[7]`` (-13.5 ps at SS) and ``scan_in[2]``
+(13.5 ps) took one buffer each.
+
+The lane also has timing views of ``shift``, which time its chains against
+its ``scan_clk`` pin, but the top's flow does not read them. Its port
+reference is the mean arrival at the top's own registers, about 350 ps ahead
+of the mean over the whole block, so with those views every lane input
+showed a hold miss of up to 255 ps in ``shift``. Padding those nets, which
+the functional paths share, cost 323 ps of setup at global route.
+
 Uncertainty, derates and test controls are as in the lane. The two SRAM
 kinds have a typical view only, so their cell delays are derated by 10%
 early and late, which every figure that rests on them marks as an estimate.

@@ -27,6 +27,9 @@ its own routed database.
    * - Timing, per corner
      - ``build/lane/views/rxfe_lane_{slow,typical,fast}.lib``
      - ``build/top/views/rxfe_top_{slow,typical,fast}.lib``
+   * - Timing in ``shift``, per corner
+     - ``build/lane/views/rxfe_lane_shift_{slow,fast}.lib``
+     -
    * - Netlist
      - ``build/lane/final.v``
      - ``build/top/final.v``
@@ -40,7 +43,10 @@ its own routed database.
 The SRAMs have a typical timing view only, so every figure that rests on them
 is an estimate. Each timing view is written in a session of its own corner,
 because a view written with several corners loaded carries the slow
-clock-to-output at the fast corner and hides hold misses above it.
+clock-to-output at the fast corner and hides hold misses above it. The
+functional views hold ``scan_en`` at 0 and refer each chain's head to the
+clock pin of its domain. The lane's ``shift`` views time its chains against
+its ``scan_clk`` pin, so use them to time scan paths into a lane.
 
 Clocks and resets
 -----------------
