@@ -1694,6 +1694,26 @@ module rxfe_lane_tb;
         stop_in_half(0, pick(32, 1000));
         finish_window(1'b0);
         check_state("after the second core reset");
+
+        // Cut an adapting window with core resets of two and three cycles.
+        // A row update still in the pipeline must not land after the reset.
+        for (int k = 0; k < 3; k++) begin
+            write_ctrl(1'b1, 7, k % 2);
+            write_adapt(8'hFE);
+            open_window();
+            start_after_sync(1, pick(8, 24));
+            wait_time0();
+            wait_cycles(pick(200, 600) + k);
+            core_reset(k % 2, 1'b0);
+
+            // read back once the configuration domain has left its reset
+            wait_cycles(8);
+            check_state($sformatf("after a %0d-cycle core reset", 2 + k % 2));
+        end
+
+        // a clean window after the short resets
+        run_window(1, 1, 1'b0);
+        check_state("after the short core resets");
     endtask
 
     task automatic test_reset_cfg();

@@ -1675,6 +1675,17 @@ module rxfe_top_tb;
         $display("%0t cycle %0d: adc_rst_n%0d released at converter word %0d", $realtime, cycle, k, adc_release_word[k]);
     endtask
 
+    // Move the converter's frame by whole words while its reset is held
+    task automatic adc_slip(int k, int words);
+        string unit;
+        string side;
+        adc_edges[k] = adc_edges[k] + words;
+        unit = (words == 1 || words == -1) ? "word" : "words";
+        side = (words < 0) ? "late" : "early";
+        $display("%0t cycle %0d: converter %0d comes back with its frame %0d %s %s", $realtime, cycle, k,
+                 (words < 0) ? -words : words, unit, side);
+    endtask
+
     // Power-on reset and the first register reads
     task automatic bench_reset();
         bit [31:0] value;
@@ -1944,10 +1955,13 @@ module rxfe_top_tb;
         adc_reset_end(1);
 
         // lane 3 in the next half, its converter coming back a word later
+        // with its frame a word early, so the lane holds its pointer back
         tick(500);
         adc_reset_begin(3);
         adc_extra_ps[3] = adc_period_ps;
-        tick(120);
+        tick(60);
+        adc_slip(3, 1);
+        tick(60);
         adc_reset_end(3);
         close_at(3 * CYCLES_PER_HALF + 500);
         wait_window(w);
@@ -1974,9 +1988,12 @@ module rxfe_top_tb;
         wait_window(w);
         tick(40);
 
-        // lane 3 released in the same cycle as a window start
+        // lane 3 released in the same cycle as a window start, its frame
+        // back in line with the other converters
         adc_reset_begin(3);
-        tick(40);
+        tick(20);
+        adc_slip(3, -1);
+        tick(20);
         align_to_frame(0, 4, 0);
         adc_reset_end(3);
         open_window(0, 1'b0);
