@@ -211,3 +211,73 @@ run.
      - 0
      - 14,360
      - ``2026-12-21-top-signoff-3.rst``
+   * - Lane rebuild on a new build folder
+     - lane
+     - GDS
+     - +23.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 62,912
+     - ``2026-12-21-chain-heads.rst``
+   * - Top with the lanes' shift views
+     - top
+     - global route, stopped
+     - -323.1
+     -
+     - -254.8 before repair
+     -
+     -
+     - 14,688
+     - ``2026-12-21-chain-heads.rst``
+   * - Top sign-off, whole run 6
+     - top
+     - FAIL on levels (no lane run yet)
+     - +31.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     -
+     - ``2026-12-21-chain-heads.rst``
+   * - Lane sign-off, whole run 3
+     - lane
+     - SIGNOFF PASS
+     - +27.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 62,912
+     - ``2026-12-21-chain-heads.rst``
+   * - Top sign-off, whole run 7
+     - top
+     - SIGNOFF PASS
+     - +31.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 14,338
+     - ``2026-12-21-chain-heads.rst``
+   * - Lane sign-off, whole run 4
+     - lane
+     - SIGNOFF PASS
+     - +27.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 62,912
+     - ``2026-12-21-mutants.rst``
+   * - Top sign-off, whole run 8
+     - top
+     - SIGNOFF PASS
+     - +31.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 14,338
+     - ``2026-12-21-mutants.rst``

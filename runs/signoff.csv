@@ -24,7 +24,7 @@ rxfe_top,bench_idle_start_ns,4074.9
 rxfe_top,bench_load_end_ns,4000.9
 rxfe_top,bench_load_start_ns,970.6
 rxfe_top,bench_samples_per_cycle,8
-rxfe_top,cell_area_um2,2191.1
+rxfe_top,cell_area_um2,2191.24
 rxfe_top,core_area_um2,20017.6
 rxfe_top,die_area_um2,83165.2
 rxfe_top,excepted_endpoints,364
@@ -36,4 +36,4 @@ rxfe_top,power_mw,240.56
 rxfe_top,setup_slack_ns,0.031573
 rxfe_top,synth_cells,8454
 rxfe_top,timed_endpoints,15699
-rxfe_top,wire_length_um,472870
+rxfe_top,wire_length_um,472998

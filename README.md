@@ -14,42 +14,41 @@ over a 128-bit valid/ready uplink.
 
 The picture is made by `make readme-picture` from the routed top.
 
-**The design is not signed off as a whole.** Both levels give SIGNOFF PASS
-in their last whole runs, but one of the project's own checks is open: flat
-timing misses hold by 14.3 ps on one scan path in shift at the slow corner.
-It is listed in `signoff/pending` (see [Status](#status)).
+Both levels give SIGNOFF PASS in their last whole runs, and every one of the
+project's own checks passes on the same layouts, flat timing across the
+hierarchy included. `signoff/pending` lists nothing. What was not checked is
+under [Status](#status).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-`runs/`. "Lane sign-off 2" is the whole run that gave SIGNOFF PASS on the
-lane of commit 378f1ad, and "top sign-off 5" the whole run that gave
-SIGNOFF PASS on the top of commit 129db95 with that lane. "Own check"
-figures come from the project's scripts on those same layouts. Figures that
-rest on the SRAMs' typical-only views are estimates.
+`runs/`. "Lane sign-off 4" and "top sign-off 8" are the whole runs that gave
+SIGNOFF PASS on both levels as built by commit 6b55627. "Own check" figures
+come from the project's scripts on those same layouts. Figures that rest on
+the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Lane | Top | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 26 checks | PASS, 29 checks | lane sign-off 2, top sign-off 5 |
-| Setup slack, every mode and corner | >= 0 | +27.8 ps | +31.6 ps (estimate) | lane sign-off 2, top sign-off 5 |
-| Hold slack, every mode and corner | >= 0 | +8.9 ps | +7.6 ps (estimate) | lane sign-off 2, top sign-off 5 |
-| Flat setup and hold across the hierarchy | >= 0 | | func: setup +13.4 ps (SS), hold +8.9 ps (FF); shift: hold -14.3 ps (SS) on one path | own check |
+| Sign-off verdict | SIGNOFF PASS | PASS, 26 checks | PASS, 29 checks | lane sign-off 4, top sign-off 8 |
+| Setup slack, every mode and corner | >= 0 | +27.8 ps | +31.6 ps (estimate) | lane sign-off 4, top sign-off 8 |
+| Hold slack, every mode and corner | >= 0 | +8.9 ps | +7.6 ps (estimate) | lane sign-off 4, top sign-off 8 |
+| Flat setup and hold across the hierarchy | >= 0 | | func: setup +13.4 ps (SS), hold +8.9 ps (FF); shift: setup +3,009 ps (SS), hold +8.9 ps (FF) | own check |
 | Sustained rate | 8 samples per cycle | 2 per lane | 8.0 | benches, workload run |
 | `core_clk` insertion | <= 650 ps | | 591.0 ps, port to register | own check |
 | `cfg_clk` insertion, from the divider | <= 450 ps | | 349.9 ps | own check |
 | `adc_clk` insertion | <= 380 ps | | 268.2 ps | own check |
 | Skew within a partition | <= 60 ps | 19.6 ps | 54.8 ps (top's own `core_clk` registers) | own check |
-| Skew across the block | <= 120 ps | | 69.0 ps (`core_clk`), 33.8 ps (`cfg_clk`) | own check |
+| Skew across the block | <= 120 ps | | 68.9 ps (`core_clk`), 33.8 ps (`cfg_clk`) | own check |
 | Scheduled offsets realized | within 15 ps | none scheduled | 4.2 ps (divider flop, -420 ps) | own check |
 | Hold buffers | < 7% of cell area | 1.02% | 3.55% | own check |
 | SLVT cells | <= 35% | 0% | 0% | own check |
 | Starting utilization | 68% lane, 62% top | 67.8% | 62.4% | own check on the floorplans |
-| Plain channels | <= 12 um | | 9.76 um | own check on the floorplan |
-| Static IR drop | 0.75% lane, 1.75% top | 0.359% VDD, 0.349% VSS | 1.25% VDD, 1.17% VSS (estimate) | lane sign-off 2, top sign-off 5 |
+| Plain channels | <= 12 um | | 9.84 um in the SRAM row, 9.76 um between lanes | own check on the floorplan |
+| Static IR drop | 0.75% lane, 1.75% top | 0.359% VDD, 0.349% VSS | 1.25% VDD, 1.17% VSS (estimate) | lane sign-off 4, top sign-off 8 |
 | Static IR drop, both levels | 2.5% per rail | | 1.61% (estimate) | own check on both runs |
 | Idle power | <= 15% of full load | | 4.8% (4.41 of 92.86 mW of standard cells, TT) | own check on both windows of the workload |
-| Cells as placed | about 73,000 lane, 30,000 top | 62,912 | 14,336 | routed layouts |
-| Power at the workload | | 29.0 mW (TT) | 240.6 mW with the four lanes and the SRAMs (estimate, TT) | lane sign-off 2, top sign-off 5 |
+| Cells as placed | about 73,000 lane, 30,000 top | 62,912 | 14,338 | routed layouts |
+| Power at the workload | | 29.0 mW (TT) | 240.6 mW with the four lanes and the SRAMs (estimate, TT) | lane sign-off 4, top sign-off 8 |
 
 The lane comes out at 62,912 cells with `TAPS` = 11, the largest accepted
 value, because the 11-tap lane cannot reach the 73,000-cell estimate. The top
@@ -96,10 +95,12 @@ failing on a bad input. It prints `N passed, N failed` at the end.
 
 ## Status
 
-The figures above come from commits 378f1ad (lane) and 129db95 (top, whose
-flow and views are unchanged in later commits). RTL freeze is declared at
-commit 4a25c67, the last change of `rtl/`. The outlines are 106.110 x
-135.000 um for the lane and 457.002 x 181.980 um for the top, derived in
+The figures above come from both levels as built by commit 6b55627, whose
+lane layout is unchanged since commit 378f1ad and whose top layout comes
+from the flow as of commit d59ef93. Both were built from a clean checkout
+as well, to the same DEF byte for byte. RTL freeze is declared at commit
+4a25c67, the last change of `rtl/`. The outlines are 106.110 x 135.000 um
+for the lane and 457.002 x 181.980 um for the top, derived in
 `doc/constraints.rst` and `doc/floorplan.rst`.
 
 Closed:
@@ -110,37 +111,39 @@ Closed:
 - RTL of both levels at full size with `TAPS` = 11, set from the trial
   placement (61,517 placed cells at 11).
 - Benches: the lane's ten runs and the top's twelve pass sign-off's bench
-  check. Coverage is 99.2% of lines and 99.5% of branches at the lane, and
-  mutants pass at both levels (top 29 of 30 and 17 of 20).
-- The lane: SIGNOFF PASS in every mode and corner, recorded in
-  `runs/signoff.csv`.
-- The top: SIGNOFF PASS in every mode and corner (whole run 5, recorded in
-  `runs/signoff.csv`), after an SRAM grid that took the static drop from
-  7.23% to 1.25%, a lane view that keeps the lane's own wires blocked near
-  its pins, and via stacks that keep the deck's M6 and V7 rules. Sign-off's
-  deck runs on 175 of the die's 874 windows. A second DRC run on the same
-  top with `--seed 2` drew 175 others and also passed; the remaining
-  windows were not checked.
+  check. Coverage is 100% of lines and branches at the lane and 98.9% and
+  98.8% at the top. Mutants: lane 28 of 30 and 19 of 20, top 29 of 30 and
+  18 of 20.
+- The lane: SIGNOFF PASS in every mode and corner (whole run 4, recorded in
+  `runs/signoff.csv`).
+- The top: SIGNOFF PASS in every mode and corner (whole run 8, recorded in
+  `runs/signoff.csv`). Sign-off's deck runs on 175 of the die's 874
+  windows, and a second DRC run on the same layout with `--seed 2` drew 175
+  others and also passed. The remaining windows were not checked.
 - Both routed netlists are proved equal to their RTL.
 - The project's own checks on these layouts: clock insertion, skew and the
   divider's scheduled offset, hold buffers, SLVT share, starting
   utilization and channels, the flat IR sum (1.61%), idle power (4.8% of
   full load, from the simulator's activity of both windows of the workload
   on the five final netlists with their parasitics), scan shift through
-  every chain and no unknown control output after reset pass. Flat timing
-  passes in func at both corners, in shift setup and in shift hold at FF.
+  every chain, no unknown control output after reset, and flat timing in
+  both modes at both corners. Each is also shown failing on a bad input by
+  `make checks-selftest`.
+- Flat hold in shift at the lanes' chain heads, which the top's flow cannot
+  see through the lanes' functional views, is now timed flat ahead of the
+  top's ECO, which pads the inputs that need it (two buffers, lane 0). Shift
+  hold at SS went from -14.3 ps to +19.7 ps (`runs/2026-12-21-chain-heads.rst`).
 
-Open (each in `signoff/pending` with its figure):
+Open: nothing is listed in `signoff/pending`.
 
-- Flat timing in shift: hold misses by 14.3 ps at SS on one path, from
-  `scan_in` into the first flop of a lane 0 chain. The flat reference for
-  the scan ports is the mean scan clock arrival over all the block's
-  registers, which lane 0's chain head reaches about 170 ps later, and the
-  top's flow cannot see that path, because the lane's views are written in
-  func. Hold padding on the lanes' scan inputs at the top, or lane views of
-  the shift mode, would close it.
+Also noted:
 
-Also noted: the top's new per-clock skew item of the clock check has not
-been shown failing on a bad input of its own (the check's bad input is a
-lane); `flow/top/7_eco.tcl` repeats the lane's ECO body; mutants 18, 90, 94
-and 109 survive at the top, within sign-off's bar.
+- Six mutants survive within sign-off's bars (lane 2, 4 and 110, top 18, 94
+  and 109). For each, no test follows from the specification: either no
+  output can change, or what changes is timing that the specification leaves
+  open. Each is explained in `runs/2026-12-21-mutants.rst`.
+- The lane's shift-mode views are built and handed off, but the top's flow
+  times shift with the functional views, for the reason given in
+  `doc/constraints.rst`.
+- The lane has 62,912 cells against the plan's 73,000 and the top 14,338
+  against 30,000, as explained under the results table.
