@@ -1,9 +1,4 @@
 # Timing ECO on a routed database, shared by both levels
-#
-# eco_open removes the fill and notes each cell's place and each net's pins
-# before the edits; eco_close legalizes the new and changed cells only,
-# drops the wires of every net whose pins changed or moved, routes those
-# nets again, fails on any router DRC violation and fills the rows again.
 
 # Note each net's pins and each cell's place
 proc eco_snapshot {block} {

@@ -1,14 +1,4 @@
 # Shift hold at the lanes' chain heads, timed flat
-#
-# In shift a lane clocks its chains from its scan_clk pin, but the lane's
-# timing view, written in the functional mode, refers each chain's head to
-# the clock pin of that chain's domain. The top's own timing therefore sees
-# the path from a scan_in port into a lane's chain head against the wrong
-# clock arrival (for the converter chain, one some 600 ps early). This
-# session times those paths as the block does: the finished top and four
-# copies of the routed lane in one netlist, each with its parasitics, in
-# shift mode at one corner. It writes the worst hold slack through each
-# lane's scan_in pins, which the ECO stage then pads.
 
 source flow/top/settings.tcl
 source flow/common/kit.tcl
@@ -19,7 +9,9 @@ set flow_corner $::env(HEADS_CORNER)
 foreach file [kit_liberty $flow_corner] { read_liberty $file }
 foreach name {fakeram_256x64 fakeregfile_64x64} { read_liberty $kit_lib_dir/$name.lib }
 
-# One netlist of both levels
+# Link both levels into one netlist
+# The lanes' functional views refer each chain's head to its domain's clock
+# pin, not to scan_clk, so these paths are only right when timed flat.
 set top_base $::env(HEADS_TOP)
 set lane_base $::env(HEADS_LANE)
 foreach file [list $lane_base.v $top_base.v $lane_base.spef $top_base.spef] {
@@ -39,7 +31,7 @@ foreach cell $lanes {
     read_spef -path [get_full_name $cell] $lane_base.spef
 }
 
-# Worst hold slack through each chain input of each lane
+# Write the worst hold slack through each lane chain input
 set out [open $::env(HEADS_OUT) w]
 puts $out "# pin hold_slack_ps, shift mode at the $flow_corner corner, timed flat"
 set count 0

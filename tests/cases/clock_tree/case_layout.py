@@ -1,5 +1,4 @@
-# Shared pieces of the clock tree cases: a buffer branch, registers and a DEF
-# writer for the kit's cells
+# Clock tree case layouts
 
 
 class CaseLayout:

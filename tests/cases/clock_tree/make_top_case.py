@@ -1,19 +1,14 @@
 #!/usr/bin/env python3
 # Top clock tree with one long branch among its own registers
-#
-# Writes a top-like layout into the folder given: a stand-in lane (LEF and
-# Liberty of a block named rxfe_lane with the three clock pins), a DEF that
-# holds one such lane and four of the top's own registers, and the lane's
-# arrivals as the lane check writes them. core_clk reaches one top register
-# straight and another through twelve buffers, which puts well over 60 ps
-# of skew among the top's own registers while the lane and the block stay
-# within their limits.
 
 import os
 import sys
 
 from case_layout import CaseLayout
 
+# Write a stand-in lane and a top with one long branch
+# core_clk reaches one top register straight and another through twelve
+# buffers, which puts well over 60 ps of skew among the top's own registers.
 folder = sys.argv[1]
 os.makedirs(folder, exist_ok=True)
 lane_pins = ("core_clk", "cfg_clk", "adc_clk")
