@@ -97,7 +97,8 @@ failing on a bad input. It prints `N passed, N failed` at the end.
 
 The figures above come from both levels as built by commit 6b55627, whose
 lane layout is unchanged since commit 378f1ad and whose top layout comes
-from the flow as of commit d59ef93. Both were built from a clean checkout
+from the flow as of commit d59ef93. Later commits change comments and
+documents only. Both were built from a clean checkout
 as well, to the same DEF byte for byte. RTL freeze is declared at commit
 4a25c67, the last change of `rtl/`. The outlines are 106.110 x 135.000 um
 for the lane and 457.002 x 181.980 um for the top, derived in
