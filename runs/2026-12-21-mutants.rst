@@ -47,8 +47,8 @@ the frame buffer's schedule, a discarded half and the offset readback.
 The columns come from the mutants runs of the two levels before and after
 the new tests, the second set repeated in whole runs 4 (lane) and 8 (top).
 The lane's ten runs take about 0.9 s together and the top's twelve about
-2.8 s in the simulator, within sign-off's 40 s. Lines and branches stay at
-100% at the lane and 98.9% and 98.8% at the top.
+2.8 s in the simulator, within sign-off's 40 s. Lines and branches reach
+100% at the lane (99.2% and 99.5% before) and 98.9% and 98.8% at the top.
 
 Survivors without a test
 ------------------------
