@@ -119,8 +119,10 @@ Closed:
   `runs/signoff.csv`).
 - The top: SIGNOFF PASS in every mode and corner (whole run 8, recorded in
   `runs/signoff.csv`). Sign-off's deck runs on 175 of the die's 874
-  windows, and a second DRC run on the same layout with `--seed 2` drew 175
-  others and also passed. The remaining windows were not checked.
+  windows. Four more DRC runs on the same layout, with `--seed 2` to
+  `--seed 5`, each drew 175 windows and passed. The draws overlap, and how
+  many of the 874 windows they cover together was not counted, so some
+  windows may be unchecked.
 - Both routed netlists are proved equal to their RTL.
 - The project's own checks on these layouts: clock insertion, skew and the
   divider's scheduled offset, hold buffers, SLVT share, starting
