@@ -50,6 +50,21 @@ The lane's ten runs take about 0.9 s together and the top's twelve about
 2.8 s in the simulator, within sign-off's 40 s. Lines and branches reach
 100% at the lane (99.2% and 99.5% before) and 98.9% and 98.8% at the top.
 
+Whole runs 4 and 8, with the new tests::
+
+    PASS  coverage     3 of 3 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS rxfe_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+    PASS  slack        36 of 36 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS rxfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Survivors without a test
 ------------------------
 
