@@ -37,3 +37,8 @@ period_ns = 2.963
 name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
+
+# outline frozen at RTL freeze: 106.110 x 135.000 um, from 68% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14325.0

@@ -72,3 +72,8 @@ output_ns = [0.0, 0.8]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
+
+# outline frozen at RTL freeze: 457.002 x 181.980 um, from 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 83166.0
