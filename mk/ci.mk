@@ -27,10 +27,14 @@ signoff:
 	signoff run signoff/rxfe_top.toml --out $(BUILD)/signoff/rxfe_top
 	$(MAKE) checks
 
-# Scale the routed top's picture for the README
+# Draw the routed top for the README
+# The viewer outlines standard cells in grey, which turns into a dark haze
+# once scaled down, so the grey is recoloured before scaling.
 .PHONY: readme-picture
-readme-picture: picture-route-top
-	convert $(BUILD)/top/route.png -resize 800x doc/images/rxfe_top_route.png
+readme-picture: $(TOP)/7_eco.stamp
+	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_VIEW=overview PICTURE_DEF=$(TOP)/final.def PICTURE_IMAGE=$(TOP)/overview.png \
+		$(OPENROAD) -exit flow/common/picture.tcl
+	convert $(TOP)/overview.png -fuzz 21% -fill '#40c8ff' -opaque '#78787b' -resize 1200x doc/images/rxfe_top.png
 
 # Copy the bump feed points that the top's grid stage writes into the top's
 # sign-off configuration

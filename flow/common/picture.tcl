@@ -18,9 +18,17 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 read_def $def_file
 
 # Show the grid on a floorplan and the cells on a placement
-set options {}
-if {[info exists ::env(PICTURE_VIEW)] && $::env(PICTURE_VIEW) eq "placement"} {
-    set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+# The overview leaves out every wire and draws at 80 nm a pixel, because the
+# viewer skips standard cells that would come out smaller than a pixel.
+set view [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "floorplan"}]
+set options {-width 1200}
+if {$view eq "placement"} {
+    lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+} elseif {$view eq "overview"} {
+    set options {-resolution 0.08}
+    foreach kind {Power Ground Signal Clock} {
+        lappend options -display_option [list Nets/$kind false]
+    }
 }
-save_image -width 1200 {*}$options $image_file
+save_image {*}$options $image_file
 puts "picture: wrote $image_file"

@@ -10,9 +10,12 @@ The top (`rxfe_top`) corner-turns the samples, buffers 64 samples of every
 channel in 16 frame banks and sends 8 corrected 16-bit samples per core cycle
 over a 128-bit valid/ready uplink.
 
-![Routed top: the four lanes along the south edge, the SRAM row above them](doc/images/rxfe_top_route.png)
+![Routed top: the four lanes along the south edge, the SRAM row above them, the top's cells in blue](doc/images/rxfe_top.png)
 
-The picture is made by `make readme-picture` from the routed top.
+The picture shows the routed top without its wires: the four lanes (red)
+along the south edge, the row of 20 SRAMs (green) above them, and the top's
+own cells (blue) in the channels of the SRAM row. `make readme-picture`
+draws it from the routed top.
 
 Both levels give SIGNOFF PASS in their last whole runs, and every one of the
 project's own checks passes on the same layouts, flat timing across the
