@@ -19,13 +19,21 @@ signoff-early: place-lane place-top
 	signoff run signoff/rxfe_top.toml --early $(BUILD)/top/place.def --out $(CI_DIR)/top_early
 
 # Rebuild both levels to GDS and sign them off, outside CI
-.PHONY: signoff
+# Whole runs record their figures in runs/signoff.csv. The lane goes first,
+# because the top's run reads the lane's verdict from its folder.
+SIGNOFF_CORES ?= 8
+.PHONY: signoff signoff-release
 signoff:
 	$(MAKE) gds-lane views-lane
-	signoff run signoff/rxfe_lane.toml --out $(BUILD)/signoff/rxfe_lane
+	signoff run signoff/rxfe_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_lane
 	$(MAKE) gds-top
-	signoff run signoff/rxfe_top.toml --out $(BUILD)/signoff/rxfe_top
-	$(MAKE) checks
+	signoff run signoff/rxfe_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_top
+	$(MAKE) -j 4 --output-sync=target checks
+
+# Apply the release bars to both built levels
+signoff-release:
+	signoff run signoff/rxfe_lane.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff_release/rxfe_lane
+	signoff run signoff/rxfe_top.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff_release/rxfe_top
 
 # Draw the routed top for the README
 # The viewer outlines standard cells in grey, which turns into a dark haze
