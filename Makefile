@@ -136,6 +136,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 # ---------------------------------------------------------------------------
-# Later stages, the top's flow, simulation, model and checks
+# Later stages, the top's flow, simulation, model, checks and hand-off
 
--include mk/route.mk mk/top.mk mk/sim.mk mk/ci.mk mk/checks.mk tools/equiv.mk
+-include mk/route.mk mk/top.mk mk/sim.mk mk/ci.mk mk/checks.mk tools/equiv.mk mk/handoff.mk

@@ -1,0 +1,148 @@
+# Hand-off views for chip integration
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LANE := $(HANDOFF)/rxfe_lane
+HANDOFF_TOP := $(HANDOFF)/rxfe_top
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_VIEWS := $(HANDOFF_CORNERS) $(addprefix shift_,$(HANDOFF_CORNERS))
+HANDOFF_SCRIPT := scripts/handoff_manifest.py
+
+# Last routed databases
+HANDOFF_LANE_FROM := 8_eco
+HANDOFF_TOP_FROM := 7_eco
+
+.PHONY: handoff handoff-lane handoff-top handoff-selftest clean-handoff
+
+# Each level's folder holds its GDS, abstract, Liberty, netlists, SPEF,
+# resolved constraints and a manifest. The flow's stages ahead of them run
+# again only where their inputs changed.
+handoff: handoff-lane handoff-top
+
+# ---------------------------------------------------------------------------
+# Lane
+
+# Write the lane's shift view at the typical corner
+# flow/lane/5_views.tcl writes into the lane's build folder, so it runs in a
+# work folder that links the sources and holds a views folder of its own.
+HANDOFF_LANE_RUN := $(HANDOFF_WORK)/lane_views
+$(HANDOFF_WORK)/lane_shift_typical.stamp: $(LANE)/$(HANDOFF_LANE_FROM).stamp FORCE
+	$(call stage,handoff-lane shift typical,$@,flow/lane/5_views.tcl $(LANE_SETTINGS) $(LANE_SHIFT_SDC) $<,$(HANDOFF_LANE_RUN)/build/lane/views/rxfe_lane_shift_typical.lib,\
+		( mkdir -p $(HANDOFF_LANE_RUN)/build/lane/views && ln -sfn $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/tools $(HANDOFF_LANE_RUN)/ \
+		&& cd $(HANDOFF_LANE_RUN) && VIEW_MODE=shift VIEW_CORNER=typical VIEW_SOURCE=$(abspath $(LANE)/$(HANDOFF_LANE_FROM).odb) VIEW_STAGE=routed \
+		$(PNR) -exit flow/lane/5_views.tcl ),$(HANDOFF)/logs/lane_shift_typical.log)
+
+# Copy the lane's layout, abstract, netlist, views and wires
+HANDOFF_LANE_COPIES := $(LANE)/final.gds:rxfe_lane.gds $(LANE)/views/rxfe_lane.lef:rxfe_lane.lef $(LANE)/final.v:rxfe_lane.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(LANE)/views/rxfe_lane_$(corner).lib:rxfe_lane_$(corner).lib \
+		$(LANE)/views/rxfe_lane.$(corner).spef:rxfe_lane.$(corner).spef) \
+	$(foreach corner,$(LANE_SHIFT_CORNERS),$(LANE)/views/rxfe_lane_shift_$(corner).lib:rxfe_lane_shift_$(corner).lib) \
+	$(HANDOFF_LANE_RUN)/build/lane/views/rxfe_lane_shift_typical.lib:rxfe_lane_shift_typical.lib
+handoff_sources = $(foreach pair,$(1),$(firstword $(subst :, ,$(pair))))
+handoff_copy = ( mkdir -p $(1) $(foreach pair,$(2),&& cp $(subst :, $(1)/,$(pair))) )
+
+$(HANDOFF_WORK)/lane_copies.stamp: $(LANE)/final_gds.stamp $(foreach view,$(LANE_CORNERS) $(addprefix shift_,$(LANE_SHIFT_CORNERS)),$(LANE)/views/$(view).stamp) \
+	$(HANDOFF_WORK)/lane_shift_typical.stamp FORCE
+	$(call stage,handoff-lane copies,$@,$(call handoff_sources,$(HANDOFF_LANE_COPIES)),$(HANDOFF_LANE)/rxfe_lane.gds,\
+		$(call handoff_copy,$(HANDOFF_LANE),$(HANDOFF_LANE_COPIES)),$(HANDOFF)/logs/lane_copies.log)
+
+# Resolve the constraints of each mode, and write the netlist with supplies
+$(HANDOFF_WORK)/lane_%.sdc.stamp: $(LANE)/$(HANDOFF_LANE_FROM).stamp FORCE
+	$(call stage,handoff-lane $* constraints,$@,flow/handoff/constraints.tcl $(LANE_SETTINGS) constraints/rxfe_lane.$*.sdc $<,$(HANDOFF_LANE)/rxfe_lane.$*.sdc,\
+		HANDOFF_LEVEL=lane HANDOFF_MODE=$* HANDOFF_SOURCE=$(LANE)/$(HANDOFF_LANE_FROM).odb HANDOFF_SPEF=$(LANE)/final.spef HANDOFF_OUT=$(HANDOFF_LANE) \
+		$(PNR) -exit flow/handoff/constraints.tcl,$(HANDOFF)/logs/lane_$*_sdc.log)
+
+$(HANDOFF_WORK)/lane_supplies.stamp: $(LANE)/$(HANDOFF_LANE_FROM).stamp FORCE
+	$(call stage,handoff-lane supply netlist,$@,flow/handoff/abstract.tcl flow/lane/settings.tcl $<,$(HANDOFF_LANE)/rxfe_lane.pg.v,\
+		HANDOFF_LEVEL=lane HANDOFF_SOURCE=$(LANE)/$(HANDOFF_LANE_FROM).odb HANDOFF_OUT=$(HANDOFF_LANE) \
+		$(PNR) -exit flow/handoff/abstract.tcl,$(HANDOFF)/logs/lane_abstract.log)
+
+HANDOFF_LANE_STAMPS := $(HANDOFF_WORK)/lane_copies.stamp $(HANDOFF_WORK)/lane_func.sdc.stamp \
+	$(HANDOFF_WORK)/lane_shift.sdc.stamp $(HANDOFF_WORK)/lane_supplies.stamp
+
+# Check the views and write the manifest
+handoff-lane: $(HANDOFF_WORK)/lane_manifest.stamp
+$(HANDOFF_WORK)/lane_manifest.stamp: $(HANDOFF_LANE_STAMPS) FORCE
+	$(call stage,handoff-lane manifest,$@,$(HANDOFF_SCRIPT) $(HANDOFF_LANE_STAMPS),$(HANDOFF_LANE)/manifest.csv,\
+		$(PYTHON) $(HANDOFF_SCRIPT) --design rxfe_lane --folder $(HANDOFF_LANE) --stage $(HANDOFF_LANE_FROM) \
+		--liberty-views $(HANDOFF_VIEWS) --pin-layers M4 M5 --supply-layers M5 \
+		--lef-note "write_abstract_lef of the routed lane with the M5 blockage opened at its pins",$(HANDOFF)/logs/lane_manifest.log)
+	@cat $(HANDOFF_LANE)/manifest.csv | cut -d , -f 1-7
+
+# ---------------------------------------------------------------------------
+# Top
+
+# Copy the top's layout and netlist
+HANDOFF_TOP_COPIES := $(TOP)/final.gds:rxfe_top.gds $(TOP)/final.v:rxfe_top.v
+$(HANDOFF_WORK)/top_copies.stamp: $(TOP)/final_gds.stamp FORCE
+	$(call stage,handoff-top copies,$@,$(call handoff_sources,$(HANDOFF_TOP_COPIES)),$(HANDOFF_TOP)/rxfe_top.gds,\
+		$(call handoff_copy,$(HANDOFF_TOP),$(HANDOFF_TOP_COPIES)),$(HANDOFF)/logs/top_copies.log)
+
+# Write the Liberty of each mode and corner, one session each
+# The lanes are read by their hand-off views, and the functional sessions
+# also write the SPEF of their corner.
+handoff_mode = $(if $(filter shift_%,$(1)),shift,func)
+handoff_corner = $(patsubst shift_%,%,$(1))
+$(HANDOFF_WORK)/top_%.lib.stamp: $(TOP)/$(HANDOFF_TOP_FROM).stamp $(HANDOFF_WORK)/lane_copies.stamp FORCE
+	$(call stage,handoff-top $* timing,$@,flow/handoff/top_timing.tcl flow/handoff/supply_pins.tcl $(TOP_SETTINGS) \
+		constraints/rxfe_top.$(call handoff_mode,$*).sdc $< $(HANDOFF_LANE)/rxfe_lane_$*.lib,$(HANDOFF_TOP)/rxfe_top_$*.lib,\
+		HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_SOURCE=$(TOP)/$(HANDOFF_TOP_FROM).odb \
+		HANDOFF_LANE_VIEWS=$(HANDOFF_LANE) HANDOFF_OUT=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK)/top \
+		$(PNR) -exit flow/handoff/top_timing.tcl,$(HANDOFF)/logs/top_$*_timing.log)
+
+# Resolve the constraints of each mode
+$(HANDOFF_WORK)/top_%.sdc.stamp: $(TOP)/$(HANDOFF_TOP_FROM).stamp $(HANDOFF_WORK)/lane_copies.stamp FORCE
+	$(call stage,handoff-top $* constraints,$@,flow/handoff/constraints.tcl $(TOP_SETTINGS) constraints/rxfe_top.$*.sdc $< \
+		$(HANDOFF_LANE)/rxfe_lane_$(if $(filter shift,$*),shift_)slow.lib,$(HANDOFF_TOP)/rxfe_top.$*.sdc,\
+		HANDOFF_LEVEL=top HANDOFF_MODE=$* HANDOFF_SOURCE=$(TOP)/$(HANDOFF_TOP_FROM).odb HANDOFF_SPEF=$(TOP)/final.spef \
+		HANDOFF_LANE_VIEWS=$(HANDOFF_LANE) HANDOFF_OUT=$(HANDOFF_TOP) \
+		$(PNR) -exit flow/handoff/constraints.tcl,$(HANDOFF)/logs/top_$*_sdc.log)
+
+# Write the abstract with supply pins, and the netlist with supplies
+$(HANDOFF_WORK)/top_abstract.stamp: $(TOP)/$(HANDOFF_TOP_FROM).stamp FORCE
+	$(call stage,handoff-top abstract,$@,flow/handoff/abstract.tcl flow/handoff/supply_pins.tcl flow/top/settings.tcl $<,$(HANDOFF_TOP)/rxfe_top.lef,\
+		HANDOFF_LEVEL=top HANDOFF_SOURCE=$(TOP)/$(HANDOFF_TOP_FROM).odb HANDOFF_OUT=$(HANDOFF_TOP) \
+		$(PNR) -exit flow/handoff/abstract.tcl,$(HANDOFF)/logs/top_abstract.log)
+
+HANDOFF_TOP_STAMPS := $(HANDOFF_WORK)/top_copies.stamp $(HANDOFF_WORK)/top_abstract.stamp \
+	$(foreach mode,func shift,$(HANDOFF_WORK)/top_$(mode).sdc.stamp) \
+	$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/top_$(view).lib.stamp)
+
+# Check the views and write the manifest
+# Every top Liberty view times through the SRAMs, which have a typical model
+# only, so the manifest marks them as estimates. In shift the converter clock
+# ports carry clocks in the constraints but reach no register of the views,
+# because each lane's root mux then selects scan_clk, so they have no arcs.
+handoff-top: $(HANDOFF_WORK)/top_manifest.stamp
+$(HANDOFF_WORK)/top_manifest.stamp: $(HANDOFF_TOP_STAMPS) FORCE
+	$(call stage,handoff-top manifest,$@,$(HANDOFF_SCRIPT) $(HANDOFF_TOP_STAMPS),$(HANDOFF_TOP)/manifest.csv,\
+		$(PYTHON) $(HANDOFF_SCRIPT) --design rxfe_top --folder $(HANDOFF_TOP) --stage $(HANDOFF_TOP_FROM) --estimate --liberty-views $(HANDOFF_VIEWS) \
+		--pin-layers M4 M5 M6 M7 --supply-layers M9 --idle-clocks shift:adc_clk0 shift:adc_clk1 shift:adc_clk2 shift:adc_clk3 \
+		--lef-note "write_abstract_lef of the routed top with VDD and VSS pins on the M9 straps and every pin layer opened at its pins" \
+		--timing-note "The lanes are read by their views of the same mode and corner and the SRAMs by their typical models with a 10% derate",$(HANDOFF)/logs/top_manifest.log)
+	@cat $(HANDOFF_TOP)/manifest.csv | cut -d , -f 1-7
+
+# ---------------------------------------------------------------------------
+# The checks must fail on a bad Liberty view and on a LEF without VSS
+
+HANDOFF_CASES := $(HANDOFF)/cases
+handoff_expect_failure = \
+	echo "handoff-selftest: $(1)"; \
+	status=0; $(PYTHON) $(HANDOFF_SCRIPT) --design rxfe_lane --folder $(HANDOFF_CASES)/$(1) --stage case --check-only \
+		--liberty-views $(HANDOFF_VIEWS) \
+		> $(HANDOFF_CASES)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then tail -n 15 $(HANDOFF_CASES)/$(1).log; \
+		echo "handoff-selftest: $(1) exited with $$status on its bad input, 1 expected"; exit 1; fi; \
+	grep -q -E '$(2)' $(HANDOFF_CASES)/$(1).log || { tail -n 5 $(HANDOFF_CASES)/$(1).log; \
+		echo "handoff-selftest: $(1) failed, but not on '$(2)'"; exit 1; }; \
+	grep -E '^FAIL' $(HANDOFF_CASES)/$(1).log
+
+handoff-selftest: handoff-lane
+	@mkdir -p $(HANDOFF_CASES)
+	$(PYTHON) tests/cases/handoff/make_case.py --folder $(HANDOFF_LANE) --design rxfe_lane --cases $(HANDOFF_CASES)
+	@$(call handoff_expect_failure,pulse_width,^FAIL rxfe_lane: rxfe_lane_slow.lib: the minimum pulse width of core_clk)
+	@$(call handoff_expect_failure,lef_supply,^FAIL rxfe_lane: the LEF has no VSS pin)
+	@echo "handoff-selftest: both bad inputs failed the checks, as they must"
+
+clean-handoff:
+	rm -rf $(HANDOFF)
