@@ -29,6 +29,7 @@ signoff:
 	$(MAKE) gds-top
 	signoff run signoff/rxfe_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_top
 	$(MAKE) -j 4 --output-sync=target checks
+	$(MAKE) handoff handoff-selftest
 
 # Apply the release bars to both built levels
 signoff-release:
