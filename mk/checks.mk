@@ -117,17 +117,55 @@ check-power: $(CELL_MODELS)
 		--simulator '$(CHECK_SIM)' --activity-simulator '$(CHECK_SIM_ACTIVITY)' --timer '$(STA)'
 
 # Flat timing in both modes at both corners
-# Every session runs even when one fails, and the target fails at the end.
+# The four sessions run side by side, one thread each. Every session runs
+# even when one fails, and the target fails at the end.
 check-flat-timing:
 	@mkdir -p $(CHECKS)
-	@failed=0; \
-	for mode in func shift; do \
+	@rm -f $(CHECKS)/flat_timing_*.status
+	@for mode in func shift; do \
 		for corner in slow fast; do \
-			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/rxfe_top.$$mode.sdc \
+			{ FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/rxfe_top.$$mode.sdc \
 			FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
 			FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_LANE_SPEF=$(LANE_FINAL_SPEF) \
-			$(STA) -exit scripts/checks/flat_timing.tcl > $(CHECKS)/flat_timing_$${mode}_$${corner}.log 2>&1 || failed=1; \
+			$(STA) -threads 1 -exit scripts/checks/flat_timing.tcl > $(CHECKS)/flat_timing_$${mode}_$${corner}.log 2>&1; \
+			echo $$? > $(CHECKS)/flat_timing_$${mode}_$${corner}.status; } & \
+		done; \
+	done; \
+	wait; \
+	failed=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
 			grep -E '^(PASS|FAIL|flat_timing)' $(CHECKS)/flat_timing_$${mode}_$${corner}.log; \
+			[ "$$(cat $(CHECKS)/flat_timing_$${mode}_$${corner}.status)" = 0 ] || failed=1; \
+		done; \
+	done; \
+	exit $$failed
+
+# Named risk paths, flat and in the lane alone
+# Setup is taken at the slow corner and hold at the fast one, each session
+# with one corner loaded.
+RISK_PATHS := $(CHECKS)/risk_paths
+
+.PHONY: risk-paths
+risk-paths:
+	@mkdir -p $(RISK_PATHS)
+	@rm -f $(RISK_PATHS)/*.status
+	@for level in flat lane; do \
+		for corner in slow fast; do \
+			{ RISK_LEVEL=$$level RISK_CORNER=$$corner \
+			RISK_SDC=$$([ $$level = flat ] && echo constraints/rxfe_top.func.sdc || echo constraints/rxfe_lane.func.sdc) \
+			RISK_TOP_NETLIST=$(TOP_FINAL_NETLIST) RISK_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
+			RISK_TOP_SPEF=$(TOP_FINAL_SPEF) RISK_LANE_SPEF=$(LANE_FINAL_SPEF) \
+			$(STA) -threads 1 -exit scripts/risk_paths.tcl > $(RISK_PATHS)/$${level}_$${corner}.log 2>&1; \
+			echo $$? > $(RISK_PATHS)/$${level}_$${corner}.status; } & \
+		done; \
+	done; \
+	wait; \
+	failed=0; \
+	for level in flat lane; do \
+		for corner in slow fast; do \
+			grep -E '^(FAIL|FIGURE)' $(RISK_PATHS)/$${level}_$${corner}.log | sed "s/^/$$level /"; \
+			[ "$$(cat $(RISK_PATHS)/$${level}_$${corner}.status)" = 0 ] || { echo "risk_paths: $$level $$corner session failed"; failed=1; }; \
 		done; \
 	done; \
 	exit $$failed

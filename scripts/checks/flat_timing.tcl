@@ -73,15 +73,53 @@ if {[info exists ::env(FLAT_TOP_SPEF)] && [info exists ::env(FLAT_LANE_SPEF)]} {
     check_stop "FLAT_TOP_SPEF and FLAT_LANE_SPEF are not set"
 }
 
+# Name the part of the design that a path crosses
+# A path is the top's, one lane's, or a crossing of a lane's boundary when
+# its pins lie in more than one level.
+proc path_place {path_end} {
+    set levels {}
+    foreach point [get_property $path_end points] {
+        set name [get_full_name [get_property $point pin]]
+        if {[regexp {^(u_lane[0-3])/} $name -> lane]} {
+            lappend levels $lane
+        } else {
+            lappend levels top
+        }
+    }
+    set levels [lsort -unique $levels]
+    if {[llength $levels] > 1} { return "boundary ([join $levels {, }])" }
+    if {$levels eq "top"} { return "top" }
+    return "lane $levels"
+}
+
+# Report the worst path of one check in full
+proc report_worst_path {kind label} {
+    set path_end [lindex [find_timing_paths -path_delay $kind -sort_by_slack -group_path_count 1] 0]
+    if {$path_end eq ""} { check_stop "no $label path" }
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    set slack [get_property $path_end slack]
+    set arrival [get_property [lindex [get_property $path_end points] end] arrival]
+    set required [expr {$kind eq "max" ? $arrival + $slack : $arrival - $slack}]
+    set launch [get_name [get_property $path_end startpoint_clock]]
+    set capture [get_name [get_property $path_end endpoint_clock]]
+    check_say [format "%s worst path: %s (%s) to %s (%s), %s, arrival %.1f ps, required %.1f ps, slack %.1f ps" \
+        $label [get_full_name $start] $launch [get_full_name $end] $capture [path_place $path_end] \
+        $arrival $required $slack]
+    report_checks -path_delay $kind -through $start -to $end -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1
+}
+
 # Judge setup and hold
-# Each check prints its worst path's end, so a miss can be told apart as the
-# top's, a lane's or a crossing of the boundary.
+# Each check prints its worst path in full, so a miss can be told apart as
+# the top's, a lane's or a crossing of the boundary.
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 foreach {kind limit_sense} {max setup min hold} {
     set slack [worst_slack -$kind]
     if {![string is double -strict $slack]} { check_stop "no $limit_sense slack" }
     set tns [total_negative_slack -$kind]
+    report_worst_path $kind "$mode $corner $limit_sense"
     check_item "$mode $corner $limit_sense" [expr {$slack >= 0}] \
         [format "worst slack %.1f ps, total negative %.1f ps" $slack $tns] "0 ps"
 }
