@@ -1,139 +1,606 @@
 Integration notes
 =================
 
-This chapter is for you if you place ``rxfe_top`` in the probe ASIC. It says
-what the block needs from the chip around it and how software runs it. Ports,
-registers and resets are defined in the interface chapter, and the figures
-that the views carry are in the README's results table.
+You receive ``rxfe_top`` as one hard block of 457.002 x 181.980 um. It holds
+four placements of the lane partition ``rxfe_lane`` in a row along its south
+edge, one above each converter's pins, with the 20 SRAMs and the top's own
+logic in a band above them. The uplink leaves from the north edge, and the
+register port, the core clock, the resets and scan enter on the west edge.
+The ports, the uplink format, the register map and the reset behaviour are
+defined in the interface chapter. This chapter gives what the chip around the
+block must provide.
+
+Figures below were measured on the layouts that passed sign-off, the lane of
+lane sign-off 4 and the top of top sign-off 8 (see the table of runs). Each
+figure names the command that made it. ``make integration-figures`` makes
+the pin map, the chain lengths and the flat clock figures again, with the
+logs in ``build/integration/``. Figures that rest on the SRAMs' typical-only
+views, the top's power and IR drop among them, are estimates and are marked
+so.
 
 Views
 -----
 
-``make`` builds every view from the repository. Each level's views come from
-its own routed database.
+``make handoff`` writes the views of each level from its last routed
+database, into ``build/handoff/rxfe_top/`` and ``build/handoff/rxfe_lane/``.
+The top's folder is the block. The lane's folder holds the same kinds of
+view for the lane, which you need to check the merged layout by LVS or to
+time the block flat. Each folder holds the following
+kinds of view, and its ``manifest.csv`` lists every file with the stage it
+comes from, its corner and mode, and whether it is an estimate.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 78
 
    * - View
-     - Lane partition
-     - Top
+     - Contents
    * - Layout
-     - ``build/lane/final.gds``
-     - ``build/top/final.gds``
+     - GDS, at the top merged with the lane's GDS in each lane cell
    * - Abstract
-     - ``build/lane/views/rxfe_lane.lef``
-     - ``build/top/views/rxfe_top.lef``
-   * - Timing, per corner
-     - ``build/lane/views/rxfe_lane_{slow,typical,fast}.lib``
-     - ``build/top/views/rxfe_top_{slow,typical,fast}.lib``
-   * - Timing in ``shift``, per corner
-     - ``build/lane/views/rxfe_lane_shift_{slow,fast}.lib``
-     -
-   * - Netlist
-     - ``build/lane/final.v``
-     - ``build/top/final.v``
+     - LEF with the outline, the signal pins, the VDD and VSS pins and the
+       blockages. The top's supply pins are its M9 straps
+   * - Timing
+     - Liberty at SS, TT and FF, in ``func`` and in ``shift``
+   * - Netlists
+     - the routed Verilog, and a netlist with the supply connections for LVS
    * - Parasitics
-     - ``build/lane/final.spef``
-     - ``build/top/final.spef``
+     - SPEF at each corner
    * - Constraints
-     - ``constraints/rxfe_lane.{func,shift}.sdc``
-     - ``constraints/rxfe_top.{func,shift}.sdc``
+     - one SDC per mode, resolved against the routed layout so that it
+       needs no helper script
+   * - Manifest
+     - ``manifest.csv``, the list above
 
-The SRAMs have a typical timing view only, so every figure that rests on them
-is an estimate. Each timing view is written in a session of its own corner,
-because a view written with several corners loaded carries the slow
-clock-to-output at the fast corner and hides hold misses above it. The
-functional views hold ``scan_en`` at 0 and refer each chain's head to the
-clock pin of its domain. The lane's ``shift`` views time its chains against
-its ``scan_clk`` pin, so use them to time scan paths into a lane.
+The top's timing views read the lanes by their views of the same mode and
+corner and the SRAMs by their typical models with a 10% derate, so the
+manifest marks every one of them, and every other view that rests on those
+models, as an estimate. Each timing view was written in a session of its own
+corner, because a view written with several corners loaded carries the slow
+clock-to-output at the fast corner. The functional views hold ``scan_en`` at
+0, so time test paths with the ``shift`` views. In ``shift`` the converter
+clock pins reach no register, so the top's ``shift`` views have no arcs on
+them.
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-Drive ``core_clk`` from the probe PLL at 1.35 GHz and each ``adc_clk{k}`` from
-converter k, on the south edge under lane k. The converters must share the
-PLL's reference, and their frames must reach the block within 12 core cycles
-of each other, because the window start relies on it. ``cfg_clk`` is made on
-the block. A register master on ``core_clk`` finds its phase from
-``cfg_phase``.
-
-For scan, hold ``scan_mode`` high and drive ``scan_clk`` at up to 100 MHz.
-``scan_clk`` then reaches every register of the top and of the lanes through
-the top's core tree or through delay buffers at each lane's ``scan_clk``
-pin, which balance the two, so the 40 chains shift with one clock.
-
-Each reset may be asserted at any time and released at any time. Hold
-``adc_rst_n{k}`` low for at least 3 ``adc_clk`` cycles. Release ``core_rst_n``
-first after power-up. The core reset also resets the configuration domain.
-
-Port timing
------------
+The die is 457.002 x 181.980 um. The lanes, 106.110 x 135.000 um each, sit
+at x = 1.632, 117.504, 233.376 and 349.248 um and y = 1.104 um. Signals at
+the top route on M2 to M7, and M8 and M9 carry the supplies. The block has
+725 signal pins, all on the south, west and north edges. Its supply pins are
+the VDD and VSS straps on M9 under the bump array (see `Power`_).
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 42 8 18 22
 
-   * - Ports
+   * - Edge
+     - Pins
+     - Count
+     - Layers
+     - Span (um)
+   * - south
+     - converter 0: ``adc_data0[95:0]``, ``adc_sync0``, ``adc_clk0``,
+       ``adc_rst_n0``
+     - 99
+     - M5
+     - x 6.924 to 102.444
+   * - south
+     - converter 1, as converter 0
+     - 99
+     - M5
+     - x 122.796 to 218.316
+   * - south
+     - converter 2, as converter 0
+     - 99
+     - M5
+     - x 238.668 to 334.188
+   * - south
+     - converter 3, as converter 0
+     - 99
+     - M5
+     - x 354.540 to 450.060
+   * - west
+     - scan: ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in[39:0]``,
+       ``scan_out[39:0]``
+     - 83
+     - 50 on M4, 33 on M6
+     - y 137.148 to 167.196
+   * - west
+     - register port: ``s_axil_*``
+     - 102
+     - 66 on M4, 36 on M6
+     - y 140.624 to 167.632
+   * - west
+     - ``core_clk``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``,
+       ``rx_window``
+     - 5
+     - 2 on M4, 3 on M6
+     - y 141.136 to 174.396
+   * - north
+     - uplink: ``up_data[127:0]``, ``up_half[7:0]``, ``up_valid``,
+       ``up_last``, ``up_ready``
+     - 139
+     - 87 on M5, 52 on M7
+     - x 168.528 to 288.464
+
+Each converter's data bits lie in bus order under the lane's own pins, so
+they are a straight M5 wire with one port buffer. ``adc_sync{k}``,
+``adc_clk{k}`` and ``adc_rst_n{k}`` sit together in the middle of their
+group, at x = 53.724, 54.684 and 55.644 um for converter 0 and 115.872 um
+further east for each following converter. On the west edge the scan,
+register and clock pins are interleaved on one band above the lanes.
+``core_clk`` is at y = 143.952 um on M6 and ``scan_clk`` at y = 141.084 um on
+M4.
+
+The table comes from ``python3 scripts/integration/pin_map.py --def
+build/top/final.def``, which sorts every pin of the routed top's DEF to its
+nearest edge and prints each port group and each interface with its layers,
+count and span.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 16 16 16
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Insertion at SS, clock check (ps)
+     - Insertion at SS, flat (ps)
+     - Insertion at FF, flat (ps)
+   * - ``core_clk``
+     - west, M6
+     - 1.35 GHz
+     - 591.0
+     - 586.0
+     - 352.6
+   * - ``cfg_clk``, from the divider's output
+     - made on the block
+     - 675 MHz
+     - 349.9
+     - 344.9
+     - 210.7
+   * - ``cfg_clk``, from the ``core_clk`` pin
+     -
+     -
+     -
+     - 577.4
+     - 345.5
+   * - ``adc_clk0`` to ``adc_clk3``
+     - south, M5
+     - 337.5 MHz
+     - 268.2
+     - 269.5
+     - 163.2
+   * - ``scan_clk``, ``shift`` only
+     - west, M4
+     - 100 MHz
+     -
+     - 847.0
+     - 425.0
+
+An insertion delay is the latest arrival of the clock's rising edge at any
+register's clock pin, through the lanes' own trees, with the constraints'
+5% late derate. The clock check (``make check-clock-top``) measures the slow
+corner only, and adds the lane's arrivals from its own run to the top's
+arrival at each lane's clock pin. The flat figures come from
+``scripts/integration/clock_figures.tcl`` in the timer, one mode and one
+corner a session, on the routed top over four copies of the routed lane with
+both levels' parasitics (``make integration-figures``). They differ from the
+check's by up to 5 ps, because the check times the lane alone from its own
+pins and the flat session times it in place. ``scan_clk`` was measured with
+``scan_en`` released (see `Limitations`_).
+
+``cfg_clk`` is ``core_clk`` divided by two on the block, and it rises with
+every other ``core_clk`` edge. The divider is clocked from the root mux,
+ahead of the core tree, and its output is reached 232.5 ps (SS) and
+134.8 ps (FF) after the ``core_clk`` pin. The ``cfg_clk`` tree from there
+reaches its registers on average 2.9 ps (SS) and 6.0 ps (FF) ahead of the
+core registers, so each rising ``cfg_clk`` edge arrives with a ``core_clk``
+edge. ``cfg_phase`` is a ``core_clk`` register output, high in the core cycle
+that ends with a rising ``cfg_clk`` edge. At its pin it changes 749.9 to
+853.4 ps after the ``core_clk`` edge at SS and 425.2 to 483.2 ps after it at
+FF (flat).
+
+Drive ``core_clk`` from the probe PLL. Every converter clock runs from its
+pin straight into the lane above, so it needs nothing from the chip but its
+own pin. The converters must share the reference of the ``core_clk`` PLL,
+and one frame's marked words must reach the four lanes within 12 core cycles
+of each other, because the window start relies on it.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 16 32
+
+   * - Interface
+     - Ports
+     - Clock
      - Budget at the block's pins
-   * - ``adc_data{k}``, ``adc_sync{k}``
-     - valid 300 to 1,300 ps after ``adc_clk{k}`` rises at the pin
-   * - ``up_data``, ``up_half``, ``up_valid``, ``up_last``
-     - output delay 330 ps
-   * - ``up_ready``, ``cfg_phase``
-     - 330 ps
-   * - ``rx_window``
+   * - Converter k
+     - ``adc_data{k}``, ``adc_sync{k}``
+     - ``adc_clk{k}``
+     - valid 300 to 1,300 ps after the rising edge at the pin
+   * - Receive window
+     - ``rx_window``
+     - ``core_clk``
      - input delay 300 ps
-   * - ``s_axil_*``
-     - input and output delay 800 ps on ``cfg_clk``
+   * - Uplink
+     - ``up_data``, ``up_half``, ``up_valid``, ``up_last``
+     - ``core_clk``
+     - output delay 330 ps
+   * - Uplink
+     - ``up_ready``
+     - ``core_clk``
+     - input delay 330 ps
+   * - Configuration phase
+     - ``cfg_phase``
+     - ``core_clk``
+     - output delay 330 ps
+   * - Register port
+     - ``s_axil_*``
+     - ``cfg_clk``
+     - input and output delay 800 ps
+   * - Scan, in ``shift``
+     - ``scan_in``, ``scan_out`` and every other data port
+     - ``scan_clk``
+     - input delay 4,000 ps, output delay 6,000 ps
+   * - Scan, in ``func``
+     - ``scan_out``
+     - the chain's clock
+     - output delay of 10% of that clock's period
+   * - Resets
+     - ``core_rst_n``, ``cfg_rst_n``, ``adc_rst_n{k}``
+     - asynchronous
+     - bounded to 1,481.4 ps, no hold check
 
-Budgets other than the converter inputs count from the mean clock arrival at
-the block's registers. Every input is driven by a ``BUFx4`` in the views and
-every output loads 5 fF.
+Every minimum delay is 0, except that the converter data stays valid until
+300 ps after the edge. The converter budget counts from the clock's pin. The
+others count from the mean clock arrival at the top's registers, which is
+550.0 ps (SS) and 321.9 ps (FF) after the ``core_clk`` pin for ``core_clk``
+and 558.2 ps (SS) and 328.3 ps (FF) for ``cfg_clk`` (flat). Your registers
+that exchange data with the block therefore see these budgets when your tree
+delivers their clock at that latency. Each input is driven by a
+``BUFx4_ASAP7_75t_R`` and each output loads 5 fF in the views.
+
+Resets
+------
+
+Bring the block up as follows:
+
+1. Start ``core_clk`` and the four converter clocks, and hold ``core_rst_n``
+   and every ``adc_rst_n{k}`` low. ``cfg_rst_n`` may stay high, because the
+   core reset also resets the configuration domain.
+2. Keep ``core_rst_n`` low for at least 3 ``core_clk`` cycles and each
+   ``adc_rst_n{k}`` for at least 3 of its ``adc_clk`` cycles. Every reset is
+   released through a two-flop synchronizer and acts on synchronous resets,
+   so it acts only while its clock runs.
+3. Release the resets in any order. The divider restarts, and the
+   configuration domain is held in reset for 4 ``cfg_clk`` cycles after
+   that. Until it leaves reset the register port raises no ready, so your
+   master simply waits for it.
+4. Program the lanes through the register port (see `Running the block`_),
+   then raise ``rx_window``.
+
+Each reset may also be asserted alone at any time. It is asserted at once,
+and the block accepts no transfer at a port while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - What it does alone
+   * - ``core_rst_n``
+     - Resets the core domain of the top and of every lane. The window
+       returns to idle, ``up_valid`` falls, offsets return to 0, coefficients
+       to the identity and the overrun count to 0. ``cfg_clk`` stops, and the
+       configuration domain is held in reset until 4 ``cfg_clk`` cycles after
+       the divider restarts, so every register returns to its reset value
+   * - ``cfg_rst_n``
+     - Resets the register port, the top's registers and each lane's register
+       bank. A transaction in progress is abandoned without a response, so
+       your master must issue it again. The core domain, the coefficients and
+       ``cfg_clk`` keep running, and a window in progress goes on with the
+       reset values of ``GAIN``, ``CTRL`` and ``ADAPT_EN``
+   * - ``adc_rst_n{k}``
+     - Resets the write side of lane k's converter FIFO. While it is held,
+       lane k delivers zero samples in their slots, so halves still complete
+       on time, and adapts nothing. After it ends, the lane re-centres and
+       rejoins at the next frame boundary. The other lanes go on unaffected
+
+Scan
+----
+
+The block has 40 chains, 8 of the top's own and 8 in each lane, each within
+one clock domain. Hold ``scan_mode`` high to put ``scan_clk`` on every root
+clock mux of the top and of the lanes. ``scan_en`` high shifts every chain
+and also holds every root clock gate open. The ``shift`` constraints time
+``scan_clk`` at 100 MHz (10 ns), so a load of the longest chain, 1,634 flops,
+takes 16.3 us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 16 20 26
+
+   * - Chains (``scan_in``, ``scan_out`` bits)
+     - Registers
+     - Domain
+     - Flops per chain
+     - Inverting
+   * - 0 to 6
+     - top
+     - ``core_clk``
+     - 356, 357 on 3 and 6
+     - 3 and 6
+   * - 7
+     - top
+     - ``cfg_clk``
+     - 172
+     - no
+   * - 8k+8 to 8k+13
+     - lane k
+     - ``core_clk``
+     - 1,633, 1,634 on 8k+10 and 8k+13
+     - all but 8k+10 and 8k+13
+   * - 8k+14
+     - lane k
+     - ``cfg_clk``
+     - 195
+     - yes
+   * - 8k+15
+     - lane k
+     - ``adc_clk{k}``
+     - 882
+     - no
+
+A chain is inverting when a value shifted in comes out complemented. The
+lengths come from ``python3 scripts/integration/chain_lengths.py
+--top-netlist build/top/final.v --lane-netlist build/lane/final.v``, which
+traces each chain through the routed netlists. The top holds 2,666 scan
+flops and each lane 10,877. ``make check-scan-top`` shifts a pattern through
+every chain in the simulator.
+
+In scan mode each lane clocks all its registers from its own ``scan_clk``
+pin, not from the top's core tree. The top's clock stage adds delay buffers
+at each lane's ``scan_clk`` pin so that it arrives with that lane's
+``core_clk`` pin, and the lane's own tree then adds its depth. The lanes'
+registers therefore clock later than the top's, on average by 46.5 to
+89.0 ps at SS and 8.4 to 22.0 ps at FF, depending on the lane. The ranges of
+the two overlap, and the earliest registers of every lane clock before the
+latest of the top.
+
+The tester must keep each chain input stable after a rising ``scan_clk``
+edge at the pin until the first flop of its chain has taken the old value,
+and must change it early enough for the next edge. The table gives, for the
+worst input of each group, how long after the edge at the pin the input
+must hold, and by when it must have changed. It includes the constraints'
+uncertainty and derates. A lane's chain inputs run from the west edge across
+the top into the lane, so the far lanes need less hold and the near ones as
+much as the top's own chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Chain inputs
+     - Hold after the edge, SS (ps)
+     - Hold after the edge, FF (ps)
+     - Change by, SS (ps)
+     - Change by, FF (ps)
+   * - ``scan_in[7:0]``, top
+     - 598.1
+     - 329.7
+     - 10,097.7
+     - 10,059.2
+   * - ``scan_in[15:8]``, lane 0
+     - 606.0
+     - 318.6
+     - 10,343.3
+     - 10,170.9
+   * - ``scan_in[23:16]``, lane 1
+     - 512.2
+     - 275.0
+     - 10,239.1
+     - 10,110.6
+   * - ``scan_in[31:24]``, lane 2
+     - 426.9
+     - 203.2
+     - 10,102.1
+     - 10,028.3
+   * - ``scan_in[39:32]``, lane 3
+     - 279.1
+     - 136.0
+     - 9,932.7
+     - 9,945.3
+
+So drive every chain input between 606.0 ps after a rising edge at the pin
+and 9,932.7 ps after it, which is 67.3 ps before the next edge. The arrivals
+and the windows come from the ``shift`` sessions of ``make
+integration-figures``, with ``scan_en`` released for the reason given under
+`Limitations`_. The top's constraints count these inputs from the mean
+arrival at its registers instead, and there the worst hold slack is 19.7 ps
+(SS) at lane 0's ``scan_in[8]``.
 
 Power
 -----
 
-The top has its grid on M8 and M9 and is fed from a bump array of 16 um
-pads on a 30 um checkerboard, VDD where the row and column numbers add up
-even (see the floorplan document). The package must land a bump on each pad
-of that array, because the static drop was judged with the current entering
-the M9 straps under those pads only. The feed points that sign-off uses are
-written by the grid stage to ``build/top/power_sources.toml``, and ``make
-power-sources`` copies them into the top's sign-off configuration. The
-static drop budget of 2.5% per rail is
-shared as 0.75% inside a lane and 1.75% at the top, because the two drops
-add. Each lane's supply pins are short M5 shapes at the landing grid where
-the top's via stacks come down, and nowhere else, so the lane's own run
-counts the drop along its straps.
+The block has one supply pair, VDD and VSS, at 0.7 V at TT (0.63 V at SS),
+and no power switch, retention or level shifter. The top's grid runs from M9
+down to the cell rails, the SRAMs' supply pins and the lanes' supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 16 42
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - Use
+   * - M9
+     - vertical
+     - 1.6
+     - 10.0
+     - two straps of each rail under every bump
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - on the lanes' supply rows
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+     - joins M6 to M8
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - on the lanes' supply rows
+   * - M5
+     - vertical
+     - 0.12, 0.408 over the SRAMs
+     - 5.4, 2.16 over the SRAMs
+     - over the rows and the SRAMs, with the lanes' M5 supply pins
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rails
+
+The package must land a bump on every pad of the block's array: 16 um pads
+on a 30 um checkerboard centred on the die, 15 columns by 6 rows, VDD where
+the row and column numbers add up to an even number. That gives 45 bumps for
+each rail, one every 60 um along a column. Sign-off fed the M9 straps under
+each pad at a point every 2 um, 720 points on VDD and 706 on VSS, which the
+grid stage writes and ``make power-sources`` copies into the top's sign-off
+configuration. The static drop was judged with current entering there only.
+The lanes take their supply through via stacks from the top's M8 straps onto
+their M5 supply pins, on a landing grid that both levels share, and need
+nothing else from the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Current at the workload, TT
+     - Power (mW)
+     - VDD current (mA)
+     - Run
+   * - Whole block (estimate)
+     - 240.6
+     - 343.7
+     - top sign-off 8
+   * - One lane
+     - 29.0
+     - 41.4
+     - lane sign-off 4
+   * - SRAMs, all 20 (estimate)
+     - 116.7
+     - 166.8
+     - top sign-off 8
+   * - Top's own cells
+     - 7.9
+     - 11.3
+     - top sign-off 8
+
+The power is sign-off's figure for the top's sustained workload
+(``test=workload``, ``seed=1``) in ``func`` at TT, with the lanes and the
+SRAMs counted, taken from the report of the top's run. The SRAMs are counted
+with the specification's 3 mW per frame bank and 1.5 mW per corner-turn
+buffer added to their models. Each current is the power divided by the TT
+supply of 0.7 V, and the same current returns through VSS. On average each
+VDD bump carries 7.6 mA.
+
+The specification allows a static drop of 2.5% per rail for the block. It is
+shared between the levels, and the block uses 1.61% of it with its bumps
+held ideal, so the package and the bumps must keep the drop outside the block
+within the chip's own budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 20 24
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - Lane
+     - 0.75%
+     - 0.359% (2.51 mV)
+     - 0.349% (2.44 mV)
+     - lane sign-off 4
+   * - Top (estimate)
+     - 1.75%
+     - 1.250% (8.75 mV)
+     - 1.167% (8.17 mV)
+     - top sign-off 8
+   * - Both levels (estimate)
+     - 2.5%
+     - 1.61%
+     -
+     - ``make check-flat-ir``, worst rail of each level added
 
 Running the block
 -----------------
 
-1. Release ``core_rst_n``. Offsets are 0 and every coefficient row is the
+The register map is in the interface chapter. The top's registers start at
+0x000 and lane k's at 0x800 + 0x200k, on the AXI4-Lite port.
+
+1. After the core reset, offsets are 0 and every coefficient row is the
    identity.
 2. Program ``GAIN[p]`` and ``CTRL`` of each lane if the defaults do not suit.
 3. For a calibration window, apply one common calibration signal to every
-   element below about 10 MHz, set ``ADAPT_EN`` to 0xFE in every lane and
+   element, below about 10 MHz, set ``ADAPT_EN`` to 0xFE in every lane and
    raise ``rx_window``. Adaptation settles within one or two halves.
 4. For imaging, clear ``ADAPT_EN`` before the window. The coefficients then
-   hold exactly, and the offsets keep tracking if ``OFFSET_EN`` is set.
+   hold, and the offsets keep tracking while ``OFFSET_EN`` is set.
 5. Read ``OVERRUN`` after a window. A count above 0 means that the uplink
    stalled for more than 41 cycles in a run of halves, and ``up_half`` shows
    which halves were discarded.
-
-Adaptation on 64 independent element signals converges toward an
-interpolator of the neighbouring elements and loses each element's own
-signal. Never leave ``ADAPT_EN`` set in an imaging window.
 
 The uplink receiver must accept a beat within 41 cycles of stall per run of
 halves, counted over the whole window, or the block discards a half. A window
 always ends on a half boundary, so the last half of a window is complete.
 
-Known limitations
------------------
+Limitations
+-----------
 
-- A converter whose marked words come back more than 2 words off its frame
+- Adapt only in calibration windows. On 64 independent element signals, as
+  in imaging, adaptation converges toward an interpolator of the neighbouring
+  elements and loses each element's own signal. Coefficients calibrated on a
+  common tone leave crosstalk of about -40 dB between neighbouring elements.
+- A converter whose marked words come back 3 to 5 words off its frame
   boundary after a converter reset stays at zero until the next window.
-- The top holds about 8,400 cells against the plan's estimate of 30,000,
-  because the function needs no more. Its outline is set by the lanes and the
-  SRAM row.
+- In the ``shift`` constraints ``scan_en`` is held at 1, and the timer then
+  passes only the falling edge of ``scan_clk`` through the kit's clock gates.
+  In the flat block, 8,753 of the 46,194 register clock pins have no rising
+  ``scan_clk`` there, namely those behind the top's clock gates and the
+  1,584 coefficient flops of each lane behind their row gates, so their
+  shift paths are not timed in that mode (``make integration-figures``, the
+  ``shift`` logs). The scan figures of this chapter were taken with
+  ``scan_en`` released, since the gate's rising arc does not depend on it.
+- No mode constrains the capture cycle of scan (``scan_mode`` high,
+  ``scan_en`` low). Its paths are timed only as far as ``func`` times them,
+  and the paths that cross between the top's and a lane's registers on
+  ``scan_clk`` have no hold check in capture.
+
+The items below stand open today. This list will be updated at release.
+
+- ``signoff/pending`` lists nothing today.
+- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Five runs
+  with different seeds passed, but how many windows they cover together was
+  not counted, so some windows may be unchecked.
+- The top's flow times ``shift`` with the lanes' functional views. The flat
+  timing check and the chain-head delay buffers cover the difference.
+- The top's slack, power and IR figures rest on the SRAMs' typical views
+  and are estimates.

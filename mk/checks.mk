@@ -174,6 +174,31 @@ risk-paths:
 check-flat-ir:
 	$(CHECK_PYTHON) scripts/checks/flat_ir.py --lane $(LANE_SIGNOFF_REPORT) --top $(TOP_SIGNOFF_REPORT)
 
+# Figures for the integration notes
+# Each timing session holds one mode and one corner, flat over the routed
+# lanes with both levels' parasitics.
+INTEGRATION_FIGURES ?= $(BUILD)/integration
+INTEGRATION_THREADS ?= 2
+
+.PHONY: integration-figures
+integration-figures:
+	@mkdir -p $(INTEGRATION_FIGURES)
+	$(CHECK_PYTHON) scripts/integration/pin_map.py --def $(TOP_FINAL_DEF) > $(INTEGRATION_FIGURES)/pin_map.log
+	$(CHECK_PYTHON) scripts/integration/chain_lengths.py --top-netlist $(TOP_FINAL_NETLIST) \
+		--lane-netlist $(LANE_FINAL_NETLIST) > $(INTEGRATION_FIGURES)/chain_lengths.log
+	@for mode in func shift; do \
+		for corner in slow fast; do \
+			echo "integration-figures: $$mode at the $$corner corner"; \
+			FIGURE_MODE=$$mode FIGURE_CORNER=$$corner FIGURE_SDC=constraints/rxfe_top.$$mode.sdc \
+			FIGURE_TOP_NETLIST=$(TOP_FINAL_NETLIST) FIGURE_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
+			FIGURE_TOP_SPEF=$(TOP_FINAL_SPEF) FIGURE_LANE_SPEF=$(LANE_FINAL_SPEF) \
+			$(STA) -threads $(INTEGRATION_THREADS) -exit scripts/integration/clock_figures.tcl \
+				> $(INTEGRATION_FIGURES)/clock_$${mode}_$${corner}.log 2>&1 \
+				|| { tail -n 5 $(INTEGRATION_FIGURES)/clock_$${mode}_$${corner}.log; exit 1; }; \
+		done; \
+	done
+	@grep -h '^FIGURE' $(INTEGRATION_FIGURES)/*.log
+
 # Each check on its bad input
 # A check passes this test only when it exits with 1, a judged failure, and
 # names the item that the case breaks.
