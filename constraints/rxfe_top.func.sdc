@@ -121,6 +121,10 @@ set_false_path -hold -from $reset_inputs
 # reset inputs before the same gates. Its paths through them are assertions
 # too: into each lane's configuration reset, where the lane forces reg_ack
 # low, and into the register port's handshake outputs.
+# The cfg_hold proof (make proof-cfg-hold) shows that its rise meets every
+# forced output already low and held (rose_handshakes_low,
+# rose_cfg_reset_held, rose_lane_acks_low), and that it falls only in a core
+# reset (fell_in_core_reset).
 set cfg_hold [get_cells u_clk_rst.cfg_hold_n*]
 set lane_cfg_resets [get_pins {u_lane0/cfg_rst_n u_lane1/cfg_rst_n u_lane2/cfg_rst_n u_lane3/cfg_rst_n}]
 set forced_outputs [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]
