@@ -116,15 +116,23 @@ check-power: $(CELL_MODELS)
 		--scope rxfe_top_tb/dut --work $(CHECKS)/idle_power/top \
 		--simulator '$(CHECK_SIM)' --activity-simulator '$(CHECK_SIM_ACTIVITY)' --timer '$(STA)'
 
+# Register libraries for the open timer
+GATE_LIBS := $(CHECKS)/gate_libs
+GATE_LIB_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_[SF]?_nldm_220123.lib)
+$(GATE_LIBS)/stamp: scripts/checks/gate_libs.py $(GATE_LIB_SOURCES)
+	$(CHECK_PYTHON) scripts/checks/gate_libs.py --output $(GATE_LIBS) $(GATE_LIB_SOURCES)
+	touch $@
+
 # Flat timing in both modes at both corners
 # The four sessions run side by side, one thread each. Every session runs
 # even when one fails, and the target fails at the end.
-check-flat-timing:
+check-flat-timing: $(GATE_LIBS)/stamp
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/flat_timing_*.status
 	@for mode in func shift; do \
 		for corner in slow fast; do \
-			{ FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/rxfe_top.$$mode.sdc \
+			{ FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/rxfe_top.$$mode.sdc FLAT_GATE_LIBS=$(GATE_LIBS) \
+			FLAT_UNCONSTRAINED=$(CHECKS)/flat_timing_$${mode}_$${corner}.unconstrained \
 			FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
 			FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_LANE_SPEF=$(LANE_FINAL_SPEF) \
 			$(STA) -threads 1 -exit scripts/checks/flat_timing.tcl > $(CHECKS)/flat_timing_$${mode}_$${corner}.log 2>&1; \
@@ -216,7 +224,7 @@ define expect_failure
 	grep -E '^FAIL' $(CHECKS)/cases/$(1).log | head -n 3
 endef
 
-checks-selftest: $(CELL_MODELS)
+checks-selftest: $(CELL_MODELS) $(GATE_LIBS)/stamp
 	@mkdir -p $(CHECKS)/cases
 	$(CHECK_PYTHON) tests/cases/scan_shift/make_case.py $(CHECKS)/cases/scan_case.v
 	$(call expect_failure,scan_shift,^FAIL case chain 2:,\
@@ -251,9 +259,13 @@ checks-selftest: $(CELL_MODELS)
 		--simulator '$(CHECK_SIM)' --activity-simulator '$(CHECK_SIM_ACTIVITY)' --timer '$(STA)')
 	$(CHECK_PYTHON) tests/cases/flat_timing/make_case.py $(CHECKS)/cases/flat_timing
 	$(call expect_failure,flat_timing,^FAIL func slow setup:,\
-		FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_timing/case.sdc FLAT_ESTIMATE=1 \
+		FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_timing/case.sdc FLAT_ESTIMATE=1 FLAT_GATE_LIBS=$(GATE_LIBS) \
+		FLAT_UNCONSTRAINED=$(CHECKS)/cases/flat_timing.unconstrained \
 		FLAT_TOP_NETLIST=$(CHECKS)/cases/flat_timing/top.v FLAT_LANE_NETLIST=$(CHECKS)/cases/flat_timing/lane.v \
 		$(STA) -exit scripts/checks/flat_timing.tcl)
+	$(call expect_failure,gate_libs,^FAIL gate_libs: no clock gate condition,\
+		$(CHECK_PYTHON) scripts/checks/gate_libs.py --output $(CHECKS)/cases/gate_libs \
+		$(GATE_LIBS)/$(notdir $(firstword $(GATE_LIB_SOURCES))))
 	$(call expect_failure,flat_ir,^FAIL flat static IR drop:,\
 		$(CHECK_PYTHON) scripts/checks/flat_ir.py --lane tests/cases/flat_ir/lane_report.json --top tests/cases/flat_ir/top_report.json)
 	@echo "checks-selftest: every check failed on its bad input, as it must"

@@ -121,27 +121,69 @@ that the rule looks for, and now also shows where the worst path lies::
     flat_timing: func slow hold worst path: data_in (core_clk) to u_lane0/u_fifo.entry[0]$_DFF_P_/D (adc_clk0), boundary (top, u_lane0), arrival 0.0 ps, required 16.0 ps, slack -16.0 ps
     flat_timing: FAIL, 3 of 3 items
 
-Not checked
------------
+Clock gates in shift, and the port reference
+--------------------------------------------
 
-In ``shift`` the timer carries no clock arrival through a clock gate whose
-test input is held at 1, so the registers behind every gate are unclocked in
-the ``shift`` sessions of this check. That is each lane's coefficient bank
-(1,584 registers behind the row gates) and, at the top, every register
-behind the frame-buffer gate and the lanes' gates, so that only 268 of the
-top's 2,665 own registers have a ``scan_clk`` arrival. The lane timed alone
-with its ``shift`` SDC shows the same, with 1,587 unconstrained endpoints.
-The ``shift`` figures above therefore leave out the chain links that start
-or end at those registers. The gate's timing arcs from ``CLK`` to ``GCLK``
-carry conditions on ``ENA`` and ``SE``, which is the likely cause, but this
-was not traced further, and whether the sign-off's ``shift`` scenes see the
-same was not checked here.
+The first runs above left two faults in the check, both found while the
+figures were read.
 
-The ``shift`` port reference of the top's SDC is the register nearest the
-mean clock arrival, and this check reads the SDC before the SPEF, so the
-register is chosen from arrivals without wire parasitics. At SS it is
-``u_lane1/u_fifo.entry[0][14]``, whose early arrival with parasitics is
-625.7 ps, while the mean over the top's own clocked registers is 624.5 ps
-and over every clocked register 757.8 ps. The chain-head hold figure at SS
-(+19.7 ps) therefore rests on a reference close to the top's own, by chance
-rather than by design.
+In ``shift`` the open timer carried no clock through a clock gate whose test
+input is held at 1, because the kit conditions the gate's ``CLK`` to
+``GCLK`` arc on ``ENA + !ENA * SE``. Every register behind a gate was then
+unclocked: each lane's coefficient bank (1,584 registers behind the row
+gates) and, at the top, every register behind the frame-buffer gate and the
+lanes' gates, so that only 268 of the top's 2,665 own registers had a
+``scan_clk`` arrival. The lane timed alone with its ``shift`` SDC showed
+1,587 unconstrained endpoints. The router's own timer does clock these
+registers, so the flow and the lane's views were not affected.
+
+The check now reads the registers' libraries from run-time copies in which
+the condition is dropped (``scripts/checks/gate_libs.py``, which fails if a
+library holds no such condition). The gate passes the clock whenever either
+input is 1, so the arc holds without it. The lane alone then has 3
+unconstrained endpoints, and each flat session reports its count: 10 in
+both modes, the first stages of the reset synchronizers, whose ``D`` is
+tied.
+
+The ``shift`` port reference is the register nearest the mean clock
+arrival, and the check read the SDC before the SPEF, so that register was
+chosen from arrivals without wires. The check now reads both levels' SPEF
+first.
+
+``make check-flat-timing`` on the same layouts after both fixes (3 minutes
+52 seconds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before (ps)
+     - Setup after (ps)
+     - Hold before (ps)
+     - Hold after (ps)
+   * - func SS
+     - +13.4
+     - +20.3
+     - +27.8
+     - +27.8
+   * - func FF
+     - +161.2
+     - +172.7
+     - +8.9
+     - +8.9
+   * - shift SS
+     - +3,009.1
+     - +3,107.5
+     - +19.7
+     - +27.8
+   * - shift FF
+     - +3,527.5
+     - +3,536.0
+     - +8.9
+     - +8.9
+
+The worst paths are those of the table above, except at ``shift`` SS, where
+hold is now the top's own chain link ``u_rdseq.up_data[102]`` to
+``u_rdseq.queue[2][117]/SI`` and the chain head into lane 0 is no longer the
+worst. The ``func`` setup figures moved because the port reference of
+``up_ready`` is now chosen with wires.

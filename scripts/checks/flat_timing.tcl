@@ -16,7 +16,15 @@ check_say "$mode mode at the $corner corner, top and lanes in one netlist"
 # A session holds one corner only, so that no clock takes another corner's
 # latency.
 set kit_vts {RVT LVT SLVT}
-foreach file [kit_liberty $corner] { read_liberty $file }
+if {![info exists ::env(FLAT_GATE_LIBS)]} { check_stop "FLAT_GATE_LIBS is not set" }
+foreach file [kit_liberty $corner] {
+    # Take the registers' libraries with unconditional clock gate arcs
+    if {[string match *_SEQ_* [file tail $file]]} {
+        set file $::env(FLAT_GATE_LIBS)/[file tail $file]
+        check_input $file
+    }
+    read_liberty $file
+}
 foreach name {fakeram_256x64 fakeregfile_64x64} { read_liberty $kit_lib_dir/$name.lib }
 
 # Link the top over the lane's netlist
@@ -28,11 +36,45 @@ if {[catch {link_design rxfe_top} message]} { check_stop "link failed: $message"
 set lanes [lsort [lmap cell [get_cells -filter "ref_name == rxfe_lane" u_lane*] { get_full_name $cell }]]
 if {[llength $lanes] != 4} { check_stop "the top holds [llength $lanes] lanes, 4 expected" }
 
+# Read the parasitics of each level
+# They come ahead of the constraints, because the port budgets count from
+# the mean clock arrival, which needs the wires.
+if {[info exists ::env(FLAT_TOP_SPEF)] && [info exists ::env(FLAT_LANE_SPEF)]} {
+    check_input $::env(FLAT_TOP_SPEF)
+    check_input $::env(FLAT_LANE_SPEF)
+    if {[catch {read_spef $::env(FLAT_TOP_SPEF)} message]} { check_stop "top SPEF unreadable: $message" }
+    foreach lane $lanes {
+        check_say "reading the lane's parasitics for $lane"
+        if {[catch {read_spef -path $lane $::env(FLAT_LANE_SPEF)} message]} {
+            check_stop "lane SPEF unreadable for $lane: $message"
+        }
+    }
+} elseif {[info exists ::env(FLAT_ESTIMATE)]} {
+    check_item "parasitics" 0 "none read, so every wire counts as ideal" "both levels' SPEF"
+} else {
+    check_stop "FLAT_TOP_SPEF and FLAT_LANE_SPEF are not set"
+}
+
 # Read the constraints with the clock trees built
 check_input $::env(FLAT_SDC)
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(FLAT_SDC)} message]} { check_stop "SDC unreadable: $message" }
 set_propagated_clock [all_clocks]
+
+# Count the endpoints that no clock reaches
+if {![info exists ::env(FLAT_UNCONSTRAINED)]} { check_stop "FLAT_UNCONSTRAINED is not set" }
+check_setup -unconstrained_endpoints -verbose > $::env(FLAT_UNCONSTRAINED)
+set handle [open $::env(FLAT_UNCONSTRAINED)]
+set listed {}
+set told 0
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Warning: There (?:are|is) ([0-9]+) unconstrained endpoints?\.$} $line -> told]} continue
+    if {[regexp {^\s+(\S+)$} $line -> pin]} { lappend listed $pin; continue }
+    if {[string trim $line] ne ""} { check_stop "unparsed line in the unconstrained endpoints: $line" }
+}
+close $handle
+if {$told != [llength $listed]} { check_stop "the timer told of $told unconstrained endpoints and listed [llength $listed]" }
+check_say "[llength $listed] unconstrained endpoints: [lrange $listed 0 5]"
 
 # Repeat the lane's own crossings in each copy
 # The top's SDC sees each lane only at its pins. The crossings inside a lane
@@ -54,23 +96,6 @@ if {$mode eq "func"} {
         set_false_path -hold -from $fifo_entries -to [get_clocks core_clk]
     }
     check_say "applied the lane crossings to [llength $lanes] lanes"
-}
-
-# Read the parasitics of each level
-if {[info exists ::env(FLAT_TOP_SPEF)] && [info exists ::env(FLAT_LANE_SPEF)]} {
-    check_input $::env(FLAT_TOP_SPEF)
-    check_input $::env(FLAT_LANE_SPEF)
-    if {[catch {read_spef $::env(FLAT_TOP_SPEF)} message]} { check_stop "top SPEF unreadable: $message" }
-    foreach lane $lanes {
-        check_say "reading the lane's parasitics for $lane"
-        if {[catch {read_spef -path $lane $::env(FLAT_LANE_SPEF)} message]} {
-            check_stop "lane SPEF unreadable for $lane: $message"
-        }
-    }
-} elseif {[info exists ::env(FLAT_ESTIMATE)]} {
-    check_item "parasitics" 0 "none read, so every wire counts as ideal" "both levels' SPEF"
-} else {
-    check_stop "FLAT_TOP_SPEF and FLAT_LANE_SPEF are not set"
 }
 
 # Name the part of the design that a path crosses
