@@ -333,11 +333,25 @@ buffers. Lane 0's ``scan_in[7]`` (-13.5 ps at SS) and ``scan_in[2]``
 (13.5 ps) took one buffer each.
 
 The lane also has timing views of ``shift``, which time its chains against
-its ``scan_clk`` pin, but the top's flow does not read them. Its port
-reference is the mean arrival at the top's own registers, about 350 ps ahead
-of the mean over the whole block, so with those views every lane input
-showed a hold miss of up to 255 ps in ``shift``. Padding those nets, which
-the functional paths share, cost 323 ps of setup at global route.
+its ``scan_clk`` pin. The views themselves are right: the finished top
+timed with them in ``shift`` has 42.3 ps of hold at the lanes' chain inputs
+at SS and 28.2 ps at FF, and 27.8 ps and 9.5 ps of hold overall, the same
+worst paths as the flat check. The top's flow and sign-off still read the
+functional views in ``shift``, for two reasons.
+
+* The router's timer keeps one set of delays for a cell in each corner. Read
+  beside the functional view of the same corner, the shift view, read last,
+  lends the lane its delays in the functional scenes too. Setup in ``func`` at
+  global route then falls to -170.2 ps, and hold repair adds 815 buffers
+  against shift arcs. The first attempt, which gave up to -254.8 ps of hold
+  at the lanes' inputs and -323.1 ps of setup, failed the same way. The
+  shift scenes would need corners of their own, with every library read
+  again, which the flow does not have.
+* Sign-off takes one Liberty view of a block for each corner, whatever the
+  mode, so it cannot time ``shift`` with the shift views.
+
+Flat timing of the top with the four routed lanes, in ``shift`` at SS and at
+FF, stands in for both, and the chain-head buffers above come from it.
 
 Uncertainty, derates and test controls are as in the lane. The two SRAM
 kinds have a typical view only, so their cell delays are derated by 10%

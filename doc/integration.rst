@@ -581,14 +581,12 @@ Limitations
   common tone leave crosstalk of about -40 dB between neighbouring elements.
 - A converter whose marked words come back 3 to 5 words off its frame
   boundary after a converter reset stays at zero until the next window.
-- In the ``shift`` constraints ``scan_en`` is held at 1, and the timer then
-  passes only the falling edge of ``scan_clk`` through the kit's clock gates.
-  In the flat block, 8,753 of the 46,194 register clock pins have no rising
-  ``scan_clk`` there, namely those behind the top's clock gates and the
-  1,584 coefficient flops of each lane behind their row gates, so their
-  shift paths are not timed in that mode (``make integration-figures``, the
-  ``shift`` logs). The scan figures of this chapter were taken with
-  ``scan_en`` released, since the gate's rising arc does not depend on it.
+- In the ``shift`` constraints ``scan_en`` is held at 1, and the open timer
+  then passes no clock through the kit's clock gates unless their arc
+  condition is dropped. The flat timing check reads register libraries
+  without it and times every register in ``shift``. The scan figures of this
+  chapter were taken with ``scan_en`` released instead, since the gate's
+  rising arc does not depend on it.
 - No mode constrains the capture cycle of scan (``scan_mode`` high,
   ``scan_en`` low). Its paths are timed only as far as ``func`` times them,
   and the paths that cross between the top's and a lane's registers on
@@ -600,7 +598,10 @@ The items below stand open today. This list will be updated at release.
 - Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Five runs
   with different seeds passed, but how many windows they cover together was
   not counted, so some windows may be unchecked.
-- The top's flow times ``shift`` with the lanes' functional views. The flat
-  timing check and the chain-head delay buffers cover the difference.
+- The top's flow and sign-off time ``shift`` with the lanes' functional
+  views, because the router's timer keeps one set of delays for a cell in a
+  corner and sign-off takes one view of a block for each corner. The
+  ``shift`` views are handed off and agree with flat timing. The flat timing
+  check and the chain-head delay buffers cover the difference.
 - The top's slack, power and IR figures rest on the SRAMs' typical views
   and are estimates.
