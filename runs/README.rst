@@ -281,3 +281,33 @@ run.
      - 0
      - 14,338
      - ``2026-12-21-mutants.rst``
+   * - Lane sign-off, release bars, on the build of run 4
+     - lane
+     - SIGNOFF PASS (``--release``)
+     - +27.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 62,912
+     - ``2026-12-22-release.rst``
+   * - Top sign-off, release bars, on the build of run 8
+     - top
+     - SIGNOFF PASS (``--release``)
+     - +31.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 14,338
+     - ``2026-12-22-release.rst``
+   * - Top with the lanes' shift views, second attempt
+     - top
+     - global route, stopped
+     - -170.2
+     -
+     - +10.4
+     -
+     -
+     - 14,062
+     - ``2026-12-22-shift-views.rst``

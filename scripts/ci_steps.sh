@@ -52,6 +52,10 @@ step equivalence_fails_on_bad_netlist make equiv-selftest
 step layout_check make check-layout
 step layout_check_fails_on_bad_input make check-layout-test
 
+# Prove the configuration hold exceptions, and see the proof fail on bad clock units
+step proof_cfg_hold make proof-cfg-hold
+step proof_cfg_hold_fails_on_bad_input make proof-cfg-hold-selftest proof-cfg-hold-refuted
+
 # Run the project's own checks and show that each fails on its bad input
 step own_checks make checks-now
 step own_checks_fail_on_bad_inputs make checks-selftest
