@@ -640,6 +640,7 @@ module rxfe_lane_tb;
     int     time0_word = 0;
     int     syncs_since_open = 0;
     longint last_sync_cycle = 0;
+    longint first_sync_cycle = 0;
     bit     sync_at_frame [MAX_PAIRS + 8];
     int     out_count = 0;
     longint out_cycle [MAX_CYCLES];
@@ -696,6 +697,7 @@ module rxfe_lane_tb;
         time0_found = 1'b0;
         syncs_since_open = 0;
         last_sync_cycle = -1;
+        first_sync_cycle = -1;
         out_count = 0;
         window_done = 1'b0;
         busy_fell = 1'b0;
@@ -726,6 +728,8 @@ module rxfe_lane_tb;
         if (aborted)
             return;
         syncs_since_open = syncs_since_open + 1;
+        if (syncs_since_open == 1)
+            first_sync_cycle = cycle;
 
         // The first read comes within 6 cycles of the open and a marked word
         // within the next 8 words, so a later first pulse means a marked word
@@ -972,6 +976,20 @@ module rxfe_lane_tb;
                     mver[pair][p][j] = int'(wcoef[p][j]);
     endfunction
 
+    // A converter that returns as the window opens can re-centre the read
+    // side just after the window's first marked word, and the hunt then
+    // substitutes every word up to time 0, word -1 included. The return
+    // reaches the read side through synchronizers whose delay the
+    // specification leaves open, so within RETURN_SPAN cycles of the release
+    // either history is allowed.
+    localparam int RETURN_SPAN = 48;
+
+    function automatic bit return_near_start();
+        if (start_early || nominal_time0 || first_sync_cycle < 0)
+            return 1'b0;
+        return first_sync_cycle >= adc_up_cycle && first_sync_cycle - adc_up_cycle <= RETURN_SPAN;
+    endfunction
+
     function automatic bit slot_real(int w);
         if (w == -1 && hist_zero)
             return 1'b0;
@@ -1174,6 +1192,9 @@ module rxfe_lane_tb;
         int offset;
         int words;
         int mismatches;
+        int real_misses;
+        int zero_misses;
+        string history;
         int frames;
         bit expect_sync;
         if (!time0_found) begin
@@ -1214,6 +1235,18 @@ module rxfe_lane_tb;
         find_substitution(words);
         // after an early start word -1 is a substituted zero, so pair 0 does not update
         hist_zero = start_early;
+
+        // take a zero word -1 near a converter return only if the samples show it
+        if (return_near_start()) begin
+            hist_zero = 1'b0;
+            real_misses = model_window(words, 1'b0, 0);
+            hist_zero = 1'b1;
+            zero_misses = model_window(words, 1'b0, 0);
+            hist_zero = (real_misses != 0 && zero_misses == 0);
+            history = hist_zero ? "substituted" : "converter data";
+            note($sformatf("window %0d: converter back %0d cycles before the first win_sync, word -1 taken as %s (%0d and %0d mismatching)",
+                           window_number, first_sync_cycle - adc_up_cycle, history, real_misses, zero_misses));
+        end
         model_final = 1'b1;
         mismatches = model_window(words, !aborted, 8);
         model_final = 1'b0;
@@ -2048,6 +2081,25 @@ module rxfe_lane_tb;
                 check_state($sformatf("after window %0d", window_number));
         end
         check_state("after the converter start cases");
+
+        // Step the converter's return one cycle at a time across the window
+        // opening, with the gate kept open. In some windows the running flag
+        // rises with the first re-centring, so the lane re-centres again just
+        // after the window's first marked word.
+        run_window(1, 1, 1'b1);
+        for (int d = 0; d < 24; d++) begin
+            adc_reset_set(1'b0);
+            wait_cycles(20);
+            adc_reset_set(1'b1);
+            wait_cycles(12 + d);
+            open_window();
+            start_after_sync(1, pick(8, 24));
+            wait_time0();
+            stop_in_half(0, pick(700, 1000));
+            finish_window(1'b1);
+            wait_cycles(pick(4, 30));
+        end
+        check_state("after the converter return cases");
     endtask
 
     task automatic test_arith();
