@@ -60,3 +60,38 @@ proof-cfg-hold-refuted:
 proof-copy:
 	@mkdir -p $(PROOF_DIR)
 	cd formal && sby -f copy.sby -d $(PROOF_DIR)/copy
+
+# Lane mutant proofs
+# Each compares a second copy of the mutated stage with the lane's own. The
+# lane 4 proof has not finished within its limit, so its target fails as it
+# stands. Lane 110 changes no tagged issue, which is proved, but it changes
+# win_busy, and its target expects that failure. The self-test runs the same
+# comparison on a gain stage with a real fault, which must fail on its named
+# assertion.
+.PHONY: proof-mutant-lane4 proof-mutant-lane110 proof-mutant-lane-selftest
+
+proof-mutant-lane4:
+	@mkdir -p $(PROOF_DIR)
+	cd formal && sby -f lane_mutants.sby lane4 -d $(PROOF_DIR)/lane_mutants_lane4
+
+# $(call expect_mutant_failure,TARGET,TASK,ASSERTION)
+define expect_mutant_failure
+	@echo "$(1): $(2) must fail on $(3)"
+	@status=0; cd formal && sby -f lane_mutants.sby $(2) -d $(PROOF_DIR)/lane_mutants_$(2) > $(PROOF_DIR)/lane_mutants_$(2).log 2>&1 || status=$$?; \
+	if [ $$status -ne 2 ]; then \
+		tail -n 15 $(PROOF_DIR)/lane_mutants_$(2).log; \
+		echo "$(1): $(2) exited with $$status, 2 expected"; exit 1; \
+	fi; \
+	grep -q 'failed assertion lane_mutants_props.$(3) ' $(PROOF_DIR)/lane_mutants_$(2).log || \
+		{ echo "$(1): $(2) failed, but not on $(3)"; exit 1; }
+	@grep 'failed assertion' $(PROOF_DIR)/lane_mutants_$(2).log
+endef
+
+proof-mutant-lane110:
+	@mkdir -p $(PROOF_DIR)
+	cd formal && sby -f lane_mutants.sby tags110 -d $(PROOF_DIR)/lane_mutants_tags110
+	$(call expect_mutant_failure,proof-mutant-lane110,framed110,win_busy_same)
+
+proof-mutant-lane-selftest:
+	@mkdir -p $(PROOF_DIR)
+	$(call expect_mutant_failure,proof-mutant-lane-selftest,case_gain,win_busy_same)

@@ -206,6 +206,110 @@ over 24 steps found no counterexample from reset, but the property is not
 inductive at that depth. Neither result is a proof, and the mutant stays a
 survivor.
 
+Lane mutant proofs
+------------------
+
+Lanes 4 and 110 were then given a formal comparison
+(``formal/lane_mutants.sby``). The model holds the whole lane as built and a
+second copy of the gain stage, the sequencer, the filter's valid chain and
+the window control. A configuration block gives the second copy the mutated
+module from tests/cases, and both copies start from one power-up state. The
+copy takes every input from the lane, so only the mutation can make the two
+differ. The model runs on ``core_clk`` alone, in functional mode, with the
+core reset held for the first 4 edges. Checks start at the first edge that
+the power-up reset reaches.
+
+The sequencer's outputs go only to the filter and the update engine. Both are
+fixed pipelines, and the only state that they keep is the coefficient bank,
+which an update writes. What a tagged issue produces therefore depends only
+on the sequencer's outputs in its issue cycle (``row_select`` two cycles
+earlier is the issue's ``issue_phase``). An untagged issue gives no sample,
+and it has ``issue_update`` low, so it writes nothing. Equal tagged issues
+and an equal ``win_busy`` therefore give equal lane outputs, and these are
+the assertions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Statement
+   * - ``tagged_issue_same``
+     - Both copies issue a tagged pair phase in the same cycles
+   * - ``issue_phase_same``, ``issue_flags_same``, ``window_same``,
+       ``reference_same``
+     - At a tagged issue, the phase, flags, both tap windows and both
+       references are equal
+   * - ``win_busy_same``
+     - ``win_busy`` is equal, with the copy's own busy terms
+
+The model makes these assumptions:
+
+- The top lowers ``win_open`` only after a cycle with ``win_busy`` low.
+  ``win_start``, ``win_stop`` and the register bank's outputs are free.
+- The FIFO's read side is cut to free outputs. A read comes only in a slot
+  at least 4 cycles after the last, after a cycle with ``read_en`` high and
+  the core reset released. It carries converter data only if ``conv_run``
+  was high, a mark only with converter data, and after a window start an
+  unmarked word with converter data only after a marked one. These rules
+  were read from the FIFO's code and are not proved.
+- The gain stage's data outputs are cut to one free value that both
+  sequencers take. The mutations change no data register. Only bit 0 of
+  each sample is kept, because the sequencer moves whole samples and never
+  combines them, so every bit position is the same network.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Result
+     - Run
+   * - Lane 4
+     - undecided, no counterexample within 66 cycles
+     - ``make proof-mutant-lane4``
+   * - Lane 110
+     - refuted: ``win_busy`` falls later. Tagged issues proved equal under
+       the frame rule
+     - ``make proof-mutant-lane110``
+   * - Lane 2
+     - not modelled: it needs the FIFO's write side on its own clock and a
+       second copy of everything after the FIFO
+     -
+
+Lane 110 changes ``win_busy``. The bounded search ``framed110`` adds the
+converter's frame rule (a marked read at least 8 reads after the last, and
+only at a frame boundary) and fails ``win_busy_same`` at step 27. In its
+trace the window opens, and the FIFO reads a substituted word, a marked word
+with converter data (the lock) and an unmarked word. Then ``win_stop`` is
+sampled before any time 0, so the lane stops reading. The first two words
+both open a pair. The mutant starts an untagged pair on the third word,
+while the lane waits for a fourth word that never comes. The lane drops
+``win_busy`` at step 27, while the mutant's extra pair is still in its
+sequencer. Nothing is tagged in that trace, so no sample or update differs.
+The lane bench does not reach this case. Whether the top can reach it was
+not checked.
+
+With the ``win_busy`` check left out and the frame rule added
+(``tags110``), the property engine proved every tagged-issue assertion for
+lane 110 in 217 s. Under these assumptions the mutant changes no sample and
+no update, only the fall of ``win_busy``. Without the frame rule, or with
+marks allowed off the frame boundary, the engine found tagged differences.
+Each followed two marked words in a row, which the FIFO does not deliver
+from a converter that keeps its frame.
+
+The lane 4 proof did not finish. The property engine ran 26 minutes on the
+full model and 20 minutes each with the data assertions left out
+(``control4``) and with the frame rule added (``framed4``), with no
+counterexample and no proof. A bounded run (``bmc4``) passes to depth 40,
+and a longer one reached step 66 without a counterexample before its
+7-minute limit. Neither is a proof, and the mutant stays a survivor.
+``make proof-mutant-lane4`` stops at 30 minutes and then fails. Lane 2 was
+not modelled, because it needs the FIFO's write side on its own clock and
+a second copy of everything downstream of the FIFO.
+
+The self-test (``make proof-mutant-lane-selftest``) runs the same model on a
+gain stage whose ``x2_valid`` takes ``select_valid``, one stage early. It
+fails ``win_busy_same`` at step 18.
+
 Sign-off runs
 -------------
 
