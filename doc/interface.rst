@@ -166,7 +166,8 @@ every lane output into a register.
    * - ``win_busy``
      - out
      - ``core_clk``
-     - High from the window start until the lane's last sample has left
+     - High from the window start until the lane's last sample has left,
+       and after a stop before time 0 as given in `Stop before time 0`_
    * - ``smp_valid``
      - out
      - ``core_clk``
@@ -195,6 +196,45 @@ every lane output into a register.
      - in, out
      - ``scan_clk``
      - The lane's eight chains
+
+Stop before time 0
+~~~~~~~~~~~~~~~~~~
+
+A window can be stopped before it has a time 0. The lane then tags nothing
+and adapts nothing, but the words that it has already read still pass
+through its datapath, and ``win_busy`` stays high until they have left. You
+can predict the fall to the cycle from the read slots, as described here.
+Cycle numbers are ``core_clk`` edges.
+
+The lane reads one word every 4 cycles. The first read of a window comes at
+the first read slot at least 2 edges after the edge that first samples
+``win_open`` high. A marked word with converter data read at edge r gives
+``win_sync`` high after edge r + 1, so the first ``win_sync`` fixes every
+read slot of the window. Reads continue up to and including the edge that
+first samples ``win_stop`` high, and no word is read after it.
+
+Before time 0 the lane pairs the words in the order read. The first word of
+the window opens a pair, every marked word opens a pair, and so does the
+word after a pair's second word. A pair is issued when the word after its
+second word is read. A word that opens a pair and is followed by a marked
+word is never issued. ``win_busy`` then falls at the later of these two
+edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - ``win_busy`` low after edge
+   * - Last word read at edge r
+     - r + 10
+   * - Last pair issued by the read at edge i
+     - i + 25
+
+For example, if the window reads a substituted word, then the first marked
+word at edge r and one more word at r + 4 before the stop, the substituted
+word and the marked word each open a pair and no pair is issued. ``win_busy``
+is then low after edge r + 14.
 
 Register bus
 ~~~~~~~~~~~~

@@ -310,6 +310,77 @@ The self-test (``make proof-mutant-lane-selftest``) runs the same model on a
 gain stage whose ``x2_valid`` takes ``select_valid``, one stage early. It
 fails ``win_busy_same`` at step 18.
 
+Lane 110 caught by the stop run
+-------------------------------
+
+The interface now gives the fall of ``win_busy`` after a stop before time 0
+(section "Stop before time 0"). It was settled from the frozen RTL with a
+probe copy of the bench that printed the FIFO reads, the sequencer's pair
+starts and ``win_busy`` in 40 early stops. ``win_busy`` falls 10 edges after
+the last word read, or 25 edges after the last read that issued a pair if
+that is later. The lane bench predicts that edge from the open, the first
+``win_sync`` and the stop, using the ports only, and fails on any other
+edge. Where no ``win_sync`` came before the stop it keeps the old 64-cycle
+bound. The ``stops`` run ends with four windows that stop one word after
+the first marked word, the second with one substituted word ahead of the
+mark and the third with three, five or seven. That is the proof's
+counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``stops``, seed 6
+     - ``stops``, seeds 1 to 25
+     - The other nine runs
+   * - Frozen
+     - pass, window 16 falls 10 edges after ``win_stop`` as predicted
+     - 25 of 25 pass
+     - pass with the bench's seeds, and 27 of 27 with seeds 11 to 13
+   * - Mutant 110 (``tests/cases/mutant_lane110``)
+     - fails, ``win_busy fell 25 cycles after win_stop before time 0,
+       expected 10``
+     - 25 of 25 fail
+     - pass with the bench's seeds
+
+Lane, ``--only bench,coverage,mutants -j 4``::
+
+    PASS  bench        16 of 16 items passed, 61 s
+    PASS  coverage     3 of 3 items passed, 61 s
+    PASS  mutants      2 of 2 items passed, 188 s
+            note: survivor 2 (all): rtl/lane/adc_fifo.v:157: u_fifo.recentre stuck at 1 ...
+            note: survivor 4 (all): rtl/lane/gain_mul.v:95: '!rst_n || clear' stuck at 0 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Mutants caught, all
+     - Control
+     - Lines
+     - Branches
+     - ``stops`` run
+   * - Before
+     - 28 of 30
+     - 19 of 20
+     - 100% (496 of 496)
+     - 100% (195 of 195)
+     - 18,475 cycles, 14 windows
+   * - After
+     - 28 of 30
+     - 20 of 20
+     - 100% (496 of 496)
+     - 100% (195 of 195)
+     - 19,373 cycles, 18 windows
+
+Mutant 110 is now caught by ``test=stops,seed=6``. The ten bench runs took
+0.955 s of simulation together (``rtl_simulation_s``, beside the mutants
+run), against a limit of 40 s. The prediction also takes the first read at
+the first slot 2 edges after the edge that first samples ``win_open``. The
+specification's FIFO section says at least 3 edges, which is one more than
+the RTL shows. That text was not changed here. The netlist runs (gatesim)
+were not repeated with the new stimulus.
+
 Sign-off runs
 -------------
 
@@ -372,9 +443,10 @@ Not done
   window on). The lane bench's model of the history word before time 0 is
   the likely fault, unconfirmed, and it must be settled before the stimulus
   can join the bench.
-- No proof or assertion covers lane 4 or lane 110. Both need the lane's
-  outputs compared between the mutated and the unmutated design under the
+- No proof or assertion covers lane 4. It needs the lane's outputs
+  compared between the mutated and the unmutated design under the
   interface's window rules, and a model of two whole lanes was not tried.
+  Lane 110 is caught by the stop run described above.
 - The top 94 proof did not finish.
 - The cfg_hold proof assumes functional mode (``scan_mode`` and ``scan_en``
   low) and models the kit's clock gate, buffer, inverter and AO22 cells by

@@ -651,6 +651,7 @@ module rxfe_lane_tb;
     bit     busy_fell = 1'b0;
     int     output_latency = 0;
     int     busy_tail = 0;
+    longint early_fall = 0;
     int     read_lag = 0;
     int     first_latency = 0;
 
@@ -701,6 +702,7 @@ module rxfe_lane_tb;
         out_count = 0;
         window_done = 1'b0;
         busy_fell = 1'b0;
+        early_fall = -1;
         read_count = 0;
         skip_from = 0;
         skip_to = 0;
@@ -869,6 +871,44 @@ module rxfe_lane_tb;
         return hold;
     endfunction
 
+    // Edge at which win_busy falls after win_stop before time 0. The first
+    // win_sync fixes the read slots, so the prediction needs one before the
+    // stop, and it gives -1 without. Reads start at the first slot at least
+    // 2 edges after the open and end at the last slot at or before the stop.
+    function automatic longint early_stop_fall();
+        longint marked;
+        longint first;
+        longint last;
+        longint issued;
+        bit     mark;
+        bit     opens;
+        bit [1:0] held;
+        bit [1:0] held_opens;
+        if (first_sync_cycle < 0 || !converter_settled || adc_reset_seen)
+            return -1;
+        marked = first_sync_cycle - 1;
+        if (marked > stop_cycle || marked < open_cycle + 2)
+            return -1;
+        first = marked - 4 * ((marked - open_cycle - 2) / 4);
+        last = marked + 4 * ((stop_cycle - marked) / 4);
+
+        // pair the words read, and find the last read that issues a pair
+        held = 2'b00;
+        held_opens = 2'b00;
+        issued = -1;
+        for (longint r = first; r <= last; r += 4) begin
+            mark = (r >= marked) && ((r - marked) % 32 == 0);
+            opens = mark || !(held[0] && held_opens[0]);
+            if (held[1] && held_opens[1] && held[0] && !held_opens[0])
+                issued = r;
+            held = {held[0], 1'b1};
+            held_opens = {held_opens[0], opens};
+        end
+        if (issued >= 0 && issued + 25 > last + 10)
+            return issued + 25;
+        return last + 10;
+    endfunction
+
     task automatic monitor_busy();
         if (!window_active || aborted) begin
             if (win_busy !== 1'b0 && cycle > relax_until && judging)
@@ -881,6 +921,8 @@ module rxfe_lane_tb;
         end
         if (cycle < open_cycle || cycle <= relax_until)
             return;
+        if (stop_given && expected_cycles == 0 && cycle == stop_cycle + 3)
+            early_fall = early_stop_fall();
 
         // high from the edge that sees win_open until 3 cycles after the last sample
         if (win_busy === 1'b1) begin
@@ -888,6 +930,9 @@ module rxfe_lane_tb;
                 fail("win_busy rose again after the window drained");
             else if (window_done && expected_cycles > 0 && cycle >= done_cycle + 4)
                 fail($sformatf("win_busy still high %0d cycles after the last sample", cycle - done_cycle));
+            else if (window_done && expected_cycles == 0 && early_fall >= 0 && cycle == early_fall)
+                fail($sformatf("win_busy still high %0d cycles after win_stop before time 0, expected low from %0d",
+                               cycle - stop_cycle, early_fall - stop_cycle));
             else if (window_done && expected_cycles == 0 && cycle > done_cycle + 64)
                 fail("win_busy still high 64 cycles after win_stop before time 0");
         end else if (!busy_fell) begin
@@ -895,9 +940,11 @@ module rxfe_lane_tb;
                 fail($sformatf("win_busy fell %0d cycles after the last sample", cycle - done_cycle));
             else if (!window_done && !(stop_given && !time0_found))
                 fail("win_busy low before the last sample");
+            else if (window_done && expected_cycles == 0 && early_fall >= 0 && cycle != early_fall)
+                fail($sformatf("win_busy fell %0d cycles after win_stop before time 0, expected %0d",
+                               cycle - stop_cycle, early_fall - stop_cycle));
             busy_fell = 1'b1;
-            if (window_done && expected_cycles > 0)
-                busy_tail = int'(cycle - done_cycle);
+            busy_tail = int'(cycle - done_cycle);
         end
     endtask
 
@@ -1200,7 +1247,12 @@ module rxfe_lane_tb;
         if (!time0_found) begin
             if (out_count != 0)
                 fail("samples in a window without time 0");
-            note($sformatf("window %0d: no time 0, nothing tagged", window_number));
+            if (early_fall >= 0)
+                note($sformatf("window %0d: no time 0, nothing tagged, win_busy fell %0d cycles after win_stop, predicted %0d",
+                               window_number, busy_tail, early_fall - stop_cycle));
+            else
+                note($sformatf("window %0d: no time 0, nothing tagged, win_busy fell %0d cycles after win_stop, no win_sync before it",
+                               window_number, busy_tail));
             return;
         end
         if (nominal_time0) begin
@@ -1922,6 +1974,11 @@ module rxfe_lane_tb;
 
     task automatic test_stops();
         bit [1:0] parities;
+        longint marked;
+        longint target;
+        int ahead;
+        int waited;
+        bit reached;
         signal_mode = TONE;
         tone_setup(1600.0, 0.03);
         random_config(1'b1);
@@ -1981,6 +2038,50 @@ module rxfe_lane_tb;
             finish_window(k != 2);
         end
         check_state("after the offset sweep");
+
+        // win_stop before time 0, one word after the first marked word.
+        // With an odd number of substituted words ahead of the mark, the
+        // last one and the marked word both open a pair, and neither pair is
+        // issued. The lane clock keeps running, so the first window's
+        // marked word places the open of the next ones on the read slots.
+        reached = 1'b0;
+        marked = -1;
+        for (int k = 0; k < 4; k++) begin
+            if (marked < 0) begin
+                wait_cycles(pick(5, 40));
+            end else begin
+                ahead = (k == 1) ? 1 : ((k == 2) ? 2 * pick(1, 3) + 1 : 2 * pick(0, 3));
+                target = marked + 32 * ((cycle + 4 * ahead + 12 - marked) / 32 + 1) - 4 * ahead - 2 - pick(0, 3);
+                while (cycle + 1 < target)
+                    tick();
+            end
+            open_window();
+            waited = 0;
+            while (syncs_since_open < 1 && waited < 64) begin
+                tick();
+                waited = waited + 1;
+            end
+            if (syncs_since_open < 1) begin
+                fail("no win_sync within 64 cycles of the open");
+                break;
+            end
+            marked = first_sync_cycle - 1;
+            ahead = int'((marked - open_cycle - 2) / 4);
+
+            // stop in one of the 4 edges from the read after the marked one
+            target = marked + 4 + pick(0, 3);
+            while (cycle + 1 < target)
+                tick();
+            stop_now();
+            note($sformatf("window %0d: %0d substituted words ahead of the marked word, win_stop %0d cycles after its read",
+                           window_number, ahead, stop_cycle - marked));
+            if (ahead % 2 == 1)
+                reached = 1'b1;
+            finish_window(k != 3);
+        end
+        if (!reached)
+            fail("no stop after an odd number of substituted words");
+        check_state("after the stops behind the first marked word");
     endtask
 
     task automatic test_regs();
