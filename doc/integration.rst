@@ -592,9 +592,9 @@ Limitations
   and the paths that cross between the top's and a lane's registers on
   ``scan_clk`` have no hold check in capture.
 
-The items below stand open today. This list will be updated at release.
+Release 1.0 (commit f69ed53) leaves ``signoff/pending`` empty. These points
+stand at that release:
 
-- ``signoff/pending`` lists nothing today.
 - Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Five runs
   with different seeds passed, but how many windows they cover together was
   not counted, so some windows may be unchecked.
@@ -605,3 +605,7 @@ The items below stand open today. This list will be updated at release.
   check and the chain-head delay buffers cover the difference.
 - The top's slack, power and IR figures rest on the SRAMs' typical views
   and are estimates.
+- Five mutants of sign-off's draw survive: lane 2 and 4, and top 18, 94 and
+  109. As far as the runs and probes show, each changes only what the
+  interface leaves open, such as the cycle at which a late converter's lane
+  joins a window, but none is proved harmless.
