@@ -311,3 +311,33 @@ run.
      -
      - 14,062
      - ``2026-12-22-shift-views.rst``
+   * - Clean checkout of 306c6e5, lane and top whole runs and ``--release``
+     - both
+     - SIGNOFF PASS, all four
+     - +27.8 / +31.6
+     - 0
+     - +8.9 / +7.6
+     - 0
+     - 0
+     - 62,912 / 14,338
+     - ``2026-12-22-release.rst``
+   * - Release 1.0, clean checkout of f69ed53, lane and top whole runs
+     - both
+     - SIGNOFF PASS
+     - +27.8 / +31.6
+     - 0
+     - +8.9 / +7.6
+     - 0
+     - 0
+     - 62,912 / 14,338
+     - ``2026-12-22-release.rst``
+   * - Release 1.0, lane and top ``--release``
+     - both
+     - SIGNOFF PASS
+     - +27.8 / +31.6
+     - 0
+     - +8.9 / +7.6
+     - 0
+     - 0
+     - 62,912 / 14,338
+     - ``2026-12-22-release.rst``

@@ -17,25 +17,29 @@ along the south edge, the row of 20 SRAMs (green) above them, and the top's
 own cells (blue) in the channels of the SRAM row. `make readme-picture`
 draws it from the routed top.
 
-Both levels give SIGNOFF PASS in their last whole runs, and every one of the
-project's own checks passes on the same layouts, flat timing across the
-hierarchy included. `signoff/pending` lists nothing. What was not checked is
-under [Status](#status).
+Release 1.0 is tagged `v1.0` at commit f69ed53. From a clean checkout of
+that commit, `make signoff` built both levels to GDS and gave SIGNOFF PASS
+at both, with every one of the project's own checks passing, and
+`signoff run --release` passed at both levels (`runs/2026-12-22-release.rst`).
+`signoff/pending` lists nothing. What was not checked, and what stays weak,
+is under [Status](#status).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, whose records are in
-`runs/`. "Lane sign-off 4" and "top sign-off 8" are the whole runs that gave
-SIGNOFF PASS on both levels as built by commit 6b55627. "Own check" figures
-come from the project's scripts on those same layouts. Figures that rest on
-the SRAMs' typical-only views are estimates.
+Every figure comes from the release run, the clean-checkout `make signoff`
+of commit f69ed53 (`runs/2026-12-22-release.rst`): "lane sign-off" and "top
+sign-off" are its whole sign-off runs, and "own check" figures come from the
+project's checks in the same run. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 | Target | Limit | Lane | Top | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 26 checks | PASS, 29 checks | lane sign-off 4, top sign-off 8 |
-| Setup slack, every mode and corner | >= 0 | +27.8 ps | +31.6 ps (estimate) | lane sign-off 4, top sign-off 8 |
-| Hold slack, every mode and corner | >= 0 | +8.9 ps | +7.6 ps (estimate) | lane sign-off 4, top sign-off 8 |
-| Flat setup and hold across the hierarchy | >= 0 | | func: setup +13.4 ps (SS), hold +8.9 ps (FF); shift: setup +3,009 ps (SS), hold +8.9 ps (FF) | own check |
+| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks; `--release` PASS | PASS, 30 checks; `--release` PASS | lane and top sign-off |
+| Outline | 14,325 um2 lane, 83,166 um2 top | 14,325 um2 | 83,165 um2 | lane and top sign-off (goals) |
+| Setup slack, every mode and corner | >= 0 | +27.8 ps | +31.6 ps (estimate) | lane and top sign-off |
+| Hold slack, every mode and corner | >= 0 | +8.9 ps | +7.6 ps (estimate) | lane and top sign-off |
+| Flat setup, top with four routed lanes | >= 0 | | func: +20.3 ps (SS), +172.7 ps (FF); shift: +3,107.5 ps (SS), +3,536.0 ps (FF) | own check |
+| Flat hold, top with four routed lanes | >= 0 | | func: +27.8 ps (SS), +8.9 ps (FF); shift: +27.8 ps (SS), +8.9 ps (FF) | own check |
 | Sustained rate | 8 samples per cycle | 2 per lane | 8.0 | benches, workload run |
 | `core_clk` insertion | <= 650 ps | | 591.0 ps, port to register | own check |
 | `cfg_clk` insertion, from the divider | <= 450 ps | | 349.9 ps | own check |
@@ -47,16 +51,97 @@ the SRAMs' typical-only views are estimates.
 | SLVT cells | <= 35% | 0% | 0% | own check |
 | Starting utilization | 68% lane, 62% top | 67.8% | 62.4% | own check on the floorplans |
 | Plain channels | <= 12 um | | 9.84 um in the SRAM row, 9.76 um between lanes | own check on the floorplan |
-| Static IR drop | 0.75% lane, 1.75% top | 0.359% VDD, 0.349% VSS | 1.25% VDD, 1.17% VSS (estimate) | lane sign-off 4, top sign-off 8 |
+| Static IR drop | 0.75% lane, 1.75% top | 0.359% VDD, 0.349% VSS | 1.25% VDD, 1.17% VSS (estimate) | lane and top sign-off |
 | Static IR drop, both levels | 2.5% per rail | | 1.61% (estimate) | own check on both runs |
 | Idle power | <= 15% of full load | | 4.8% (4.41 of 92.86 mW of standard cells, TT) | own check on both windows of the workload |
+| Line and branch coverage | | 100%, 100% | 98.9%, 98.8% | lane and top sign-off |
+| Mutants caught (all, control) | sign-off's bars | 28 of 30, 20 of 20 | 29 of 30, 18 of 20 | lane and top sign-off |
 | Cells as placed | about 73,000 lane, 30,000 top | 62,912 | 14,338 | routed layouts |
-| Power at the workload | | 29.0 mW (TT) | 240.6 mW with the four lanes and the SRAMs (estimate, TT) | lane sign-off 4, top sign-off 8 |
+| Power at the workload | | 29.0 mW (TT) | 240.6 mW with the four lanes and the SRAMs (estimate, TT) | lane and top sign-off |
 
 The lane comes out at 62,912 cells with `TAPS` = 11, the largest accepted
 value, because the 11-tap lane cannot reach the 73,000-cell estimate. The top
 needs about 8,400 synthesized cells where the plan estimated 30,000, and no
 logic was added to reach the estimate.
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0` on commit f69ed53. A fresh clone of that
+commit ran `make signoff` (both levels rebuilt to GDS, a whole sign-off run
+of each with `--record`, every own check, the hand-off set and its bad
+inputs) and `make signoff-release` (`signoff run --release` on each level).
+Both levels gave SIGNOFF PASS in both. The final DEF of each level equals
+the one of the earlier builds byte for byte. The run, its elapsed time and a
+before-and-after table are in `runs/2026-12-22-release.rst`. CI passed on the
+same commit.
+
+`make handoff` writes the integrator's set of each level into
+`build/handoff/rxfe_top/` and `build/handoff/rxfe_lane/`: merged GDS,
+abstract, Liberty at SS, TT and FF in `func` and `shift`, the routed netlist
+and one with supplies, SPEF and resolved constraints, with a manifest that
+marks the estimates. `doc/integration.rst` is the integrator's guide.
+
+## Status
+
+RTL freeze is declared at commit 4a25c67, the last change of `rtl/`. The
+outlines are 106.110 x 135.000 um for the lane and 457.002 x 181.980 um for
+the top, derived in `doc/constraints.rst` and `doc/floorplan.rst`.
+
+Closed:
+
+- Specification, interface, frame-buffer, model, floorplan, constraints,
+  skew schedule (with the named risk paths) and integration chapters, and
+  the review table with the second review's cases.
+- RTL of both levels at full size with `TAPS` = 11.
+- Benches: the lane's ten runs and the top's twelve pass sign-off's bench
+  check. The lane's converter run now also steps the converter's return
+  across the window opening (`runs/2026-12-22-stepped-return.rst`), and its
+  stop run checks the fall of `win_busy` after a stop before time 0 to the
+  cycle.
+- Both levels: SIGNOFF PASS in every mode and corner, and under the release
+  bars, from a clean checkout.
+- Both routed netlists are proved equal to their RTL.
+- The project's own checks, each also shown failing on a bad input by
+  `make checks-selftest`: clock insertion, skew and the divider's offset,
+  hold buffers, SLVT share, starting utilization and channels, the flat IR
+  sum, idle power, scan shift through every chain, no unknown control
+  output after reset, and flat timing in both modes at both corners with
+  the worst path of each figure (`runs/2026-12-22-flat-timing.rst`).
+- The exceptions from `u_clk_rst.cfg_hold_n`, paths inside one clock, are
+  proved by a formal model of the top (`make proof-cfg-hold`, in CI, with
+  its bad inputs).
+- The hand-off set of both levels (`make handoff`, with its bad inputs).
+
+Open: nothing is listed in `signoff/pending`.
+
+Known weaknesses, each written up in the record named:
+
+- Five mutants survive within sign-off's bars: lane 2 and 4, top 18, 94
+  and 109. Lane 110, which a formal comparison showed to keep `win_busy`
+  high too long after a stop before time 0, is now caught by the lane's stop
+  run, once the interface states that fall to the cycle. The comparison for
+  lane 4 and the proof for top 94 did not finish within their limits (`make
+  proof-mutant-lane4`, `make proof-copy`, listed misses). Runs that reached
+  lane 2 and top 109 showed no difference that the specification times, and
+  lane 2 has no formal model. A bench can't watch the internal conditions
+  (`runs/2026-12-22-mutants.rst`).
+- The lanes' shift views agree with flat timing but are not read by the
+  top's flow or sign-off. The router's timer keeps one set of delays for a
+  cell in a corner, and sign-off takes one view of a block a corner. Flat
+  timing in `shift` stands in (`runs/2026-12-22-shift-views.rst`).
+- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. The
+  default draw and four more seeds passed, but their union was not counted,
+  so some windows may be unchecked.
+- No mode times the scan capture cycle (`scan_mode` high, `scan_en` low).
+- The lane bench accepts either history within 48 cycles of a converter's
+  return, because the specification leaves the synchronizer delay open,
+  and sign-off's seed of that run does not reach the zero-history case.
+- The top's `cfg_hold_n` exceptions bound the path to one cfg period while
+  the first capturing `cfg_clk` edge comes one core period after launch.
+  The proof shows that the rise changes no timed endpoint except the
+  synchronizers' first stages, which take it asynchronously.
+- The lane has 62,912 cells against the plan's 73,000 and the top 14,338
+  against 30,000, as explained under the results table.
 
 ## Documents
 
@@ -84,7 +169,11 @@ judges every level and is the only judge of sign-off.
 | `make ci` | the test command that CI runs (`.ci/run` calls it) |
 | `make lane`, `make gds-lane views-lane` | the lane to placement, or to GDS with its views |
 | `make top` | the top to GDS against the lane's views |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each with `--record`, the project's own checks and the hand-off set |
+| `make signoff-release` | the sign-off command with the release bars on both built levels |
+| `make handoff` | the integrator's views of both levels, with manifests |
+| `make risk-paths`, `make integration-figures` | the named risk paths and the integration notes' figures, from the routed layouts |
+| `make proof-cfg-hold` | the formal proof of the `cfg_hold_n` exceptions |
 | `make model` | the model's adaptation experiments |
 | `make equiv` | equivalence of each level's routed netlist with its RTL |
 | `make checks`, `make checks-selftest` | the project's own checks, and each one failing on its bad input |
@@ -93,63 +182,11 @@ judges every level and is the only judge of sign-off.
 coverage and mutants checks; the flow at full size through detailed routing;
 an early sign-off run on each placed layout; sign-off's slack and routing
 checks on each routed layout; equivalence; the layout check of the floorplan
-and scan targets; and the project's own checks, each of which is also shown
+and scan targets; the proof of the `cfg_hold_n` exceptions; and the
+project's own checks, each of which is also shown
 failing on a bad input. It prints `N passed, N failed` at the end.
 
-## Status
+## Tools
 
-The figures above come from both levels as built by commit 6b55627, whose
-lane layout is unchanged since commit 378f1ad and whose top layout comes
-from the flow as of commit d59ef93. Later commits change comments and
-documents only. Both were built from a clean checkout
-as well, to the same DEF byte for byte. RTL freeze is declared at commit
-4a25c67, the last change of `rtl/`. The outlines are 106.110 x 135.000 um
-for the lane and 457.002 x 181.980 um for the top, derived in
-`doc/constraints.rst` and `doc/floorplan.rst`.
-
-Closed:
-
-- Specification, interface, frame-buffer, model, floorplan, constraints,
-  skew schedule and integration chapters, and the review table with the
-  second review's cases.
-- RTL of both levels at full size with `TAPS` = 11, set from the trial
-  placement (61,517 placed cells at 11).
-- Benches: the lane's ten runs and the top's twelve pass sign-off's bench
-  check. Coverage is 100% of lines and branches at the lane and 98.9% and
-  98.8% at the top. Mutants: lane 28 of 30 and 19 of 20, top 29 of 30 and
-  18 of 20.
-- The lane: SIGNOFF PASS in every mode and corner (whole run 4, recorded in
-  `runs/signoff.csv`).
-- The top: SIGNOFF PASS in every mode and corner (whole run 8, recorded in
-  `runs/signoff.csv`). Sign-off's deck runs on 175 of the die's 874
-  windows. Four more DRC runs on the same layout, with `--seed 2` to
-  `--seed 5`, each drew 175 windows and passed. The draws overlap, and how
-  many of the 874 windows they cover together was not counted, so some
-  windows may be unchecked.
-- Both routed netlists are proved equal to their RTL.
-- The project's own checks on these layouts: clock insertion, skew and the
-  divider's scheduled offset, hold buffers, SLVT share, starting
-  utilization and channels, the flat IR sum (1.61%), idle power (4.8% of
-  full load, from the simulator's activity of both windows of the workload
-  on the five final netlists with their parasitics), scan shift through
-  every chain, no unknown control output after reset, and flat timing in
-  both modes at both corners. Each is also shown failing on a bad input by
-  `make checks-selftest`.
-- Flat hold in shift at the lanes' chain heads, which the top's flow cannot
-  see through the lanes' functional views, is now timed flat ahead of the
-  top's ECO, which pads the inputs that need it (two buffers, lane 0). Shift
-  hold at SS went from -14.3 ps to +19.7 ps (`runs/2026-12-21-chain-heads.rst`).
-
-Open: nothing is listed in `signoff/pending`.
-
-Also noted:
-
-- Six mutants survive within sign-off's bars (lane 2, 4 and 110, top 18, 94
-  and 109). For each, no test follows from the specification: either no
-  output can change, or what changes is timing that the specification leaves
-  open. Each is explained in `runs/2026-12-21-mutants.rst`.
-- The lane's shift-mode views are built and handed off, but the top's flow
-  times shift with the functional views, for the reason given in
-  `doc/constraints.rst`.
-- The lane has 62,912 cells against the plan's 73,000 and the top 14,338
-  against 30,000, as explained under the results table.
+`tools/README.rst` lists the tools with their versions and which tool runs
+each step. Everything that names them is kept in `tools/`.
