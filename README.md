@@ -72,8 +72,8 @@ of each with `--record`, every own check, the hand-off set and its bad
 inputs) and `make signoff-release` (`signoff run --release` on each level).
 Both levels gave SIGNOFF PASS in both. The final DEF of each level equals
 the one of the earlier builds byte for byte. The run, its elapsed time and a
-before-and-after table are in `runs/2026-12-22-release.rst`. CI passed on the
-same commit.
+before-and-after table are in `runs/2026-12-22-release.rst`. A dry run of
+CI (`.ci/run` in a clean clone) passed on the same commit, 17 steps of 17.
 
 `make handoff` writes the integrator's set of each level into
 `build/handoff/rxfe_top/` and `build/handoff/rxfe_lane/`: merged GDS,
@@ -123,8 +123,8 @@ Known weaknesses, each written up in the record named:
   lane 4 and the proof for top 94 did not finish within their limits (`make
   proof-mutant-lane4`, `make proof-copy`, listed misses). Runs that reached
   lane 2 and top 109 showed no difference that the specification times, and
-  lane 2 has no formal model. A bench can't watch the internal conditions
-  (`runs/2026-12-22-mutants.rst`).
+  lane 2 has no formal model. Top 18 has had no directed run. A bench can't
+  watch the internal conditions (`runs/2026-12-22-mutants.rst`).
 - The lanes' shift views agree with flat timing but are not read by the
   top's flow or sign-off. The router's timer keeps one set of delays for a
   cell in a corner, and sign-off takes one view of a block a corner. Flat
@@ -133,6 +133,10 @@ Known weaknesses, each written up in the record named:
   default draw and four more seeds passed, but their union was not counted,
   so some windows may be unchecked.
 - No mode times the scan capture cycle (`scan_mode` high, `scan_en` low).
+- The specification's FIFO section places the re-centring at least 3 core
+  edges after the edge that samples `win_open`, while the interface's rule
+  for a stop before time 0, measured on the RTL, counts 2 edges from the
+  edge that first samples it high. The two have not been reconciled.
 - The lane bench accepts either history within 48 cycles of a converter's
   return, because the specification leaves the synchronizer delay open,
   and sign-off's seed of that run does not reach the zero-history case.
