@@ -155,9 +155,10 @@ Its write side writes one entry at every ``adc_clk`` edge while ``adc_rst_n``
 is released. The write pointer crosses to the read side in Gray code through
 ``sync_2ff`` stages.
 
-The read side re-centres at the first read slot that comes at least 3 core
-edges after the edge that first samples ``win_open`` high, after the end of a
-core reset, or after the converter's return. That read is taken 4 entries
+The read side re-centres at the first read slot that comes at least 2 core
+edges after the edge that first samples ``win_open`` high, or at least 3 core
+edges after the end of a core reset or after the edge that first sees the
+converter's return. That read is taken 4 entries
 behind the synchronized write pointer, and the side then reads one entry every
 4 core cycles. ``STATUS`` then reads a distance of 4, and after a converter
 reset that the lane has absorbed by moving its pointer s entries (s from -2

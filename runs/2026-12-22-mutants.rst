@@ -377,9 +377,11 @@ Mutant 110 is now caught by ``test=stops,seed=6``. The ten bench runs took
 0.955 s of simulation together (``rtl_simulation_s``, beside the mutants
 run), against a limit of 40 s. The prediction also takes the first read at
 the first slot 2 edges after the edge that first samples ``win_open``. The
-specification's FIFO section says at least 3 edges, which is one more than
-the RTL shows. That text was not changed here. The netlist runs (gatesim)
-were not repeated with the new stimulus.
+specification's FIFO section said at least 3 edges, one more than the RTL
+shows for a window start, and now gives 2 for a window start and 3 after a
+reset or a converter's return, as the FIFO's settle counter has them. The
+netlist runs (gatesim) with the new stimulus ran in the release run's whole
+lane sign-off and passed.
 
 Sign-off runs
 -------------

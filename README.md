@@ -133,10 +133,6 @@ Known weaknesses, each written up in the record named:
   default draw and four more seeds passed, but their union was not counted,
   so some windows may be unchecked.
 - No mode times the scan capture cycle (`scan_mode` high, `scan_en` low).
-- The specification's FIFO section places the re-centring at least 3 core
-  edges after the edge that samples `win_open`, while the interface's rule
-  for a stop before time 0, measured on the RTL, counts 2 edges from the
-  edge that first samples it high. The two have not been reconciled.
 - The lane bench accepts either history within 48 cycles of a converter's
   return, because the specification leaves the synchronizer delay open,
   and sign-off's seed of that run does not reach the zero-history case.
