@@ -34,7 +34,7 @@ typical-only views are estimates.
 
 | Target | Limit | Lane | Top | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks; `--release` PASS | PASS, 30 checks; `--release` PASS | lane and top sign-off |
+| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks; `--release` PASS, 28 | PASS, 29 checks; `--release` PASS, 30 | lane and top sign-off, whole and `--release` |
 | Outline | 14,325 um2 lane, 83,166 um2 top | 14,325 um2 | 83,165 um2 | lane and top sign-off (goals) |
 | Setup slack, every mode and corner | >= 0 | +27.8 ps | +31.6 ps (estimate) | lane and top sign-off |
 | Hold slack, every mode and corner | >= 0 | +8.9 ps | +7.6 ps (estimate) | lane and top sign-off |
