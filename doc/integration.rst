@@ -595,9 +595,9 @@ Limitations
 Release 1.0 (commit f69ed53) leaves ``signoff/pending`` empty. These points
 stand at that release:
 
-- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Five runs
-  with different seeds passed, but how many windows they cover together was
-  not counted, so some windows may be unchecked.
+- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Eight
+  draws passed and cover about 483 windows together, so about 390 windows
+  of the top have not been checked by the deck.
 - The top's flow and sign-off time ``shift`` with the lanes' functional
   views, because the router's timer keeps one set of delays for a cell in a
   corner and sign-off takes one view of a block for each corner. The

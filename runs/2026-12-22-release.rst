@@ -155,8 +155,13 @@ to 20 of 20 with the stop run's new check (``2026-12-22-mutants.rst``).
 Not checked or still open
 -------------------------
 
-- Sign-off's DRC deck ran on 175 of the top's 874 windows in each run. The
-  union of the draws of this and earlier runs was not counted.
+- Sign-off's DRC deck ran on 175 of the top's 874 windows in each run.
+  After the release, ``--only drc`` with ``--seed 6``, ``7`` and ``8`` on the
+  release build passed as well. With the default draw and the draws of
+  seeds 2 to 5 on the same layout, the eight runs cover about 483 windows
+  (``scripts/drc_windows.py``, which tells windows apart by the centre of
+  their smallest layer, so a few may be merged). About 390 windows remain
+  unchecked.
 - Five mutants survive within the bars (lane 2 and 4, top 18, 94 and 109),
   as the mutants record gives.
 - The top's figures that rest on the SRAMs' typical-only views are

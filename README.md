@@ -129,9 +129,11 @@ Known weaknesses, each written up in the record named:
   top's flow or sign-off. The router's timer keeps one set of delays for a
   cell in a corner, and sign-off takes one view of a block a corner. Flat
   timing in `shift` stands in (`runs/2026-12-22-shift-views.rst`).
-- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. The
-  default draw and four more seeds passed, but their union was not counted,
-  so some windows may be unchecked.
+- Sign-off's DRC deck runs on 175 of the top's 874 windows a run, about 93
+  of them the same in every draw. The default draw and seeds 2 to 8 all
+  passed on this layout, and together they cover about 483 windows (`$PYTHON_EXE
+  scripts/drc_windows.py` on the eight runs' folders), so about 390 windows
+  have not been checked.
 - No mode times the scan capture cycle (`scan_mode` high, `scan_en` low).
 - The lane bench accepts either history within 48 cycles of a converter's
   return, because the specification leaves the synchronizer delay open,
