@@ -5,7 +5,8 @@ The design is timed in two modes. The functional mode (``func``) times the
 core, configuration and converter clocks, and the scan shift mode (``shift``)
 times ``scan_clk`` alone. Each level has one SDC file per mode in
 ``constraints/``, written in picoseconds and femtofarads. The same file
-serves synthesis, the layout flow and sign-off.
+serves synthesis, the layout flow and sign-off. A third file at the top,
+``rxfe_top.capture.sdc``, serves only the flat timing check of scan capture.
 
 Lane partition
 --------------
@@ -352,6 +353,16 @@ functional views in ``shift``, for two reasons.
 
 Flat timing of the top with the four routed lanes, in ``shift`` at SS and at
 FF, stands in for both, and the chain-head buffers above come from it.
+
+Scan capture (``scan_mode`` high, ``scan_en`` low) has no sign-off mode. The
+flat check times it from ``constraints/rxfe_top.capture.sdc``, which reads the
+shift constraints and holds ``scan_en`` at 0 instead, so that every register
+captures through its functional input on ``scan_clk`` and the root clock gates
+follow their own enables. Paths between the top's and a lane's registers, and
+between a lane's converter and core registers, then have a hold check on one
+clock. The timer keeps the check arcs of both the functional and the scan
+input of the kit's scan flop in either mode, so the capture figures equal the
+shift figures.
 
 Uncertainty, derates and test controls are as in the lane. The two SRAM
 kinds have a typical view only, so their cell delays are derated by 10%

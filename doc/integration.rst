@@ -587,10 +587,11 @@ Limitations
   without it and times every register in ``shift``. The scan figures of this
   chapter were taken with ``scan_en`` released instead, since the gate's
   rising arc does not depend on it.
-- No mode constrains the capture cycle of scan (``scan_mode`` high,
-  ``scan_en`` low). Its paths are timed only as far as ``func`` times them,
-  and the paths that cross between the top's and a lane's registers on
-  ``scan_clk`` have no hold check in capture.
+- Sign-off has no mode for the capture cycle of scan (``scan_mode`` high,
+  ``scan_en`` low). The flat timing check times it on the top with the four
+  routed lanes (``constraints/rxfe_top.capture.sdc``). At FF the worst hold
+  is 8.9 ps overall and 14.5 ps at a functional input, at SS the worst setup
+  is 3,107.5 ps.
 
 Release 1.0 (commit f69ed53) leaves ``signoff/pending`` empty. These points
 stand at that release:

@@ -123,13 +123,16 @@ $(GATE_LIBS)/stamp: scripts/checks/gate_libs.py $(GATE_LIB_SOURCES)
 	$(CHECK_PYTHON) scripts/checks/gate_libs.py --output $(GATE_LIBS) $(GATE_LIB_SOURCES)
 	touch $@
 
-# Flat timing in both modes at both corners
-# The four sessions run side by side, one thread each. Every session runs
-# even when one fails, and the target fails at the end.
+# Flat timing in every mode at both corners
+# The six sessions run side by side, one thread each. Every session runs
+# even when one fails, and the target fails at the end. Scan capture is
+# timed here only, because sign-off has no capture mode.
+FLAT_MODES := func shift capture
+
 check-flat-timing: $(GATE_LIBS)/stamp
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/flat_timing_*.status
-	@for mode in func shift; do \
+	@for mode in $(FLAT_MODES); do \
 		for corner in slow fast; do \
 			{ FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/rxfe_top.$$mode.sdc FLAT_GATE_LIBS=$(GATE_LIBS) \
 			FLAT_UNCONSTRAINED=$(CHECKS)/flat_timing_$${mode}_$${corner}.unconstrained \
@@ -141,7 +144,7 @@ check-flat-timing: $(GATE_LIBS)/stamp
 	done; \
 	wait; \
 	failed=0; \
-	for mode in func shift; do \
+	for mode in $(FLAT_MODES); do \
 		for corner in slow fast; do \
 			grep -E '^(PASS|FAIL|flat_timing)' $(CHECKS)/flat_timing_$${mode}_$${corner}.log; \
 			[ "$$(cat $(CHECKS)/flat_timing_$${mode}_$${corner}.status)" = 0 ] || failed=1; \
