@@ -208,7 +208,11 @@ Cycle numbers are ``core_clk`` edges.
 
 The lane reads one word every 4 cycles. The first read of a window comes at
 the first read slot at least 2 edges after the edge that first samples
-``win_open`` high. A marked word with converter data read at edge r gives
+``win_open`` high. If the lane sees its converter's return exactly 2 edges
+before that slot, and after the edge that first samples ``win_open``, the
+first read comes one slot later. The specification's
+section "FIFO and re-centring" gives the edge at which the lane sees a
+return, counted from the release of ``adc_rst_n``. A marked word with converter data read at edge r gives
 ``win_sync`` high after edge r + 1, so the first ``win_sync`` fixes every
 read slot of the window. Reads continue up to and including the edge that
 first samples ``win_stop`` high, and no word is read after it.
@@ -411,6 +415,15 @@ The gain, ``CTRL`` and ``ADAPT_EN`` registers are read by the core domain
 directly. A write to them takes effect at the first lane ``core_clk`` edge
 after ``reg_ack``.
 
+A read of a lane register returns the value held just before the second
+``cfg_clk`` edge after the edge that accepts the read (``s_axil_arvalid`` and
+``s_axil_arready`` both high), which is 4 core cycles after it. ``STATUS``
+bit 9 therefore shows ``win_busy`` at a known edge, and you can time a lane's
+drain from it. Bits 8 and 3:0 are taken on the lane's gated core clock, so
+between windows they keep the values of the lane's last core edge. A
+converter reset or return between windows shows in bit 8 only once the next
+window opens.
+
 Ordering
 ~~~~~~~~
 
@@ -458,4 +471,26 @@ asynchronous assertion.
        While it is held, lane k delivers zero samples in the right slots, so
        halves complete on time, and adapts nothing. After it ends, the read
        side re-centres and rejoins at the next frame boundary of the window's
-       time index. The other lanes are not affected
+       time index. The other lanes are not affected. A return near a window
+       start is described below
+
+Converter return at a window start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane whose converter is in reset when the window opens has no marked word to
+start from. If it sees the converter's return only at or after the edge at
+which it first samples ``win_start``, it takes the sixth word read after
+``win_start`` as time 0, sends zeros from time 0 and rejoins at a later frame
+boundary as after any return. If it sees the return before that edge, it
+waits for the converter's first marked word and takes that word as time 0,
+even when it is the seventh read after ``win_start`` or later. It then sends
+converter data from time 0 and no zeros.
+
+You can tell the two cases apart from the ports. The specification's
+sections "FIFO and re-centring" and "Window" give the earliest edge at which
+the lanes sample ``win_start``, counted from the ``adc_clk`` edge that samples
+the leading converter's marked word, and the latest edge at which a lane sees
+its converter's return, counted from the release of ``adc_rst_n``. When that
+latest edge comes before the earliest edge of ``win_start``, the lane takes
+its converter's marked word as time 0. When the return can fall on either
+side of ``win_start``, both outcomes are allowed.

@@ -162,15 +162,33 @@ converter's return. That read is taken 4 entries
 behind the synchronized write pointer, and the side then reads one entry every
 4 core cycles. ``STATUS`` then reads a distance of 4, and after a converter
 reset that the lane has absorbed by moving its pointer s entries (s from -2
-to 2), 4 + s. The first ``win_sync`` of a window comes within 34 core cycles
-of the window's open while the converter runs. The converter counts as
-running only once its write side has
-written 4 entries after its reset. A flag on the write side records this and
-crosses like the pointer, so a re-centred pointer never lands on entries left
-from before the reset. ``adc_clk`` and ``core_clk`` share one
-reference, so the distance stays put, and ``STATUS`` reports it as seen at the
-last read. The synchronized pointer is stale while the lane clock is stopped,
-which is why re-centring waits until it has been refreshed.
+to 2), 4 + s. ``adc_clk`` and ``core_clk`` share one reference, so the
+distance stays put, and ``STATUS`` reports it as seen at the last read. The
+first ``win_sync`` of a window comes within 34 core cycles of the window's
+open while the converter runs. Each word is read between 18 and 22 core
+cycles after the ``adc_clk`` edge that samples it at the pins, or up to 4
+cycles later when the pointer's crossing resolves late. That delay is set at
+the re-centring and holds until the next one.
+
+The converter counts as running only once its write side has written 4
+entries after its reset. A flag on the write side records this and crosses
+like the pointer, through two ``core_clk`` stages, so a re-centred pointer
+never lands on entries left from before the reset. Counting the first
+``adc_clk`` edge that samples ``adc_rst_n`` high as the first, the write side
+writes from the third edge and the flag rises at the sixth. A release that
+comes with an ``adc_clk`` edge can be taken one ``adc_clk`` edge later. If
+core edge k is the first that comes with or after that sixth ``adc_clk``
+edge, the lane sees the return at edge k + 1, or at k + 2 when the crossing
+resolves late. Seeing it at edge e means that the synchronized flag is high
+after edge e, so the lane's registers first sample it at e + 1. The
+synchronized pointer and flag are stale while the lane clock is stopped,
+which is why re-centring waits until they have been refreshed.
+
+A return seen 2 edges before the first read slot of a window moves the
+re-centring to the next slot, and nothing is read at the first one, unless
+it is seen at the edge that first samples ``win_open``. A return seen 1 edge
+before that slot lets the side re-centre at the slot and again at the next
+one.
 
 Window start in the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,7 +246,13 @@ real at either edge of the reset.
 If the converter is in reset at ``win_start``, or goes into reset before the
 lane has found time 0, the lane takes the sixth word
 read after ``win_start`` as time 0, which is then a substituted word, so that
-its halves complete in step with the other lanes.
+its halves complete in step with the other lanes. The converter counts as in
+reset at ``win_start`` when the lane sees its return only at or after the
+edge that first samples ``win_start``. A converter whose return the lane has
+seen before that edge is waited for, even when the lane is still hunting at
+its sixth read. The lane takes the converter's first marked word as time 0,
+so it sends converter data from time 0, with a zero history word before it,
+and substitutes no zeros.
 
 Stage table
 ~~~~~~~~~~~
@@ -293,6 +317,12 @@ cycles of each other, so every lane takes the same converter frame as time 0.
 A lane whose converter is in reset sends no ``win_sync`` and does not hold up
 the others.
 
+From idle, the lanes first sample ``win_open`` high 4 core edges after the top
+first samples ``rx_window`` high. A lane that reads a marked word at edge r
+pulses ``win_sync`` after edge r + 1, the top samples that pulse at edge
+r + 2, and if it is the window's first, every lane first samples
+``win_start`` at edge r + 18.
+
 The top keeps the window's time index. Its reference half starts 16 cycles
 after ``win_start`` and lasts 1,024 cycles. Every lane is between 1 cycle
 ahead of that reference and 11 cycles behind it, because ``win_sync`` is
@@ -302,6 +332,15 @@ between 32 and 1,000. All four lanes are then in the same half, and that half
 is the window's last. The top lowers ``win_open`` and ``win_stop`` once every
 lane has dropped ``win_busy``, and lets the frame buffer send the last half
 before it closes the gates. A rise of ``rx_window`` before then waits.
+
+If the top first samples ``rx_window`` low at or before the edge at which it
+samples the window's first ``win_sync`` pulse, the window has no time 0. The
+top then raises ``win_stop`` at once, the lanes first sample it 2 edges after
+the top first samples ``rx_window`` low, and each lane drains as the interface
+gives for a stop before time 0. The lanes' read slots are not visible at the
+top's ports. Seen from there, a lane's first read can come at any of the 4
+edges from 2 edges after it first samples ``win_open``, so a prediction of the
+fall of ``win_busy`` covers all four.
 
 Corner-turn buffer
 ~~~~~~~~~~~~~~~~~~

@@ -95,3 +95,34 @@ proof-mutant-lane110:
 proof-mutant-lane-selftest:
 	@mkdir -p $(PROOF_DIR)
 	$(call expect_mutant_failure,proof-mutant-lane-selftest,case_gain,win_busy_same)
+
+# Directed bench runs against the mutants that they answer
+# Each run must fail, on its named message, when the bench is built with the
+# mutated copy of one RTL file from tests/cases. The simulator can end a
+# failed bench with status 0, so the log decides, and a log without a bench
+# verdict fails the target.
+BENCH_CASES = $(abspath $(BUILD))/bench_mutants
+LANE_BENCH_FILES = tb/cells/kit_cells.v $(call json_files,designs/rxfe_lane.json) tb/rxfe_lane_tb.sv
+TOP_BENCH_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(call json_files,designs/rxfe_top.json) tb/rxfe_top_tb.sv
+
+# $(call expect_bench_failure,CASE,FILE,FILES,TOP,RUN,MESSAGE)
+define expect_bench_failure
+	@echo "bench-mutants: $(1) must fail $(5) on '$(6)'"
+	@mkdir -p $(BENCH_CASES)
+	@printf '%s\n' $(patsubst %/$(2),tests/cases/$(1)/$(2),$(3)) > $(BENCH_CASES)/$(1).f
+	@grep -q 'tests/cases/$(1)/$(2)' $(BENCH_CASES)/$(1).f || \
+		{ echo "bench-mutants: $(2) is not in the bench's file list"; exit 1; }
+	@$(call SIM_CHECK,$(BENCH_CASES)/$(1).f,$(4)) $(5) +period_ns=0.7407 > $(BENCH_CASES)/$(1).log 2>&1 || true
+	@grep -q '^BENCH FAIL' $(BENCH_CASES)/$(1).log || \
+		{ tail -n 5 $(BENCH_CASES)/$(1).log; echo "bench-mutants: $(1) did not fail $(5)"; exit 1; }
+	@grep -q '$(6)' $(BENCH_CASES)/$(1).log || \
+		{ echo "bench-mutants: $(1) failed, but not on '$(6)'"; exit 1; }
+	@grep -m 1 '$(6)' $(BENCH_CASES)/$(1).log
+endef
+
+.PHONY: bench-mutants
+bench-mutants: check-cells
+	$(call expect_bench_failure,mutant_lane2,adc_fifo.v,$(LANE_BENCH_FILES),rxfe_lane_tb,+test=adc_start +seed=9,win_busy fell [0-9]* cycles after win_stop before time 0)
+	$(call expect_bench_failure,mutant_top109,win_ctl.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=converter +seed=4,window 3 lane 0 time 0)
+	$(call expect_bench_failure,mutant_top18,lane_dp.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=close +seed=6,lane 1 STATUS is)
+	@echo "bench-mutants: every mutated file fails its directed run"

@@ -31,6 +31,7 @@ step model_vectors python3 model/vectors.py --check
 # Run the benches and mutants of both levels
 step lane_function signoff run signoff/rxfe_lane.toml --only lock,design,bench,coverage,mutants --out "$out/lane_function"
 step top_function signoff run signoff/rxfe_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
+step bench_directed_runs_fail_on_mutants make bench-mutants
 
 # Build both levels at full size through detailed routing
 step lane_flow make gds-lane views-lane

@@ -189,6 +189,7 @@ module rxfe_lane_tb;
     bit     core_edge = 1'b0;
     bit     cfg_edge = 1'b0;
     longint cfg_edges = 0;
+    bit     clocked_since_release = 1'b0;
 
     initial begin : clock_source
         ref_clk = 1'b0;
@@ -207,6 +208,8 @@ module rxfe_lane_tb;
             next_divider = divider_sync[1] ? !divider : 1'b0;
             divider_sync = {divider_sync[0], core_rst_n};
             core_edge = gate_window || gate_reset;
+            if (!core_edge)
+                clocked_since_release = 1'b0;
             cfg_edge = !divider && next_divider && (gate_access || gate_cfg);
             ref_clk = 1'b1;
             if (core_edge)
@@ -630,6 +633,7 @@ module rxfe_lane_tb;
     bit     adc_reset_seen = 1'b0;
     bit     converter_settled = 1'b0;
     longint adc_up_cycle = 0;
+    longint adc_up_ps = -1;
     longint adc_assert_cycle = 0;
     longint adc_release_cycle = 0;
     int     expected_cycles = 0;
@@ -652,6 +656,8 @@ module rxfe_lane_tb;
     int     output_latency = 0;
     int     busy_tail = 0;
     longint early_fall = 0;
+    longint early_fall_other = 0;
+    bit     return_timed = 1'b0;
     int     read_lag = 0;
     int     first_latency = 0;
 
@@ -703,6 +709,8 @@ module rxfe_lane_tb;
         window_done = 1'b0;
         busy_fell = 1'b0;
         early_fall = -1;
+        early_fall_other = -1;
+        return_timed = 1'b0;
         read_count = 0;
         skip_from = 0;
         skip_to = 0;
@@ -871,28 +879,15 @@ module rxfe_lane_tb;
         return hold;
     endfunction
 
-    // Edge at which win_busy falls after win_stop before time 0. The first
-    // win_sync fixes the read slots, so the prediction needs one before the
-    // stop, and it gives -1 without. Reads start at the first slot at least
-    // 2 edges after the open and end at the last slot at or before the stop.
-    function automatic longint early_stop_fall();
-        longint marked;
-        longint first;
-        longint last;
+    // Pair the words read before time 0 from the first read to the last, and
+    // give the edge at which win_busy falls. Marked words are read every 32
+    // edges from the first one.
+    function automatic longint pairing_fall(longint first, longint marked, longint last);
         longint issued;
         bit     mark;
         bit     opens;
         bit [1:0] held;
         bit [1:0] held_opens;
-        if (first_sync_cycle < 0 || !converter_settled || adc_reset_seen)
-            return -1;
-        marked = first_sync_cycle - 1;
-        if (marked > stop_cycle || marked < open_cycle + 2)
-            return -1;
-        first = marked - 4 * ((marked - open_cycle - 2) / 4);
-        last = marked + 4 * ((stop_cycle - marked) / 4);
-
-        // pair the words read, and find the last read that issues a pair
         held = 2'b00;
         held_opens = 2'b00;
         issued = -1;
@@ -909,6 +904,90 @@ module rxfe_lane_tb;
         return last + 10;
     endfunction
 
+    // Edges after which the read side can first see the converter running,
+    // from the release of its reset: two adc_clk stages, four writes and two
+    // core_clk stages. A release at or just before an adc_clk edge, or a flag
+    // just before a core_clk edge, can take one edge more.
+    longint return_edge [4];
+    int     return_count = 0;
+
+    function automatic void return_timing();
+        longint period;
+        longint first;
+        longint written;
+        longint core;
+        period = 8 * half_ps;
+        first = adc_phase_ps + period * ((adc_up_ps - adc_phase_ps + period - 1) / period);
+        return_count = 0;
+        for (int late = 0; late < 2; late++) begin
+            if (late == 1 && first - adc_up_ps > half_ps)
+                break;
+            written = first + period * (5 + late);
+            core = (written + half_ps) / (2 * half_ps) + 1;
+            return_edge[return_count] = core + 1;
+            return_edge[return_count + 1] = core + 2;
+            return_count = return_count + 2;
+        end
+    endfunction
+
+    // Edges at which win_busy may fall after win_stop before time 0. The first
+    // win_sync fixes the read slots, so the prediction needs one before the
+    // stop, and it gives -1 without. Reads start at the first slot at least
+    // 2 edges after the open and end at the last slot at or before the stop.
+    // After a converter return near the open, a return seen 2 edges before
+    // that slot, later than the open, delays the first read by one slot. The
+    // window start's clear takes precedence over a return seen at the open
+    // itself. A later return delays the hunt for the marked word. Each
+    // return edge that the release allows and that fits the first win_sync
+    // gives one prediction.
+    function automatic void early_stop_falls();
+        longint marked;
+        longint slot;
+        longint last;
+        longint first;
+        longint hunt;
+        longint fall;
+        early_fall = -1;
+        early_fall_other = -1;
+        if (first_sync_cycle < 0 || adc_reset_seen)
+            return;
+        marked = first_sync_cycle - 1;
+        if (marked > stop_cycle || marked < open_cycle + 2)
+            return;
+        slot = marked - 4 * ((marked - open_cycle - 2) / 4);
+        last = marked + 4 * ((stop_cycle - marked) / 4);
+        if (converter_settled) begin
+            early_fall = pairing_fall(slot, marked, last);
+            return;
+        end
+        if (!adc_rst_n || adc_up_ps < 0 || !clocked_since_release)
+            return;
+
+        // try each return edge against the first marked word read
+        return_timing();
+        for (int k = 0; k < return_count; k++) begin
+            first = slot;
+            hunt = slot;
+            if (return_edge[k] == slot - 2 && return_edge[k] > open_cycle) begin
+                first = slot + 4;
+                hunt = slot + 4;
+            end else if (return_edge[k] >= slot) begin
+                hunt = slot + 4 * ((return_edge[k] + 6 - slot) / 4);
+            end
+            if (marked < hunt || marked >= hunt + 32)
+                continue;
+            fall = pairing_fall(first, marked, last);
+            if (early_fall < 0)
+                early_fall = fall;
+            else if (fall != early_fall)
+                early_fall_other = fall;
+        end
+        if (early_fall < 0)
+            fail($sformatf("first marked word read %0d edges after the open, which no converter return at edges %0d to %0d gives",
+                           marked - open_cycle, return_edge[0] - open_cycle, return_edge[return_count - 1] - open_cycle));
+        return_timed = 1'b1;
+    endfunction
+
     task automatic monitor_busy();
         if (!window_active || aborted) begin
             if (win_busy !== 1'b0 && cycle > relax_until && judging)
@@ -922,7 +1001,7 @@ module rxfe_lane_tb;
         if (cycle < open_cycle || cycle <= relax_until)
             return;
         if (stop_given && expected_cycles == 0 && cycle == stop_cycle + 3)
-            early_fall = early_stop_fall();
+            early_stop_falls();
 
         // high from the edge that sees win_open until 3 cycles after the last sample
         if (win_busy === 1'b1) begin
@@ -930,9 +1009,12 @@ module rxfe_lane_tb;
                 fail("win_busy rose again after the window drained");
             else if (window_done && expected_cycles > 0 && cycle >= done_cycle + 4)
                 fail($sformatf("win_busy still high %0d cycles after the last sample", cycle - done_cycle));
-            else if (window_done && expected_cycles == 0 && early_fall >= 0 && cycle == early_fall)
+            else if (window_done && expected_cycles == 0 && early_fall >= 0 && cycle == early_fall && early_fall >= early_fall_other)
                 fail($sformatf("win_busy still high %0d cycles after win_stop before time 0, expected low from %0d",
                                cycle - stop_cycle, early_fall - stop_cycle));
+            else if (window_done && expected_cycles == 0 && early_fall_other >= 0 && cycle == early_fall_other && early_fall_other > early_fall)
+                fail($sformatf("win_busy still high %0d cycles after win_stop before time 0, expected low from %0d or %0d",
+                               cycle - stop_cycle, early_fall - stop_cycle, early_fall_other - stop_cycle));
             else if (window_done && expected_cycles == 0 && cycle > done_cycle + 64)
                 fail("win_busy still high 64 cycles after win_stop before time 0");
         end else if (!busy_fell) begin
@@ -940,9 +1022,12 @@ module rxfe_lane_tb;
                 fail($sformatf("win_busy fell %0d cycles after the last sample", cycle - done_cycle));
             else if (!window_done && !(stop_given && !time0_found))
                 fail("win_busy low before the last sample");
-            else if (window_done && expected_cycles == 0 && early_fall >= 0 && cycle != early_fall)
+            else if (window_done && expected_cycles == 0 && early_fall >= 0 && early_fall_other < 0 && cycle != early_fall)
                 fail($sformatf("win_busy fell %0d cycles after win_stop before time 0, expected %0d",
                                cycle - stop_cycle, early_fall - stop_cycle));
+            else if (window_done && expected_cycles == 0 && early_fall_other >= 0 && cycle != early_fall && cycle != early_fall_other)
+                fail($sformatf("win_busy fell %0d cycles after win_stop before time 0, expected %0d or %0d",
+                               cycle - stop_cycle, early_fall - stop_cycle, early_fall_other - stop_cycle));
             busy_fell = 1'b1;
             busy_tail = int'(cycle - done_cycle);
         end
@@ -1247,7 +1332,10 @@ module rxfe_lane_tb;
         if (!time0_found) begin
             if (out_count != 0)
                 fail("samples in a window without time 0");
-            if (early_fall >= 0)
+            if (early_fall_other >= 0)
+                note($sformatf("window %0d: no time 0, nothing tagged, win_busy fell %0d cycles after win_stop, predicted %0d or %0d",
+                               window_number, busy_tail, early_fall - stop_cycle, early_fall_other - stop_cycle));
+            else if (early_fall >= 0)
                 note($sformatf("window %0d: no time 0, nothing tagged, win_busy fell %0d cycles after win_stop, predicted %0d",
                                window_number, busy_tail, early_fall - stop_cycle));
             else
@@ -1515,12 +1603,21 @@ module rxfe_lane_tb;
 
     // converter reset edges fall at a random point between reference edges
     task automatic adc_reset_set(bit level);
-        int delay;
-        delay = pick(1, 2 * half_ps - 2);
+        adc_reset_after(level, pick(1, 2 * half_ps - 2));
+    endtask
+
+    // converter reset edge a given number of picoseconds after this reference edge
+    task automatic adc_reset_after(bit level, int delay);
+        real released;
         fork
             begin
                 #(delay * 1ps);
                 adc_rst_n = level;
+                if (level) begin
+                    released = $realtime;
+                    adc_up_ps = longint'(released * 1000.0);
+                    clocked_since_release = 1'b1;
+                end
             end
         join_none
         if (level)
@@ -2201,6 +2298,107 @@ module rxfe_lane_tb;
             wait_cycles(pick(4, 30));
         end
         check_state("after the converter return cases");
+
+        // a return that delays the first read of a window, with an early stop
+        return_before_slot(3);
+    endtask
+
+    // open a window, stop it one word after the first marked word read, and
+    // keep the lane clock running
+    task automatic stop_after_sync();
+        longint stop_at;
+        int waited;
+        open_window();
+        waited = 0;
+        while (syncs_since_open < 1 && waited < 100) begin
+            tick();
+            waited = waited + 1;
+        end
+        if (syncs_since_open < 1) begin
+            fail("no win_sync within 100 cycles of the open");
+            stop_now();
+            finish_window(1'b1);
+            return;
+        end
+        stop_at = first_sync_cycle + 3 + pick(0, 3);
+        while (cycle + 1 < stop_at)
+            tick();
+        stop_now();
+        finish_window(1'b1);
+    endtask
+
+    // Release the converter so that the read side sees it 2 edges before the
+    // first read slot of a window, with the frame's marked word under the
+    // centre pointer at that slot, and stop one word after the first marked
+    // word read. The lane then skips that slot, so 7 substituted words come
+    // ahead of the next marked word, and win_busy falls at the edge that
+    // early_stop_falls gives for a first read one slot late. The lane clock
+    // runs throughout, so the slots stay on the grid of the last marked word
+    // read. The gate is stopped only to move that grid onto the return.
+    task automatic return_before_slot(int windows);
+        longint marked;
+        longint slot;
+        longint written;
+        longint release_ps;
+        longint period;
+        longint open_at;
+        int shift;
+        int reached;
+        period = 8 * half_ps;
+        reached = 0;
+        for (int k = 0; k < windows; k++) begin
+            wait_cycles(60);
+            stop_after_sync();
+            if (first_sync_cycle < 0)
+                return;
+            marked = first_sync_cycle - 1;
+
+            // find how far to move the slots so that a fourth write after a
+            // release can come between the core edges 4 and 3 before one
+            slot = marked + 32;
+            written = adc_phase_ps + period * ((edge_ps(slot - 4) - adc_phase_ps) / period + 1);
+            shift = int'((written - edge_ps(slot - 4)) / (2 * half_ps));
+            if (shift != 0) begin
+                note($sformatf("lane clock stopped for %0d cycles to move the read slots", shift));
+                gate_window = 1'b0;
+                wait_cycles(shift);
+                gate_window = 1'b1;
+                wait_cycles(20);
+                stop_after_sync();
+                if (first_sync_cycle < 0)
+                    return;
+                marked = first_sync_cycle - 1;
+            end
+
+            // place the first slot on the frame grid, far enough ahead for the reset
+            slot = marked + 32 * ((cycle + 60 - marked) / 32 + 1);
+            written = adc_phase_ps + period * ((edge_ps(slot - 4) - adc_phase_ps) / period + 1);
+            if (written >= edge_ps(slot - 3)) begin
+                fail("bench could not place the converter return before a read slot");
+                return;
+            end
+            release_ps = written - 5 * period - period / 2;
+
+            // hold the converter's reset for 20 cycles, and release it in the
+            // middle of a converter cycle
+            while (edge_ps(cycle + 21) < release_ps)
+                tick();
+            adc_reset_set(1'b0);
+            while (edge_ps(cycle + 1) + half_ps <= release_ps)
+                tick();
+            adc_reset_after(1'b1, int'(release_ps - edge_ps(cycle) - half_ps));
+
+            // open so that the slot is the first read slot of the window
+            open_at = slot - 3 - pick(0, 2);
+            while (cycle + 1 < open_at)
+                tick();
+            stop_after_sync();
+            if (first_sync_cycle - 1 == slot + 32 && return_timed)
+                reached = reached + 1;
+            note($sformatf("window %0d: return placed 2 edges before the slot %0d cycles after the open, first marked word read %0d cycles after that slot",
+                           window_number, slot - open_cycle, first_sync_cycle - 1 - slot));
+        end
+        note($sformatf("first read slot skipped after a return in %0d of %0d windows", reached, windows));
     endtask
 
     task automatic test_arith();

@@ -135,6 +135,7 @@ module rxfe_top_tb;
 
     // Bench state
     int  cycle = 0;
+    real cycle_ns = 0.0;
     int  errors = 0;
     int  taps = 10;
     int  unsigned random_state = 1;
@@ -173,6 +174,7 @@ module rxfe_top_tb;
     int adc_start_ps [LANES] = '{0, 0, 0, 0};
     int adc_extra_ps [LANES] = '{0, 0, 0, 0};
     int adc_edges [LANES] = '{-1, -1, -1, -1};
+    real adc_rise_ns [LANES] = '{0.0, 0.0, 0.0, 0.0};
     int adc_dc [LANES][PHASES];
     int adc_noise = 600;
     int unsigned data_key = 0;
@@ -245,6 +247,7 @@ module rxfe_top_tb;
             forever begin
                 adc_clk[k] = 1'b1;
                 adc_edges[k] = adc_edges[k] + 1;
+                adc_rise_ns[k] = $realtime;
 
                 // present the next word inside the data valid window
                 #(0.8);
@@ -590,6 +593,7 @@ module rxfe_top_tb;
     bit        axi_both = 1'b0;
     bit        axi_park = 1'b0;
     int        axi_accept_cycle = 0;
+    int        axi_read_cycle = 0;
 
     // Values seen just before each core edge
     bit        seen_cfg_edge = 1'b0;
@@ -716,6 +720,7 @@ module rxfe_top_tb;
                         if (axi_addr_done && axi_data_done)
                             axi_state = 2;
                     end else if (seen_arvalid && seen_arready) begin
+                        axi_read_cycle = cycle;
                         s_axil_arvalid = 1'b0;
                         axi_state = 2;
                     end
@@ -1407,6 +1412,7 @@ module rxfe_top_tb;
         forever begin
             @(posedge core_clk);
             cycle = cycle + 1;
+            cycle_ns = $realtime;
             #(drive_ns);
             for (int k = 0; k < lane_count; k++)
                 captured[cycle % HISTORY][k] = adc_edges[k] - 1;
@@ -2004,8 +2010,90 @@ module rxfe_top_tb;
         close_window(1);
         wait_window(w);
         tick(40);
+
+        return_before_start();
         check_status_idle();
         check_offsets();
+    endtask
+
+    // Core edge that comes a number of edges after a time, counting an edge at that time
+    function automatic int edge_after(real time_ns, int edges);
+        int first;
+        first = cycle + int'($ceil((time_ns - cycle_ns) / (2.0 * core_half_ns) - 0.0001));
+        return first + edges - 1;
+    endfunction
+
+    // Converter 0 returns shortly before win_start with its frame three words
+    // behind the leading converter. The lane sees its return before
+    // win_start, so it must wait for its own marked word, which it reads only
+    // after the sixth read, and take that word as time 0.
+    task automatic return_before_start();
+        int w;
+        int lead;
+        int shift_ps;
+        int mark_read;
+        int start_edge;
+        int running_edge;
+        real mark_ns;
+        real release_ns;
+        real sixth_ns;
+
+        // Bring every converter clock into phase with converter 1. A shift
+        // is set while the converter's clock is high, because the converter
+        // takes it at its next falling edge.
+        adc_reset_begin(0);
+        for (int k = 0; k < lane_count; k++)
+            if (k != 1) begin
+                while (adc_clk[k] !== 1'b1)
+                    tick(1);
+                shift_ps = int'($rtoi((adc_rise_ns[1] - adc_rise_ns[k]) * 1000.0 + 0.5)) % adc_period_ps;
+                adc_extra_ps[k] = (shift_ps + adc_period_ps) % adc_period_ps;
+            end
+        adc_epoch = adc_epoch + 1;
+        tick(16);
+        for (int k = 0; k < lane_count; k++)
+            if (adc_rise_ns[k] - adc_rise_ns[1] > 0.002 || adc_rise_ns[1] - adc_rise_ns[k] > 0.002)
+                fail($sformatf("converter %0d does not come into phase with converter 1", k));
+
+        // put converter 0 three words behind the one whose frame leads
+        lead = 1;
+        for (int k = 2; k < lane_count; k++)
+            if (adc_edges[k] > adc_edges[lead])
+                lead = k;
+        adc_slip(0, adc_edges[lead] - 3 - adc_edges[0]);
+
+        // open the window as the leading converter's word before a marked word is sampled
+        align_to_frame(lead, 7, 0);
+        mark_ns = adc_rise_ns[lead] + adc_period_ps / 1000.0;
+        open_window(lead, 1'b0);
+        w = win_count - 1;
+
+        // release converter 0 two cycles before one of its edges
+        release_ns = mark_ns + 10 * 2.0 * core_half_ns;
+        while (cycle_ns + drive_ns < release_ns - core_half_ns)
+            tick(1);
+        adc_reset_end(0);
+
+        // The leading lane reads its marked word no earlier than 18 cycles
+        // after the edge that samples it, and the lanes first sample
+        // win_start 18 edges after that read. Lane 0 first samples its
+        // converter running 2 or 3 edges after the first core edge that comes
+        // with or after the sixth converter edge that samples the release.
+        sixth_ns = adc_rise_ns[0] + 6 * adc_period_ps / 1000.0;
+        mark_read = edge_after(mark_ns + 18 * 2.0 * core_half_ns, 1);
+        start_edge = mark_read + 18;
+        running_edge = edge_after(sixth_ns, 4);
+        if (running_edge > start_edge)
+            fail($sformatf("converter 0 may still count as in reset at win_start (edge %0d, win_start from edge %0d)",
+                           running_edge, start_edge));
+        win_zero_ok[w][0] = 1'b0;
+        $display("%0t cycle %0d: lane 0 samples its converter running by edge %0d, win_start comes at edge %0d or later",
+                 $realtime, cycle, running_edge, start_edge);
+
+        tick(620);
+        close_window(1);
+        wait_window(w);
+        tick(40);
     endtask
 
     // Windows opened at every eighth of a converter cycle, with converter skews
@@ -2077,6 +2165,97 @@ module rxfe_top_tb;
         tick(60);
         check_status_idle();
         check_offsets();
+
+        // Windows that close before any marked word, one for each lane's
+        // STATUS. They come last, because a converter released between
+        // windows still reads as in reset until the next window opens.
+        for (int k = 0; k < lane_count; k++)
+            close_before_time0(k);
+    endtask
+
+    // Edge after which a lane drops win_busy when its window stops before
+    // time 0 and no word is marked. The third word read and every second one
+    // after it issue a pair.
+    function automatic int unmarked_fall(int first_read, int stop_edge);
+        int reads;
+        int last_read;
+        int last_issue;
+        reads = 0;
+        last_read = -1000;
+        last_issue = -1000;
+        for (int edge_read = first_read; edge_read <= stop_edge; edge_read += 4) begin
+            if (reads >= 2 && reads % 2 == 0)
+                last_issue = edge_read;
+            last_read = edge_read;
+            reads = reads + 1;
+        end
+        return (last_read + 10 > last_issue + 25) ? last_read + 10 : last_issue + 25;
+    endfunction
+
+    // A window closed before time 0 while every converter is in reset, with
+    // the lane's STATUS read as its last words drain and again after
+    task automatic close_before_time0(int lane);
+        int open_edge;
+        int stop_edge;
+        int fall;
+        int earliest;
+        int latest;
+        int sampled;
+        bit [31:0] value;
+
+        for (int k = 0; k < lane_count; k++)
+            adc_reset_begin(k);
+        tick(40);
+
+        // The lanes first sample win_open 5 edges after this cycle and
+        // win_stop 3 edges after the close. The read slots are not seen at
+        // the ports, so every phase of them is allowed. Each lane's window
+        // is open a cycle longer than the last, so the lanes read three or
+        // four words.
+        rx_window = 1'b1;
+        open_edge = cycle + 5;
+        tick(15 + lane);
+        rx_window = 1'b0;
+        stop_edge = cycle + 3;
+        earliest = 1 << 30;
+        latest = 0;
+        for (int first_read = open_edge + 2; first_read <= open_edge + 5; first_read++) begin
+            fall = unmarked_fall(first_read, stop_edge);
+            if (fall < earliest)
+                earliest = fall;
+            if (fall > latest)
+                latest = fall;
+        end
+        $display("%0t cycle %0d: window closes before time 0, lane %0d drops win_busy after edge %0d to %0d",
+                 $realtime, cycle, lane, earliest, latest);
+
+        // A lane register is read at the second cfg edge after the read is accepted
+        axi_post(1'b0, lane_reg(lane, LANE_STATUS), 0, 1'b0);
+        axi_wait_idle();
+        sampled = axi_read_cycle + 4;
+        value = axi_last_rdata;
+        if (sampled > earliest)
+            fail($sformatf("lane %0d STATUS read at edge %0d, after the drain may have ended", lane, sampled));
+        else if (value[9] != 1 || value[8] != 1)
+            fail($sformatf("lane %0d STATUS is 0x%08h at edge %0d, before the drain ends", lane, value, sampled));
+
+        // and once the drain has ended
+        while (cycle < latest)
+            tick(1);
+        axi_post(1'b0, lane_reg(lane, LANE_STATUS), 0, 1'b0);
+        axi_wait_idle();
+        sampled = axi_read_cycle + 4;
+        if (sampled <= latest)
+            fail($sformatf("lane %0d STATUS read at edge %0d, before the drain must end", lane, sampled));
+        else if (axi_last_rdata[9] != 0)
+            fail($sformatf("lane %0d STATUS is 0x%08h at edge %0d, after the drain", lane, axi_last_rdata, sampled));
+        $display("%0t cycle %0d: lane %0d STATUS 0x%08h during the drain and 0x%08h after it", $realtime, cycle,
+                 lane, value, axi_last_rdata);
+
+        tick(40);
+        for (int k = 0; k < lane_count; k++)
+            adc_reset_end(k);
+        tick(40);
     endtask
 
     // Register traffic and resets between windows leave the coefficients alone
