@@ -458,7 +458,11 @@ asynchronous assertion.
        ``cfg_clk`` cycles after the divider restarts, so every register of
        the register map returns to its reset value. The lane and frame-buffer
        clock gates open during the reset and for 16 cycles after it, so that
-       gated flops clear
+       gated flops clear. Hold ``core_rst_n`` low for at least 8 ``core_clk``
+       cycles. A lane whose clock gate is closed first samples the reset 3
+       edges after the top's synchronizer does, so a pulse of less than 4
+       cycles can end before that lane sees it, and the lane then keeps its
+       offsets and coefficients
    * - ``cfg_rst_n``
      - The AXI4-Lite port, the top's register file and each lane's register
        bank return to their reset values. A transaction in progress is

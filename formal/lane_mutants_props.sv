@@ -286,6 +286,29 @@ module lane_mutants_props (
             assume (!core_rst_n);
     end
 
+`ifdef RTL_READS
+    // Let win_open fall only after a cycle with win_busy low, or within four
+    // samples of a low core reset input, as the top's own reset lowers it.
+    // The FIFO keeps its read slots here, so no read rule is assumed, and
+    // its marks and converter state are free.
+    reg [2:0] reset_in_before = 3'd0;
+    reg       open_before = 1'b0;
+    reg       busy_before = 1'b0;
+
+    always @(posedge clk) begin
+        reset_in_before <= {reset_in_before[1:0], !core_rst_n};
+        open_before <= win_open;
+        busy_before <= win_busy;
+    end
+
+    wire reset_recent = !core_rst_n || (reset_in_before != 3'd0);
+
+    always @(*) begin
+        if (open_before && !win_open)
+            assume (!busy_before || reset_recent);
+    end
+
+`else
     // The top lowers win_open only after it has seen win_busy low
     reg open_before = 1'b0;
     reg busy_before = 1'b0;
@@ -348,6 +371,8 @@ module lane_mutants_props (
         end
     end
 
+`endif
+
 `ifdef FRAMED
     // The converter marks one word in 8, so marked reads are 8 reads apart
     reg [2:0] reads_since_mark = 3'd7;
@@ -405,6 +430,44 @@ module lane_mutants_props (
         if (!rst_n)
             judged <= 1'b1;
     end
+
+`ifdef BUSY_LEMMAS
+    // Check that the copies' control registers follow the lane's. x2_valid
+    // may differ only after the first edge of a reset. After a reset that
+    // lasts one edge, the held word flags may differ until the next clear,
+    // while no word is in flight. These strengthen the proof of
+    // win_busy_same.
+    reg reset_before_copy = 1'b0;
+    reg reset_before_copy2 = 1'b0;
+    reg clear_pending = 1'b0;
+
+    always @(posedge clk) begin
+        reset_before_copy <= !rst_n;
+        reset_before_copy2 <= reset_before_copy;
+        if (!rst_n)
+            clear_pending <= 1'b1;
+        else if (clear)
+            clear_pending <= 1'b0;
+    end
+
+    wire first_reset_before = reset_before_copy && !reset_before_copy2;
+    wire [1:0] held_valid = dut.u_dp.u_seq.held_valid;
+    wire [1:0] copy_held_valid = mut_seq.held_valid;
+
+    always @(*) begin
+        if (judged && edges == 3'd4) begin
+            gain_same: assert ({mut_gain.select_valid, mut_gain.product_valid, mut_gain.select_flags, mut_gain.product_flags, mut_gain.x2_flags, mut_gain.select_slot, mut_gain.product_slot, mut_gain.x2_slot} == {dut.u_dp.u_gain.select_valid, dut.u_dp.u_gain.product_valid, dut.u_dp.u_gain.select_flags, dut.u_dp.u_gain.product_flags, dut.u_dp.u_gain.x2_flags, dut.u_dp.u_gain.select_slot, dut.u_dp.u_gain.product_slot, dut.u_dp.u_gain.x2_slot});
+            x2_valid_same: assert ((x2_valid == dut.u_dp.u_gain.x2_valid) || first_reset_before);
+            held_same: assert (clear_pending || ({copy_held_valid, mut_seq.held_real} == {held_valid, dut.u_dp.u_seq.held_real}));
+            pending_idle: assert (!clear_pending || (!dut.read_en && !dut.rd_valid && !dut.u_dp.u_offset.active && !dut.u_dp.u_offset.x1_valid && !dut.u_dp.u_gain.select_valid && !dut.u_dp.u_gain.product_valid && !dut.u_dp.u_gain.x2_valid && !mut_seq.select_valid));
+            sequencer_same: assert ({mut_seq.select_valid, mut_seq.row_select, mut_seq.load_valid, mut_seq.load_phase, mut_seq.issue_valid, mut_seq.issue_phase} == {dut.u_dp.u_seq.select_valid, dut.u_dp.u_seq.row_select, dut.u_dp.u_seq.load_valid, dut.u_dp.u_seq.load_phase, dut.u_dp.u_seq.issue_valid, dut.u_dp.u_seq.issue_phase});
+            opener0_same: assert (!held_valid[0] || !copy_held_valid[0] || (mut_seq.held_opener[0] == dut.u_dp.u_seq.held_opener[0]));
+            opener1_same: assert (!held_valid[1] || !copy_held_valid[1] || (mut_seq.held_opener[1] == dut.u_dp.u_seq.held_opener[1]));
+            filter_valid_same: assert ({mut_fir.part_valid, mut_fir.product_valid, mut_fir.sum_valid, mut_fir.round_valid, mut_fir.y_valid} == {dut.u_dp.u_fir.part_valid, dut.u_dp.u_fir.product_valid, dut.u_dp.u_fir.sum_valid, dut.u_dp.u_fir.round_valid, dut.u_dp.u_fir.y_valid});
+            window_control_same: assert ({mut_win.open_seen, mut_win.clear, mut_win.timed, mut_win.armed, mut_win.blind, mut_win.armed_reads, mut_win.word_count, mut_win.stop_seen, mut_win.done, mut_win.read_en, mut_win.win_sync} == {dut.u_win.open_seen, dut.u_win.clear, dut.u_win.timed, dut.u_win.armed, dut.u_win.blind, dut.u_win.armed_reads, dut.u_win.word_count, dut.u_win.stop_seen, dut.u_win.done, dut.u_win.read_en, dut.u_win.win_sync});
+        end
+    end
+`endif
 
     // Compare what the filter and the update engine take from a tagged
     // issue. They read row_select two cycles before the issue, and it is

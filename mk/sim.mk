@@ -62,17 +62,18 @@ proof-copy:
 	cd formal && sby -f copy.sby -d $(PROOF_DIR)/copy
 
 # Lane mutant proofs
-# Each compares a second copy of the mutated stage with the lane's own. The
-# lane 4 proof has not finished within its limit, so its target fails as it
-# stands. Lane 110 changes no tagged issue, which is proved, but it changes
-# win_busy, and its target expects that failure. The self-test runs the same
-# comparison on a gain stage with a real fault, which must fail on its named
-# assertion.
+# Each compares a second copy of the mutated stage with the lane's own. Lane 4
+# changes no tagged issue and no win_busy, which tags4 and busy4 prove with
+# the FIFO's own read slots. Lane 110 changes no tagged issue, which is
+# proved, but it changes win_busy, and its target expects that failure. The
+# self-test runs the same comparisons on gain stages with real faults, which
+# must fail on their named assertions.
 .PHONY: proof-mutant-lane4 proof-mutant-lane110 proof-mutant-lane-selftest
 
 proof-mutant-lane4:
 	@mkdir -p $(PROOF_DIR)
-	cd formal && sby -f lane_mutants.sby lane4 -d $(PROOF_DIR)/lane_mutants_lane4
+	cd formal && sby -f lane_mutants.sby tags4 -d $(PROOF_DIR)/lane_mutants_tags4
+	cd formal && sby -f lane_mutants.sby busy4 -d $(PROOF_DIR)/lane_mutants_busy4
 
 # $(call expect_mutant_failure,TARGET,TASK,ASSERTION)
 define expect_mutant_failure
@@ -95,6 +96,51 @@ proof-mutant-lane110:
 proof-mutant-lane-selftest:
 	@mkdir -p $(PROOF_DIR)
 	$(call expect_mutant_failure,proof-mutant-lane-selftest,case_gain,win_busy_same)
+	$(call expect_mutant_failure,proof-mutant-lane-selftest,case_tags,tagged_issue_same)
+	$(call expect_mutant_failure,proof-mutant-lane-selftest,case_busy4,win_busy_same)
+
+# Proof that lane mutant 4 changes nothing
+# The clear never meets a product, a reset meets one only at its first edge,
+# and the top keeps the window rule. The self-test runs each property on a
+# bad copy of one module, which must fail on that property, and shows that
+# the proof needs the window rule.
+.PHONY: proof-lane-clear proof-lane-clear-selftest
+
+proof-lane-clear:
+	@mkdir -p $(PROOF_DIR)
+	cd formal && sby -f lane_clear.sby prove -d $(PROOF_DIR)/lane_clear_prove
+	cd formal && sby -f lane_clear.sby width -d $(PROOF_DIR)/lane_clear_width
+	cd formal && sby -f lane_clear.sby top -d $(PROOF_DIR)/lane_clear_top
+	cd formal && sby -f lane_clear.sby reach -d $(PROOF_DIR)/lane_clear_reach
+	cd formal && sby -f lane_clear.sby top_reach -d $(PROOF_DIR)/lane_clear_top_reach
+
+# $(call expect_clear_failure,TASK,ASSERTION)
+define expect_clear_failure
+	@echo "proof-lane-clear-selftest: $(1) must fail on $(2)"
+	@status=0; cd formal && sby -f lane_clear.sby $(1) -d $(PROOF_DIR)/lane_clear_$(1) > $(PROOF_DIR)/lane_clear_$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 2 ]; then \
+		tail -n 15 $(PROOF_DIR)/lane_clear_$(1).log; \
+		echo "proof-lane-clear-selftest: $(1) exited with $$status, 2 expected"; exit 1; \
+	fi; \
+	grep -q 'failed assertion $(2) ' $(PROOF_DIR)/lane_clear_$(1).log || \
+		{ echo "proof-lane-clear-selftest: $(1) failed, but not on $(2)"; exit 1; }
+	@grep 'failed assertion' $(PROOF_DIR)/lane_clear_$(1).log
+endef
+
+proof-lane-clear-selftest:
+	@mkdir -p $(PROOF_DIR)
+	$(call expect_clear_failure,case_reads,lane_clear_props.clear_product_idle)
+	$(call expect_clear_failure,case_drain,lane_clear_props.clear_product_idle)
+	$(call expect_clear_failure,case_product_reset,lane_clear_props.reset_second_product_idle)
+	$(call expect_clear_failure,case_reset_read,lane_clear_props.reset_until_clear_idle)
+	$(call expect_clear_failure,case_busy_start,lane_clear_props.busy_rises_at_open)
+	$(call expect_clear_failure,case_drain_quiet,lane_clear_props.quiet_idle)
+	$(call expect_clear_failure,case_drain_unreset,lane_clear_props.unreset_same)
+	$(call expect_clear_failure,case_sync_unreset,lane_clear_props.unreset_in_reset)
+	$(call expect_clear_failure,case_sync,lane_clear_props.reset_two_edges)
+	$(call expect_clear_failure,case_top_busy,lane_clear_top_props.top_fall_after_idle)
+	$(call expect_clear_failure,case_top_short,lane_clear_top_props.top_open_lasts)
+	$(call expect_clear_failure,free_fall,lane_clear_props.clear_product_idle)
 
 # Directed bench runs against the mutants that they answer
 # Each run must fail, on its named message, when the bench is built with the

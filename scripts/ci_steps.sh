@@ -57,6 +57,10 @@ step layout_check_fails_on_bad_input make check-layout-test
 step proof_cfg_hold make proof-cfg-hold
 step proof_cfg_hold_fails_on_bad_input make proof-cfg-hold-selftest proof-cfg-hold-refuted
 
+# Prove that lane mutant 4 changes no output, and see each proof fail on bad inputs
+step proof_lane_clear make proof-lane-clear proof-lane-clear-selftest
+step proof_mutant_lane4 make proof-mutant-lane4 proof-mutant-lane-selftest
+
 # Run the project's own checks and show that each fails on its bad input
 step own_checks make checks-now
 step own_checks_fail_on_bad_inputs make checks-selftest
