@@ -56,6 +56,7 @@ proof-cfg-hold-refuted:
 
 # Proof that the reader's own-column term decides no copy in column 2
 # It has not finished within its 25-minute limit, so it fails as it stands.
+# The smaller models below answer the same question.
 .PHONY: proof-copy
 proof-copy:
 	@mkdir -p $(PROOF_DIR)
@@ -172,3 +173,81 @@ bench-mutants: check-cells
 	$(call expect_bench_failure,mutant_top109,win_ctl.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=converter +seed=4,window 3 lane 0 time 0)
 	$(call expect_bench_failure,mutant_top18,lane_dp.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=close +seed=6,lane 1 STATUS is)
 	@echo "bench-mutants: every mutated file fails its directed run"
+
+# Proofs that no frame-bank copy meets the reader in its own column and slot
+# The slot table proof runs on the read sequencer under the frame buffer
+# chapter's completion rules. The frame proof proves those rules and the same
+# property on the sequencer and the four column slices, and its drive shows
+# the model reaching completions, waits and discards. Each fails on a read
+# sequencer that passes columns early.
+.PHONY: proof-copy-slots proof-copy-frame proof-copy-selftest
+
+proof-copy-slots:
+	@mkdir -p $(PROOF_DIR)
+	cd formal && sby -f copy_slots.sby induct -d $(PROOF_DIR)/copy_slots_induct
+	cd formal && sby -f copy_slots.sby prove -d $(PROOF_DIR)/copy_slots_prove
+	cd formal && sby -f copy_slots.sby reach -d $(PROOF_DIR)/copy_slots_reach
+
+COPY_DRIVE_FILES = formal/copy_frame_drive.sv formal/copy_frame_props.sv rtl/top/fb_xbar.v
+
+proof-copy-frame:
+	@mkdir -p $(PROOF_DIR)
+	cd formal && sby -f copy_frame.sby induct -d $(PROOF_DIR)/copy_frame_induct
+	@printf '%s\n' $(COPY_DRIVE_FILES) rtl/top/fb_rdseq.v > $(PROOF_DIR)/copy_frame_drive.f
+	@for seed in 1 2 3; do \
+		$(call SIM_CHECK,$(PROOF_DIR)/copy_frame_drive.f,copy_frame_drive) +seed=$$seed \
+			> $(PROOF_DIR)/copy_frame_drive_$$seed.log 2>&1 || { tail -n 15 $(PROOF_DIR)/copy_frame_drive_$$seed.log; exit 1; }; \
+		grep -q '^model: .* [1-9][0-9]* completions, [1-9][0-9]* waiting placements, [1-9][0-9]* discards' \
+			$(PROOF_DIR)/copy_frame_drive_$$seed.log || { echo "proof-copy-frame: seed $$seed reached no completion, wait or discard"; exit 1; }; \
+		grep '^model:' $(PROOF_DIR)/copy_frame_drive_$$seed.log; \
+	done
+
+proof-copy-selftest:
+	@mkdir -p $(PROOF_DIR)
+	@echo "proof-copy-selftest: copy_slots case_pass must fail on column0_apart"
+	@status=0; cd formal && sby -f copy_slots.sby case_pass -d $(PROOF_DIR)/copy_slots_case_pass \
+		> $(PROOF_DIR)/copy_slots_case_pass.log 2>&1 || status=$$?; \
+	if [ $$status -ne 2 ]; then tail -n 15 $(PROOF_DIR)/copy_slots_case_pass.log; \
+		echo "proof-copy-selftest: exited with $$status, 2 expected"; exit 1; fi; \
+	grep -q 'failed assertion copy_slots_props.column0_apart ' $(PROOF_DIR)/copy_slots_case_pass.log || \
+		{ echo "proof-copy-selftest: failed, but not on column0_apart"; exit 1; }
+	@grep 'failed assertion' $(PROOF_DIR)/copy_slots_case_pass.log
+	@echo "proof-copy-selftest: the frame drive must fail on a column property"
+	@printf '%s\n' $(COPY_DRIVE_FILES) tests/cases/copy_pass/fb_rdseq.v > $(PROOF_DIR)/copy_frame_drive_pass.f
+	@status=0; $(call SIM_CHECK,$(PROOF_DIR)/copy_frame_drive_pass.f,copy_frame_drive) +seed=1 \
+		> $(PROOF_DIR)/copy_frame_drive_pass.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then tail -n 15 $(PROOF_DIR)/copy_frame_drive_pass.log; \
+		echo "proof-copy-selftest: drive exited with $$status, 1 expected"; exit 1; fi; \
+	grep -q -E 'Scope: copy_frame_drive.model.column[0-3]_apart' $(PROOF_DIR)/copy_frame_drive_pass.log || \
+		{ echo "proof-copy-selftest: drive failed, but not on a column property"; exit 1; }
+	@grep -m 2 -B 1 'Scope: copy_frame_drive.model.column' $(PROOF_DIR)/copy_frame_drive_pass.log
+
+# Top bench runs with the frame-buffer watches bound in
+# Each run must end with BENCH PASS and every watch must hold. The bad read
+# sequencers in tests/cases must each fail their watch in the workload run.
+WATCH_RUNS = $(BUILD)/watch
+WATCH_COPY = $(CHECK_PYTHON) tests/watch/run_watch.py --design designs/rxfe_top.json \
+	--models tb/cells/kit_cells.v $(MACRO_MODELS) --simulator '$(call SIM_CHECK,{files},{top})' \
+	--watch tests/watch/copy_watch.sv tests/watch/completion_watch.sv --expect copy_reader=4 completion=1
+
+.PHONY: watch-copy watch-copy-selftest
+
+watch-copy:
+	@mkdir -p $(WATCH_RUNS)
+	$(WATCH_COPY) --work $(WATCH_RUNS)/copy
+
+# $(call expect_watch_failure,CASE,PATTERN)
+define expect_watch_failure
+	@echo "watch-copy-selftest: $(1) must fail on '$(2)'"
+	@status=0; $(WATCH_COPY) --replace rtl/top/fb_rdseq.v=tests/cases/$(1)/fb_rdseq.v --only test=workload,seed=1 \
+		--work $(WATCH_RUNS)/$(1) > $(WATCH_RUNS)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then tail -n 15 $(WATCH_RUNS)/$(1).log; \
+		echo "watch-copy-selftest: $(1) exited with $$status, 1 expected"; exit 1; fi; \
+	grep -q -E '$(2)' $(WATCH_RUNS)/$(1).log || { echo "watch-copy-selftest: $(1) failed, but not on '$(2)'"; exit 1; }
+	@grep -E 'WATCH FAIL' $(WATCH_RUNS)/$(1).log | head -n 4
+endef
+
+watch-copy-selftest:
+	@mkdir -p $(WATCH_RUNS)
+	$(call expect_watch_failure,copy_meet,WATCH FAIL copy_reader [^ ]*u_xbar2)
+	$(call expect_watch_failure,copy_verdict,WATCH FAIL completion .* before the last verdict)

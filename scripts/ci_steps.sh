@@ -61,6 +61,10 @@ step proof_cfg_hold_fails_on_bad_input make proof-cfg-hold-selftest proof-cfg-ho
 step proof_lane_clear make proof-lane-clear proof-lane-clear-selftest
 step proof_mutant_lane4 make proof-mutant-lane4 proof-mutant-lane-selftest
 
+# Prove that no frame-bank copy meets the reader, watch it in the top bench's runs, and see both fail on bad inputs
+step proof_copy make proof-copy-slots proof-copy-frame proof-copy-selftest
+step watch_copy make watch-copy watch-copy-selftest
+
 # Run the project's own checks and show that each fails on its bad input
 step own_checks make checks-now
 step own_checks_fail_on_bad_inputs make checks-selftest
