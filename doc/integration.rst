@@ -596,9 +596,9 @@ Limitations
 Release 1.0 (commit f69ed53) leaves ``signoff/pending`` empty. These points
 stand at that release:
 
-- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Eight
-  draws passed and cover about 483 windows together, so about 390 windows
-  of the top have not been checked by the deck.
+- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Ten
+  draws passed and cover 542 windows together, so 332 windows of the top
+  have not been checked by the deck.
 - The top's flow and sign-off time ``shift`` with the lanes' functional
   views, because the router's timer keeps one set of delays for a cell in a
   corner and sign-off takes one view of a block for each corner. The
@@ -606,7 +606,8 @@ stand at that release:
   check and the chain-head delay buffers cover the difference.
 - The top's slack, power and IR figures rest on the SRAMs' typical views
   and are estimates.
-- Five mutants of sign-off's draw survive: lane 2 and 4, and top 18, 94 and
-  109. As far as the runs and probes show, each changes only what the
-  interface leaves open, such as the cycle at which a late converter's lane
-  joins a window, but none is proved harmless.
+- Sign-off's draw leaves lane 4 and top 94 as survivors. Both are proved
+  to change no output, under assumptions on the lanes' and the window
+  controller's timing that are argued rather than proved. Lane 2 and top 18
+  and 109 are caught by directed runs once the interface states the timing
+  of a converter's return, of a window start and of a register read.

@@ -341,3 +341,43 @@ run.
      - 0
      - 62,912 / 14,338
      - ``2026-12-22-release.rst``
+   * - Lane and top whole runs after the directed mutant runs
+     - both
+     - SIGNOFF PASS
+     - +27.8 / +31.6
+     - 0
+     - +8.9 / +7.6
+     - 0
+     - 0
+     - 62,912 / 14,338
+     - ``2026-12-22-after-release.rst``
+   * - Directed runs for lane 2 and top 18 and 109, lane and top ``--only bench,coverage,mutants``
+     - both
+     - bench, coverage and mutants pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-22-directed-mutants.rst``
+   * - Lane 4 clear and reset proof and two-copy comparison
+     - lane
+     - proved
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-22-lane4-proof.rst``
+   * - Top 94 slot table and frame proofs, bench watch
+     - top
+     - proved, watch held in 12 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-22-copy-proof.rst``

@@ -21,15 +21,20 @@ Release 1.0 is tagged `v1.0` at commit f69ed53. From a clean checkout of
 that commit, `make signoff` built both levels to GDS and gave SIGNOFF PASS
 at both, with every one of the project's own checks passing, and
 `signoff run --release` passed at both levels (`runs/2026-12-22-release.rst`).
-`signoff/pending` lists nothing. What was not checked, and what stays weak,
-is under [Status](#status).
+Since the release, every mutant that survived the benches has a directed
+run, a proof or a bench watch, and the flat timing check also times scan
+capture. The layouts are unchanged. `signoff/pending` lists nothing. What
+was not checked, and what stays weak, is under [Status](#status).
 
 ## Targets and results
 
-Every figure comes from the release run, the clean-checkout `make signoff`
+The figures come from the release run, the clean-checkout `make signoff`
 of commit f69ed53 (`runs/2026-12-22-release.rst`): "lane sign-off" and "top
 sign-off" are its whole sign-off runs, and "own check" figures come from the
-project's checks in the same run. Figures that rest on the SRAMs'
+project's checks in the same run. The mutant and coverage rows and the flat
+timing in capture come from the whole runs and the flat check on the same
+layouts after the benches' directed runs were added (commit 7651679,
+`runs/2026-12-22-after-release.rst`). Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 | Target | Limit | Lane | Top | Run |
@@ -38,8 +43,8 @@ typical-only views are estimates.
 | Outline | 14,325 um2 lane, 83,166 um2 top | 14,325 um2 | 83,165 um2 | lane and top sign-off (goals) |
 | Setup slack, every mode and corner | >= 0 | +27.8 ps | +31.6 ps (estimate) | lane and top sign-off |
 | Hold slack, every mode and corner | >= 0 | +8.9 ps | +7.6 ps (estimate) | lane and top sign-off |
-| Flat setup, top with four routed lanes | >= 0 | | func: +20.3 ps (SS), +172.7 ps (FF); shift: +3,107.5 ps (SS), +3,536.0 ps (FF) | own check |
-| Flat hold, top with four routed lanes | >= 0 | | func: +27.8 ps (SS), +8.9 ps (FF); shift: +27.8 ps (SS), +8.9 ps (FF) | own check |
+| Flat setup, top with four routed lanes | >= 0 | | func: +20.3 ps (SS), +172.7 ps (FF); shift and capture: +3,107.5 ps (SS), +3,536.0 ps (FF) | own check |
+| Flat hold, top with four routed lanes | >= 0 | | func: +27.8 ps (SS), +8.9 ps (FF); shift and capture: +27.8 ps (SS), +8.9 ps (FF) | own check |
 | Sustained rate | 8 samples per cycle | 2 per lane | 8.0 | benches, workload run |
 | `core_clk` insertion | <= 650 ps | | 591.0 ps, port to register | own check |
 | `cfg_clk` insertion, from the divider | <= 450 ps | | 349.9 ps | own check |
@@ -54,8 +59,9 @@ typical-only views are estimates.
 | Static IR drop | 0.75% lane, 1.75% top | 0.359% VDD, 0.349% VSS | 1.25% VDD, 1.17% VSS (estimate) | lane and top sign-off |
 | Static IR drop, both levels | 2.5% per rail | | 1.61% (estimate) | own check on both runs |
 | Idle power | <= 15% of full load | | 4.8% (4.41 of 92.86 mW of standard cells, TT) | own check on both windows of the workload |
-| Line and branch coverage | | 100%, 100% | 98.9%, 98.8% | lane and top sign-off |
-| Mutants caught (all, control) | sign-off's bars | 28 of 30, 20 of 20 | 29 of 30, 18 of 20 | lane and top sign-off |
+| Line and branch coverage | | 100%, 100% | 99.6%, 99.3% | lane and top sign-off after the release |
+| Mutants caught (all, control) | sign-off's bars | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | lane and top sign-off after the release |
+| Surviving mutants answered | test, proof or watch | lane 4: proof | top 94: proof and bench watch | records below |
 | Cells as placed | about 73,000 lane, 30,000 top | 62,912 | 14,338 | routed layouts |
 | Power at the workload | | 29.0 mW (TT) | 240.6 mW with the four lanes and the SRAMs (estimate, TT) | lane and top sign-off |
 
@@ -94,10 +100,25 @@ Closed:
   the review table with the second review's cases.
 - RTL of both levels at full size with `TAPS` = 11.
 - Benches: the lane's ten runs and the top's twelve pass sign-off's bench
-  check. The lane's converter run now also steps the converter's return
-  across the window opening (`runs/2026-12-22-stepped-return.rst`), and its
-  stop run checks the fall of `win_busy` after a stop before time 0 to the
-  cycle.
+  check. The lane's converter run steps the converter's return across the
+  window opening (`runs/2026-12-22-stepped-return.rst`), and its stop run
+  checks the fall of `win_busy` after a stop before time 0 to the cycle.
+- Every mutant that survived the benches is answered
+  (`runs/2026-12-22-directed-mutants.rst`, `runs/2026-12-22-lane4-proof.rst`,
+  `runs/2026-12-22-copy-proof.rst`):
+
+  | Mutant | Change | Answer |
+  | --- | --- | --- |
+  | lane 2 | the FIFO's `primed` set at every edge | test: the lane's converter start run, with a return 2 edges before the first read slot |
+  | lane 4 | the gain stage's `x2_valid` not cleared | proof: no output changes (`make proof-lane-clear`, `make proof-mutant-lane4`) |
+  | lane 110 | the sequencer ignores the held opener | test: the lane's stop run |
+  | top 18 | lane 1's `busy` ignores two stages | test: the top's close run reads lane 1's `STATUS` around a drain |
+  | top 94 | column 2's copy ignores the reader | proof that the condition never arises (`make proof-copy-slots proof-copy-frame`), and a bench watch of it in all twelve top runs (`make watch-copy`) |
+  | top 109 | lane 0 blind at every `win_start` | test: the top's converter run, converter 0 back just before `win_start` |
+
+  `make bench-mutants` shows each mutated file failing its directed run.
+  Sign-off still counts lane 4 and top 94 as survivors, because it takes no
+  proof of the project's.
 - Both levels: SIGNOFF PASS in every mode and corner, and under the release
   bars, from a clean checkout.
 - Both routed netlists are proved equal to their RTL.
@@ -105,8 +126,9 @@ Closed:
   `make checks-selftest`: clock insertion, skew and the divider's offset,
   hold buffers, SLVT share, starting utilization and channels, the flat IR
   sum, idle power, scan shift through every chain, no unknown control
-  output after reset, and flat timing in both modes at both corners with
-  the worst path of each figure (`runs/2026-12-22-flat-timing.rst`).
+  output after reset, and flat timing in `func`, `shift` and scan capture
+  at both corners with the worst path of each figure
+  (`runs/2026-12-22-flat-timing.rst`, `runs/2026-12-22-after-release.rst`).
 - The exceptions from `u_clk_rst.cfg_hold_n`, paths inside one clock, are
   proved by a formal model of the top (`make proof-cfg-hold`, in CI, with
   its bad inputs).
@@ -116,25 +138,39 @@ Open: nothing is listed in `signoff/pending`.
 
 Known weaknesses, each written up in the record named:
 
-- Five mutants survive within sign-off's bars: lane 2 and 4, top 18, 94
-  and 109. Lane 110, which a formal comparison showed to keep `win_busy`
-  high too long after a stop before time 0, is now caught by the lane's stop
-  run, once the interface states that fall to the cycle. The comparison for
-  lane 4 and the proof for top 94 did not finish within their limits (`make
-  proof-mutant-lane4`, `make proof-copy`, listed misses). Runs that reached
-  lane 2 and top 109 showed no difference that the specification times, and
-  lane 2 has no formal model. Top 18 has had no directed run. A bench can't
-  watch the internal conditions (`runs/2026-12-22-mutants.rst`).
+- The proofs for lane 4 and top 94 rest on assumptions that are argued and
+  not proved: the window rule's reset part and the lane's view of
+  `win_open` through its clock gate for lane 4, and the lanes' sample
+  timing, one clock for capture and copy, and the window controller's last
+  half for top 94. The lane and the top are proved in separate models
+  (`runs/2026-12-22-lane4-proof.rst`, `runs/2026-12-22-copy-proof.rst`).
+  `make proof-copy`, the earlier whole-top attempt, still fails at its
+  time limit and is kept as a listed miss.
+- Lane 2 is caught only where the word under the centre pointer is the
+  frame's marked word. Elsewhere it equals a FIFO whose running flag
+  crosses 1 or 2 edges later, which no check at the ports separates. The
+  catch rests on the specification's statement of the crossing's timing,
+  which a zero-delay simulation never shows late. The lane bench's older
+  converter-reset checks fail a FIFO whose flag crosses one edge later,
+  which the specification allows (`runs/2026-12-22-directed-mutants.rst`).
+- The top's `align` run loses some of its converter phase shifts, because
+  a shift set while a converter's clock is low is dropped, so it covers
+  fewer phase steps than its comment says.
+- A core reset shorter than 4 core cycles can miss a lane whose clock gate
+  is closed. The interface now asks for 8 cycles. This was found by
+  reading the RTL and was not simulated.
 - The lanes' shift views agree with flat timing but are not read by the
   top's flow or sign-off. The router's timer keeps one set of delays for a
   cell in a corner, and sign-off takes one view of a block a corner. Flat
   timing in `shift` stands in (`runs/2026-12-22-shift-views.rst`).
-- Sign-off's DRC deck runs on 175 of the top's 874 windows a run, about 93
-  of them the same in every draw. The default draw and seeds 2 to 8 all
-  passed on this layout, and together they cover about 483 windows (`$PYTHON_EXE
-  scripts/drc_windows.py` on the eight runs' folders), so about 390 windows
-  have not been checked.
-- No mode times the scan capture cycle (`scan_mode` high, `scan_en` low).
+- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Ten draws
+  (the default and seeds 2 to 10) all passed on this layout and cover 542
+  windows together (`$PYTHON_EXE scripts/drc_windows.py` on the ten runs'
+  folders), so 332 windows have not been checked.
+- Sign-off has no scan capture mode. The flat timing check times capture
+  (`constraints/rxfe_top.capture.sdc`), and its worst paths are those of
+  `shift`, because the timer checks both inputs of the kit's scan flop in
+  either mode.
 - The lane bench accepts either history within 48 cycles of a converter's
   return, because the specification leaves the synchronizer delay open,
   and sign-off's seed of that run does not reach the zero-history case.
@@ -176,6 +212,9 @@ judges every level and is the only judge of sign-off.
 | `make handoff` | the integrator's views of both levels, with manifests |
 | `make risk-paths`, `make integration-figures` | the named risk paths and the integration notes' figures, from the routed layouts |
 | `make proof-cfg-hold` | the formal proof of the `cfg_hold_n` exceptions |
+| `make proof-lane-clear`, `make proof-mutant-lane4` | the proofs that lane mutant 4 changes no output |
+| `make proof-copy-slots proof-copy-frame`, `make watch-copy` | the proofs that no frame-bank copy meets the reader, and the top bench's runs with that watched |
+| `make bench-mutants` | each directed bench run failing on the mutated file that it answers |
 | `make model` | the model's adaptation experiments |
 | `make equiv` | equivalence of each level's routed netlist with its RTL |
 | `make checks`, `make checks-selftest` | the project's own checks, and each one failing on its bad input |
@@ -184,9 +223,10 @@ judges every level and is the only judge of sign-off.
 coverage and mutants checks; the flow at full size through detailed routing;
 an early sign-off run on each placed layout; sign-off's slack and routing
 checks on each routed layout; equivalence; the layout check of the floorplan
-and scan targets; the proof of the `cfg_hold_n` exceptions; and the
-project's own checks, each of which is also shown
-failing on a bad input. It prints `N passed, N failed` at the end.
+and scan targets; the proof of the `cfg_hold_n` exceptions; the directed
+mutant runs, the mutant proofs and the bench watch; and the project's own
+checks, each of which is also shown failing on a bad input. It prints
+`N passed, N failed` at the end.
 
 ## Tools
 
