@@ -310,9 +310,14 @@ Not done and weaknesses
 - The directed lane windows print how often the slot was skipped but do not
   fail when it never is, because a FIFO whose flag resolves one edge late
   never skips it.
-- The lane bench's older converter-reset checks fail a FIFO whose flag
-  crosses one edge later (8 of 25 seeds of ``adc_start``), which the
-  specification now allows. They were not changed.
+- A FIFO copy whose flag crosses through a third stage fails the lane
+  bench's older check ``win_sync while the converter is in reset`` in 8 of
+  25 seeds of ``adc_start``. In the one examined (seed 3, window 4) the
+  converter's reset came while the lane clock was stopped between windows,
+  and that copy's flag was still stale at the first re-centring, 2 edges
+  after the clock restarted. The specification requires the flag refreshed
+  by then and allows the late edge only for a flag that changes while the
+  clock runs, so the check was kept. The other seven were not examined.
 - ``now_ps()`` in the lane bench gives whole nanoseconds in the sign-off
   simulator. The new release time is taken from a real variable, and the
   other uses were not changed.

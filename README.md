@@ -150,9 +150,8 @@ Known weaknesses, each written up in the record named:
   frame's marked word. Elsewhere it equals a FIFO whose running flag
   crosses 1 or 2 edges later, which no check at the ports separates. The
   catch rests on the specification's statement of the crossing's timing,
-  which a zero-delay simulation never shows late. The lane bench's older
-  converter-reset checks fail a FIFO whose flag crosses one edge later,
-  which the specification allows (`runs/2026-12-22-directed-mutants.rst`).
+  which a zero-delay simulation never shows late
+  (`runs/2026-12-22-directed-mutants.rst`).
 - The top's `align` run loses some of its converter phase shifts, because
   a shift set while a converter's clock is low is dropped, so it covers
   fewer phase steps than its comment says.
