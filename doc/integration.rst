@@ -596,8 +596,8 @@ Limitations
 Release 1.0 (commit f69ed53) leaves ``signoff/pending`` empty. These points
 stand at that release:
 
-- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Ten
-  draws passed and cover 542 windows together, so 332 windows of the top
+- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Fourteen
+  draws passed and cover 626 windows together, so 248 windows of the top
   have not been checked by the deck.
 - The top's flow and sign-off time ``shift`` with the lanes' functional
   views, because the router's timer keeps one set of delays for a cell in a

@@ -81,17 +81,50 @@ clock gate's enable (+143.0 ps). The func and shift figures are unchanged.
 DRC draws
 ---------
 
-``signoff run signoff/rxfe_top.toml --only drc --seed N -j 3`` passed with
-seeds 9 and 10 (1,750 s and 1,648 s, run side by side with other work).
-``scripts/drc_windows.py`` over the default draw and seeds 2 to 10 counts
-542 windows told apart out of 874, against about 483 for the first eight
-draws, so 332 windows are still unchecked.
+``signoff run signoff/rxfe_top.toml --only drc --seed N`` passed with seeds
+9 to 14 (1,648 to 2,154 s each, two at a time beside other work, on 2 or 3
+threads). ``scripts/drc_windows.py`` over the default draw and seeds 2 to
+14 counts 626 windows told apart out of 874, against about 483 for the first
+eight draws, so 248 windows are still unchecked.
+
+Clean-checkout run
+------------------
+
+A fresh clone of commit 7a759b2 with a new, empty build folder ran
+``make signoff`` (3,126 s) and ``make signoff-release`` (1,555 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane
+     - Top
+   * - Whole, ``--record``
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
+   * - ``--release``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+   * - Mutants, all and control
+     - 29 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+   * - Lines and branches
+     - 100%, 100%
+     - 99.6%, 99.3%
+   * - Setup and hold slack
+     - +27.8 ps, +8.9 ps
+     - +31.6 ps, +7.6 ps (estimates)
+
+Every own check passed, flat timing in capture included, and the hand-off
+set's checks failed on their two bad inputs as they must. The final DEFs
+equal the release's byte for byte (md5 ``2185f923`` for the top and
+``edc87094`` for the lane), and the other figures of the README equal the
+release run's. The clone's ``runs/signoff.csv`` was left unchanged by
+``--record``. A dry run of CI (``.ci/run`` in a clean clone of b3ba028)
+passed 22 steps of 22 in 2,228 s.
 
 Not done
 --------
 
-- ``--release`` was not run again. The release runs of f69ed53 stand.
-- No clean-checkout ``make signoff`` was run after the release. The whole
-  runs above used the release's build folder.
 - The capture figures come from the flat check only. The lanes' own
   sign-off runs time ``func`` and ``shift`` and have no capture mode either.

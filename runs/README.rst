@@ -381,3 +381,13 @@ run.
      -
      -
      - ``2026-12-22-copy-proof.rst``
+   * - Clean checkout of 7a759b2, lane and top whole runs and ``--release``
+     - both
+     - SIGNOFF PASS, all four
+     - +27.8 / +31.6
+     - 0
+     - +8.9 / +7.6
+     - 0
+     - 0
+     - 62,912 / 14,338
+     - ``2026-12-22-after-release.rst``

@@ -23,7 +23,12 @@ at both, with every one of the project's own checks passing, and
 `signoff run --release` passed at both levels (`runs/2026-12-22-release.rst`).
 Since the release, every mutant that survived the benches has a directed
 run, a proof or a bench watch, and the flat timing check also times scan
-capture. The layouts are unchanged. `signoff/pending` lists nothing. What
+capture. The layouts are unchanged. A fresh clone of commit 7a759b2 ran
+`make signoff` and `make signoff-release` again: both levels gave SIGNOFF
+PASS in the whole and the release runs, every own check passed, and the
+final DEFs equal the release's byte for byte
+(`runs/2026-12-22-after-release.rst`). A dry run of CI on commit b3ba028
+passed 22 steps of 22 in 37 minutes. `signoff/pending` lists nothing. What
 was not checked, and what stays weak, is under [Status](#status).
 
 ## Targets and results
@@ -32,9 +37,10 @@ The figures come from the release run, the clean-checkout `make signoff`
 of commit f69ed53 (`runs/2026-12-22-release.rst`): "lane sign-off" and "top
 sign-off" are its whole sign-off runs, and "own check" figures come from the
 project's checks in the same run. The mutant and coverage rows and the flat
-timing in capture come from the whole runs and the flat check on the same
-layouts after the benches' directed runs were added (commit 7651679,
-`runs/2026-12-22-after-release.rst`). Figures that rest on the SRAMs'
+timing in capture come from the clean-checkout `make signoff` of commit
+7a759b2, after the benches' directed runs were added
+(`runs/2026-12-22-after-release.rst`). Every other figure of that run equals
+the release run's. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 | Target | Limit | Lane | Top | Run |
@@ -59,8 +65,8 @@ typical-only views are estimates.
 | Static IR drop | 0.75% lane, 1.75% top | 0.359% VDD, 0.349% VSS | 1.25% VDD, 1.17% VSS (estimate) | lane and top sign-off |
 | Static IR drop, both levels | 2.5% per rail | | 1.61% (estimate) | own check on both runs |
 | Idle power | <= 15% of full load | | 4.8% (4.41 of 92.86 mW of standard cells, TT) | own check on both windows of the workload |
-| Line and branch coverage | | 100%, 100% | 99.6%, 99.3% | lane and top sign-off after the release |
-| Mutants caught (all, control) | sign-off's bars | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | lane and top sign-off after the release |
+| Line and branch coverage | | 100%, 100% | 99.6%, 99.3% | lane and top sign-off of 7a759b2 |
+| Mutants caught (all, control) | sign-off's bars | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | lane and top sign-off of 7a759b2 |
 | Surviving mutants answered | test, proof or watch | lane 4: proof | top 94: proof and bench watch | records below |
 | Cells as placed | about 73,000 lane, 30,000 top | 62,912 | 14,338 | routed layouts |
 | Power at the workload | | 29.0 mW (TT) | 240.6 mW with the four lanes and the SRAMs (estimate, TT) | lane and top sign-off |
@@ -162,17 +168,19 @@ Known weaknesses, each written up in the record named:
   top's flow or sign-off. The router's timer keeps one set of delays for a
   cell in a corner, and sign-off takes one view of a block a corner. Flat
   timing in `shift` stands in (`runs/2026-12-22-shift-views.rst`).
-- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Ten draws
-  (the default and seeds 2 to 10) all passed on this layout and cover 542
-  windows together (`$PYTHON_EXE scripts/drc_windows.py` on the ten runs'
-  folders), so 332 windows have not been checked.
+- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Fourteen
+  draws (the default and seeds 2 to 14) all passed on this layout and cover
+  626 windows together (`$PYTHON_EXE scripts/drc_windows.py` on the runs'
+  folders), so 248 windows have not been checked.
 - Sign-off has no scan capture mode. The flat timing check times capture
   (`constraints/rxfe_top.capture.sdc`), and its worst paths are those of
   `shift`, because the timer checks both inputs of the kit's scan flop in
   either mode.
 - The lane bench accepts either history within 48 cycles of a converter's
-  return, because the specification leaves the synchronizer delay open,
-  and sign-off's seed of that run does not reach the zero-history case.
+  return. It was written while the specification left the synchronizer
+  delay open, and it was not narrowed when the specification came to give
+  that delay to within one edge. Sign-off's seed of that run does not reach
+  the zero-history case.
 - The top's `cfg_hold_n` exceptions bound the path to one cfg period while
   the first capturing `cfg_clk` edge comes one core period after launch.
   The proof shows that the rise changes no timed endpoint except the
