@@ -80,7 +80,8 @@
       "+test=stops +seed=6",
       "+test=regs +seed=7",
       "+test=arith +seed=8",
-      "+test=adc_start +seed=9"
+      "+test=adc_start +seed=9",
+      "+test=history +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -170,19 +170,21 @@ cycles after the ``adc_clk`` edge that samples it at the pins, or up to 4
 cycles later when the pointer's crossing resolves late. That delay is set at
 the re-centring and holds until the next one.
 
-The converter counts as running only once its write side has written 4
-entries after its reset. A flag on the write side records this and crosses
-like the pointer, through two ``core_clk`` stages, so a re-centred pointer
-never lands on entries left from before the reset. Counting the first
-``adc_clk`` edge that samples ``adc_rst_n`` high as the first, the write side
-writes from the third edge and the flag rises at the sixth. A release that
-comes with an ``adc_clk`` edge can be taken one ``adc_clk`` edge later. If
-core edge k is the first that comes with or after that sixth ``adc_clk``
-edge, the lane sees the return at edge k + 1, or at k + 2 when the crossing
-resolves late. Seeing it at edge e means that the synchronized flag is high
-after edge e, so the lane's registers first sample it at e + 1. The
-synchronized pointer and flag are stale while the lane clock is stopped,
-which is why re-centring waits until they have been refreshed.
+The converter counts as running only once its write side has written 4 entries
+after its reset. A flag on the write side records this and crosses like the
+pointer, through two ``core_clk`` stages, so a re-centred pointer never lands
+on entries left from before the reset. Counting the first ``adc_clk`` edge
+that samples ``adc_rst_n`` high as the first, the write side writes from the
+third edge and the flag rises at the sixth. A release that comes with an
+``adc_clk`` edge can be taken one ``adc_clk`` edge later. If core edge k is
+the first that comes with or after that sixth ``adc_clk`` edge, the lane sees
+the return at edge k + 1, or at k + 2 when the crossing resolves late. Only a
+flag that rises within one core cycle before edge k can resolve late. A flag
+that rose while the lane clock was stopped is seen at edge k + 1, where k is
+the first edge after the restart. Seeing it at edge e means that the
+synchronized flag is high after edge e, so the lane's registers first sample
+it at e + 1. The synchronized pointer and flag are stale while the lane clock
+is stopped, which is why re-centring waits until they have been refreshed.
 
 A return seen 2 edges before the first read slot of a window moves the
 re-centring to the next slot, and nothing is read at the first one, unless
@@ -207,13 +209,16 @@ cycle after a marked word with converter data is delivered.
 After every re-centring the read side hunts for the frame. It substitutes
 zeros until a marked word with converter data is read at a frame boundary of
 the lane's time index (before time 0 any marked word counts). At a window
-start, the few history words before the first marked word are therefore
-zeros. For the lane that leads the window start, time 0 is its second marked
-word, so a full frame of converter data precedes it. A lane that re-centres
-just after that frame's marked word takes its first marked word as time 0.
-It then starts with a zero history word before time 0, which enters the
-first taps, and by the update qualification below it adapts nothing from
-pair 0.
+start, the few history words before the first marked word are therefore zeros.
+For the lane that leads the window start, time 0 is its second marked word, so
+a full frame of converter data normally precedes it. The exception is a
+converter return seen 1 edge before the window's first read slot when the word
+read at that slot is marked. The second re-centring at the next slot restarts
+the hunt, so every word up to time 0 is substituted, word -1 included. A lane
+that re-centres just after that frame's marked word takes its first marked
+word as time 0. It then starts with a zero history word before time 0, which
+enters the first taps, and by the update qualification below it adapts nothing
+from pair 0.
 
 Window stop in the lane
 ~~~~~~~~~~~~~~~~~~~~~~~

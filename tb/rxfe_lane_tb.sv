@@ -191,7 +191,13 @@ module rxfe_lane_tb;
     longint cfg_edges = 0;
     bit     clocked_since_release = 1'b0;
 
+    // lane clock edges by reference cycle, for crossings that span a stop
+    localparam int MAX_EDGES = 1 << 18;
+    bit     lane_edge [MAX_EDGES];
+
     initial begin : clock_source
+        for (int c = 0; c < MAX_EDGES; c++)
+            lane_edge[c] = 1'b0;
         ref_clk = 1'b0;
         core_clk = 1'b0;
         cfg_clk = 1'b0;
@@ -208,6 +214,8 @@ module rxfe_lane_tb;
             next_divider = divider_sync[1] ? !divider : 1'b0;
             divider_sync = {divider_sync[0], core_rst_n};
             core_edge = gate_window || gate_reset;
+            if (cycle < MAX_EDGES)
+                lane_edge[cycle] = core_edge;
             if (!core_edge)
                 clocked_since_release = 1'b0;
             cfg_edge = !divider && next_divider && (gate_access || gate_cfg);
@@ -634,6 +642,10 @@ module rxfe_lane_tb;
     bit     converter_settled = 1'b0;
     longint adc_up_cycle = 0;
     longint adc_up_ps = -1;
+    longint adc_down_ps = 0;
+    longint start_down_ps = -1;
+    longint start_up_ps = -1;
+    longint core_release_cycle = -1;
     longint adc_assert_cycle = 0;
     longint adc_release_cycle = 0;
     int     expected_cycles = 0;
@@ -645,6 +657,7 @@ module rxfe_lane_tb;
     int     syncs_since_open = 0;
     longint last_sync_cycle = 0;
     longint first_sync_cycle = 0;
+    int     first_sync_word = 0;
     bit     sync_at_frame [MAX_PAIRS + 8];
     int     out_count = 0;
     longint out_cycle [MAX_CYCLES];
@@ -738,8 +751,12 @@ module rxfe_lane_tb;
         if (aborted)
             return;
         syncs_since_open = syncs_since_open + 1;
-        if (syncs_since_open == 1)
+        if (syncs_since_open == 1) begin
             first_sync_cycle = cycle;
+            first_sync_word = word;
+            start_down_ps = adc_down_ps;
+            start_up_ps = adc_up_ps;
+        end
 
         // The first read comes within 6 cycles of the open and a marked word
         // within the next 8 words, so a later first pulse means a marked word
@@ -904,30 +921,83 @@ module rxfe_lane_tb;
         return last + 10;
     endfunction
 
-    // Edges after which the read side can first see the converter running,
+    // Edges at which the read side can first see the converter running,
     // from the release of its reset: two adc_clk stages, four writes and two
-    // core_clk stages. A release at or just before an adc_clk edge, or a flag
-    // just before a core_clk edge, can take one edge more.
+    // core_clk stages. A release that comes with an adc_clk edge can be taken
+    // one adc_clk edge later. A flag that rises while the lane clock runs can
+    // be seen one edge late, but one that rose while the clock was stopped is
+    // seen at the second edge after the restart.
     longint return_edge [4];
     int     return_count = 0;
 
-    function automatic void return_timing();
+    // first lane clock edge at or after a reference edge, edges to come taken as running
+    function automatic longint lane_edge_from(longint from);
+        longint at;
+        at = from;
+        while (at <= cycle && at < MAX_EDGES && !lane_edge[at])
+            at = at + 1;
+        return at;
+    endfunction
+
+    function automatic longint first_adc_edge(longint at_ps);
         longint period;
-        longint first;
+        period = 8 * half_ps;
+        return adc_phase_ps + period * ((at_ps - adc_phase_ps + period - 1) / period);
+    endfunction
+
+    function automatic longint edge_after(longint at_ps);
+        return (at_ps + half_ps) / (2 * half_ps) + 1;
+    endfunction
+
+    function automatic bit with_adc_edge(longint at_ps);
+        return first_adc_edge(at_ps) - at_ps <= 1;
+    endfunction
+
+    function automatic void return_timing(longint released_ps);
+        longint period;
         longint written;
         longint core;
+        longint flagged;
+        longint seen;
         period = 8 * half_ps;
-        first = adc_phase_ps + period * ((adc_up_ps - adc_phase_ps + period - 1) / period);
         return_count = 0;
         for (int late = 0; late < 2; late++) begin
-            if (late == 1 && first - adc_up_ps > half_ps)
+            if (late == 1 && !with_adc_edge(released_ps))
                 break;
-            written = first + period * (5 + late);
-            core = (written + half_ps) / (2 * half_ps) + 1;
-            return_edge[return_count] = core + 1;
-            return_edge[return_count + 1] = core + 2;
-            return_count = return_count + 2;
+            written = first_adc_edge(released_ps) + period * (5 + late);
+            core = edge_after(written);
+            flagged = lane_edge_from(core);
+            seen = lane_edge_from(flagged + 1);
+            return_edge[return_count] = seen;
+            return_count = return_count + 1;
+            if (flagged == core) begin
+                return_edge[return_count] = lane_edge_from(seen + 1);
+                return_count = return_count + 1;
+            end
         end
+    endfunction
+
+    // Whether the lane saw the running flag low between the converter's
+    // reset and its return: 2 surely, 1 perhaps, 0 never. The flag falls at
+    // the third adc_clk edge of the reset, and only the first lane edge after
+    // that can sample it either way.
+    function automatic int flag_low_seen(longint asserted_ps, longint released_ps);
+        longint period;
+        longint fall;
+        longint rise;
+        longint at;
+        if (asserted_ps < 0 || released_ps < asserted_ps)
+            return 0;
+        period = 8 * half_ps;
+        fall = first_adc_edge(asserted_ps) + 2 * period;
+        rise = first_adc_edge(released_ps) + 5 * period;
+        at = lane_edge_from(edge_after(fall + (with_adc_edge(asserted_ps) ? period : 0) + 2 * half_ps - 1));
+        if (edge_ps(at) < rise)
+            return 2;
+        at = lane_edge_from(edge_after(fall));
+        if (edge_ps(at) < rise + (with_adc_edge(released_ps) ? period : 0))
+            return 1;
+        return 0;
     endfunction
 
     // Edges at which win_busy may fall after win_stop before time 0. The first
@@ -964,7 +1034,7 @@ module rxfe_lane_tb;
             return;
 
         // try each return edge against the first marked word read
-        return_timing();
+        return_timing(adc_up_ps);
         for (int k = 0; k < return_count; k++) begin
             first = slot;
             hunt = slot;
@@ -1108,18 +1178,84 @@ module rxfe_lane_tb;
                     mver[pair][p][j] = int'(wcoef[p][j]);
     endfunction
 
-    // A converter that returns as the window opens can re-centre the read
-    // side just after the window's first marked word, and the hunt then
-    // substitutes every word up to time 0, word -1 included. The return
-    // reaches the read side through synchronizers whose delay the
-    // specification leaves open, so within RETURN_SPAN cycles of the release
-    // either history is allowed.
-    localparam int RETURN_SPAN = 48;
+    // A return seen at the edge before the window's first read slot
+    // re-centres the read side at that slot and again at the next one. When
+    // the first read lands on a marked word, the second hunt substitutes
+    // every word up to time 0, word -1 included. Each return edge that the
+    // release allows must also fit the first marked word read.
+    bit     history_real_ok = 1'b1;
+    bit     history_zero_ok = 1'b0;
+    int     zero_histories = 0;
 
-    function automatic bit return_near_start();
+    // whether a read slot from the hunt's start up to the first win_sync's
+    // read found a marked word, one word a slot
+    function automatic bit marked_read_before(longint hunt, longint marked);
+        int w;
+        for (longint at = hunt; at < marked; at += 4) begin
+            w = first_sync_word - int'((marked - at) / 4);
+            if (w >= 0 && conv_mark[w])
+                return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic void return_histories();
+        longint marked;
+        longint slot;
+        longint hunt;
+        longint return_at;
+        int     seen;
+        bit     near;
+        bit     fits;
+        history_real_ok = 1'b1;
+        history_zero_ok = 1'b0;
         if (start_early || nominal_time0 || first_sync_cycle < 0)
-            return 1'b0;
-        return first_sync_cycle >= adc_up_cycle && first_sync_cycle - adc_up_cycle <= RETURN_SPAN;
+            return;
+        marked = first_sync_cycle - 1;
+        if (marked < open_cycle + 2)
+            return;
+        seen = flag_low_seen(start_down_ps, start_up_ps);
+        if (seen == 0)
+            return;
+        return_timing(start_up_ps);
+        near = 1'b0;
+        for (int k = 0; k < return_count; k++)
+            if (return_edge[k] > open_cycle)
+                near = 1'b1;
+        if (!near)
+            return;
+        if (core_release_cycle >= 0 && open_cycle <= core_release_cycle + 8) begin
+            fail($sformatf("window %0d: no prediction of word -1 for a converter return at a core reset", window_number));
+            return;
+        end
+
+        // judge each return edge against the first read slot and the first marked word read
+        slot = marked - 4 * ((marked - open_cycle - 2) / 4);
+        history_real_ok = (seen == 1);
+        fits = 1'b0;
+        for (int k = 0; k < return_count; k++) begin
+            return_at = return_edge[k];
+            hunt = slot;
+            if (return_at == slot - 2 && return_at > open_cycle)
+                hunt = slot + 4;
+            else if (return_at >= slot)
+                hunt = slot + 4 * ((return_at + 6 - slot) / 4);
+            if (marked < hunt || marked_read_before(hunt, marked))
+                continue;
+            fits = 1'b1;
+            if (return_at == slot - 1 && marked == slot)
+                history_zero_ok = 1'b1;
+            else
+                history_real_ok = 1'b1;
+        end
+        note($sformatf("window %0d: converter return seen %0d to %0d edges after the open, first read slot %0d, first marked word read %0d",
+                       window_number, return_edge[0] - open_cycle, return_edge[return_count - 1] - open_cycle,
+                       slot - open_cycle, marked - open_cycle));
+        if (!fits && seen == 2) begin
+            fail($sformatf("window %0d: first marked word read %0d edges after the open, which no converter return at edges %0d to %0d gives",
+                           window_number, marked - open_cycle, return_edge[0] - open_cycle, return_edge[return_count - 1] - open_cycle));
+            history_real_ok = 1'b1;
+        end
     endfunction
 
     function automatic bit slot_real(int w);
@@ -1376,17 +1512,24 @@ module rxfe_lane_tb;
         // after an early start word -1 is a substituted zero, so pair 0 does not update
         hist_zero = start_early;
 
-        // take a zero word -1 near a converter return only if the samples show it
-        if (return_near_start()) begin
+        // word -1 after a converter return near the open
+        return_histories();
+        if (history_zero_ok && !history_real_ok) begin
+            hist_zero = 1'b1;
+            note($sformatf("window %0d: word -1 substituted", window_number));
+        end else if (history_zero_ok) begin
+            // the release or the crossing allows either edge, so the samples decide
             hist_zero = 1'b0;
             real_misses = model_window(words, 1'b0, 0);
             hist_zero = 1'b1;
             zero_misses = model_window(words, 1'b0, 0);
             hist_zero = (real_misses != 0 && zero_misses == 0);
             history = hist_zero ? "substituted" : "converter data";
-            note($sformatf("window %0d: converter back %0d cycles before the first win_sync, word -1 taken as %s (%0d and %0d mismatching)",
-                           window_number, first_sync_cycle - adc_up_cycle, history, real_misses, zero_misses));
+            note($sformatf("window %0d: either history allowed, word -1 taken as %s (%0d and %0d mismatching)",
+                           window_number, history, real_misses, zero_misses));
         end
+        if (hist_zero && !start_early)
+            zero_histories = zero_histories + 1;
         model_final = 1'b1;
         mismatches = model_window(words, !aborted, 8);
         model_final = 1'b0;
@@ -1556,6 +1699,7 @@ module rxfe_lane_tb;
         shadow_reset();
         core_rst_n = 1'b1;
         relax_until = cycle + 8;
+        core_release_cycle = cycle + 1;
         note("core_rst_n released");
         if (open_after)
             open_window();
@@ -1608,15 +1752,17 @@ module rxfe_lane_tb;
 
     // converter reset edge a given number of picoseconds after this reference edge
     task automatic adc_reset_after(bit level, int delay);
-        real released;
+        real changed;
         fork
             begin
                 #(delay * 1ps);
                 adc_rst_n = level;
+                changed = $realtime;
                 if (level) begin
-                    released = $realtime;
-                    adc_up_ps = longint'(released * 1000.0);
+                    adc_up_ps = longint'(changed * 1000.0);
                     clocked_since_release = 1'b1;
+                end else begin
+                    adc_down_ps = longint'(changed * 1000.0);
                 end
             end
         join_none
@@ -2401,6 +2547,137 @@ module rxfe_lane_tb;
         note($sformatf("first read slot skipped after a return in %0d of %0d windows", reached, windows));
     endtask
 
+    // Reset the converter while the lane clock runs, stop the clock and
+    // release the converter during the stop. The running flag is then seen at
+    // the second edge after the restart, one edge before the window's first
+    // read slot, and the marked word lies under the centre pointer at that
+    // slot, so word -1 must come out substituted.
+    task automatic return_in_stop();
+        longint marked;
+        longint last;
+        longint open_at;
+        wait_cycles(pick(10, 40));
+        stop_after_sync();
+        if (first_sync_cycle < 0)
+            return;
+        marked = first_sync_cycle - 1;
+
+        // hold the reset long enough for the lane to see the flag low
+        adc_reset_set(1'b0);
+        wait_cycles(pick(24, 40));
+
+        // stop after an edge that puts the third edge after the restart on a read slot
+        last = cycle + 1;
+        while ((last - marked) % 4 != 1)
+            last = last + 1;
+        while (cycle < last)
+            tick();
+        gate_window = 1'b0;
+        wait_cycles(pick(2, 8));
+        adc_reset_set(1'b1);
+
+        // restart the clock with a window whose first read slot lands on a marked word
+        open_at = marked - 2 + 32 * ((cycle + 40 - marked + 2 + 31) / 32);
+        while (cycle + 1 < open_at)
+            tick();
+        note($sformatf("lane clock stopped for %0d cycles across the converter's release", open_at - last - 1));
+        open_window();
+        start_after_sync(1, pick(8, 24));
+        wait_time0();
+        stop_in_half(0, pick(100, 1000));
+        finish_window(1'b1);
+        if (!hist_zero)
+            fail($sformatf("window %0d: word -1 not substituted after a return during a clock stop", window_number));
+    endtask
+
+    // Release the converter so that the running lane clock sees the return
+    // one edge before the first read slot of a window, with the marked word
+    // under the centre pointer at that slot. The crossing's late edge is
+    // allowed here, and it leaves word -1 as converter data.
+    task automatic return_into_slot();
+        longint marked;
+        longint slot;
+        longint written;
+        longint release_ps;
+        longint period;
+        longint open_at;
+        int shift;
+        string history;
+        period = 8 * half_ps;
+        wait_cycles(60);
+        stop_after_sync();
+        if (first_sync_cycle < 0)
+            return;
+        marked = first_sync_cycle - 1;
+
+        // move the read slots so that a fourth write can come between the core edges 3 and 2 before one
+        slot = marked + 32;
+        written = adc_phase_ps + period * ((edge_ps(slot - 3) - adc_phase_ps) / period + 1);
+        shift = int'((written - edge_ps(slot - 3)) / (2 * half_ps));
+        if (shift != 0) begin
+            note($sformatf("lane clock stopped for %0d cycles to move the read slots", shift));
+            gate_window = 1'b0;
+            wait_cycles(shift);
+            gate_window = 1'b1;
+            wait_cycles(20);
+            stop_after_sync();
+            if (first_sync_cycle < 0)
+                return;
+            marked = first_sync_cycle - 1;
+        end
+
+        // place the first slot on the frame grid, far enough ahead for the reset
+        slot = marked + 32 * ((cycle + 60 - marked) / 32 + 1);
+        written = adc_phase_ps + period * ((edge_ps(slot - 3) - adc_phase_ps) / period + 1);
+        if (written >= edge_ps(slot - 2)) begin
+            fail("bench could not place the converter return one edge before a read slot");
+            return;
+        end
+        release_ps = written - 5 * period - period / 2;
+
+        // hold the reset for 20 cycles and release it in the middle of a converter cycle
+        while (edge_ps(cycle + 21) < release_ps)
+            tick();
+        adc_reset_set(1'b0);
+        while (edge_ps(cycle + 1) + half_ps <= release_ps)
+            tick();
+        adc_reset_after(1'b1, int'(release_ps - edge_ps(cycle) - half_ps));
+
+        // open so that the slot is the window's first read slot
+        open_at = slot - 2 - pick(0, 3);
+        while (cycle + 1 < open_at)
+            tick();
+        open_window();
+        start_after_sync(1, pick(8, 24));
+        wait_time0();
+        stop_in_half(0, pick(100, 1000));
+        finish_window(1'b1);
+        history = hist_zero ? "substituted" : "converter data";
+        note($sformatf("window %0d: return placed one edge before the first read slot, first marked word read %0d cycles after it, word -1 %s",
+                       window_number, first_sync_cycle - 1 - slot, history));
+    endtask
+
+    task automatic test_history();
+        int zero_before;
+        signal_mode = TONE;
+        tone_setup(1500.0, 0.03);
+        write_ctrl(1'b1, 8, 2);
+        write_adapt(8'hFE);
+        run_window(1, 1, 1'b1);
+
+        // returns while the lane clock is stopped
+        for (int k = 0; k < 3; k++)
+            return_in_stop();
+        check_state("after the returns in a stopped clock");
+
+        // returns while the lane clock runs
+        zero_before = zero_histories;
+        for (int k = 0; k < 2; k++)
+            return_into_slot();
+        note($sformatf("word -1 substituted in %0d of 2 windows with the clock running", zero_histories - zero_before));
+        check_state("after the returns with the clock running");
+    endtask
+
     task automatic test_arith();
         string clips;
 
@@ -2571,6 +2848,7 @@ module rxfe_lane_tb;
             "regs":       test_regs();
             "arith":      test_arith();
             "adc_start":  test_adc_start();
+            "history":    test_history();
             default:      fail({"unknown test ", test_name});
         endcase
 
