@@ -183,21 +183,12 @@ taps (one at each row end and one every 50 um, which keeps every cell within
 sites (0.054 um) and rows (0.27 um), and the die adds a margin of 1.08 um on
 every side.
 
-.. list-table::
-   :header-rows: 1
+The table is written by ``scripts/outline_table.py`` from the figures that
+the floorplan stage prints. It is not written when a figure is missing, or
+when the figures disagree with the synthesized netlist or with the layouts'
+``DIEAREA``.
 
-   * - Item
-     - Value at ``TAPS`` = 11
-   * - Synthesized cell area
-     - 8,514 um2 (57,717 cells, 10,876 registers)
-   * - Added by the scan swap
-     - 793 um2
-   * - Core
-     - 104.004 x 132.840 um (492 rows of 1,926 sites)
-   * - Die
-     - 106.164 x 135.000 um
-   * - Utilization at the floorplan, taps included
-     - 67.8%
+.. include:: generated/lane_outline.rst
 
 Placement, its repairs and the port buffers bring the cells to about 70% of
 the core. The converter pins lie in bus order over the middle 90% of the

@@ -58,94 +58,7 @@ the scan chain links that end at the same registers, because an offset moves
 a register's clock for both. Figures marked (est.) time through an SRAM,
 whose kit has a typical view only, and are estimates.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 30 10 14 8
-
-   * - Path and stage
-     - Registers (launch to capture)
-     - Setup at SS (ps)
-     - Hold at FF (ps)
-     - Offset
-   * - Coefficient accumulate, row write
-     - ``u_dp.u_dlms.row_old``, ``step`` to ``u_dp.u_fir.g_row[*].bank``
-     - +44.1
-     - +42.8 (+12.4)
-     - none
-   * - Coefficient accumulate, row read
-     - ``g_row[*].bank``, ``u_dp.u_dlms.read_select`` to ``row_old``
-     - +104.1
-     - +22.5 (+16.0)
-     - none
-   * - Coefficient row fan-out, row select
-     - ``u_dp.u_seq.row_select``, ``g_row[*].bank`` to ``u_dp.u_fir.row_hold``
-     - +103.7
-     - +26.2 (+15.4)
-     - none
-   * - Coefficient row fan-out, digit copies
-     - ``row_hold`` to ``digits_a``, ``digits_b``
-     - +272.3
-     - +26.3 (+15.6)
-     - none
-   * - Coefficient row fan-out, 22 multipliers
-     - ``digits_a``, ``digits_b`` to the first stage of ``g_tap[*].u_product_a``, ``u_product_b``
-     - +28.3
-     - +36.4 (+10.9)
-     - none
-   * - Adaptation loop, filter output to error
-     - ``u_dp.u_fir.round_a`` to ``u_dp.u_dlms.difference``
-     - +41.0
-     - +65.1
-     - none
-   * - Adaptation loop, error, products and step
-     - ``u_dp.u_dlms`` pipeline (``desired``, ``error``, ``g_tap[*]``, ``step``)
-     - +25.2
-     - +14.5 (+10.8)
-     - none
-   * - Corner-turn read to frame bank, same-cycle copy
-     - ``u_ctram{k}.u_ram`` to ``u_fbank{n}.u_ram`` write data
-     - +334.5 (est.)
-     - +149.7 (est.)
-     - none
-   * - Corner-turn read, copy control
-     - ``u_xbar{k}`` copy and capture registers to ``u_ctram{k}.u_ram``
-     - +161.9 (est.)
-     - +9.5 (est.)
-     - none
-   * - Frame read to uplink, bank address
-     - ``u_xbar{k}.read_*`` to ``u_fbank{n}.u_ram``
-     - +291.8 (est.)
-     - +21.4 (est.)
-     - none
-   * - Frame read to uplink, bank read
-     - ``u_fbank{n}.u_ram`` (218 ps access) to ``u_xbar{k}.beat``
-     - +268.0 (est.)
-     - +192.6 (est.)
-     - none
-   * - Frame read to uplink, column mux
-     - ``u_xbar{k}.beat`` to ``u_rdseq.mid_data``
-     - +96.0
-     - +48.9 (+19.3)
-     - none
-   * - Frame read to uplink, output register
-     - ``up_ready`` port, ``u_rdseq.queue`` and ``mid_data`` to ``u_rdseq.up_data``
-     - +13.4
-     - +24.1 (+11.0)
-     - none
-   * - Frame read to uplink, port
-     - ``u_rdseq.up_data`` to port ``up_data``
-     - +98.4
-     - +31.4
-     - none
-   * - Root clock gates, enables
-     - ``u_clk_rst`` enable registers to ``u_clk_rst.u_*_gate.u_icg``
-     - +105.5
-     - +156.4
-     - none
-
-The lane paths give the same figures, to the tenth of a picosecond, when the
-lane is timed alone with its own SPEF and SDC, because launch and capture
-share the lane's tree and the top only shifts both by the same latency.
+.. include:: generated/risk_paths.rst
 
 The reasons for having no offset on these paths are as follows.
 
@@ -182,45 +95,33 @@ delay. The gate delays differ by up to 15 ps between the lanes' core gates
 at SS, which is part of the skew between partitions that the clock check
 holds to 120 ps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Gate
-     - Registers behind it
-     - Gate delay at SS / FF (ps)
-     - Mean insertion at SS / FF (ps)
-     - Share at SS
-   * - ``u_fb_gate``
-     - 2,221
-     - 35.0 / 17.1
-     - 513.0 / 301.3
-     - 6.8%
-   * - ``u_lane0_core_gate`` to ``u_lane3_core_gate``
-     - 9,844 each
-     - 21.5 to 36.7 / 11.9 to 16.7
-     - 504.5 to 532.7 / 297.9 to 323.8
-     - 4.1% to 7.3%
-   * - ``u_lane0_cfg_gate`` to ``u_lane3_cfg_gate``
-     - 195 each
-     - 20.8 to 33.0 / 11.5 to 16.6
-     - 510.9 to 533.4 / 298.9 to 319.1
-     - 4.1% to 6.3%
+.. include:: generated/root_gates.rst
 
 Insertion is counted from the ``core_clk`` port and taken midway between the
 early and the late arrival. The registers behind a lane's core gate are the
 lane's ``core_clk`` registers and the top's capture registers of that lane.
-The latest register behind any core gate clocks at 542.5 ps at SS, within
-the 650 ps limit. The gate enables keep 105.5 ps of setup and 156.4 ps of
-hold, so the gates need no offset either.
+The 650 ps limit applies to the latest of them. The gate enables are timed
+with the named risk paths, and their slack leaves the gates without an
+offset as well.
 
 Figures
 -------
 
 The figures above come from ``make risk-paths`` on the final routed layouts
-of the top and the lane as built on 2026-12-22 (the top's ECO stage written
-at 00:46, the lane's at 00:44). The target times the top with four copies
-of the routed lane and both levels' SPEF, in ``func``, in one session per
-corner, and also times the lane alone. Its logs are in the build folder's
+of the top and the lane. ``scripts/risk_path_table.py`` writes both tables
+from its logs and names, below the risk-path table, the commit at which the
+layouts were timed, whether the checkout was clean, and the content stamps
+of the two ECO stage runs that wrote the layouts. You refresh both tables
+with::
+
+    make risk-paths
+    python3 scripts/risk_path_table.py --logs build/checks/risk_paths \
+        --schedule flow/top/skew_schedule.txt --output doc/generated/risk_paths.rst \
+        --gates-output doc/generated/root_gates.rst
+
+The target times the top with four copies of the routed lane and both
+levels' SPEF, in ``func``, in one session per corner, and also times the
+lane alone. Its logs are in the build folder's
 ``checks/risk_paths``, each with the worst path of every stage in full. The
 target reports and does not judge, and the flat timing check remains the
 check of these paths.

@@ -152,6 +152,15 @@ check-flat-timing: $(GATE_LIBS)/stamp
 	done; \
 	exit $$failed
 
+# Parts of the cfg_clk insertion delay at SS, flat
+.PHONY: clock-parts
+clock-parts: $(GATE_LIBS)/stamp
+	@mkdir -p $(CHECKS)
+	FLAT_CLOCK_PARTS=1 FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/rxfe_top.func.sdc FLAT_GATE_LIBS=$(GATE_LIBS) \
+		FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
+		FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_LANE_SPEF=$(LANE_FINAL_SPEF) \
+		$(STA) -threads 1 -exit scripts/checks/flat_timing.tcl 2>&1 | tee $(CHECKS)/clock_parts.log | grep -E '^(PASS|FAIL|flat_timing)'
+
 # Named risk paths, flat and in the lane alone
 # Setup is taken at the slow corner and hold at the fast one, each session
 # with one corner loaded.
@@ -180,6 +189,23 @@ risk-paths:
 		done; \
 	done; \
 	exit $$failed
+
+# Lane outline table for the constraints document
+.PHONY: outline-table
+outline-table:
+	$(CHECK_PYTHON) scripts/outline_table.py --log $(LANE)/logs/1_floorplan.log --scan-log $(LANE)/logs/3_scan.log \
+		--netlist $(BUILD)/synth/rxfe_lane.v --stamp $(LANE)/1_floorplan.stamp \
+		--def $(LANE)/1_floorplan.def --def $(LANE_FINAL_DEF) --limits signoff/rxfe_lane.limits.toml \
+		--command 'make outline-table' --output doc/generated/lane_outline.rst
+
+# Named risk path tables for the skew schedule, from the logs of risk-paths
+RISK_RUN ?=
+
+.PHONY: risk-path-tables
+risk-path-tables:
+	$(CHECK_PYTHON) scripts/risk_path_table.py --logs $(RISK_PATHS) --schedule $(TOP_SKEW_SCHEDULE) --run '$(RISK_RUN)' \
+		--command 'make risk-paths risk-path-tables' \
+		--output doc/generated/risk_paths.rst --gates-output doc/generated/root_gates.rst
 
 # Sum of both levels' static IR drop
 check-flat-ir:
@@ -271,4 +297,9 @@ checks-selftest: $(CELL_MODELS) $(GATE_LIBS)/stamp
 		$(GATE_LIBS)/$(notdir $(firstword $(GATE_LIB_SOURCES))))
 	$(call expect_failure,flat_ir,^FAIL flat static IR drop:,\
 		$(CHECK_PYTHON) scripts/checks/flat_ir.py --lane tests/cases/flat_ir/lane_report.json --top tests/cases/flat_ir/top_report.json)
+	$(call expect_failure,outline_table,^FAIL outline_table: core and die:,\
+		$(CHECK_PYTHON) scripts/outline_table.py --log tests/cases/outline_table_bad/floorplan.log \
+		--scan-log tests/cases/outline_table_bad/scan.log --netlist tests/cases/outline_table_bad/lane.v \
+		--stamp tests/cases/outline_table_bad/floorplan.stamp --limits signoff/rxfe_lane.limits.toml \
+		--output $(CHECKS)/cases/lane_outline.rst)
 	@echo "checks-selftest: every check failed on its bad input, as it must"

@@ -15,6 +15,33 @@ set kind [dict get {slow max fast min} $corner]
 set limit_sense [dict get {max setup min hold} $kind]
 check_say "$level timing at the $corner corner, worst $limit_sense slack of each named path"
 
+# Name the build
+# The build folder keeps no commit of its own, so the commit and the state of
+# the checkout that runs this stand for those that built the layouts, and the
+# content stamp of the stage that wrote each netlist names that stage's run.
+if {[catch {exec -ignorestderr git rev-parse --short HEAD} commit]} { check_stop "no git commit: $commit" }
+if {[catch {exec -ignorestderr git status --porcelain} changes]} { check_stop "no git status: $changes" }
+set changed [llength [split [string trim $changes] "\n"]]
+if {$changed == 0} {
+    set tree "tree clean"
+} else {
+    set tree "tree not clean, $changed paths changed or untracked"
+    foreach line [lrange [split [string trim $changes] "\n"] 0 9] { check_say "changed: [string trim $line]" }
+}
+puts "FIGURE build | commit | $commit, $tree"
+set stamped [list lane $::env(RISK_LANE_NETLIST)]
+if {$level eq "flat" && [info exists ::env(RISK_TOP_NETLIST)]} { lappend stamped top $::env(RISK_TOP_NETLIST) }
+foreach {part netlist} $stamped {
+    set stamps [lsort [glob -nocomplain -directory [file dirname $netlist] *_eco.stamp]]
+    if {[llength $stamps] != 1} { check_stop "expected one ECO stamp beside $netlist, found [llength $stamps]" }
+    set stamp [lindex $stamps 0]
+    set handle [open $stamp]
+    set sum [string trim [read $handle]]
+    close $handle
+    if {![regexp {^[0-9a-f]{64}$} $sum]} { check_stop "$stamp holds no content stamp" }
+    puts "FIGURE build | $part stage | [file tail [file rootname $stamp]] [string range $sum 0 11]"
+}
+
 # Read one corner
 set kit_vts {RVT LVT SLVT}
 foreach file [kit_liberty $corner] { read_liberty $file }

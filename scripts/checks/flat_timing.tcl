@@ -61,6 +61,11 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $::env(FLAT_SDC)} message]} { check_stop "SDC unreadable: $message" }
 set_propagated_clock [all_clocks]
 
+# Share out the cfg_clk insertion delay instead, when asked
+if {[info exists ::env(FLAT_CLOCK_PARTS)]} {
+    source scripts/checks/clock_parts.tcl
+}
+
 # Count the endpoints that no clock reaches
 if {![info exists ::env(FLAT_UNCONSTRAINED)]} { check_stop "FLAT_UNCONSTRAINED is not set" }
 check_setup -unconstrained_endpoints -verbose > $::env(FLAT_UNCONSTRAINED)

@@ -1,0 +1,78 @@
+# Parts of the cfg_clk insertion delay
+
+# Name the points along the way
+# Every cfg_clk register is clocked from the core_clk pin. The way passes the
+# root mux, the delay buffers ahead of the divider, the divider and its
+# buffer, the configuration root mux and gates, the top's tree and, for a
+# lane's registers, the lane's own tree.
+proc pin_arrival {name} {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} { check_stop "[llength $pins] pins match $name, 1 expected" }
+    set arrival [get_property $pins arrival_max_rise]
+    if {![string is double -strict $arrival]} { check_stop "no clock arrival at $name" }
+    return $arrival
+}
+
+proc first_leaf_load {hier_pin} {
+    set net [get_nets $hier_pin]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} { check_stop "no leaf load on the net of $hier_pin" }
+    set first ""
+    set first_arrival 0
+    foreach load $loads {
+        set arrival [get_property $load arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        if {$first eq "" || $arrival < $first_arrival} {
+            set first [get_full_name $load]
+            set first_arrival $arrival
+        }
+    }
+    if {$first eq ""} { check_stop "no clock arrival beyond $hier_pin" }
+    return [list $first $first_arrival]
+}
+
+set divider_clock [get_full_name [get_pins u_clk_rst.u_div.toggle*/CLK]]
+set root_mux [pin_arrival u_clk_rst.u_core_mux.u_mux/Y]
+set divider [pin_arrival $divider_clock]
+set divider_buffer [pin_arrival u_clk_rst.u_div.u_buf/Y]
+set cfg_mux [pin_arrival u_clk_rst.u_cfg_mux.u_mux/Y]
+
+# Find the latest cfg_clk register of each level
+set latest {}
+foreach pin [all_registers -clock cfg_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set name [get_full_name $pin]
+    set level top
+    regexp {^(u_lane[0-3])/} $name -> level
+    if {![dict exists $latest $level] || $arrival > [lindex [dict get $latest $level] 1]} {
+        dict set latest $level [list $name $arrival]
+    }
+}
+if {[dict size $latest] != 5} { check_stop "cfg_clk registers found in [dict size $latest] levels, 5 expected" }
+
+# Share the insertion delay among the parts
+set rows {}
+foreach level [lsort [dict keys $latest]] {
+    lassign [dict get $latest $level] register insertion
+    if {$level eq "top"} {
+        set gate $cfg_mux
+        set lane_edge $insertion
+    } else {
+        set index [string index $level end]
+        set gate [pin_arrival u_clk_rst.u_lane${index}_cfg_gate.u_icg/GCLK]
+        lassign [first_leaf_load $level/cfg_clk] edge_pin lane_edge
+    }
+    set parts [list \
+        "root mux" $root_mux \
+        "divider delay buffers" [expr {$divider - $root_mux}] \
+        "divider and its buffer" [expr {$divider_buffer - $divider}] \
+        "configuration root mux and gate" [expr {$gate - $divider_buffer}] \
+        "top's tree" [expr {$lane_edge - $gate}] \
+        "lane's tree" [expr {$insertion - $lane_edge}]]
+    check_say [format "%s: %.1f ps at %s" $level $insertion $register]
+    foreach {part delay} $parts {
+        check_say [format "  %-32s %7.1f ps %5.1f%%" $part $delay [expr {100.0 * $delay / $insertion}]]
+    }
+}
+check_finish
