@@ -65,7 +65,7 @@ Top ports
    * - ``up_valid``
      - out
      - ``core_clk``
-     - Beat valid
+     - Beat valid. A register gated by ``core_rst_n`` (see `Resets`_)
    * - ``up_last``
      - out
      - ``core_clk``
@@ -77,7 +77,9 @@ Top ports
    * - ``s_axil_*``
      - both
      - ``cfg_clk``
-     - AXI4-Lite slave, 12-bit address, 32-bit data, no ``prot`` or ``strb``
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no ``prot`` or ``strb``.
+       The ready and valid outputs are registers gated by either reset (see
+       `Resets`_)
    * - ``scan_clk``
      - in
      -
@@ -141,7 +143,8 @@ every lane output into a register.
    * - ``core_rst_n``
      - in
      - async
-     - Core reset from the top
+     - Core reset from the top: the top's ``core_rst_n``, held low by the
+       top until the lane has sampled it on its gated clock
    * - ``cfg_rst_n``
      - in
      - async
@@ -431,9 +434,8 @@ The slave serves one transaction at a time. It accepts a write when both
 ``awvalid`` and ``wvalid`` are high, raising ``awready`` and ``wready``
 together for one cycle. If a write and a read are both waiting in the same
 cycle, the write is served first. ``bresp`` and ``rresp`` are always OKAY.
-``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are forced low
-at once by either reset input, and no request is accepted until the
-configuration domain has left reset.
+No request is accepted until the configuration domain has left reset, and
+`Resets`_ gives the handshake outputs while a reset is asserted.
 
 Resets
 ------
@@ -441,8 +443,8 @@ Resets
 Each reset input is asserted asynchronously and released through a
 synchronizer in its own domain. Functional flops see a reset that is both
 asserted and released on their own clock edge, so every flop of a domain
-clears at the same edge. Only the handshake outputs named above use the
-asynchronous assertion.
+clears at the same edge. Only the outputs in `Outputs forced low at once`_
+use the asynchronous assertion.
 
 .. list-table::
    :header-rows: 1
@@ -458,18 +460,19 @@ asynchronous assertion.
        ``cfg_clk`` cycles after the divider restarts, so every register of
        the register map returns to its reset value. The lane and frame-buffer
        clock gates open during the reset and for 16 cycles after it, so that
-       gated flops clear. Hold ``core_rst_n`` low for at least 8 ``core_clk``
-       cycles. A lane whose clock gate is closed first samples the reset 3
-       edges after the top's synchronizer does, so a pulse of less than 4
-       cycles can end before that lane sees it, and the lane then keeps its
-       offsets and coefficients
+       gated flops clear. `Core reset timing`_ gives the shortest pulse and
+       the edges at which the top and the lanes leave reset
    * - ``cfg_rst_n``
      - The AXI4-Lite port, the top's register file and each lane's register
        bank return to their reset values. A transaction in progress is
        abandoned without a response. The core domain, the offsets, the
        coefficients and the divider keep running. A window in progress goes
        on with the reset values of gain, ``CTRL`` and ``ADAPT_EN``, which take
-       effect at one core edge
+       effect at one core edge. Hold ``cfg_rst_n`` low for at least 6.0 ns
+       (4 ``cfg_clk`` cycles and the synchronizer's setup and hold time). A
+       lane whose ``cfg_clk`` gate is closed first samples the reset 3
+       ``cfg_clk`` edges after the top's synchronizer does, so a shorter pulse
+       can leave that lane's register bank at its programmed values
    * - ``adc_rst_n{k}``
      - Lane k's FIFO write side stops and its write pointer returns to 0.
        While it is held, lane k delivers zero samples in the right slots, so
@@ -477,6 +480,60 @@ asynchronous assertion.
        side re-centres and rejoins at the next frame boundary of the window's
        time index. The other lanes are not affected. A return near a window
        start is described below
+
+Core reset timing
+~~~~~~~~~~~~~~~~~
+
+The top's synchronizer takes ``core_rst_n`` at the first rising ``core_clk``
+edge that samples it low, and one such edge is enough. The top then keeps its
+own reset for one more edge and holds the lanes' ``core_rst_n`` pins low until
+every lane has sampled them on its own gated clock, so every register takes
+the reset whatever the state of its clock gate. Hold ``core_rst_n`` low for at
+least 807 ps, which is one ``core_clk`` period (740.7 ps) plus the setup and
+hold time of the synchronizer's first flop (at most 66 ps together in the
+kit's slow library). A pulse of that length is sampled low by at least one
+edge at any phase. A shorter pulse can be missed by the core synchronizer and
+still reach the configuration synchronizer and the outputs below, which leaves
+the block partly reset.
+
+Count the edge that first samples ``core_rst_n`` low as edge 0 and the last
+one as edge n. The top's core registers are in reset at edges 2 to n + 3 and
+run from edge n + 4. The extra edge reaches the top's registers behind the
+frame-buffer and lane clock gates, which open at edge 3. Each lane's core
+registers are in reset at least at edges 5 to n + 10 and run from edge
+n + 11, so every lane leaves reset 7 ``core_clk`` cycles after the top. The
+window controller is held in reset with the lanes and first samples
+``rx_window`` at edge n + 11, so a window raised during the reset opens only
+once every lane runs.
+
+Outputs forced low at once
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these outputs is its register gated by the reset input, so it falls
+as soon as the reset pin falls, before any clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Output
+     - Forced low by
+     - Falls within
+   * - ``up_valid``
+     - ``core_rst_n``
+     - 500 ps
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_bvalid``, ``s_axil_rvalid``
+     - ``core_rst_n`` or ``cfg_rst_n``
+     - 600 ps
+
+Each time counts from the fall at the reset pin to the fall at the output
+pin, at every corner, and the constraints bound exactly that. The fall is
+asynchronous to ``core_clk`` and ``cfg_clk``, so a receiver register can see
+it in either of two cycles or go metastable. Treat these outputs as
+asynchronous while the reset is asserted and take no transfer from them.
+They rise again only from their registers, on their own clock, after the
+reset has ended.
 
 Converter return at a window start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

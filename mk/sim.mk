@@ -172,6 +172,9 @@ bench-mutants: check-cells
 	$(call expect_bench_failure,mutant_lane2,adc_fifo.v,$(LANE_BENCH_FILES),rxfe_lane_tb,+test=adc_start +seed=9,win_busy fell [0-9]* cycles after win_stop before time 0)
 	$(call expect_bench_failure,mutant_top109,win_ctl.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=converter +seed=4,window 3 lane 0 time 0)
 	$(call expect_bench_failure,mutant_top18,lane_dp.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=close +seed=6,lane 1 STATUS is)
+	$(call expect_bench_failure,lane_history_late,adc_fifo.v,$(LANE_BENCH_FILES),rxfe_lane_tb,+test=history +seed=11,which no converter return at edges)
+	$(call expect_bench_failure,short_reset_raw,rxfe_top.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=reset_core +seed=2,keeps [0-9]* offsets and coefficients through a one-edge core reset)
+	$(call expect_bench_failure,window_after_reset,rxfe_top.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=reset_core +seed=2,window 4: time 0 is frame [0-9]*)
 	@echo "bench-mutants: every mutated file fails its directed run"
 
 # Proofs that no frame-bank copy meets the reader in its own column and slot
@@ -251,3 +254,14 @@ watch-copy-selftest:
 	@mkdir -p $(WATCH_RUNS)
 	$(call expect_watch_failure,copy_meet,WATCH FAIL copy_reader [^ ]*u_xbar2)
 	$(call expect_watch_failure,copy_verdict,WATCH FAIL completion .* before the last verdict)
+
+# A short configuration reset with a lane's cfg_clk gate closed
+# Listed miss: the lanes keep CTRL, ADAPT_EN and GAIN through a cfg_rst_n
+# pulse that a closed gate hides from their synchronizers, so this run fails.
+.PHONY: bench-short-reset-cfg
+bench-short-reset-cfg: check-cells
+	@mkdir -p $(BENCH_CASES)
+	@printf '%s\n' $(TOP_BENCH_FILES) > $(BENCH_CASES)/short_reset_cfg.f
+	$(call SIM_CHECK,$(BENCH_CASES)/short_reset_cfg.f,rxfe_top_tb) +test=short_reset_cfg +seed=14 +period_ns=0.7407 \
+		| tee $(BENCH_CASES)/short_reset_cfg.log | grep -E '^(ERROR|BENCH)'
+	@grep -q '^BENCH PASS' $(BENCH_CASES)/short_reset_cfg.log

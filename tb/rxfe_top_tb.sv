@@ -2096,15 +2096,41 @@ module rxfe_top_tb;
         tick(40);
     endtask
 
+    // Delay converter k's clock by shift_ps from its next falling edge. The
+    // converter reads the shift only as its clock falls, so it is set while
+    // the clock is high and at least 50 ps before the fall.
+    task automatic adc_shift(int k, int shift_ps);
+        while (adc_clk[k] !== 1'b1 || $realtime - adc_rise_ns[k] > adc_half_ns - 0.05)
+            tick(1);
+        adc_extra_ps[k] = shift_ps;
+    endtask
+
     // Windows opened at every eighth of a converter cycle, with converter skews
     task automatic test_align();
         int w;
+        int shift_ps [LANES];
+        int moved_ps;
+        real rise_ns [LANES];
         for (int i = 0; i < phase_count; i++) begin
             if (i > 0) begin
-                for (int k = 0; k < lane_count; k++)
-                    adc_extra_ps[k] = adc_period_ps / 8 + ((i % 2 == 1 && k == i % 4) ? 500 : 0);
+                // move every converter by an eighth, and on odd steps one converter 500 ps more
+                for (int k = 0; k < lane_count; k++) begin
+                    shift_ps[k] = adc_period_ps / 8 + ((i % 2 == 1 && k == i % 4) ? 500 : 0);
+                    adc_shift(k, shift_ps[k]);
+                    rise_ns[k] = adc_rise_ns[k];
+                end
                 adc_epoch = adc_epoch + 1;
                 tick(12);
+
+                // check that every shift took effect
+                for (int k = 0; k < lane_count; k++) begin
+                    moved_ps = int'($rtoi((adc_rise_ns[k] - rise_ns[k]) * 1000.0 + 0.5)) % adc_period_ps;
+                    if (moved_ps != shift_ps[k])
+                        fail($sformatf("step %0d: converter %0d moved %0d ps, not %0d ps", i, k, moved_ps,
+                                       shift_ps[k]));
+                end
+                $display("%0t cycle %0d: step %0d moves the converters by %0d %0d %0d %0d ps", $realtime, cycle, i,
+                         shift_ps[0], shift_ps[1], shift_ps[2], shift_ps[3]);
             end
             align_to_frame(0, (3 * i + 1) % 8, i % 4);
             open_window(0, 1'b0);
@@ -2537,6 +2563,191 @@ module rxfe_top_tb;
             fail("OVERRUN is not 0 after the core resets");
     endtask
 
+    // Read a lane's offsets and coefficients and count those away from their reset values
+    task automatic count_moved(int k, bit check, output int moved);
+        bit [31:0] reset_value;
+        moved = 0;
+        for (int p = 0; p < phase_count; p++) begin
+            axi_post(1'b0, lane_reg(k, LANE_OFFSET + 12'(4 * p)), 0, check);
+            axi_wait_idle();
+            if (axi_last_rdata != 0)
+                moved = moved + 1;
+            for (int j = 0; j < taps; j++) begin
+                axi_post(1'b0, lane_reg(k, LANE_COEF + 12'(4 * (12 * p + j))), 0, check);
+                axi_wait_idle();
+                reset_value = (j == taps / 2) ? 32'(UNITY) : 0;
+                if (axi_last_rdata != reset_value)
+                    moved = moved + 1;
+            end
+        end
+    endtask
+
+    // Core reset seen by one core_clk edge while every lane's core gate is closed
+    task automatic test_short_reset();
+        int w;
+        int moved;
+        int total;
+
+        // adapt every lane at the largest step
+        program_gains(1'b0);
+        for (int k = 0; k < lane_count; k++) begin
+            axi_post(1'b1, lane_reg(k, LANE_ADAPT), 32'hFE, 1'b0);
+            axi_post(1'b1, lane_reg(k, LANE_CTRL), 32'h0000_0401, 1'b0);
+        end
+        axi_post(1'b1, REG_SCRATCH, 32'h5EED_0013, 1'b0);
+        axi_wait_idle();
+        align_to_frame(0, 4, 1);
+        open_window(0, 1'b0);
+        w = win_count - 1;
+        tick(620);
+        close_window(1);
+        wait_window(w);
+        tick(60);
+
+        // count what adapted, with the core gates closed
+        check_status_idle();
+        total = phase_count * (taps + 1);
+        for (int k = 0; k < lane_count; k++) begin
+            count_moved(k, 1'b1, moved);
+            $display("%0t cycle %0d: lane %0d has %0d of %0d offsets and coefficients away from reset", $realtime,
+                     cycle, k, moved, total);
+            if (moved == 0)
+                fail($sformatf("lane %0d did not adapt, so the reset has nothing to clear", k));
+        end
+
+        // Drop core_rst_n from 200 ps before one rising edge to 50 ps after
+        // it, so that exactly one edge samples it low. The release comes
+        // ahead of the bench's own drive point after the edge.
+        tick(1);
+        #(2.0 * core_half_ns - drive_ns - 0.2);
+        core_reset_begin();
+        #(0.25);
+        core_reset_end();
+        tick(40);
+
+        // check the top and every lane after the pulse
+        reg_check(REG_SCRATCH);
+        for (int k = 0; k < lane_count; k++) begin
+            count_moved(k, 1'b0, moved);
+            $display("%0t cycle %0d: lane %0d has %0d of %0d offsets and coefficients away from reset after the pulse",
+                     $realtime, cycle, k, moved, total);
+            if (moved != 0)
+                fail($sformatf("lane %0d keeps %0d offsets and coefficients through a one-edge core reset", k,
+                               moved));
+        end
+
+        // check the next window against the reset model
+        align_to_frame(0, 4, 1);
+        open_window(0, 1'b0);
+        w = win_count - 1;
+        tick(620);
+        close_window(1);
+        wait_window(w);
+        tick(40);
+        check_status_idle();
+    endtask
+
+    // Configuration reset seen by one cfg_clk edge while every lane's cfg gate is closed
+    task automatic test_short_reset_cfg();
+        bit [31:0] value;
+        int kept;
+
+        // program every lane bank away from its reset values
+        program_gains(1'b1);
+        for (int k = 0; k < lane_count; k++) begin
+            axi_post(1'b1, lane_reg(k, LANE_ADAPT), 32'hFE, 1'b0);
+            axi_post(1'b1, lane_reg(k, LANE_CTRL), 32'h0005_0700, 1'b0);
+        end
+        axi_post(1'b1, REG_SCRATCH, 32'h5EED_0014, 1'b0);
+        axi_wait_idle();
+        for (int k = 0; k < lane_count; k++) begin
+            reg_check(lane_reg(k, LANE_CTRL));
+            reg_check(lane_reg(k, LANE_ADAPT));
+            for (int p = 0; p < phase_count; p++)
+                reg_check(lane_reg(k, LANE_GAIN + 12'(4 * p)));
+        end
+        check_status_idle();
+        tick(20);
+
+        // Drop cfg_rst_n for the one core cycle that ends with a rising
+        // cfg_clk edge. The cfg gates close a few cycles after the last
+        // access, so they are closed here.
+        while (seen_cfg_edge)
+            tick(1);
+        cfg_reset_begin();
+        tick(1);
+        cfg_reset_end();
+        tick(20);
+
+        // check the top and every lane bank after the pulse
+        reg_check(REG_SCRATCH);
+        for (int k = 0; k < lane_count; k++) begin
+            kept = 0;
+            reg_read(lane_reg(k, LANE_CTRL), value);
+            if ((value & 32'h000F_0F01) != CTRL_RESET)
+                kept = kept + 1;
+            reg_read(lane_reg(k, LANE_ADAPT), value);
+            if (value[7:0] != 0)
+                kept = kept + 1;
+            for (int p = 0; p < phase_count; p++) begin
+                reg_read(lane_reg(k, LANE_GAIN + 12'(4 * p)), value);
+                if (value != 32'(UNITY))
+                    kept = kept + 1;
+            end
+            $display("%0t cycle %0d: lane %0d keeps %0d of 10 CTRL, ADAPT_EN and GAIN registers after the pulse",
+                     $realtime, cycle, k, kept);
+            if (kept != 0)
+                fail($sformatf("lane %0d keeps %0d registers through a one-edge configuration reset", k, kept));
+        end
+    endtask
+
+    // Window raised while core_rst_n is low, in a one-edge and a 10-edge reset
+    // The window controller leaves reset with the lanes at edge n + 11, so the
+    // window opens as one raised in cycle n + 10. The lanes' read slots restart
+    // with their reset, which puts their first read 8 edges after that cycle,
+    // so the model's earliest delay is raised from 1 to 4. Lanes that took the
+    // window at their own reset release would read 4 edges early, and that
+    // moves time 0 by a frame at the two places chosen below.
+    task automatic test_window_after_reset();
+        int w;
+        int hold;
+        for (int i = 0; i < 2; i++) begin
+            // place a marked word among the lanes' first reads
+            hold = (i == 0) ? 0 : 10;
+            if (hold == 0)
+                align_to_frame(0, 1, 1);
+            else
+                align_to_frame(0, 7, 0);
+
+            // raise the window 200 ps before the first edge of the reset
+            tick(1);
+            #(2.0 * core_half_ns - drive_ns - 0.2);
+            core_reset_begin();
+            open_window(0, 1'b0);
+            w = win_count - 1;
+            if (hold == 0)
+                #(0.25);
+            else
+                tick(hold);
+            core_reset_end();
+
+            // count the window from the cycle before the top first samples it
+            win_open_cycle[w] = core_release_cycle + 10;
+            win_delay_low[w] = 4;
+            $display("%0t cycle %0d: window %0d raised in a %0d-edge core reset counts as opened at cycle %0d",
+                     $realtime, cycle, w, (hold == 0) ? 1 : hold, win_open_cycle[w]);
+
+            // check every lane inside the window and after it
+            tick(300);
+            check_status_open();
+            tick(300);
+            close_window(1);
+            wait_window(w);
+            tick(40);
+            check_status_idle();
+        end
+    endtask
+
     // Time 0 of a window opened in the same place as an earlier one, which the block repeats
     task automatic predict_frame0();
         int w;
@@ -2602,7 +2813,11 @@ module rxfe_top_tb;
         case (test_name)
             "workload": test_workload();
             "golden": test_golden();
-            "reset_core": test_reset_core();
+            "reset_core": begin
+                test_reset_core();
+                test_short_reset();
+                test_window_after_reset();
+            end
             "reset_cfg": test_reset_cfg();
             "converter": test_converter();
             "align": test_align();
@@ -2612,6 +2827,9 @@ module rxfe_top_tb;
             "stall_beyond": test_stall(42, 1);
             "random": test_random();
             "coefficients": test_coefficients();
+            "short_reset": test_short_reset();
+            "short_reset_cfg": test_short_reset_cfg();
+            "window_after_reset": test_window_after_reset();
             default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();

@@ -18,19 +18,26 @@ module clk_rst (
     output wire       cfg_reset_n,
     output wire       cfg_force_n,
     output wire       lane_cfg_rst_n,
+    output wire       lane_core_rst_n,
+    output wire       win_reset_n,
     output reg        cfg_phase
 );
 
     wire       cfg_divided;
+    wire       core_sync_n;
     wire       core_force_unused;
     wire       cfg_in_n;
 
+    reg        core_stretch_n;
     reg        divider_run;
     reg        divider_shadow;
     reg  [3:0] cfg_hold_count;
     reg        cfg_hold_n;
     reg  [4:0] core_hold_count;
     reg  [3:0] lane_core_en;
+    reg        lane_core_hold_n;
+    reg        lane_core_wait_n;
+    reg        win_hold_n;
     reg        fb_en;
     reg  [2:0] cfg_tail_count;
     reg  [3:0] lane_cfg_en;
@@ -60,9 +67,19 @@ module clk_rst (
         .clk         (core_root),
         .rst_in_n    (core_rst_n),
         .scan_mode   (scan_mode),
-        .rst_n       (core_reset_n),
+        .rst_n       (core_sync_n),
         .rst_force_n (core_force_unused)
     );
+
+    // Stretch the core reset by one edge
+    // The root gates open one edge after the reset is first seen, so a
+    // one-edge reset reaches the top's registers on gated clocks only on
+    // this extra edge.
+    always @(posedge core_root) begin
+        core_stretch_n <= core_sync_n;
+    end
+
+    assign core_reset_n = core_sync_n & (core_stretch_n | scan_mode);
 
     // Restart the divider after the core reset
 
@@ -131,6 +148,26 @@ module clk_rst (
             fb_en <= fb_on | core_hold;
         end
     end
+
+    // Hold the lanes' core reset
+    // A lane whose gate is closed samples the reset only once the gate has
+    // opened, so the lanes' reset pins stay low for 5 edges of the open
+    // gates after the top's own reset ends, however short the pulse.
+    always @(posedge core_root) begin
+        lane_core_hold_n <= core_reset_n & (core_hold_count < 5'd13);
+    end
+
+    assign lane_core_rst_n = core_rst_n & lane_core_hold_n;
+
+    // Hold the window controller until the lanes leave reset
+    // The two stages follow the lanes' own synchronizers, so no window can
+    // open while a lane is still in reset.
+    always @(posedge core_root) begin
+        lane_core_wait_n <= lane_core_hold_n;
+        win_hold_n <= lane_core_wait_n;
+    end
+
+    assign win_reset_n = core_reset_n & ((lane_core_hold_n & win_hold_n) | scan_mode);
 
     // Keep the cfg gates open for 4 cycles after a reset, so that each
     // lane's own synchronizer sees the reset end

@@ -64,6 +64,8 @@ module rxfe_top #(
     wire          up_reset_unused;
     wire          up_valid_q;
     wire          lane_cfg_rst_n;
+    wire          lane_core_rst_n;
+    wire          win_reset_n;
     wire [3:0]    lane_core_on;
     wire          fb_on;
     wire [3:0]    lane_cfg_on;
@@ -152,6 +154,8 @@ module rxfe_top #(
         .cfg_reset_n    (cfg_reset_n),
         .cfg_force_n    (cfg_force_n),
         .lane_cfg_rst_n (lane_cfg_rst_n),
+        .lane_core_rst_n (lane_core_rst_n),
+        .win_reset_n     (win_reset_n),
         .cfg_phase      (cfg_phase)
     );
 
@@ -159,7 +163,7 @@ module rxfe_top #(
 
     win_ctrl u_win_ctrl (
         .clk           (core_root),
-        .rst_n         (core_reset_n),
+        .rst_n         (win_reset_n),
         .rx_window     (rx_window),
         .win_sync      (win_sync),
         .win_busy      (win_busy),
@@ -228,7 +232,7 @@ module rxfe_top #(
         .scan_clk   (scan_clk),
         .scan_en    (scan_en),
         .scan_mode  (scan_mode),
-        .core_rst_n (core_rst_n),
+        .core_rst_n (lane_core_rst_n),
         .cfg_rst_n  (lane_cfg_rst_n),
         .win_open   (win_open),
         .win_start  (win_start),
@@ -260,7 +264,7 @@ module rxfe_top #(
         .scan_clk   (scan_clk),
         .scan_en    (scan_en),
         .scan_mode  (scan_mode),
-        .core_rst_n (core_rst_n),
+        .core_rst_n (lane_core_rst_n),
         .cfg_rst_n  (lane_cfg_rst_n),
         .win_open   (win_open),
         .win_start  (win_start),
@@ -292,7 +296,7 @@ module rxfe_top #(
         .scan_clk   (scan_clk),
         .scan_en    (scan_en),
         .scan_mode  (scan_mode),
-        .core_rst_n (core_rst_n),
+        .core_rst_n (lane_core_rst_n),
         .cfg_rst_n  (lane_cfg_rst_n),
         .win_open   (win_open),
         .win_start  (win_start),
@@ -324,7 +328,7 @@ module rxfe_top #(
         .scan_clk   (scan_clk),
         .scan_en    (scan_en),
         .scan_mode  (scan_mode),
-        .core_rst_n (core_rst_n),
+        .core_rst_n (lane_core_rst_n),
         .cfg_rst_n  (lane_cfg_rst_n),
         .win_open   (win_open),
         .win_start  (win_start),
