@@ -40,10 +40,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, so their delays take 10% both ways.
+# The SRAMs have a typical view only, so their delays take 10% both ways,
+# and their setup and hold requirements both grow by 10%.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # Port budgets
 source /opt/signoff/sdc.tcl
@@ -116,6 +119,16 @@ foreach lane {0 1 2 3} {
 set reset_inputs [get_ports {core_rst_n cfg_rst_n adc_rst_n*}]
 set_max_delay $cfg_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# The outputs that a reset forces low at once fall asynchronously to the
+# receiver's clock, within the time that the interface gives from the reset
+# pin: 500 ps for up_valid and 600 ps for the AXI4-Lite handshakes. The timer
+# counts each output's external delay into a max delay, so it is added here.
+set up_force_bound 500
+set axil_force_bound 600
+set_max_delay [expr {$up_force_bound + 330}] -from [get_ports core_rst_n] -to [get_ports up_valid]
+set forced_handshakes [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]
+set_max_delay [expr {$axil_force_bound + 800}] -from [get_ports {core_rst_n cfg_rst_n}] -to $forced_handshakes
 
 # The core reset's hold of the configuration domain (cfg_hold_n) joins the
 # reset inputs before the same gates. Its paths through them are assertions

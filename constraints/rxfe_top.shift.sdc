@@ -31,10 +31,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, so their delays take 10% both ways.
+# The SRAMs have a typical view only, so their delays take 10% both ways,
+# and their setup and hold requirements both grow by 10%.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # Port budgets
 # The tester gets 40% of the shift period to drive an input and strobes an
