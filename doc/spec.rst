@@ -328,6 +328,13 @@ pulses ``win_sync`` after edge r + 1, the top samples that pulse at edge
 r + 2, and if it is the window's first, every lane first samples
 ``win_start`` at edge r + 18.
 
+The top's window controller leaves a core reset together with the lanes
+(see the interface's core reset timing), at the edge n + 11 after the last
+edge n that samples ``core_rst_n`` low, and first samples ``rx_window`` at
+that edge. A window raised during a core reset therefore opens as one raised
+in cycle n + 10, and the lanes, whose read slots restart with their reset,
+read their first word at edge n + 18.
+
 The top keeps the window's time index. Its reference half starts 16 cycles
 after ``win_start`` and lasts 1,024 cycles. Every lane is between 1 cycle
 ahead of that reference and 11 cycles behind it, because ``win_sync`` is
@@ -398,10 +405,10 @@ At each level a ``clk_mux`` at the root of every functional clock selects
 
 Insertion delay is counted at the slow corner to every register's clock pin,
 through the lane's own tree. For ``core_clk`` it starts at the top's port
-(limit 650 ps). For ``cfg_clk`` it starts at the divider's output, where the
-clock is defined (limit 450 ps), because the path from the ``core_clk`` port
-to the divider is part of ``core_clk``'s tree. For each ``adc_clk`` it starts
-at the top's converter pin (limit 380 ps). The top clock unit holds one
+(limit 650 ps). ``cfg_clk`` has no pin of its own, so its insertion delay
+also starts at the ``core_clk`` port and runs through the divider, the
+configuration root mux and gates and both levels' trees (limit 450 ps). For
+each ``adc_clk`` it starts at the top's converter pin (limit 380 ps). The top clock unit holds one
 ``core_clk`` gate and one ``cfg_clk`` gate per lane and one ``core_clk`` gate
 for the frame buffer. Their enables sit in flops that ``core_rst_n`` resets.
 

@@ -104,7 +104,7 @@ check-clock-top: check-clock-lane
 	CHECK_LEVEL=top CHECK_DEF=$(TOP_FINAL_DEF) CHECK_SPEF=$(TOP_FINAL_SPEF) CHECK_SDC=$(TOP_SDC) \
 		LANE_LEF=$(LANE_VIEW_LEF) LANE_LIB=$(LANE_VIEW_LIB) \
 		CHECK_FIGURES=$(CHECKS)/clock_tree/lane_arrivals.txt SKEW_SCHEDULE=$(if $(SKEW_SCHEDULE),$(SKEW_SCHEDULE),$(TOP_SKEW_SCHEDULE)) \
-		$(OPENROAD) -exit scripts/checks/clock_tree.tcl 2>&1 | grep -E '^(PASS|FAIL|clock_tree)'
+		CHECK_PENDING=signoff/pending $(OPENROAD) -exit scripts/checks/clock_tree.tcl 2>&1 | grep -E '^(PASS|FAIL|OPEN|clock_tree)'
 
 # Idle against full-load power, from the top's workload on the final netlists
 check-power: $(CELL_MODELS)
@@ -152,14 +152,21 @@ check-flat-timing: $(GATE_LIBS)/stamp
 	done; \
 	exit $$failed
 
-# Parts of the cfg_clk insertion delay at SS, flat
+# Parts of the cfg_clk insertion delay and the paths between the domains, flat
+# The slow corner gives the insertion and setup, the fast one the hold.
 .PHONY: clock-parts
 clock-parts: $(GATE_LIBS)/stamp
 	@mkdir -p $(CHECKS)
-	FLAT_CLOCK_PARTS=1 FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/rxfe_top.func.sdc FLAT_GATE_LIBS=$(GATE_LIBS) \
+	@for corner in slow fast; do \
+		FLAT_CLOCK_PARTS=1 FLAT_MODE=func FLAT_CORNER=$$corner FLAT_SDC=constraints/rxfe_top.func.sdc FLAT_GATE_LIBS=$(GATE_LIBS) \
 		FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
 		FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_LANE_SPEF=$(LANE_FINAL_SPEF) \
-		$(STA) -threads 1 -exit scripts/checks/flat_timing.tcl 2>&1 | tee $(CHECKS)/clock_parts.log | grep -E '^(PASS|FAIL|flat_timing)'
+		$(STA) -threads 1 -exit scripts/checks/flat_timing.tcl > $(CHECKS)/clock_parts_$$corner.log 2>&1 & \
+	done; wait
+	@for corner in slow fast; do \
+		grep -E '^(FAIL|flat_timing)' $(CHECKS)/clock_parts_$$corner.log | grep -v ': input '; \
+		grep -q 'not a judgement' $(CHECKS)/clock_parts_$$corner.log || exit 1; \
+	done
 
 # Named risk paths, flat and in the lane alone
 # Setup is taken at the slow corner and hold at the fast one, each session

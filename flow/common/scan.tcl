@@ -26,15 +26,22 @@ proc scan_extra_area {block} {
 }
 
 # Replace each flop by its scan twin under the same name
-# The scan enable goes to every SE pin. SI stays open until stitching.
-proc scan_swap {block enable_port} {
+# The scan enable goes to every SE pin. SI stays open until stitching. Flops
+# whose names match a pattern of keep_out stay as they are, off the chains.
+proc scan_swap {block enable_port {keep_out {}}} {
     set db [ord::get_db]
     set enable_net [[$block findBTerm $enable_port] getNet]
     set count 0
+    set kept 0
     foreach inst [$block getInsts] {
         set twin [scan_twin [[$inst getMaster] getName]]
         if {$twin eq ""} continue
         set name [$inst getName]
+        if {[llength [lmap pattern $keep_out { expr {[string match $pattern $name] ? 1 : [continue]} }]] > 0} {
+            puts "scan: $name kept off the chains"
+            incr kept
+            continue
+        }
         set connections {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

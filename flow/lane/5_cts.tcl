@@ -39,6 +39,29 @@ puts "cts: building trees"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}$cts_extra_args
+
+# Take the root buffer off the cfg_clk port
+# The tree builder puts a buffer between the port and the root mux, which
+# drives that one pin. The top's own clock buffer at the lane's pin drives
+# the mux as well, and the 20 ps or so of the extra buffer count into every
+# cfg_clk insertion delay, which the top's budget cannot spare.
+set block [ord::get_db_block]
+set cfg_mux [$block findInst u_cfg_mux.u_mux]
+set mux_input [$cfg_mux findITerm A1]
+set root_buffer [$block findInst [get_full_name [get_cells -of_objects \
+    [get_pins -of_objects [get_nets -of_objects [get_pins u_cfg_mux.u_mux/A1]] -filter "direction == output"]]]]
+set port_net [[$block findBTerm cfg_clk] getNet]
+if {[[$root_buffer findITerm A] getNet] ne $port_net} {
+    error "cts: the cfg_clk root mux is not one buffer away from the port"
+}
+set buffer_net [$mux_input getNet]
+unset_dont_touch [get_cells u_cfg_mux.u_mux]
+odb::dbInst_destroy $root_buffer
+$mux_input connect $port_net
+odb::dbNet_destroy $buffer_net
+set_dont_touch [get_cells u_cfg_mux.u_mux]
+puts "cts: cfg_clk root mux driven from the port"
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

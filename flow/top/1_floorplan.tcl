@@ -54,7 +54,7 @@ puts "top: lane $lane_width x $lane_height um, frame bank $bank_width x $bank_he
 
 # Swap in scan flops
 # The swap comes first, because the scan flops' area sets the channels.
-scan_swap $block scan_en
+scan_swap $block scan_en $scan_keep_out
 
 # Measure the cells
 # Taps are allowed for at 3% of the cell area until they are placed.
@@ -287,8 +287,18 @@ set uplink [get_ports {up_data[*] up_half[*] up_valid up_last up_ready}]
 set_io_pin_constraint -pin_names $uplink \
     -region [format "top:%.2f-%.2f" [expr {$centre - $uplink_span / 2}] [expr {$centre + $uplink_span / 2}]]
 
-# Put the register port, clock, resets, window and scan on the west edge
-set west [get_ports {core_clk core_rst_n cfg_rst_n cfg_phase rx_window s_axil_* scan_*}]
+# Put core_clk on the north edge, over the clock unit
+# The root mux sits in the centre gap just above the lanes, so a pin straight
+# above it keeps the port's wire short. On the west edge that wire took some
+# 100 ps at SS, which counts into every core_clk and cfg_clk insertion delay.
+# The pin lies on an M5 track (0.012 um offset, 0.048 um pitch).
+set clock_x [expr {0.012 + round((($gap_x1 + $gap_x2) / 2 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {$die_height - $pin_depth / 2}]] \
+    -pin_size [list 0.024 $pin_depth]
+puts [format "top: core_clk at x = %.3f um on the north edge" $clock_x]
+
+# Put the register port, resets, window and scan on the west edge
+set west [get_ports {core_rst_n cfg_rst_n cfg_phase rx_window s_axil_* scan_*}]
 set_io_pin_constraint -pin_names $west \
     -region [format "left:%.2f-%.2f" [expr {$lane_top + 1}] [expr {$die_height - 1}]]
 

@@ -2,6 +2,7 @@
 
 source flow/top/setup.tcl
 source flow/common/stage_report.tcl
+source flow/common/scan.tcl
 set flow_corners $repair_corners
 load_stage 3_place
 read_sdc $func_sdc
@@ -14,11 +15,20 @@ set top_clocks {core_clk cfg_clk}
 set cts_extra_args {}
 run_hook top/cts
 
+# Give the divider a scan flop's output stage
+# Off the chains it stays a plain flop, which is some 20 ps slower from clock
+# to output at SS than the largest scan flop. Its scan input takes its own
+# data input, so the flop toggles whatever its enable.
+unset_dont_touch [get_nets scan_en]
+scan_swap $block scan_en
+set_dont_touch [get_nets scan_en]
+set divider_flop [$block findInst [get_full_name [get_cells u_clk_rst.u_div.toggle*]]]
+[$divider_flop findITerm SI] connect [[$divider_flop findITerm D] getNet]
+
 # Strengthen the root cells
 # cfg_clk counts its insertion delay from the core_clk port, through the
-# core root mux, the divider, its buffer and the configuration root mux, and
-# then through each lane's own tree. Sized LVT cells on that way leave the
-# outer lanes inside their budget.
+# divider, its buffer and the configuration root mux, and then through each
+# lane's own tree. Sized LVT cells on that way keep it short.
 set divider_name [get_full_name [get_cells u_clk_rst.u_div.toggle*]]
 set divider_inverter [get_full_name [get_cells -of_objects [get_pins -of_objects \
     [get_nets -of_objects [get_pins u_clk_rst.u_div.u_buf/A]] -filter "direction == output"]]]
@@ -81,31 +91,20 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}$cts_extra_args
 
-# Clock the divider from the root
+# Clock the divider ahead of the root mux
 # Its flop starts the cfg_clk tree. At the end of a balanced leaf it would add
-# the whole core tree to cfg_clk's insertion delay, so it takes the root
-# mux's output instead.
+# the whole core tree to cfg_clk's insertion delay, and behind the root mux
+# the mux's delay, so it takes the core_clk net at the mux's input. In scan
+# mode cfg_clk comes from scan_clk through its own root mux, and the divider,
+# off the chains, is not used.
 set divider [$block findInst $divider_name]
 set divider_clock [$divider findITerm CLK]
-set root_net [[[$block findInst u_clk_rst.u_core_mux.u_mux] findITerm Y] getNet]
+set root_input [[[$block findInst u_clk_rst.u_core_mux.u_mux] findITerm A1] getNet]
 unset_dont_touch [get_cells $divider_name]
 $divider_clock disconnect
-$divider_clock connect $root_net
+$divider_clock connect $root_input
 set_dont_touch [get_cells $divider_name]
-puts "cts: divider clocked from [$root_net getName]"
-
-# Give the divider's scan successor a net of its own
-# The divider's output net belongs to the clock network, where repairs add no
-# cell, and the next flop on its chain is clocked some 350 ps later. A buffer
-# of its own on that link lets hold repair pad it.
-set divider_output [[$divider findITerm QN] getNet]
-foreach load [$divider_output getITerms] {
-    if {[[$load getMTerm] getName] ne "SI"} continue
-    set successor [string map {[ \\[ ] \\]} [[$load getInst] getName]]
-    insert_buffer -load_pins [get_pins $successor/SI] -buffer_cell $kit_hold_buffer \
-        -buffer_name hold_divider_scan -net_name divider_scan
-    puts "cts: scan link from the divider to [[$load getInst] getName] split"
-}
+puts "cts: divider clocked from [$root_input getName], ahead of the root mux"
 
 # Hang the SRAMs on the register tree
 # Each SRAM clock pin weighs as much as some 40 register clock pins, so it

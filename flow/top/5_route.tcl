@@ -141,7 +141,7 @@ dict for {gate branch} $branches {
 }
 
 # Build the divider's scheduled offset
-# The divider flop hangs on the root mux's output, so its clock leads the
+# The divider flop takes core_clk ahead of the root mux, so its clock leads the
 # other core registers by the depth of the core tree, which moves by tens
 # of ps between builds. Where it leads by more than the skew schedule says,
 # delay buffers between the root and its clock pin take up the difference.

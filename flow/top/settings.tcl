@@ -35,6 +35,10 @@ set landing_y {VDD 2.7 VSS 8.1}
 set scan_chains {core_clk 0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 cfg_clk 7}
 set sync_first_stage {*stage1*}
 
+# The cfg_clk divider takes core_clk ahead of the root mux, so it cannot
+# shift on scan_clk and stays a plain flop, off the chains.
+set scan_keep_out {u_clk_rst.u_div.toggle*}
+
 # Placement
 set place_density 0.70
 set place_seed 1

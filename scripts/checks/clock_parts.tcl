@@ -2,9 +2,9 @@
 
 # Name the points along the way
 # Every cfg_clk register is clocked from the core_clk pin. The way passes the
-# root mux, the delay buffers ahead of the divider, the divider and its
-# buffer, the configuration root mux and gates, the top's tree and, for a
-# lane's registers, the lane's own tree.
+# core_clk net up to the divider, the divider and its buffer, the
+# configuration root mux and gates, the top's tree and, for a lane's
+# registers, the lane's own tree.
 proc pin_arrival {name} {
     set pins [get_pins -quiet $name]
     if {[llength $pins] != 1} { check_stop "[llength $pins] pins match $name, 1 expected" }
@@ -32,7 +32,6 @@ proc first_leaf_load {hier_pin} {
 }
 
 set divider_clock [get_full_name [get_pins u_clk_rst.u_div.toggle*/CLK]]
-set root_mux [pin_arrival u_clk_rst.u_core_mux.u_mux/Y]
 set divider [pin_arrival $divider_clock]
 set divider_buffer [pin_arrival u_clk_rst.u_div.u_buf/Y]
 set cfg_mux [pin_arrival u_clk_rst.u_cfg_mux.u_mux/Y]
@@ -64,9 +63,8 @@ foreach level [lsort [dict keys $latest]] {
         lassign [first_leaf_load $level/cfg_clk] edge_pin lane_edge
     }
     set parts [list \
-        "root mux" $root_mux \
-        "divider delay buffers" [expr {$divider - $root_mux}] \
-        "divider and its buffer" [expr {$divider_buffer - $divider}] \
+        "core_clk pin to the divider" $divider \
+        "divider, inverter and buffer" [expr {$divider_buffer - $divider}] \
         "configuration root mux and gate" [expr {$gate - $divider_buffer}] \
         "top's tree" [expr {$lane_edge - $gate}] \
         "lane's tree" [expr {$insertion - $lane_edge}]]
@@ -75,4 +73,17 @@ foreach level [lsort [dict keys $latest]] {
         check_say [format "  %-32s %7.1f ps %5.1f%%" $part $delay [expr {100.0 * $delay / $insertion}]]
     }
 }
-check_finish
+
+# Time the paths between the two domains
+# An offset of cfg_clk against core_clk shortens the setup of one direction
+# and the hold of the other, so the worst of each is shown.
+foreach {from to kind} {core_clk cfg_clk max cfg_clk core_clk max core_clk cfg_clk min cfg_clk core_clk min} {
+    set path_end [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $kind \
+        -sort_by_slack -group_path_count 1] 0]
+    if {$path_end eq ""} { check_stop "no $kind path from $from to $to" }
+    check_say [format "%s to %s %s: slack %.1f ps, %s to %s" $from $to [dict get {max setup min hold} $kind] \
+        [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]]
+}
+check_say "the parts are a report, not a judgement"
+exit 0

@@ -67,6 +67,7 @@ if {[info exists ::env(SKEW_SCHEDULE)] && $::env(SKEW_SCHEDULE) ne ""} {
 
 proc scheduled_offset {instance} {
     foreach entry $::schedule {
+        if {[string index [lindex $entry 0] 0] eq "@"} continue
         if {[string match [lindex $entry 0] $instance]} { return [lindex $entry 1] }
     }
     return ""
@@ -118,7 +119,7 @@ proc split_sinks {clock arrivals} {
             [format "%d registers, worst %.1f ps off at %s" [expr {[llength $scheduled] / 3}] $worst $worst_instance] \
             [format "%.0f ps" $::offset_tolerance]
     }
-    list [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free] [llength $free]
+    list [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free] [llength $free] [tcl::mathop::+ {*}$free]
 }
 
 # Judge the lane
@@ -132,7 +133,7 @@ if {$level eq "lane"} {
         check_say [format "%s: %d registers from %.1f to %.1f ps after the lane's port" $clock $count $early $late]
         check_item "lane $clock skew" [expr {$late - $early <= $partition_skew_limit}] \
             [format "%.1f ps over %d registers" [expr {$late - $early}] $count] "$partition_skew_limit ps"
-        dict set figures $clock [list $early $late]
+        dict set figures $clock [list $early $late $count]
     }
     file mkdir [file dirname $::env(CHECK_FIGURES)]
     set handle [open $::env(CHECK_FIGURES) w]
@@ -148,45 +149,31 @@ set handle [open $::env(CHECK_FIGURES)]
 set lane_figures [read $handle]
 close $handle
 foreach clock {core_clk cfg_clk adc_clk} {
-    if {[catch {dict get $lane_figures $clock} range] || [llength $range] != 2} {
+    if {[catch {dict get $lane_figures $clock} range] || [llength $range] != 3} {
         check_stop "$::env(CHECK_FIGURES) holds no arrivals of $clock"
     }
 }
 
-# Arrival at a generated clock's own source
-# A generated clock's insertion delay counts from the pin where it is
-# defined (cfg_clk on the divider's buffer), so that arrival is taken off
-# its figures. The core tree ahead of the divider counts in core_clk's own
-# figure. A clock defined on a port starts at 0.
-proc clock_origin {clock} {
-    set clock_object [get_clocks $clock]
-    if {![get_property $clock_object is_generated]} { return 0.0 }
-    set source [lindex [get_property $clock_object sources] 0]
-    set arrival [get_property $source arrival_max_rise]
-    if {![string is double -strict $arrival]} { check_stop "no clock arrival at the source of $clock" }
-    return $arrival
-}
-
 # Judge the top with its lanes
+# Every insertion delay counts from the core_clk pin, since cfg_clk is
+# divided on the block and has no pin of its own.
 # Each lane's registers see the top's arrival at the lane's clock pin plus
 # the lane's own arrivals. The converter clocks are one per lane.
+set clock_means {}
 set lanes [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "rxfe_lane" ? [$inst getName] : [continue]} }]]
 if {[llength $lanes] == 0} { check_stop "the top holds no lane" }
 foreach lane_clock {core_clk cfg_clk adc_clk} {
-    lassign [dict get $lane_figures $lane_clock] lane_early lane_late
+    lassign [dict get $lane_figures $lane_clock] lane_early lane_late lane_count
     set ends {}
     set top_range {}
-    set origin 0.0
+    set sum 0.0
+    set total 0
     if {$lane_clock ne "adc_clk"} {
         if {[llength [get_clocks -quiet $lane_clock]] == 0} { check_stop "the SDC defines no $lane_clock" }
-        set origin [clock_origin $lane_clock]
-        if {$origin != 0.0} {
-            check_say [format "%s counts from its source, reached %.1f ps after the core_clk port" $lane_clock $origin]
-        }
-        lassign [split_sinks $lane_clock [sink_arrivals $lane_clock]] early late count
-        set early [expr {$early - $origin}]
-        set late [expr {$late - $origin}]
+        lassign [split_sinks $lane_clock [sink_arrivals $lane_clock]] early late count free_sum
         set top_range [list $early $late $count]
+        set sum $free_sum
+        set total $count
         check_say [format "%s: %d top registers from %.1f to %.1f ps" $lane_clock $count $early $late]
         check_item "top $lane_clock skew" [expr {$late - $early <= $partition_skew_limit}] \
             [format "%.1f ps over %d registers" [expr {$late - $early}] $count] "$partition_skew_limit ps"
@@ -199,7 +186,6 @@ foreach lane_clock {core_clk cfg_clk adc_clk} {
         set pin [get_pins $lane/$lane_clock]
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival]} { check_stop "no clock arrival at $lane/$lane_clock" }
-        set arrival [expr {$arrival - $origin}]
         check_say [format "%s: %.1f ps at %s, so %.1f to %.1f ps at its registers" \
             $lane_clock $arrival $lane/$lane_clock [expr {$arrival + $lane_early}] [expr {$arrival + $lane_late}]]
         set insertion [expr {$arrival + $lane_late}]
@@ -209,6 +195,8 @@ foreach lane_clock {core_clk cfg_clk adc_clk} {
         }
         if {$lane_clock ne "adc_clk"} {
             lappend ends [expr {$arrival + $lane_early}] $insertion
+            set sum [expr {$sum + $lane_count * ($arrival + ($lane_early + $lane_late) / 2.0)}]
+            incr total $lane_count
         }
     }
     if {$top_range ne "" && [lindex $top_range 1] > $worst_insertion} {
@@ -218,10 +206,28 @@ foreach lane_clock {core_clk cfg_clk adc_clk} {
     set limit [dict get $insertion_limits $lane_clock]
     check_item "top $lane_clock insertion" [expr {$worst_insertion <= $limit}] \
         [format "%.1f ps at %s" $worst_insertion $worst_lane] "$limit ps"
+    if {$total > 0} { dict set clock_means $lane_clock [expr {$sum / $total}] }
     if {[llength $ends] > 0} {
         set spread [expr {[tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends]}]
         check_item "block $lane_clock skew" [expr {$spread <= $block_skew_limit}] \
             [format "%.1f ps over the top's and the lanes' registers" $spread] "$block_skew_limit ps"
     }
+}
+
+# Judge the scheduled offsets between clocks
+# A line '@CLOCK offset' puts the mean arrival of every register of CLOCK,
+# the top's and the lanes', that far from the mean of core_clk's.
+foreach entry $schedule {
+    set name [lindex $entry 0]
+    if {[string index $name 0] ne "@"} continue
+    set clock [string range $name 1 end]
+    if {![dict exists $clock_means $clock] || ![dict exists $clock_means core_clk]} {
+        check_stop "the skew schedule offsets $clock, which has no registers here"
+    }
+    set realized [expr {[dict get $clock_means $clock] - [dict get $clock_means core_clk]}]
+    check_say [format "%s registers' mean arrival %.1f ps, core_clk's %.1f ps" $clock \
+        [dict get $clock_means $clock] [dict get $clock_means core_clk]]
+    check_item "$clock offset from core_clk" [expr {abs($realized - [lindex $entry 1]) <= $offset_tolerance}] \
+        [format "%.1f ps, scheduled %.1f ps" $realized [lindex $entry 1]] [format "%.0f ps" $offset_tolerance]
 }
 check_finish

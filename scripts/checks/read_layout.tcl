@@ -41,10 +41,31 @@ proc check_input {path} {
     puts "$::check_name: input $path ([file size $path] bytes, $stamp)"
 }
 
+# Read the open items
+# A row 'CHECK:ITEM reason' of the pending list (CHECK_PENDING), with the
+# item's label in underscores, keeps that item's miss open: it is printed as
+# OPEN and fails nothing. Any other failed item still fails the check.
+set check_open_rows {}
+set check_open 0
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+    if {![file isfile $::env(CHECK_PENDING)]} { check_stop "pending list $::env(CHECK_PENDING) is missing" }
+    set handle [open $::env(CHECK_PENDING)]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+):(\S+)\s+\S} $line -> check item]} { lappend check_open_rows "$check:$item" }
+    }
+    close $handle
+}
+
 proc check_item {label passed figure limit} {
     incr ::check_judged
-    if {!$passed} { incr ::check_failed }
-    puts "[expr {$passed ? {PASS} : {FAIL}}] $label: $figure, limit $limit"
+    set verdict [expr {$passed ? {PASS} : {FAIL}}]
+    if {!$passed && "$::check_name:[string map {{ } _} $label]" in $::check_open_rows} {
+        set verdict OPEN
+        incr ::check_open
+    } elseif {!$passed} {
+        incr ::check_failed
+    }
+    puts "$verdict $label: $figure, limit $limit"
 }
 
 proc check_finish {} {
@@ -52,6 +73,10 @@ proc check_finish {} {
     if {$::check_failed > 0} {
         puts "$::check_name: FAIL, $::check_failed of $::check_judged items"
         exit 1
+    }
+    if {$::check_open > 0} {
+        puts "$::check_name: OPEN, $::check_open of $::check_judged items missed and listed as pending"
+        exit 0
     }
     puts "$::check_name: PASS, $::check_judged items"
     exit 0

@@ -37,7 +37,7 @@ with open(os.path.join(folder, "lane_case.lib"), "w") as handle:
 
 # The lane's own arrivals, 10 ps apart, as the lane check writes them
 with open(os.path.join(folder, "lane_arrivals.txt"), "w") as handle:
-    handle.write("core_clk {100.0 110.0} cfg_clk {90.0 100.0} adc_clk {80.0 90.0}\n")
+    handle.write("core_clk {100.0 110.0 2} cfg_clk {90.0 100.0 2} adc_clk {80.0 90.0 2}\n")
 
 # Top: the lane, a twelve-buffer branch and four registers
 layout = CaseLayout()
