@@ -84,9 +84,11 @@ set route_threads 8
 # ECO margins
 # Ends and pins within these of sign-off's bars are repaired on the routed
 # database: hold and setup slack in ps, and the share of a slew or load
-# limit that must stay free.
+# limit that must stay free. The flat check counts the up_ready budget from
+# the mean arrival over the lanes' registers too, which read its worst path
+# 4 ps below this stage's figure, so setup keeps 8 ps.
 set eco_hold_margin 3.0
-set eco_setup_margin 0.0
+set eco_setup_margin 8.0
 set eco_limit_room 0.02
 # Shift hold that the ECO keeps at each lane chain input, judged flat: it
 # covers the few ps by which the flat check's timer and this flow's differ
