@@ -12,6 +12,12 @@ foreach lane {0 1 2 3} {
     create_clock -name adc_clk$lane -period $scan_period [get_ports adc_clk$lane]
 }
 
+# The cfg_clk divider takes core_clk ahead of the root mux and is off the
+# chains, so core_clk clocks that one flop here, timed at the scan period
+# against the scan registers that feed its reset. Its output reaches only
+# the configuration root mux, which selects scan_clk in this mode.
+create_clock -name core_clk -period $scan_period [get_ports core_clk]
+
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
