@@ -68,6 +68,13 @@ name = "adc_clk*"
 modes = ["shift"]
 period_ns = 10.0
 
+# In shift core_clk clocks only the cfg_clk divider, which is off the chains
+# and takes core_clk ahead of the root mux, at the scan period
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+
 # Scan chains are stitched by the layout flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
