@@ -175,6 +175,7 @@ bench-mutants: check-cells
 	$(call expect_bench_failure,lane_history_late,adc_fifo.v,$(LANE_BENCH_FILES),rxfe_lane_tb,+test=history +seed=11,which no converter return at edges)
 	$(call expect_bench_failure,short_reset_raw,rxfe_top.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=reset_core +seed=2,keeps [0-9]* offsets and coefficients through a one-edge core reset)
 	$(call expect_bench_failure,window_after_reset,rxfe_top.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=reset_core +seed=2,window 4: time 0 is frame [0-9]*)
+	$(call expect_bench_failure,mutant_top4,adapt_fir.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=registers +seed=7,register 0xe94 reads 0x00000000)
 	@echo "bench-mutants: every mutated file fails its directed run"
 
 # Proofs that no frame-bank copy meets the reader in its own column and slot

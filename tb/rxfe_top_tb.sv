@@ -2288,6 +2288,13 @@ module rxfe_top_tb;
     task automatic test_registers();
         int w;
 
+        // phase 0 of every lane at the identity after power-on
+        $display("%0t cycle %0d: reading the phase-0 coefficients after power-on", $realtime, cycle);
+        for (int k = 0; k < lane_count; k++)
+            for (int j = 0; j < coef_slots; j++)
+                axi_post(1'b0, lane_reg(k, LANE_COEF + 12'(4 * j)), 0, 1'b1);
+        axi_wait_idle();
+
         // loud input at twice unity gain and the largest step in lanes 0 and 1
         for (int k = 0; k < 2; k++)
             for (int p = 0; p < phase_count; p++)
