@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements by reviewers who had no
-part in it. Each row gives the failing case that was shown, its severity, the
-fix now in the specification, and the test or run that covers it. Rows R1 to
-R12 come from the first review and S1 to S6 from the second.
+part in it, and release 1.0 was reviewed a third time. Each row gives the
+failing case that was shown, its severity, the fix, and the test or run that
+covers it. Rows R1 to R12 come from the first review, S1 to S6 from the
+second, and T1 to T8 from the third review, of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,83 @@ R12 come from the first review and S1 to S6 from the second.
        while a converter is in reset. ``win_start`` from any running lane
      - Top bench run ``converter``: a converter reset in mid-half and one
        held across a window start
+   * - T1
+     - ``cfg_clk`` insertion was counted from the divider's output, not from
+       the ``core_clk`` pin. Counted from the pin, release 1.0 reaches its
+       latest ``cfg_clk`` register 577.4 ps after the pin at SS, against
+       the limit of 450 ps
+     - serious
+     - Insertion is counted from the ``core_clk`` pin, through the divider,
+       the configuration gate and both levels' trees, as sign-off counts it.
+       The ``core_clk`` pin moved over the clock unit and the divider takes
+       the clock ahead of the root mux (see the skew schedule). The limit is
+       still missed and stays open
+     - Clock check (``make check-clock-top``), counting ``cfg_clk`` from the
+       ``core_clk`` pin, and the parts of the way (``make clock-parts``)
+   * - T2
+     - The SRAMs' delays took the 10% derate of their typical-only views,
+       but their setup and hold checks did not, so every slack at an SRAM
+       pin was optimistic
+     - serious
+     - The derate also applies to the SRAMs' setup and hold checks
+       (``-cell_check``)
+     - Sign-off slack in ``func`` and ``shift`` and the flat timing check,
+       with ``-cell_check`` derates
+   * - T3
+     - A core reset shorter than 4 core cycles, while a lane's clock gate is
+       closed, ends before the lane's synchronizer sees it, and the lane
+       stays unreset
+     - serious
+     - Every core reset that the top's synchronizer takes reaches every
+       lane, whatever the state of its gate. The top stretches its own core
+       reset by one edge and holds the lanes' core reset until their gates
+       have been open for 5 edges
+     - Top bench run ``reset_core``, which ends with a reset seen by one
+       edge, and ``make bench-mutants`` with release 1.0's top
+   * - T4
+     - ``up_valid`` is forced low straight from the raw ``core_rst_n``, and
+       that path was bound only by one ``cfg_clk`` period, which the
+       interface did not state
+     - moderate
+     - The path from ``core_rst_n`` to ``up_valid`` has a maximum delay of
+       its own, and the interface names ``up_valid`` among the outputs that
+       a reset forces low at once, with that bound
+     - The path's own maximum delay (500 ps from pin to pin) in sign-off
+       timing, and the interface's statement
+   * - T5
+     - The lane outline table gave 57,717 cells and a die of 106.164 x
+       135.000 um (14,332 um2, over the goal of 14,325 um2), where the
+       signed-off synthesis has 57,594 cells and a die 106.110 um wide. The
+       risk-path table named its build by the time of day
+     - moderate
+     - The outline table is generated from the figures that the floorplan
+       stage prints, checked against the netlist and the layouts'
+       ``DIEAREA``. The risk-path table is generated from the timing logs and
+       names the commit, whether the tree was clean, and the stage runs of
+       both layouts
+     - ``make outline-table``, which fails on a missing or unparsable
+       figure (``make checks-selftest``), and ``make risk-path-tables``
+   * - T6
+     - Within 48 cycles of a converter's return, the lane bench accepted
+       either history ahead of time 0, so a lane that took the wrong one
+       passed
+     - moderate
+     - The bench expects the one history that the specification's
+       synchronizer delay gives
+     - Narrowed lane bench and its ``history`` run, and ``make
+       bench-mutants`` with a FIFO whose flag crosses one edge late
+   * - T7
+     - The top's ``align`` run dropped every phase shift set while a
+       converter's clock was low, so it covered fewer phase steps than R1
+       asks for
+     - moderate
+     - The run sets each shift while the converter's clock is high and
+       checks that every converter moved by it
+     - Top bench run ``align``
+   * - T8
+     - Sign-off's DRC deck checks 175 of the top's 874 windows a run, and
+       after fourteen draws 248 windows had never been checked
+     - moderate
+     - More draws with new seeds, and a count of the windows that all draws
+       together have checked
+     - Further DRC draws, their window coverage listed in the run record

@@ -4,17 +4,18 @@ Integration notes
 You receive ``rxfe_top`` as one hard block of 457.002 x 181.980 um. It holds
 four placements of the lane partition ``rxfe_lane`` in a row along its south
 edge, one above each converter's pins, with the 20 SRAMs and the top's own
-logic in a band above them. The uplink leaves from the north edge, and the
-register port, the core clock, the resets and scan enter on the west edge.
-The ports, the uplink format, the register map and the reset behaviour are
+logic in a band above them. The uplink leaves from the north edge, where the
+core clock also enters, and the register port, the resets and scan enter on
+the west edge. The ports, the uplink format, the register map and the reset behaviour are
 defined in the interface chapter. This chapter gives what the chip around the
 block must provide.
 
-Figures below were measured on the layouts that passed sign-off, the lane of
-lane sign-off 4 and the top of top sign-off 8 (see the table of runs). Each
-figure names the command that made it. ``make integration-figures`` makes
-the pin map, the chain lengths and the flat clock figures again, with the
-logs in ``build/integration/``. Figures that rest on the SRAMs' typical-only
+Figures below were measured on the final layouts of release 1.1. Sign-off
+figures come from the whole sign-off run of release 1.1 of each level (see
+the table of runs). Each figure names the command
+that made it. ``make integration-figures`` makes the pin map, the chain
+lengths and the flat clock figures again, with the logs in
+``build/integration/``. Figures that rest on the SRAMs' typical-only
 views, the top's power and IR drop among them, are estimates and are marked
 so.
 
@@ -53,9 +54,9 @@ comes from, its corner and mode, and whether it is an estimate.
      - ``manifest.csv``, the list above
 
 The top's timing views read the lanes by their views of the same mode and
-corner and the SRAMs by their typical models with a 10% derate, so the
-manifest marks every one of them, and every other view that rests on those
-models, as an estimate. Each timing view was written in a session of its own
+corner and the SRAMs by their typical models, with a 10% derate on their
+delays and on their setup and hold checks, so the manifest marks every one
+of them, and every other view that rests on those models, as an estimate. Each timing view was written in a session of its own
 corner, because a view written with several corners loaded carries the slow
 clock-to-output at the fast corner. The functional views hold ``scan_en`` at
 0, so time test paths with the ``shift`` views. In ``shift`` the converter
@@ -105,34 +106,40 @@ the VDD and VSS straps on M9 under the bump array (see `Power`_).
      - scan: ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in[39:0]``,
        ``scan_out[39:0]``
      - 83
-     - 50 on M4, 33 on M6
-     - y 137.148 to 167.196
+     - 46 on M4, 37 on M6
+     - y 137.148 to 167.760
    * - west
      - register port: ``s_axil_*``
      - 102
-     - 66 on M4, 36 on M6
-     - y 140.624 to 167.632
+     - 54 on M4, 48 on M6
+     - y 140.624 to 168.828
    * - west
-     - ``core_clk``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``,
-       ``rx_window``
-     - 5
-     - 2 on M4, 3 on M6
-     - y 141.136 to 174.396
+     - ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``, ``rx_window``
+     - 4
+     - M4
+     - y 147.132 to 176.604
    * - north
      - uplink: ``up_data[127:0]``, ``up_half[7:0]``, ``up_valid``,
        ``up_last``, ``up_ready``
      - 139
-     - 87 on M5, 52 on M7
+     - 79 on M5, 60 on M7
      - x 168.528 to 288.464
+   * - north
+     - ``core_clk``
+     - 1
+     - M5
+     - x 228.492
 
 Each converter's data bits lie in bus order under the lane's own pins, so
 they are a straight M5 wire with one port buffer. ``adc_sync{k}``,
 ``adc_clk{k}`` and ``adc_rst_n{k}`` sit together in the middle of their
 group, at x = 53.724, 54.684 and 55.644 um for converter 0 and 115.872 um
 further east for each following converter. On the west edge the scan,
-register and clock pins are interleaved on one band above the lanes.
-``core_clk`` is at y = 143.952 um on M6 and ``scan_clk`` at y = 141.084 um on
-M4.
+register, reset, ``cfg_phase`` and ``rx_window`` pins are interleaved on one
+band above the lanes, with ``scan_clk`` at y = 141.008 um on M6.
+``core_clk`` is on the north edge at x = 228.492 um on M5, within the
+uplink's span and over the clock unit in the centre of the block, so that
+its wire to the root mux is short.
 
 The table comes from ``python3 scripts/integration/pin_map.py --def
 build/top/final.def``, which sorts every pin of the routed top's DEF to its
@@ -153,58 +160,62 @@ Clocks
      - Insertion at SS, flat (ps)
      - Insertion at FF, flat (ps)
    * - ``core_clk``
-     - west, M6
+     - north, M5
      - 1.35 GHz
-     - 591.0
-     - 586.0
-     - 352.6
-   * - ``cfg_clk``, from the divider's output
+     - 508.4
+     - 507.9
+     - 298.1
+   * - ``cfg_clk``
      - made on the block
      - 675 MHz
-     - 349.9
-     - 344.9
-     - 210.7
-   * - ``cfg_clk``, from the ``core_clk`` pin
-     -
-     -
-     -
-     - 577.4
-     - 345.5
+     - 481.1, over its limit
+     - 481.1
+     - 278.6
    * - ``adc_clk0`` to ``adc_clk3``
      - south, M5
      - 337.5 MHz
-     - 268.2
-     - 269.5
-     - 163.2
+     - 268.8
+     - 270.6
+     - 163.5
    * - ``scan_clk``, ``shift`` only
-     - west, M4
+     - west, M6
      - 100 MHz
      -
-     - 847.0
-     - 425.0
+     - 857.0
+     - 434.0
 
 An insertion delay is the latest arrival of the clock's rising edge at any
 register's clock pin, through the lanes' own trees, with the constraints'
-5% late derate. The clock check (``make check-clock-top``) measures the slow
-corner only, and adds the lane's arrivals from its own run to the top's
-arrival at each lane's clock pin. The flat figures come from
+5% late derate. ``cfg_clk`` has no pin of its own, so its insertion delay is
+counted from the ``core_clk`` pin. The clock check (``make check-clock-top``)
+measures the slow corner only, and adds the lane's arrivals from its own run
+to the top's arrival at each lane's clock pin. The flat figures come from
 ``scripts/integration/clock_figures.tcl`` in the timer, one mode and one
 corner a session, on the routed top over four copies of the routed lane with
 both levels' parasitics (``make integration-figures``). They differ from the
-check's by up to 5 ps, because the check times the lane alone from its own
+check's by up to 2 ps, because the check times the lane alone from its own
 pins and the flat session times it in place. ``scan_clk`` was measured with
 ``scan_en`` released (see `Limitations`_).
 
+``cfg_clk`` misses its insertion limit of 450 ps. The clock check measures
+481.1 ps at the top's own ``cfg_clk`` registers and 433.5 to 459.6 ps at the
+lanes', and the miss is open and listed as pending at release 1.1. The
+other clocks meet their limits, 650 ps for ``core_clk`` and 380 ps for each
+converter clock.
+
 ``cfg_clk`` is ``core_clk`` divided by two on the block, and it rises with
-every other ``core_clk`` edge. The divider is clocked from the root mux,
-ahead of the core tree, and its output is reached 232.5 ps (SS) and
-134.8 ps (FF) after the ``core_clk`` pin. The ``cfg_clk`` tree from there
-reaches its registers on average 2.9 ps (SS) and 6.0 ps (FF) ahead of the
-core registers, so each rising ``cfg_clk`` edge arrives with a ``core_clk``
-edge. ``cfg_phase`` is a ``core_clk`` register output, high in the core cycle
-that ends with a rising ``cfg_clk`` edge. At its pin it changes 749.9 to
-853.4 ps after the ``core_clk`` edge at SS and 425.2 to 483.2 ps after it at
-FF (flat).
+every other ``core_clk`` edge. The divider takes ``core_clk`` ahead of the
+root mux and of the core tree, and its output is reached 118.1 ps (SS) and
+64.8 ps (FF) after the ``core_clk`` pin. Each lane's ``cfg_clk`` pin drives
+its root mux with no root buffer. The ``cfg_clk`` domain is scheduled to run
+40 ps ahead of ``core_clk`` (see the skew schedule chapter), and the clock
+check finds its registers 41.2 ps ahead of the core registers on average at
+SS. In place the flat sessions find 33.2 ps (SS) and 20.7 ps (FF). Each
+rising ``cfg_clk`` edge therefore arrives shortly before the ``core_clk``
+edge that it goes with. ``cfg_phase`` is a ``core_clk`` register output, high
+in the core cycle that ends with a rising ``cfg_clk`` edge. At its pin it
+changes 687.7 to 790.4 ps after the ``core_clk`` edge at SS and 391.4 to
+447.8 ps after it at FF (flat).
 
 Drive ``core_clk`` from the probe PLL. Every converter clock runs from its
 pin straight into the lane above, so it needs nothing from the chip but its
@@ -263,8 +274,8 @@ Port budgets
 Every minimum delay is 0, except that the converter data stays valid until
 300 ps after the edge. The converter budget counts from the clock's pin. The
 others count from the mean clock arrival at the top's registers, which is
-550.0 ps (SS) and 321.9 ps (FF) after the ``core_clk`` pin for ``core_clk``
-and 558.2 ps (SS) and 328.3 ps (FF) for ``cfg_clk`` (flat). Your registers
+485.1 ps (SS) and 280.8 ps (FF) after the ``core_clk`` pin for ``core_clk``
+and 468.5 ps (SS) and 274.9 ps (FF) for ``cfg_clk`` (flat). Your registers
 that exchange data with the block therefore see these budgets when your tree
 delivers their clock at that latency. Each input is driven by a
 ``BUFx4_ASAP7_75t_R`` and each output loads 5 fF in the views.
@@ -277,20 +288,28 @@ Bring the block up as follows:
 1. Start ``core_clk`` and the four converter clocks, and hold ``core_rst_n``
    and every ``adc_rst_n{k}`` low. ``cfg_rst_n`` may stay high, because the
    core reset also resets the configuration domain.
-2. Keep ``core_rst_n`` low for at least 3 ``core_clk`` cycles and each
-   ``adc_rst_n{k}`` for at least 3 of its ``adc_clk`` cycles. Every reset is
-   released through a two-flop synchronizer and acts on synchronous resets,
+2. Keep ``core_rst_n`` low for at least 807 ps, which is one ``core_clk``
+   period plus the setup and hold time of the first flop of the top's
+   synchronizer, so that at least one rising ``core_clk`` edge samples it low.
+   That one edge resets the whole block, because the top keeps its own reset
+   for one more edge, after its clock gates have opened, and holds each lane's
+   core reset until the lane has sampled it on its own gated clock. Keep each
+   ``adc_rst_n{k}`` low for at least 3 of its ``adc_clk`` cycles. Every reset
+   is released through a two-flop synchronizer and acts on synchronous resets,
    so it acts only while its clock runs.
-3. Release the resets in any order. The divider restarts, and the
-   configuration domain is held in reset for 4 ``cfg_clk`` cycles after
-   that. Until it leaves reset the register port raises no ready, so your
+3. Release the resets in any order. Count the first edge that samples
+   ``core_rst_n`` low as edge 0 and the last as edge n. The top's core
+   registers run from edge n + 4, and the lanes' and the window
+   controller's from edge n + 11, 7 cycles later. A window raised during
+   the reset therefore opens only once every lane runs. The divider
+   restarts, and the configuration domain is held in reset for 4
+   ``cfg_clk`` cycles after that. Until it leaves reset the register port raises no ready, so your
    master simply waits for it.
 4. Program the lanes through the register port (see `Running the block`_),
    then raise ``rx_window``.
 
-Each reset may also be asserted alone at any time. It is asserted at once,
-and the block accepts no transfer at a port while the logic behind it is in
-reset.
+Each reset may also be asserted alone at any time, and the block accepts no
+transfer at a port while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -309,12 +328,38 @@ reset.
        bank. A transaction in progress is abandoned without a response, so
        your master must issue it again. The core domain, the coefficients and
        ``cfg_clk`` keep running, and a window in progress goes on with the
-       reset values of ``GAIN``, ``CTRL`` and ``ADAPT_EN``
+       reset values of ``GAIN``, ``CTRL`` and ``ADAPT_EN``. Hold it low for at
+       least 6.0 ns (4 ``cfg_clk`` cycles), because a lane whose ``cfg_clk``
+       gate is closed samples it 3 ``cfg_clk`` edges after the top does and
+       keeps its register bank after a shorter pulse
    * - ``adc_rst_n{k}``
      - Resets the write side of lane k's converter FIFO. While it is held,
        lane k delivers zero samples in their slots, so halves still complete
        on time, and adapts nothing. After it ends, the lane re-centres and
        rejoins at the next frame boundary. The other lanes go on unaffected
+
+When a reset is asserted, the outputs below fall as soon as the reset pin
+falls, before any clock edge: ``up_valid`` within 500 ps of it and the
+AXI4-Lite handshakes within 600 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Output
+     - Forced low by
+   * - ``up_valid``
+     - ``core_rst_n``
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_bvalid``, ``s_axil_rvalid``
+     - ``core_rst_n`` or ``cfg_rst_n``
+
+This fall is asynchronous to ``core_clk`` and ``cfg_clk``, so your register
+that samples one of these outputs can see it in either of two cycles or go
+metastable. Take no transfer from the block while you assert its reset, for
+example by holding your uplink receiver and register master in reset with
+it. The outputs rise again only from the block's registers, on their own
+clock, after the reset has ended.
 
 Scan
 ----
@@ -338,8 +383,8 @@ takes 16.3 us.
    * - 0 to 6
      - top
      - ``core_clk``
-     - 356, 357 on 3 and 6
-     - 3 and 6
+     - 357, 356 on 0 and 3
+     - all but 0 and 3
    * - 7
      - top
      - ``cfg_clk``
@@ -364,16 +409,16 @@ takes 16.3 us.
 A chain is inverting when a value shifted in comes out complemented. The
 lengths come from ``python3 scripts/integration/chain_lengths.py
 --top-netlist build/top/final.v --lane-netlist build/lane/final.v``, which
-traces each chain through the routed netlists. The top holds 2,666 scan
-flops and each lane 10,877. ``make check-scan-top`` shifts a pattern through
+traces each chain through the routed netlists. The top holds 2,669 scan
+flops and each lane 10,877. The ``cfg_clk`` divider flop is on no chain. ``make check-scan-top`` shifts a pattern through
 every chain in the simulator.
 
 In scan mode each lane clocks all its registers from its own ``scan_clk``
 pin, not from the top's core tree. The top's clock stage adds delay buffers
 at each lane's ``scan_clk`` pin so that it arrives with that lane's
 ``core_clk`` pin, and the lane's own tree then adds its depth. The lanes'
-registers therefore clock later than the top's, on average by 46.5 to
-89.0 ps at SS and 8.4 to 22.0 ps at FF, depending on the lane. The ranges of
+registers therefore clock later than the top's, on average by 52.1 to
+74.8 ps at SS and 0.1 to 17.4 ps at FF, depending on the lane. The ranges of
 the two overlap, and the earliest registers of every lane clock before the
 latest of the top.
 
@@ -396,38 +441,39 @@ much as the top's own chains.
      - Change by, SS (ps)
      - Change by, FF (ps)
    * - ``scan_in[7:0]``, top
-     - 598.1
-     - 329.7
-     - 10,097.7
-     - 10,059.2
+     - 564.7
+     - 313.6
+     - 10,089.5
+     - 10,038.1
    * - ``scan_in[15:8]``, lane 0
-     - 606.0
-     - 318.6
-     - 10,343.3
-     - 10,170.9
+     - 603.2
+     - 309.5
+     - 10,304.7
+     - 10,152.7
    * - ``scan_in[23:16]``, lane 1
-     - 512.2
-     - 275.0
-     - 10,239.1
-     - 10,110.6
+     - 559.5
+     - 294.4
+     - 10,243.1
+     - 10,123.3
    * - ``scan_in[31:24]``, lane 2
-     - 426.9
-     - 203.2
-     - 10,102.1
-     - 10,028.3
+     - 452.2
+     - 211.8
+     - 10,050.7
+     - 10,009.2
    * - ``scan_in[39:32]``, lane 3
-     - 279.1
-     - 136.0
-     - 9,932.7
-     - 9,945.3
+     - 247.9
+     - 109.9
+     - 9,794.2
+     - 9,901.7
 
-So drive every chain input between 606.0 ps after a rising edge at the pin
-and 9,932.7 ps after it, which is 67.3 ps before the next edge. The arrivals
+So drive every chain input between 603.2 ps after a rising edge at the pin
+and 9,794.2 ps after it, which is 205.8 ps before the next edge. The arrivals
 and the windows come from the ``shift`` sessions of ``make
 integration-figures``, with ``scan_en`` released for the reason given under
 `Limitations`_. The top's constraints count these inputs from the mean
-arrival at its registers instead, and there the worst hold slack is 19.7 ps
-(SS) at lane 0's ``scan_in[8]``.
+arrival at its registers instead, and there the worst hold slack is 62.4 ps
+at SS, at lane 0's ``scan_in[14]``, and 49.8 ps at FF, at the top's
+``scan_in[1]``.
 
 Power
 -----
@@ -496,32 +542,34 @@ nothing else from the chip.
      - VDD current (mA)
      - Run
    * - Whole block (estimate)
-     - 240.6
-     - 343.7
-     - top sign-off 8
+     - 240.2
+     - 343.2
+     - top, whole run of release 1.1
    * - One lane
-     - 29.0
-     - 41.4
-     - lane sign-off 4
+     - 28.9
+     - 41.3
+     - lane, whole run of release 1.1
    * - SRAMs, all 20 (estimate)
      - 116.7
      - 166.8
-     - top sign-off 8
+     - top, whole run of release 1.1
    * - Top's own cells
      - 7.9
      - 11.3
-     - top sign-off 8
+     - top, whole run of release 1.1
 
 The power is sign-off's figure for the top's sustained workload
 (``test=workload``, ``seed=1``) in ``func`` at TT, with the lanes and the
-SRAMs counted, taken from the report of the top's run. The SRAMs are counted
+SRAMs counted, taken from the report of the whole sign-off run of release
+1.1 of each level. The top's run counts each lane with the 28.89 mW of the
+lane's own run. The SRAMs are counted
 with the specification's 3 mW per frame bank and 1.5 mW per corner-turn
 buffer added to their models. Each current is the power divided by the TT
 supply of 0.7 V, and the same current returns through VSS. On average each
 VDD bump carries 7.6 mA.
 
 The specification allows a static drop of 2.5% per rail for the block. It is
-shared between the levels, and the block uses 1.61% of it with its bumps
+shared between the levels, and the block uses 1.80% of it with its bumps
 held ideal, so the package and the bumps must keep the drop outside the block
 within the chip's own budget.
 
@@ -536,17 +584,17 @@ within the chip's own budget.
      - Run
    * - Lane
      - 0.75%
-     - 0.359% (2.51 mV)
+     - 0.366% (2.56 mV)
      - 0.349% (2.44 mV)
-     - lane sign-off 4
+     - lane, whole run of release 1.1
    * - Top (estimate)
      - 1.75%
-     - 1.250% (8.75 mV)
-     - 1.167% (8.17 mV)
-     - top sign-off 8
+     - 1.432% (10.02 mV)
+     - 1.291% (9.04 mV)
+     - top, whole run of release 1.1
    * - Both levels (estimate)
      - 2.5%
-     - 1.61%
+     - 1.80%
      -
      - ``make check-flat-ir``, worst rail of each level added
 
@@ -590,15 +638,16 @@ Limitations
 - Sign-off has no mode for the capture cycle of scan (``scan_mode`` high,
   ``scan_en`` low). The flat timing check times it on the top with the four
   routed lanes (``constraints/rxfe_top.capture.sdc``). At FF the worst hold
-  is 8.9 ps overall and 14.5 ps at a functional input, at SS the worst setup
-  is 3,107.5 ps.
+  is 7.2 ps, at the read address of a corner-turn SRAM, so it is an
+  estimate. At SS the worst setup is 2,965.1 ps.
 
-Release 1.0 (commit f69ed53) leaves ``signoff/pending`` empty. These points
-stand at that release:
+These points stand at release 1.1:
 
-- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Fourteen
-  draws passed and cover 626 windows together, so 248 windows of the top
-  have not been checked by the deck.
+- ``signoff/pending`` lists one miss, the ``cfg_clk`` insertion delay of
+  481.1 ps against its limit of 450 ps (see `Clocks`_).
+- Sign-off's DRC deck runs on 175 of the top's 874 windows and 36 of the
+  lane's 154 windows a run. The release record counts the windows of the
+  release 1.1 top that its draws have checked and those still unchecked.
 - The top's flow and sign-off time ``shift`` with the lanes' functional
   views, because the router's timer keeps one set of delays for a cell in a
   corner and sign-off takes one view of a block for each corner. The
@@ -606,8 +655,9 @@ stand at that release:
   check and the chain-head delay buffers cover the difference.
 - The top's slack, power and IR figures rest on the SRAMs' typical views
   and are estimates.
-- Sign-off's draw leaves lane 4 and top 94 as survivors. Both are proved
-  to change no output, under assumptions on the lanes' and the window
-  controller's timing that are argued rather than proved. Lane 2 and top 18
-  and 109 are caught by directed runs once the interface states the timing
-  of a converter's return, of a window start and of a register read.
+- Sign-off's draws leave lane 4 and top 4 and 94 as survivors. Lane 4 and
+  top 94 are proved to change no output, under assumptions on the lanes'
+  and the window controller's timing that are argued rather than proved.
+  Top 4 holds the core reset away from the first coefficient row of lane 3,
+  so that a core reset no longer returns that row to the identity. It is
+  new in the top's draw of release 1.1 and is not yet answered.
