@@ -167,25 +167,25 @@ whose kit has a typical view only, and are estimates.
 The reasons for having no offset on these paths are as follows.
 
 * Every stage has positive setup slack at SS, so an offset would relieve
-  nothing. The tightest, the uplink output register at +13.4 ps, is the
-  ``up_ready`` input budget, counted from the mean clock arrival of the
-  top's registers.
+  nothing. The tightest, the uplink output register and the DLMS
+  pipeline at +14.8 ps, are the ``up_ready`` input budget, counted from the
+  mean clock arrival of the top's registers, and a full cycle of logic.
 * An offset moves one register's clock for every path through it. Delaying
   the coefficient bank by 20 ps, for example, would give the row write 20 ps
   of setup but take 20 ps from the row read and from the bank's own hold
-  margin, which is only 12.4 ps at FF on its chain links. The same holds at
-  the multiplier inputs (10.9 ps), in the DLMS pipeline (10.8 ps) and at the
-  uplink register (11.0 ps), so any useful offset on these paths would need
+  margin, which is only 13.1 ps at FF on its chain links. The same holds at
+  the multiplier inputs (11.3 ps), in the DLMS pipeline (11.6 ps) and at the
+  uplink register (11.1 ps), so any useful offset on these paths would need
   new hold buffers, which count against the 7% hold buffer area.
 * The adaptation loop is bounded in cycles (a sample's update lands at most
   12 cycles later). An offset cannot change a cycle count, and every stage
-  of the loop meets one cycle with 25 ps or more to spare, so the loop needs
+  of the loop meets one cycle with 14.8 ps or more to spare, so the loop needs
   neither an offset nor more pipelining.
-* The same-cycle corner-turn copy keeps 334.5 ps of setup, against the
+* The same-cycle corner-turn copy keeps 326.7 ps of setup, against the
   400 ps or so that the plan expected from keeping each column's SRAMs and
-  slices together, and the other stages through the SRAMs keep 160 to
-  290 ps. These figures are estimates. The copy control into the
-  corner-turn SRAM has the thinnest hold of all named paths (9.5 ps at FF),
+  slices together, and the other stages through the SRAMs keep 95 to
+  279 ps. These figures are estimates. The copy control into the
+  corner-turn SRAM has the thinnest hold of all named paths (7.2 ps at FF),
   so it could not pay for an offset either.
 
 Root clock gates
@@ -218,10 +218,7 @@ layouts were timed, whether the checkout was clean, and the content stamps
 of the two ECO stage runs that wrote the layouts. You refresh both tables
 with::
 
-    make risk-paths
-    python3 scripts/risk_path_table.py --logs build/checks/risk_paths \
-        --schedule flow/top/skew_schedule.txt --output doc/generated/risk_paths.rst \
-        --gates-output doc/generated/root_gates.rst
+    make risk-paths risk-path-tables RISK_RUN='run name'
 
 The target times the top with four copies of the routed lane and both
 levels' SPEF, in ``func``, in one session per corner, and also times the
