@@ -5,35 +5,35 @@ rxfe_lane,bench_idle_start_ns,3674.1
 rxfe_lane,bench_load_end_ns,3645.2
 rxfe_lane,bench_load_start_ns,614.9
 rxfe_lane,bench_samples_per_cycle,2
-rxfe_lane,cell_area_um2,9811.36
+rxfe_lane,cell_area_um2,9790.81
 rxfe_lane,core_area_um2,13808.7
 rxfe_lane,die_area_um2,14324.9
 rxfe_lane,excepted_endpoints,22003
 rxfe_lane,exceptions,12
-rxfe_lane,hold_slack_ns,0.008928
+rxfe_lane,hold_slack_ns,0.010773
 rxfe_lane,max_delays_ns,12.3702
 rxfe_lane,period_ns,0.7407
-rxfe_lane,power_mw,28.978
-rxfe_lane,setup_slack_ns,0.027783
+rxfe_lane,power_mw,28.8903
+rxfe_lane,setup_slack_ns,0.015345
 rxfe_lane,synth_cells,57594
 rxfe_lane,timed_endpoints,54551
-rxfe_lane,wire_length_um,299737
-rxfe_top,bench_cycles,7454
-rxfe_top,bench_idle_end_ns,5184.9
-rxfe_top,bench_idle_start_ns,4074.9
-rxfe_top,bench_load_end_ns,4000.9
-rxfe_top,bench_load_start_ns,970.6
+rxfe_lane,wire_length_um,295764
+rxfe_top,bench_cycles,7453
+rxfe_top,bench_idle_end_ns,5184.2
+rxfe_top,bench_idle_start_ns,4074.2
+rxfe_top,bench_load_end_ns,4000.2
+rxfe_top,bench_load_start_ns,969.9
 rxfe_top,bench_samples_per_cycle,8
-rxfe_top,cell_area_um2,2191.24
+rxfe_top,cell_area_um2,2196.96
 rxfe_top,core_area_um2,20017.6
 rxfe_top,die_area_um2,83165.2
-rxfe_top,excepted_endpoints,364
-rxfe_top,exceptions,13
-rxfe_top,hold_slack_ns,0.00762
-rxfe_top,max_delays_ns,11.4814
+rxfe_top,excepted_endpoints,370
+rxfe_top,exceptions,15
+rxfe_top,hold_slack_ns,0.004728
+rxfe_top,max_delays_ns,13.7114
 rxfe_top,period_ns,0.7407
-rxfe_top,power_mw,240.56
-rxfe_top,setup_slack_ns,0.031573
-rxfe_top,synth_cells,8454
-rxfe_top,timed_endpoints,15699
-rxfe_top,wire_length_um,472998
+rxfe_top,power_mw,240.207
+rxfe_top,setup_slack_ns,0.010017
+rxfe_top,synth_cells,8487
+rxfe_top,timed_endpoints,15714
+rxfe_top,wire_length_um,475983
