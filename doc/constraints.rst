@@ -270,7 +270,8 @@ Clocks
      - func
      - port ``core_clk``
      - 740.7
-     - reference, reaches every register through the root mux
+     - reference, reaches every register through the root mux, and the
+       ``cfg_clk`` divider ahead of it
    * - ``cfg_clk``
      - func
      - ``u_clk_rst.u_div.u_buf/Y``
@@ -291,6 +292,11 @@ Clocks
      - ports ``adc_clk{k}``
      - 10,000
      - scan_clk's waveform, for the lanes' views
+   * - ``core_clk``
+     - shift
+     - port ``core_clk``
+     - 10,000
+     - clocks only the ``cfg_clk`` divider, which is off the chains
 
 ``cfg_clk`` is defined on the output of the divider's buffer, because a
 generated clock on the divider flop's own output stops the tree builder. The
@@ -357,7 +363,9 @@ shift figures.
 
 Uncertainty, derates and test controls are as in the lane. The two SRAM
 kinds have a typical view only, so their cell delays are derated by 10%
-early and late, which every figure that rests on them marks as an estimate.
+early and late, and their setup and hold requirements both grow by 10%
+(``-cell_check``). Every figure that rests on them is marked as an
+estimate.
 In ``func`` the tester holds ``scan_mode``, ``scan_en`` and the chain inputs
 low. In ``shift`` ``scan_mode`` and ``scan_en`` are held high, which also
 holds every root clock gate open.
@@ -449,7 +457,16 @@ clocks, and through gates the register port's ``awready``, ``wready``,
 ``arready``, ``bvalid`` and ``rvalid`` and each lane's ``reg_ack``. A
 register output on ``cfg_clk`` has one cfg cycle less the 800 ps port
 budget, so the reset paths are bounded to one cfg period (1,481.4 ps) and
-have no hold check.
+have no hold check. The outputs that a reset forces low at once take the
+tighter bound that the interface gives them, from pin to pin: 500 ps from
+``core_rst_n`` to ``up_valid`` and 600 ps from either reset to the AXI4-Lite
+handshakes. The timer counts an output's external delay into a maximum
+delay, so that delay (330 ps and 800 ps) is added to each bound.
+
+The lanes' ``core_rst_n`` pins take the raw ``core_rst_n`` through a gate
+with a register of the clock unit (``u_clk_rst.lane_core_hold_n``), which
+holds them until each lane has sampled the reset. The register's path into
+each lane's synchronizer is an ordinary ``core_clk`` path, timed in full.
 
 The core reset holds the configuration domain in reset for 4 cfg cycles
 after the divider restarts, through a register of the clock unit

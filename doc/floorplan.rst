@@ -4,8 +4,9 @@ Top floorplan
 The top (``rxfe_top``) is a rectangle with the four lane partitions in a row
 along its south edge and a band above them that holds the 20 SRAMs and the
 top's own logic. Each lane sits directly over its converter's pins, the
-uplink leaves from the centre of the north edge, and the register port, the
-clocks, the resets and scan enter on the west edge. The floorplan script
+uplink leaves from the centre of the north edge, ``core_clk`` enters there
+over the clock unit, and the register port, the resets and scan enter on the
+west edge. The floorplan script
 (``flow/top/1_floorplan.tcl``) finds every macro by its master and name,
 computes the sizes below from the LEF views and the netlist, and prints each
 figure as it goes, so the numbers here are the ones that you see in its log.
@@ -145,7 +146,11 @@ Pins
    * - ``up_data``, ``up_half``, ``up_valid``, ``up_last``, ``up_ready``
      - north
      - within 120 um around the centre of the edge
-   * - ``core_clk``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``,
+   * - ``core_clk``
+     - north
+     - on M5, in the centre gap's column, straight over the clock unit, so
+       that its wire adds little to any insertion delay
+   * - ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``,
        ``rx_window``, ``s_axil_*``, ``scan_*``
      - west
      - beside the band, above the lanes
