@@ -20,7 +20,7 @@ proc stop {text} {
 # Set the targets of each level
 set targets {
     lane {utilization 0.68 top_layer M5 chains 8 sides {south {adc_*} north {*}}}
-    top  {utilization 0.62 top_layer M7 chains 8 sides {south {adc_*} north {up_*} west {*}}}
+    top  {utilization 0.62 top_layer M7 chains 8 sides {south {adc_*} north {up_*} north {core_clk} west {*}}}
 }
 
 # The plan sets the utilization at the floorplan. Timing-driven placement
