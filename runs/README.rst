@@ -391,3 +391,73 @@ run.
      - 0
      - 62,912 / 14,338
      - ``2026-12-22-after-release.rst``
+   * - cfg_clk attempt 1: core_clk pin on the north edge
+     - top
+     - GDS, cfg_clk 537.8 ps flat
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-22-release-1.1.rst``
+   * - cfg_clk attempt 2: divider at its own lead
+     - top
+     - GDS, cfg_clk 508.8 ps flat
+     - +17.5
+     - 
+     - +11.0
+     - 
+     - 
+     - 
+     - ``2026-12-22-release-1.1.rst``
+   * - cfg_clk attempt 3: one-level lane cfg_clk tree
+     - lane
+     - clock tree synthesis, 185 to 198 ps, dropped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-22-release-1.1.rst``
+   * - cfg_clk attempt 4: divider ahead of the root mux, lane port root buffer off
+     - both
+     - GDS, cfg_clk 481.1 ps, kept
+     - +2.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 62,355 / 14,506
+     - ``2026-12-22-release-1.1.rst``
+   * - cfg_clk attempt 5: top's balancing buffers trimmed
+     - top
+     - GDS, top cfg_clk skew 64.7 ps, dropped
+     - +15.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 
+     - ``2026-12-22-release-1.1.rst``
+   * - Release 1.1 whole runs on the working build
+     - both
+     - lane PASS; top FAIL on sdc (core_clk in shift), then mended
+     - +15.3 / +10.0
+     - 0
+     - +10.8 / +4.7
+     - 0
+     - 0
+     - 62,355 / 14,506
+     - ``2026-12-22-release-1.1.rst``
+   * - Clean checkout of 822d7ce, whole runs and ``--release``
+     - both
+     - SIGNOFF PASS, all four; cfg_clk insertion open
+     - +15.3 / +10.0
+     - 0
+     - +10.8 / +4.7
+     - 0
+     - 0
+     - 62,355 / 14,506
+     - ``2026-12-22-release-1.1.rst``

@@ -17,61 +17,55 @@ along the south edge, the row of 20 SRAMs (green) above them, and the top's
 own cells (blue) in the channels of the SRAM row. `make readme-picture`
 draws it from the routed top.
 
-Release 1.0 is tagged `v1.0` at commit f69ed53. From a clean checkout of
-that commit, `make signoff` built both levels to GDS and gave SIGNOFF PASS
-at both, with every one of the project's own checks passing, and
-`signoff run --release` passed at both levels (`runs/2026-12-22-release.rst`).
-Since the release, every mutant that survived the benches has a directed
-run, a proof or a bench watch, and the flat timing check also times scan
-capture. The layouts are unchanged. A fresh clone of commit 7a759b2 ran
-`make signoff` and `make signoff-release` again: both levels gave SIGNOFF
-PASS in the whole and the release runs, every own check passed, and the
-final DEFs equal the release's byte for byte
-(`runs/2026-12-22-after-release.rst`). A dry run of CI on commit b3ba028
-passed 22 steps of 22 in 37 minutes. `signoff/pending` lists nothing. What
-was not checked, and what stays weak, is under [Status](#status).
+Release 1.1 is tagged `v1.1` at commit 822d7ce, and release 1.0 stays
+tagged `v1.0` at commit f69ed53 and builds from its tag. From a clean
+checkout of 822d7ce, `make signoff` built both levels to GDS and gave SIGNOFF
+PASS at both, with every one of the project's own checks passing but the
+clock check's one open item, and
+`make signoff-release` passed at both levels (`runs/2026-12-22-release-1.1.rst`).
+Release 1.1 fixes the faults that a review of release 1.0 found, as listed
+under [Release 1.1](#release-11). One target is missed and listed as
+pending: the `cfg_clk` insertion delay, counted from the `core_clk` pin, is
+481.1 ps against 450 ps. What was not checked, and what stays weak, is
+under [Status](#status).
 
 ## Targets and results
 
-The figures come from the release run, the clean-checkout `make signoff`
-of commit f69ed53 (`runs/2026-12-22-release.rst`): "lane sign-off" and "top
-sign-off" are its whole sign-off runs, and "own check" figures come from the
-project's checks in the same run. The mutant and coverage rows and the flat
-timing in capture come from the clean-checkout `make signoff` of commit
-7a759b2, after the benches' directed runs were added
-(`runs/2026-12-22-after-release.rst`). Every other figure of that run equals
-the release run's. Figures that rest on the SRAMs'
+The figures come from the release 1.1 run, the clean-checkout `make signoff`
+of commit 822d7ce (`runs/2026-12-22-release-1.1.rst`): "lane sign-off" and
+"top sign-off" are its whole sign-off runs, and "own check" figures come from
+the project's checks in the same run. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 | Target | Limit | Lane | Top | Run |
 | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS | PASS, 27 checks; `--release` PASS, 28 | PASS, 29 checks; `--release` PASS, 30 | lane and top sign-off, whole and `--release` |
 | Outline | 14,325 um2 lane, 83,166 um2 top | 14,325 um2 | 83,165 um2 | lane and top sign-off (goals) |
-| Setup slack, every mode and corner | >= 0 | +27.8 ps | +31.6 ps (estimate) | lane and top sign-off |
-| Hold slack, every mode and corner | >= 0 | +8.9 ps | +7.6 ps (estimate) | lane and top sign-off |
-| Flat setup, top with four routed lanes | >= 0 | | func: +20.3 ps (SS), +172.7 ps (FF); shift and capture: +3,107.5 ps (SS), +3,536.0 ps (FF) | own check |
-| Flat hold, top with four routed lanes | >= 0 | | func: +27.8 ps (SS), +8.9 ps (FF); shift and capture: +27.8 ps (SS), +8.9 ps (FF) | own check |
+| Setup slack, every mode and corner | >= 0 | +15.3 ps | +10.0 ps (estimate) | lane and top sign-off |
+| Hold slack, every mode and corner | >= 0 | +10.8 ps | +4.7 ps (estimate) | lane and top sign-off |
+| Flat setup, top with four routed lanes | >= 0 | | func: +5.7 ps (SS), +181.9 ps (FF); shift and capture: +2,965.1 ps (SS), +3,454.4 ps (FF) | own check |
+| Flat hold, top with four routed lanes | >= 0 | | func: +31.6 ps (SS), +7.2 ps (FF, estimate); shift and capture: +31.6 ps (SS), +7.2 ps (FF) | own check |
 | Sustained rate | 8 samples per cycle | 2 per lane | 8.0 | benches, workload run |
-| `core_clk` insertion | <= 650 ps | | 591.0 ps, port to register | own check |
-| `cfg_clk` insertion, from the divider | <= 450 ps | | 349.9 ps | own check |
-| `adc_clk` insertion | <= 380 ps | | 268.2 ps | own check |
-| Skew within a partition | <= 60 ps | 19.6 ps | 54.8 ps (top's own `core_clk` registers) | own check |
-| Skew across the block | <= 120 ps | | 68.9 ps (`core_clk`), 33.8 ps (`cfg_clk`) | own check |
-| Scheduled offsets realized | within 15 ps | none scheduled | 4.2 ps (divider flop, -420 ps) | own check |
-| Hold buffers | < 7% of cell area | 1.02% | 3.55% | own check |
+| `core_clk` insertion | <= 650 ps | | 508.4 ps, pin to register | own check |
+| `cfg_clk` insertion, from the `core_clk` pin | <= 450 ps | | **missed**: 481.1 ps at the top's own registers (lanes 433.5 to 459.6 ps), pending | own check |
+| `adc_clk` insertion | <= 380 ps | | 268.8 ps | own check |
+| Skew within a partition | <= 60 ps | 19.1 ps | 42.2 ps (top's own `core_clk` registers) | own check |
+| Skew across the block | <= 120 ps | | 42.7 ps (`core_clk`), 47.6 ps (`cfg_clk`) | own check |
+| Scheduled offsets realized | within 15 ps | none scheduled | 0.8 ps (divider, -456 ps), 1.2 ps (`cfg_clk` domain, -40 ps) | own check |
+| Hold buffers | < 7% of cell area | 1.07% | 3.32% | own check |
 | SLVT cells | <= 35% | 0% | 0% | own check |
-| Starting utilization | 68% lane, 62% top | 67.8% | 62.4% | own check on the floorplans |
+| Starting utilization | 68% lane, 62% top | 67.8% | 62.5% | own check on the floorplans |
 | Plain channels | <= 12 um | | 9.84 um in the SRAM row, 9.76 um between lanes | own check on the floorplan |
-| Static IR drop | 0.75% lane, 1.75% top | 0.359% VDD, 0.349% VSS | 1.25% VDD, 1.17% VSS (estimate) | lane and top sign-off |
-| Static IR drop, both levels | 2.5% per rail | | 1.61% (estimate) | own check on both runs |
-| Idle power | <= 15% of full load | | 4.8% (4.41 of 92.86 mW of standard cells, TT) | own check on both windows of the workload |
-| Line and branch coverage | | 100%, 100% | 99.6%, 99.3% | lane and top sign-off of 7a759b2 |
-| Mutants caught (all, control) | sign-off's bars | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | lane and top sign-off of 7a759b2 |
-| Surviving mutants answered | test, proof or watch | lane 4: proof | top 94: proof and bench watch | records below |
-| Cells as placed | about 73,000 lane, 30,000 top | 62,912 | 14,338 | routed layouts |
-| Power at the workload | | 29.0 mW (TT) | 240.6 mW with the four lanes and the SRAMs (estimate, TT) | lane and top sign-off |
+| Static IR drop | 0.75% lane, 1.75% top | 0.366% VDD, 0.349% VSS | 1.43% VDD, 1.29% VSS (estimate) | lane and top sign-off |
+| Static IR drop, both levels | 2.5% per rail | | 1.80% (estimate) | own check on both runs |
+| Idle power | <= 15% of full load | | 4.8% (4.42 of 92.71 mW of standard cells, TT) | own check on both windows of the workload |
+| Line and branch coverage | | 100%, 100% | 99.6%, 99.3% | lane and top sign-off |
+| Mutants caught (all, control) | sign-off's bars | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | lane and top sign-off |
+| Surviving mutants answered | test, proof or watch | lane 4: proof | top 94: proof and bench watch; top 4: a check that fails from an unknown start | records below |
+| Cells as placed | about 73,000 lane, 30,000 top | 62,355 | 14,506 | routed layouts |
+| Power at the workload | | 28.9 mW (TT) | 240.2 mW with the four lanes and the SRAMs (estimate, TT) | lane and top sign-off |
 
-The lane comes out at 62,912 cells with `TAPS` = 11, the largest accepted
+The lane comes out at 62,355 cells with `TAPS` = 11, the largest accepted
 value, because the 11-tap lane cannot reach the 73,000-cell estimate. The top
 needs about 8,400 synthesized cells where the plan estimated 30,000, and no
 logic was added to reach the estimate.
@@ -93,9 +87,63 @@ abstract, Liberty at SS, TT and FF in `func` and `shift`, the routed netlist
 and one with supplies, SPEF and resolved constraints, with a manifest that
 marks the estimates. `doc/integration.rst` is the integrator's guide.
 
+## Release 1.1
+
+Release 1.1 is the tag `v1.1` on commit 822d7ce. A fresh clone of that commit
+ran `make signoff` and `make signoff-release`, both levels passed both, and
+a dry run of CI on the same commit passed 22 steps of 22. The
+before-and-after table against release 1.0 is in
+`runs/2026-12-22-release-1.1.rst`. The commits after the tag change only
+the README and the run records. The changes,
+each with its reason:
+
+- **`cfg_clk` insertion counted from the `core_clk` pin.** `cfg_clk` has no
+  pin of its own, so its insertion delay now counts from the `core_clk`
+  pin, as sign-off and an integrator count it, in the specification, the
+  clock check, the skew schedule and the integration notes. Counted so,
+  release 1.0 reached 577.4 ps against 450 ps. `core_clk` now enters on the
+  north edge over the clock unit, the divider takes `core_clk` ahead of the
+  root mux (off the scan chains), and the lane's `cfg_clk` port lost a root
+  buffer: 481.1 ps. The target is still missed and stays pending; the
+  parts of the way and the five attempts are in `doc/skew_schedule.rst`.
+  The `cfg_clk` domain now runs 40 ps ahead of `core_clk`, a scheduled
+  offset with its cost timed there. `core_clk` insertion fell from 591.0 to
+  508.4 ps.
+- **SRAM timing checks derated.** The SRAMs' setup and hold requirements now
+  grow by 10% with their delays, in every mode and in the flat check. The
+  worst hold at an SRAM input at FF is +7.2 ps (estimate).
+- **A short core reset resets every lane.** A core reset seen by one edge
+  left a lane whose clock gate was closed unreset, with its offsets and
+  coefficients kept. The top now stretches its own reset by one edge, holds
+  the lanes' core reset until each lane has sampled it on its opened gate,
+  and holds the window controller until the lanes leave reset. The top
+  bench's `reset_core` run ends with such a pulse; it fails on release 1.0's
+  top and passes now. The interface gives one minimum pulse, 807 ps.
+- **`up_valid` at a reset.** The interface and the integration notes name
+  the outputs that a reset forces low at once, asynchronously to the
+  receiver's clock, with their bounds from the reset pin (`up_valid` 500 ps,
+  the AXI4-Lite handshakes 600 ps), and the constraints bound exactly that.
+- **Documents agree with the build.** The lane outline table is generated
+  from the floorplan stage of the signed-off synthesis (57,594 cells, a die
+  of 106.110 x 135.000 um), and the risk-path tables name the commit and
+  stage runs that they come from. The review table has the review's rows
+  T1 to T8.
+- **Tests check what the specification says.** The lane bench expects only
+  the history that the synchronizer's one-edge uncertainty allows, and its
+  new `history` run reaches the zero-history case. The top's `align` run
+  drives and checks every phase step that it names.
+- **DRC coverage.** Further DRC draws ran on the release 1.1 top; the windows
+  still unchecked are counted under [Status](#status).
+
+The lane's RTL is unchanged and its layout was rebuilt from clock tree
+synthesis only (the `cfg_clk` root buffer). The top's RTL changed for the
+short-reset run alone. The top was rebuilt from its scripts.
+
 ## Status
 
-RTL freeze is declared at commit 4a25c67, the last change of `rtl/`. The
+RTL freeze was declared at commit 4a25c67. The lane's RTL has not changed
+since. The top's clock unit changed once more, in commit 8264fb9, for the
+short-reset run that release 1.1 answers. The
 outlines are 106.110 x 135.000 um for the lane and 457.002 x 181.980 um for
 the top, derived in `doc/constraints.rst` and `doc/floorplan.rst`.
 
@@ -103,10 +151,14 @@ Closed:
 
 - Specification, interface, frame-buffer, model, floorplan, constraints,
   skew schedule (with the named risk paths) and integration chapters, and
-  the review table with the second review's cases.
+  the review table with the second and third reviews' cases.
 - RTL of both levels at full size with `TAPS` = 11.
-- Benches: the lane's ten runs and the top's twelve pass sign-off's bench
-  check. The lane's converter run steps the converter's return across the
+- Benches: the lane's eleven runs and the top's twelve pass sign-off's
+  bench check. The lane bench expects only the history that the
+  specification's one-edge synchronizer uncertainty allows, and its
+  `history` run returns the converter during a clock stop. The top's
+  `reset_core` run ends with a core reset seen by one edge while the lanes'
+  gates are closed, and with windows raised during a reset. The lane's converter run steps the converter's return across the
   window opening (`runs/2026-12-22-stepped-return.rst`), and its stop run
   checks the fall of `win_busy` after a stop before time 0 to the cycle.
 - Every mutant that survived the benches is answered
@@ -121,14 +173,18 @@ Closed:
   | top 18 | lane 1's `busy` ignores two stages | test: the top's close run reads lane 1's `STATUS` around a drain |
   | top 94 | column 2's copy ignores the reader | proof that the condition never arises (`make proof-copy-slots proof-copy-frame`), and a bench watch of it in all twelve top runs (`make watch-copy`) |
   | top 109 | lane 0 blind at every `win_start` | test: the top's converter run, converter 0 back just before `win_start` |
+  | top 4 (release 1.1's draw) | lane 3's row-0 bank without its reset to identity | test: the top's registers run reads every lane's row 0 after power-on, which fails on the mutant from an unknown start in the four-state simulator; from the starts that sign-off uses the DLMS pipeline reloads the identity, so sign-off still counts it |
 
-  `make bench-mutants` shows each mutated file failing its directed run.
-  Sign-off still counts lane 4 and top 94 as survivors, because it takes no
-  proof of the project's.
+  The numbers but top 4 are those of release 1.0's draw; the top's RTL
+  changed in release 1.1, which redrew its mutants, and 94 survives there as
+  well. `make bench-mutants` shows each mutated file failing its directed
+  run. Sign-off still counts lane 4, top 94 and top 4 as survivors, because
+  it takes no proof of the project's and starts its runs from known states.
 - Both levels: SIGNOFF PASS in every mode and corner, and under the release
   bars, from a clean checkout.
 - Both routed netlists are proved equal to their RTL.
-- The project's own checks, each also shown failing on a bad input by
+- The project's own checks pass but for the one open item, each also shown
+  failing on a bad input by
   `make checks-selftest`: clock insertion, skew and the divider's offset,
   hold buffers, SLVT share, starting utilization and channels, the flat IR
   sum, idle power, scan shift through every chain, no unknown control
@@ -140,7 +196,14 @@ Closed:
   its bad inputs).
 - The hand-off set of both levels (`make handoff`, with its bad inputs).
 
-Open: nothing is listed in `signoff/pending`.
+Open, in `signoff/pending`:
+
+- The `cfg_clk` insertion delay, counted from the `core_clk` pin, is
+  481.1 ps at SS at the top's own `cfg_clk` registers (the lanes' reach
+  433.5 to 459.6 ps), against 450 ps. Five changes were tried
+  (`doc/skew_schedule.rst`); about 200 ps of the way is fixed cells that the
+  RTL puts on it, and the rest is wire-bound trees. The clock check reports
+  the item as OPEN and fails on any other miss.
 
 Known weaknesses, each written up in the record named:
 
@@ -158,34 +221,36 @@ Known weaknesses, each written up in the record named:
   catch rests on the specification's statement of the crossing's timing,
   which a zero-delay simulation never shows late
   (`runs/2026-12-22-directed-mutants.rst`).
-- The top's `align` run loses some of its converter phase shifts, because
-  a shift set while a converter's clock is low is dropped, so it covers
-  fewer phase steps than its comment says.
-- A core reset shorter than 4 core cycles can miss a lane whose clock gate
-  is closed. The interface now asks for 8 cycles. This was found by
-  reading the RTL and was not simulated.
+- A `cfg_rst_n` pulse shorter than 4 `cfg_clk` cycles, while a lane's
+  `cfg_clk` gate is closed, leaves that lane's register bank (`CTRL`,
+  `ADAPT_EN`, `GAIN`) at its programmed values. The interface asks for
+  6.0 ns. `make bench-short-reset-cfg` runs that case and fails, a listed
+  miss; a held lane reset like the core one was tried in a scratch copy
+  only.
+- The top bench's window-after-reset case catches a window controller left
+  on the top's reset only with a time-0 bound of 4 edges, which was
+  measured, and only for 7 of 13 seeds.
 - The lanes' shift views agree with flat timing but are not read by the
   top's flow or sign-off. The router's timer keeps one set of delays for a
   cell in a corner, and sign-off takes one view of a block a corner. Flat
   timing in `shift` stands in (`runs/2026-12-22-shift-views.rst`).
-- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. Fourteen
-  draws (the default and seeds 2 to 14) all passed on this layout and cover
-  626 windows together (`$PYTHON_EXE scripts/drc_windows.py` on the runs'
-  folders), so 248 windows have not been checked.
+- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. On the
+  release 1.1 layout the whole run's draw and seeds 15 and 16 all passed and
+  cover 315 windows together (`$PYTHON_EXE scripts/drc_windows.py` on the
+  runs' folders), so 559 windows have not been checked.
 - Sign-off has no scan capture mode. The flat timing check times capture
   (`constraints/rxfe_top.capture.sdc`), and its worst paths are those of
   `shift`, because the timer checks both inputs of the kit's scan flop in
   either mode.
-- The lane bench accepts either history within 48 cycles of a converter's
-  return. It was written while the specification left the synchronizer
-  delay open, and it was not narrowed when the specification came to give
-  that delay to within one edge. Sign-off's seed of that run does not reach
-  the zero-history case.
+- The lane bench allows the late edge of the synchronizer while the clock
+  runs, as the specification does, so a late flag is caught only in the
+  windows that return the converter during a clock stop. A return within 8
+  cycles of a core reset's end has no prediction, and no run reaches it.
 - The top's `cfg_hold_n` exceptions bound the path to one cfg period while
   the first capturing `cfg_clk` edge comes one core period after launch.
   The proof shows that the rise changes no timed endpoint except the
   synchronizers' first stages, which take it asynchronously.
-- The lane has 62,912 cells against the plan's 73,000 and the top 14,338
+- The lane has 62,355 cells against the plan's 73,000 and the top 14,506
   against 30,000, as explained under the results table.
 
 ## Documents
@@ -217,7 +282,10 @@ judges every level and is the only judge of sign-off.
 | `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each with `--record`, the project's own checks and the hand-off set |
 | `make signoff-release` | the sign-off command with the release bars on both built levels |
 | `make handoff` | the integrator's views of both levels, with manifests |
-| `make risk-paths`, `make integration-figures` | the named risk paths and the integration notes' figures, from the routed layouts |
+| `make risk-paths risk-path-tables`, `make integration-figures` | the named risk paths and their tables in the skew schedule, and the integration notes' figures, from the routed layouts |
+| `make clock-parts` | the parts of the `cfg_clk` insertion delay and the paths between the two domains, flat |
+| `make outline-table` | the lane outline table of the constraints document, from the floorplan stage |
+| `make bench-short-reset-cfg` | the short `cfg_rst_n` run, a listed miss that fails |
 | `make proof-cfg-hold` | the formal proof of the `cfg_hold_n` exceptions |
 | `make proof-lane-clear`, `make proof-mutant-lane4` | the proofs that lane mutant 4 changes no output |
 | `make proof-copy-slots proof-copy-frame`, `make watch-copy` | the proofs that no frame-bank copy meets the reader, and the top bench's runs with that watched |
