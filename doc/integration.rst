@@ -302,9 +302,10 @@ Bring the block up as follows:
    registers run from edge n + 4, and the lanes' and the window
    controller's from edge n + 11, 7 cycles later. A window raised during
    the reset therefore opens only once every lane runs. The divider
-   restarts, and the configuration domain is held in reset for 4
-   ``cfg_clk`` cycles after that. Until it leaves reset the register port raises no ready, so your
-   master simply waits for it.
+   restarts at edge n + 5, and the register port accepts its first transfer
+   at edge n + 25 at the earliest, once the top's configuration registers
+   and every lane's register bank have left reset. Until then the port
+   raises no ready, so your master simply waits for it.
 4. Program the lanes through the register port (see `Running the block`_),
    then raise ``rx_window``.
 
@@ -328,10 +329,14 @@ transfer at a port while the logic behind it is in reset.
        bank. A transaction in progress is abandoned without a response, so
        your master must issue it again. The core domain, the coefficients and
        ``cfg_clk`` keep running, and a window in progress goes on with the
-       reset values of ``GAIN``, ``CTRL`` and ``ADAPT_EN``. Hold it low for at
-       least 6.0 ns (4 ``cfg_clk`` cycles), because a lane whose ``cfg_clk``
-       gate is closed samples it 3 ``cfg_clk`` edges after the top does and
-       keeps its register bank after a shorter pulse
+       reset values of ``GAIN``, ``CTRL`` and ``ADAPT_EN``. Hold it low for
+       at least 1,548 ps, one ``cfg_clk`` period plus the setup and hold time
+       of the top's synchronizer, so that at least one ``cfg_clk`` edge
+       samples it. The top then opens every lane's ``cfg_clk`` gate, holds
+       the lanes' configuration reset until each lane has sampled it, and
+       keeps the register port in reset until every lane's register bank has
+       left reset. A waiting request is accepted 7 ``cfg_clk`` cycles after
+       the last edge that samples the reset at the earliest
    * - ``adc_rst_n{k}``
      - Resets the write side of lane k's converter FIFO. While it is held,
        lane k delivers zero samples in their slots, so halves still complete

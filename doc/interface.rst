@@ -148,7 +148,9 @@ every lane output into a register.
    * - ``cfg_rst_n``
      - in
      - async
-     - Configuration-domain reset from the top (either top reset)
+     - Configuration-domain reset from the top: either top reset, held low
+       by a register on the top's ``cfg_clk`` until the lane has sampled it
+       on its opened ``cfg_clk`` gate
    * - ``win_open``
      - in
      - ``core_clk``
@@ -456,9 +458,10 @@ use the asynchronous assertion.
      - Every core-domain register of the top and of each lane returns to its
        reset value: window state idle, ``up_valid`` low, offsets 0,
        coefficients to the identity, overrun count 0. The divider stops, so
-       ``cfg_clk`` stops. The configuration domain is held in reset until 4
-       ``cfg_clk`` cycles after the divider restarts, so every register of
-       the register map returns to its reset value. The lane and frame-buffer
+       ``cfg_clk`` stops. When the divider restarts, the configuration
+       domain takes the reset as from a ``cfg_rst_n`` pulse that its first 4
+       ``cfg_clk`` edges sample low, so every register of the register map
+       returns to its reset value. The lane and frame-buffer
        clock gates open during the reset and for 16 cycles after it, so that
        gated flops clear. `Core reset timing`_ gives the shortest pulse and
        the edges at which the top and the lanes leave reset
@@ -468,11 +471,9 @@ use the asynchronous assertion.
        abandoned without a response. The core domain, the offsets, the
        coefficients and the divider keep running. A window in progress goes
        on with the reset values of gain, ``CTRL`` and ``ADAPT_EN``, which take
-       effect at one core edge. Hold ``cfg_rst_n`` low for at least 6.0 ns
-       (4 ``cfg_clk`` cycles and the synchronizer's setup and hold time). A
-       lane whose ``cfg_clk`` gate is closed first samples the reset 3
-       ``cfg_clk`` edges after the top's synchronizer does, so a shorter pulse
-       can leave that lane's register bank at its programmed values
+       effect at one core edge. `Configuration reset timing`_ gives the
+       shortest pulse and the edges at which the lanes' banks and the port
+       leave reset
    * - ``adc_rst_n{k}``
      - Lane k's FIFO write side stops and its write pointer returns to 0.
        While it is held, lane k delivers zero samples in the right slots, so
@@ -505,6 +506,36 @@ n + 11, so every lane leaves reset 7 ``core_clk`` cycles after the top. The
 window controller is held in reset with the lanes and first samples
 ``rx_window`` at edge n + 11, so a window raised during the reset opens only
 once every lane runs.
+
+Configuration reset timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's configuration synchronizer takes ``cfg_rst_n`` at the first rising
+``cfg_clk`` edge that samples it low, and one such edge is enough. Hold
+``cfg_rst_n`` low for at least 1,548 ps, which is one ``cfg_clk`` period
+(1,481.4 ps) plus the setup and hold time of the synchronizer's first flop
+(at most 66 ps together in the kit's slow library). A pulse of that length is
+sampled low by at least one ``cfg_clk`` edge at any phase. A shorter pulse
+can be missed by the synchronizer and still force the handshake outputs low
+and reach a lane whose ``cfg_clk`` gate is open, which leaves the
+configuration domain partly reset.
+
+Count the ``cfg_clk`` edge that first samples ``cfg_rst_n`` low as edge 0
+and the last one as edge m. The top opens every lane's ``cfg_clk`` gate from
+edge 3 to edge m + 6 and holds the lanes' ``cfg_rst_n`` pins low until it
+releases them at edge m + 3, so every lane samples the reset on an open gate,
+whatever the state of its gate before. Each lane's register bank is in reset
+at least at edges 5 to m + 5 and runs from edge m + 6. The top's own
+configuration registers are in reset at edges 2 to m + 5 and run from the
+same edge m + 6, so the port accepts no transfer while a lane's bank is in
+reset. A request that waits at the port is accepted at edge m + 7 at the
+earliest, 7 ``cfg_clk`` cycles (10.4 ns) after the last edge that samples the
+reset.
+
+After a core reset the divider's first ``cfg_clk`` edge comes at core edge
+n + 5, counted as in `Core reset timing`_. Its first 4 edges sample the
+configuration reset low, so edge m falls at core edge n + 11 and a waiting
+request is accepted at core edge n + 25 at the earliest.
 
 Outputs forced low at once
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

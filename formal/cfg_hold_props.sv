@@ -95,7 +95,7 @@ module cfg_hold_props (
     localparam int ONLY = `ONLY;
 
     wire hold_n = dut.u_clk_rst.cfg_hold_n;
-    wire cfg_level = dut.u_clk_rst.u_div.toggle;
+    wire cfg_level = !dut.u_clk_rst.u_div.toggle_n;
 
     wire [4:0] handshakes = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
     wire [3:0] lane_cfg_reset_n = {dut.u_lane3.u_cfg_rst.stage2, dut.u_lane2.u_cfg_rst.stage2,
@@ -174,8 +174,48 @@ module cfg_hold_props (
         end
     end
 
+    // Follow each reset that the top's cfg synchronizer takes, and the lane
+    // banks that have taken it since
+    wire top_sync_n = dut.u_clk_rst.u_cfg_sync.stage2;
+    wire top_reset_n = dut.u_clk_rst.cfg_reset_n;
+
+    reg       sync_before = 1'b1;
+    reg       top_reset_before = 1'b0;
+    reg [3:0] lanes_taken = 4'h0;
+
+    always @(posedge core_clk) begin
+        sync_before <= top_sync_n;
+        top_reset_before <= top_reset_n;
+        if (sync_before & ~top_sync_n)
+            lanes_taken <= ~lane_cfg_reset_n;
+        else
+            lanes_taken <= lanes_taken | ~lane_cfg_reset_n;
+    end
+
+    wire top_released = warm & ~top_reset_before & top_reset_n;
+
+    // Check that the port accepts nothing while a lane bank is in reset, and
+    // that the top leaves its cfg reset only after every lane bank has taken
+    // the reset and left it
+    always @(*) begin
+        if (warm) begin
+            if (ONLY == 0 || ONLY == 6)
+                ready_lanes_running: assert (handshakes[4:2] == 3'd0 || lane_cfg_reset_n == 4'hF);
+        end
+        if (top_released) begin
+            if (ONLY == 0 || ONLY == 7)
+                released_lanes_taken: assert (lanes_taken == 4'hF && lane_cfg_reset_n == 4'hF);
+        end
+    end
+
+    always @(*) begin
+        reach_top_release: cover (top_released);
+    end
+
 `ifdef LANE_RESET
     // Check that each lane's own cfg reset is still asserted at the rise
+    // The lanes take the reset only once their gates have opened, after the
+    // rise, so this does not hold. released_lanes_taken is what holds.
     always @(*) begin
         if (hold_rose & warm) begin
             rose_lane_resets_held: assert (lane_cfg_reset_n == 4'd0);

@@ -48,6 +48,8 @@ proof-cfg-hold-selftest:
 	$(call expect_proof_failure,case_lane_acks,rose_lane_acks_low)
 	$(call expect_proof_failure,case_fall,fell_in_core_reset)
 	$(call expect_proof_failure,case_phase,rose_with_cfg_fall)
+	$(call expect_proof_failure,case_ready_lanes,ready_lanes_running)
+	$(call expect_proof_failure,case_release_lanes,released_lanes_taken)
 
 proof-cfg-hold-refuted:
 	@mkdir -p $(PROOF_DIR)
@@ -176,6 +178,7 @@ bench-mutants: check-cells
 	$(call expect_bench_failure,short_reset_raw,rxfe_top.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=reset_core +seed=2,keeps [0-9]* offsets and coefficients through a one-edge core reset)
 	$(call expect_bench_failure,window_after_reset,rxfe_top.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=reset_core +seed=2,window 4: time 0 is frame [0-9]*)
 	$(call expect_bench_failure,mutant_top4,adapt_fir.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=registers +seed=7,register 0xe94 reads 0x00000000)
+	$(call expect_bench_failure,cfg_port_early,clk_rst.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=reset_cfg +seed=3,before edge [0-9]* at which every lane bank has left reset)
 	@echo "bench-mutants: every mutated file fails its directed run"
 
 # Proofs that no frame-bank copy meets the reader in its own column and slot
@@ -255,14 +258,3 @@ watch-copy-selftest:
 	@mkdir -p $(WATCH_RUNS)
 	$(call expect_watch_failure,copy_meet,WATCH FAIL copy_reader [^ ]*u_xbar2)
 	$(call expect_watch_failure,copy_verdict,WATCH FAIL completion .* before the last verdict)
-
-# A short configuration reset with a lane's cfg_clk gate closed
-# Listed miss: the lanes keep CTRL, ADAPT_EN and GAIN through a cfg_rst_n
-# pulse that a closed gate hides from their synchronizers, so this run fails.
-.PHONY: bench-short-reset-cfg
-bench-short-reset-cfg: check-cells
-	@mkdir -p $(BENCH_CASES)
-	@printf '%s\n' $(TOP_BENCH_FILES) > $(BENCH_CASES)/short_reset_cfg.f
-	$(call SIM_CHECK,$(BENCH_CASES)/short_reset_cfg.f,rxfe_top_tb) +test=short_reset_cfg +seed=14 +period_ns=0.7407 \
-		| tee $(BENCH_CASES)/short_reset_cfg.log | grep -E '^(ERROR|BENCH)'
-	@grep -q '^BENCH PASS' $(BENCH_CASES)/short_reset_cfg.log

@@ -618,6 +618,16 @@ module rxfe_top_tb;
     bit        seen_unknown = 1'b0;
     bit        seen_data_unknown = 1'b0;
 
+    // Last edges that sample each reset low, and the first edge at which the
+    // port may accept a transfer after them. The interface gives the lane
+    // banks and the port the same release, 6 cfg_clk edges after the last
+    // edge m that samples the configuration reset, so a waiting request is
+    // accepted at cfg_clk edge m + 7, 14 core edges after m. After a core
+    // reset that ends at edge n, edge m is core edge n + 11.
+    int        core_low_edge = -1000;
+    int        cfg_low_edge = -1000;
+    int        accept_from = 0;
+
     function automatic void axi_start();
         if (axi_state != 0 || axi_side_pending || axi_side_read || axi_queue.size() == 0 || !core_rst_n || !cfg_rst_n)
             return;
@@ -687,6 +697,11 @@ module rxfe_top_tb;
             return;
 
         if (seen_cfg_edge) begin
+            // accept nothing before every lane bank has left the last reset
+            if (((seen_awvalid && seen_awready) || (seen_arvalid && seen_arready)) && cycle < accept_from)
+                fail($sformatf("register port accepts a %s at edge %0d, before edge %0d at which every lane bank has left reset",
+                               (seen_awvalid && seen_awready) ? "write" : "read", cycle, accept_from));
+
             // responses only answer a request
             if (seen_bvalid && !(axi_state == 2 && axi_current.write))
                 fail("bvalid without a write waiting for it");
@@ -1091,6 +1106,10 @@ module rxfe_top_tb;
     endfunction
 
     // Find time 0 of the window from its identification lane
+    // Try each frame with a real and then a zero history word, because the
+    // identification lane need not lead the window start. A lane that
+    // re-centres just after the leading lane's marked word takes its first
+    // marked word as time 0, and its history before it is substituted.
     function automatic void sb_identify();
         int low;
         int high;
@@ -1103,15 +1122,17 @@ module rxfe_top_tb;
         sb_frame_range(sb_window, low, high);
         found = -1;
         match_count = 0;
-        for (int frame = low - 1; frame <= high + 1; frame++) begin
-            model_copy(k, SCRATCH_MODEL);
-            config_model(SCRATCH_MODEL, k);
-            model_begin(SCRATCH_MODEL, frame, 1'b1);
-            if (sb_words(SCRATCH_MODEL, k, 0, 16, 1'b0) == 0) begin
-                found = frame;
-                match_count = match_count + 1;
+        for (int frame = low - 1; frame <= high + 1; frame++)
+            for (int real_history = 1; real_history >= 0; real_history--) begin
+                model_copy(k, SCRATCH_MODEL);
+                config_model(SCRATCH_MODEL, k);
+                model_begin(SCRATCH_MODEL, frame, real_history != 0);
+                if (sb_words(SCRATCH_MODEL, k, 0, 16, 1'b0) == 0) begin
+                    found = frame;
+                    match_count = match_count + 1;
+                    break;
+                end
             end
-        end
         win_frame0[sb_window] = found;
         if (found < 0 || match_count != 1) begin
             fail($sformatf("window %0d: lane %0d data match %0d frames near %0d..%0d", sb_window, k,
@@ -1405,6 +1426,11 @@ module rxfe_top_tb;
         seen_unknown = $isunknown({up_valid, up_last, cfg_phase, s_axil_awready, s_axil_wready,
                                    s_axil_arready, s_axil_bvalid, s_axil_rvalid});
         seen_data_unknown = $isunknown({up_data, up_half});
+        if (!core_rst_n)
+            core_low_edge = cycle + 1;
+        if (seen_cfg_edge && !cfg_rst_n)
+            cfg_low_edge = cycle + 1;
+        accept_from = ((cfg_low_edge > core_low_edge + 11) ? cfg_low_edge : core_low_edge + 11) + 14;
     endfunction
 
     initial begin : step_loop
@@ -2654,18 +2680,13 @@ module rxfe_top_tb;
         check_status_idle();
     endtask
 
-    // Configuration reset seen by one cfg_clk edge while every lane's cfg gate is closed
-    task automatic test_short_reset_cfg();
-        bit [31:0] value;
-        int kept;
-
-        // program every lane bank away from its reset values
+    // Program every lane bank away from its reset values
+    task automatic program_banks();
         program_gains(1'b1);
         for (int k = 0; k < lane_count; k++) begin
             axi_post(1'b1, lane_reg(k, LANE_ADAPT), 32'hFE, 1'b0);
             axi_post(1'b1, lane_reg(k, LANE_CTRL), 32'h0005_0700, 1'b0);
         end
-        axi_post(1'b1, REG_SCRATCH, 32'h5EED_0014, 1'b0);
         axi_wait_idle();
         for (int k = 0; k < lane_count; k++) begin
             reg_check(lane_reg(k, LANE_CTRL));
@@ -2673,21 +2694,12 @@ module rxfe_top_tb;
             for (int p = 0; p < phase_count; p++)
                 reg_check(lane_reg(k, LANE_GAIN + 12'(4 * p)));
         end
-        check_status_idle();
-        tick(20);
+    endtask
 
-        // Drop cfg_rst_n for the one core cycle that ends with a rising
-        // cfg_clk edge. The cfg gates close a few cycles after the last
-        // access, so they are closed here.
-        while (seen_cfg_edge)
-            tick(1);
-        cfg_reset_begin();
-        tick(1);
-        cfg_reset_end();
-        tick(20);
-
-        // check the top and every lane bank after the pulse
-        reg_check(REG_SCRATCH);
+    // Count the CTRL, ADAPT_EN and GAIN registers of every lane away from reset
+    task automatic check_banks_reset(string name);
+        bit [31:0] value;
+        int kept;
         for (int k = 0; k < lane_count; k++) begin
             kept = 0;
             reg_read(lane_reg(k, LANE_CTRL), value);
@@ -2701,11 +2713,69 @@ module rxfe_top_tb;
                 if (value != 32'(UNITY))
                     kept = kept + 1;
             end
-            $display("%0t cycle %0d: lane %0d keeps %0d of 10 CTRL, ADAPT_EN and GAIN registers after the pulse",
-                     $realtime, cycle, k, kept);
+            $display("%0t cycle %0d: lane %0d keeps %0d of 10 CTRL, ADAPT_EN and GAIN registers after the %s pulse",
+                     $realtime, cycle, k, kept, name);
             if (kept != 0)
-                fail($sformatf("lane %0d keeps %0d registers through a one-edge configuration reset", k, kept));
+                fail($sformatf("lane %0d keeps %0d registers through a one-edge %s", k, kept, name));
         end
+    endtask
+
+    // Report how long the read issued at the release waited
+    task automatic report_first_read(string name, int k, int release_cycle);
+        axi_wait_idle();
+        $display("%0t cycle %0d: read of lane %0d issued at the %s release (cycle %0d) accepted at cycle %0d",
+                 $realtime, cycle, k, name, release_cycle, axi_read_cycle);
+    endtask
+
+    // One-edge configuration and core resets with every lane's cfg gate closed
+    // The gates close a few cycles after the last access, so they are closed
+    // at each pulse. Each pulse is followed by a read of one lane's bank
+    // issued in the first cycle after the release, which must wait until
+    // every lane's bank has left reset and must return the reset value.
+    task automatic test_short_resets();
+        int release_cycle;
+        bit [11:0] first [LANES];
+        first[0] = LANE_CTRL;
+        first[1] = LANE_ADAPT;
+        first[2] = LANE_GAIN + 12'h008;
+        first[3] = LANE_GAIN + 12'h01C;
+
+        for (int k = 0; k < lane_count; k++) begin
+            program_banks();
+            tick(20);
+
+            // Drop cfg_rst_n for the one core cycle that ends with a rising cfg_clk edge
+            while (seen_cfg_edge)
+                tick(1);
+            cfg_reset_begin();
+            axi_queue.delete();
+            axi_post(1'b0, lane_reg(k, first[k]), 0, 1'b1);
+            tick(1);
+            cfg_reset_end();
+            release_cycle = cycle;
+            report_first_read("cfg_rst_n", k, release_cycle);
+            check_banks_reset("cfg_rst_n");
+        end
+        reg_check(REG_OVERRUN);
+        check_all_registers();
+
+        for (int k = 0; k < lane_count; k++) begin
+            program_banks();
+            tick(20);
+
+            // Drop core_rst_n from 200 ps before one rising edge to 50 ps after it
+            tick(1);
+            #(2.0 * core_half_ns - drive_ns - 0.2);
+            core_reset_begin();
+            axi_queue.delete();
+            axi_post(1'b0, lane_reg(k, first[k]), 0, 1'b1);
+            #(0.25);
+            core_reset_end();
+            release_cycle = cycle;
+            report_first_read("core_rst_n", k, release_cycle);
+            check_banks_reset("core_rst_n");
+        end
+        check_all_registers();
     endtask
 
     // Window raised while core_rst_n is low, in a one-edge and a 10-edge reset
@@ -2716,42 +2786,55 @@ module rxfe_top_tb;
     // window at their own reset release would read 4 edges early, and that
     // moves time 0 by a frame at the two places chosen below.
     task automatic test_window_after_reset();
+        window_in_reset(0, 1, 1);
+        window_in_reset(10, 7, 0);
+    endtask
+
+    // Raise the window in a core reset of hold edges, at a place in lane 0's frame
+    task automatic window_in_reset(int hold, int word_in_frame, int cycle_in_word);
         int w;
-        int hold;
-        for (int i = 0; i < 2; i++) begin
-            // place a marked word among the lanes' first reads
-            hold = (i == 0) ? 0 : 10;
-            if (hold == 0)
-                align_to_frame(0, 1, 1);
-            else
-                align_to_frame(0, 7, 0);
 
-            // raise the window 200 ps before the first edge of the reset
-            tick(1);
-            #(2.0 * core_half_ns - drive_ns - 0.2);
-            core_reset_begin();
-            open_window(0, 1'b0);
-            w = win_count - 1;
-            if (hold == 0)
-                #(0.25);
-            else
-                tick(hold);
-            core_reset_end();
+        // place a marked word among the lanes' first reads
+        align_to_frame(0, word_in_frame, cycle_in_word);
 
-            // count the window from the cycle before the top first samples it
-            win_open_cycle[w] = core_release_cycle + 10;
-            win_delay_low[w] = 4;
-            $display("%0t cycle %0d: window %0d raised in a %0d-edge core reset counts as opened at cycle %0d",
-                     $realtime, cycle, w, (hold == 0) ? 1 : hold, win_open_cycle[w]);
+        // raise the window 200 ps before the first edge of the reset
+        tick(1);
+        #(2.0 * core_half_ns - drive_ns - 0.2);
+        core_reset_begin();
+        open_window(0, 1'b0);
+        w = win_count - 1;
+        if (hold == 0)
+            #(0.25);
+        else
+            tick(hold);
+        core_reset_end();
 
-            // check every lane inside the window and after it
-            tick(300);
-            check_status_open();
-            tick(300);
-            close_window(1);
-            wait_window(w);
-            tick(40);
-            check_status_idle();
+        // count the window from the cycle before the top first samples it
+        win_open_cycle[w] = core_release_cycle + 10;
+        win_delay_low[w] = 4;
+        $display("%0t cycle %0d: window %0d raised in a %0d-edge core reset counts as opened at cycle %0d",
+                 $realtime, cycle, w, (hold == 0) ? 1 : hold, win_open_cycle[w]);
+
+        // check every lane inside the window and after it
+        tick(300);
+        check_status_open();
+        tick(300);
+        close_window(1);
+        wait_window(w);
+        tick(40);
+        check_status_idle();
+    endtask
+
+    // The same at the other cycles of the word
+    // Where a frame boundary falls among the first reads depends on the
+    // converters' phases, so each place is tried at every core cycle of the
+    // converter word.
+    task automatic test_window_after_reset_sweep();
+        for (int c = 0; c < 4; c++) begin
+            if (c != 1)
+                window_in_reset(0, 1, c);
+            if (c != 0)
+                window_in_reset(10, 7, c);
         end
     endtask
 
@@ -2824,8 +2907,12 @@ module rxfe_top_tb;
                 test_reset_core();
                 test_short_reset();
                 test_window_after_reset();
+                test_window_after_reset_sweep();
             end
-            "reset_cfg": test_reset_cfg();
+            "reset_cfg": begin
+                test_reset_cfg();
+                test_short_resets();
+            end
             "converter": test_converter();
             "align": test_align();
             "close": test_close();
@@ -2835,7 +2922,6 @@ module rxfe_top_tb;
             "random": test_random();
             "coefficients": test_coefficients();
             "short_reset": test_short_reset();
-            "short_reset_cfg": test_short_reset_cfg();
             "window_after_reset": test_window_after_reset();
             default: fail($sformatf("no test named %s", test_name));
         endcase

@@ -27,6 +27,8 @@ module clk_rst (
     wire       core_sync_n;
     wire       core_force_unused;
     wire       cfg_in_n;
+    wire       cfg_sync_n;
+    wire       cfg_sync_force_n;
 
     reg        core_stretch_n;
     reg        divider_run;
@@ -39,11 +41,13 @@ module clk_rst (
     reg        lane_core_wait_n;
     reg        win_hold_n;
     reg        fb_en;
-    reg  [2:0] cfg_tail_count;
+    reg  [1:0] cfg_tail_count;
+    reg        lane_cfg_hold_n;
+    reg        cfg_wait_n;
     reg  [3:0] lane_cfg_en;
 
     wire core_hold = (core_hold_count != 5'd0);
-    wire cfg_tail = (cfg_tail_count != 3'd0);
+    wire cfg_tail = (cfg_tail_count != 2'd0);
 
     // Select the root clocks
 
@@ -120,14 +124,13 @@ module clk_rst (
 
     // Either reset input asserts the cfg reset at once
     assign cfg_in_n = cfg_rst_n & core_rst_n & cfg_hold_n;
-    assign lane_cfg_rst_n = cfg_in_n;
 
     rst_sync u_cfg_sync (
         .clk         (cfg_root),
         .rst_in_n    (cfg_in_n),
         .scan_mode   (scan_mode),
-        .rst_n       (cfg_reset_n),
-        .rst_force_n (cfg_force_n)
+        .rst_n       (cfg_sync_n),
+        .rst_force_n (cfg_sync_force_n)
     );
 
     // Open the core gates in reset and 16 cycles after
@@ -169,24 +172,43 @@ module clk_rst (
 
     assign win_reset_n = core_reset_n & ((lane_core_hold_n & win_hold_n) | scan_mode);
 
-    // Keep the cfg gates open for 4 cycles after a reset, so that each
-    // lane's own synchronizer sees the reset end
-
+    // Hold the lanes' cfg reset and then the top's own
+    // The lane gates open at the cfg edge after the synchronizer asserts,
+    // and the lanes' reset pins stay low until the edge after it releases,
+    // so every lane samples the reset on an open gate. The top's cfg domain,
+    // and with it the port's handshakes, leaves reset 2 cfg edges after the
+    // lanes' pins rise, at the edge at which the lanes' own synchronizers
+    // release their banks.
     always @(posedge cfg_root) begin
-        if (!cfg_reset_n)
-            cfg_tail_count <= 3'd4;
+        if (!cfg_sync_n)
+            cfg_tail_count <= 2'd3;
         else if (cfg_tail)
-            cfg_tail_count <= cfg_tail_count - 3'd1;
+            cfg_tail_count <= cfg_tail_count - 2'd1;
     end
 
     always @(posedge cfg_root) begin
-        if (!cfg_reset_n)
+        lane_cfg_hold_n <= cfg_sync_n;
+        cfg_wait_n <= cfg_sync_n & (cfg_tail_count < 2'd2);
+    end
+
+    assign lane_cfg_rst_n = cfg_in_n & lane_cfg_hold_n;
+    assign cfg_reset_n = cfg_sync_n & (cfg_wait_n | scan_mode);
+    assign cfg_force_n = cfg_sync_force_n & (cfg_wait_n | scan_mode);
+
+    // Keep the lane cfg gates open in reset and until the lanes have left it
+
+    always @(posedge cfg_root) begin
+        if (!cfg_sync_n)
             lane_cfg_en <= 4'hF;
         else
             lane_cfg_en <= lane_cfg_on | {4{cfg_tail}};
     end
 
     // Gate the lane and frame-buffer clocks
+    // The lanes' configuration gates take the divided clock ahead of the
+    // configuration root mux: each lane selects scan_clk at its own root mux
+    // in test, so a lane's configuration clock passes one mux, not two. Their
+    // enable registers stay on the top's configuration root.
 
     clk_gate u_lane0_core_gate (
         .clk     (core_root),
@@ -224,28 +246,28 @@ module clk_rst (
     );
 
     clk_gate u_lane0_cfg_gate (
-        .clk     (cfg_root),
+        .clk     (cfg_divided),
         .en      (lane_cfg_en[0]),
         .test_en (scan_en),
         .gclk    (lane_cfg_clk[0])
     );
 
     clk_gate u_lane1_cfg_gate (
-        .clk     (cfg_root),
+        .clk     (cfg_divided),
         .en      (lane_cfg_en[1]),
         .test_en (scan_en),
         .gclk    (lane_cfg_clk[1])
     );
 
     clk_gate u_lane2_cfg_gate (
-        .clk     (cfg_root),
+        .clk     (cfg_divided),
         .en      (lane_cfg_en[2]),
         .test_en (scan_en),
         .gclk    (lane_cfg_clk[2])
     );
 
     clk_gate u_lane3_cfg_gate (
-        .clk     (cfg_root),
+        .clk     (cfg_divided),
         .en      (lane_cfg_en[3]),
         .test_en (scan_en),
         .gclk    (lane_cfg_clk[3])
