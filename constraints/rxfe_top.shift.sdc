@@ -14,9 +14,16 @@ foreach lane {0 1 2 3} {
 
 # The cfg_clk divider takes core_clk ahead of the root mux and is off the
 # chains, so core_clk clocks that one flop here, timed at the scan period
-# against the scan registers that feed its reset. Its output reaches only
-# the configuration root mux, which selects scan_clk in this mode.
+# against the scan registers that feed its reset.
 create_clock -name core_clk -period $scan_period [get_ports core_clk]
+
+# The lanes' configuration gates take the divider's output ahead of the
+# configuration root mux, which selects scan_clk in this mode. Each lane
+# shifts on scan_clk through its own mux, but its views time the register
+# port and the gates' enables against the divided clock, so that clock is
+# declared here as in the functional mode.
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 \
+    [get_pins u_clk_rst.u_div.u_buf/Y]
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

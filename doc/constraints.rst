@@ -297,6 +297,12 @@ Clocks
      - port ``core_clk``
      - 10,000
      - clocks only the ``cfg_clk`` divider, which is off the chains
+   * - ``cfg_clk``
+     - shift
+     - ``u_clk_rst.u_div.u_buf/Y``
+     - 20,000
+     - generated, divided by 2 from ``core_clk``; reaches the lanes' gates
+       and ``cfg_clk`` pins only
 
 ``cfg_clk`` is defined on the output of the divider's buffer, because a
 generated clock on the divider flop's own output stops the tree builder. The
@@ -308,6 +314,14 @@ to the other clocks so that any path between them fails visibly. In
 root mux, but the lane's timing view refers those registers and its chain 7
 to its ``adc_clk`` pin. Each ``adc_clk{k}`` port therefore carries a clock
 with scan_clk's waveform in that mode.
+
+The lanes' configuration gates take the divider's output ahead of the
+configuration root mux, which selects ``scan_clk`` in test. In ``shift`` and
+capture the gates and the lanes' ``cfg_clk`` pins therefore still carry the
+divided ``core_clk``, and ``cfg_clk`` is declared there as in ``func``.
+Without it the gates' enables and the lanes' register ports, which the
+lanes' views time against the ``cfg_clk`` pin, would be unclocked in test.
+The lanes themselves shift on ``scan_clk`` through their own muxes.
 
 In scan mode each lane clocks all of its registers from its own ``scan_clk``
 pin, while the lane's ``core_clk`` pin and the top's registers hang on the
@@ -322,10 +336,14 @@ that net is idle.
 The same views refer each lane chain's head to the clock pin of the chain's
 domain, so the top's flow times a path from a ``scan_in`` port into a lane
 against the wrong arrival, for chain 7 against the converter clock some
-600 ps early. Before the ECO, the finished top and four copies of the routed
-lane are therefore timed flat in ``shift`` at the slow and the fast corner,
-and the ECO adds delay buffers in front of every lane chain input that has
-less than 15 ps of hold there. The margin covers the 1 ps by which the flat
+600 ps early. The lanes' register ports are referred to the ``cfg_clk``
+pin, which carries the divided ``core_clk`` in ``shift``, while the lane's
+configuration registers shift on its ``scan_clk`` pin and the top's own run
+ahead on the configuration root. Before the ECO, the finished top and four
+copies of the routed lane are therefore timed flat in ``shift`` at the slow
+and the fast corner, and the ECO adds delay buffers in front of every lane
+chain input and register port input that has less than 15 ps of hold
+there. The margin covers the 1 ps by which the flat
 check's timer reads the same path differently and the wires of the new
 buffers. Lane 0's ``scan_in[7]`` (-13.5 ps at SS) and ``scan_in[2]``
 (13.5 ps) took one buffer each.

@@ -75,6 +75,13 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 
+# In shift the lanes' configuration gates carry the divider's output, which
+# the shift constraints declare as cfg_clk at twice the scan period
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["shift"]
+period_ns = 20.0
+
 # Scan chains are stitched by the layout flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
