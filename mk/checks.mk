@@ -279,6 +279,11 @@ checks-selftest: $(CELL_MODELS) $(GATE_LIBS)/stamp
 		CHECK_LEVEL=top CHECK_DEF=$(CHECKS)/cases/clock_top/top_case.def CHECK_SDC=tests/cases/clock_tree/top_case.sdc \
 		LANE_LEF=$(CHECKS)/cases/clock_top/lane_case.lef LANE_LIB=$(CHECKS)/cases/clock_top/lane_case.lib \
 		CHECK_FIGURES=$(CHECKS)/cases/clock_top/lane_arrivals.txt $(OPENROAD) -exit scripts/checks/clock_tree.tcl)
+	$(call expect_failure,clock_tree_top_offset,^FAIL top cfg_clk offset from the lanes:,\
+		CHECK_LEVEL=top CHECK_DEF=$(CHECKS)/cases/clock_top/top_case.def CHECK_SDC=tests/cases/clock_tree/top_case.sdc \
+		LANE_LEF=$(CHECKS)/cases/clock_top/lane_case.lef LANE_LIB=$(CHECKS)/cases/clock_top/lane_case.lib \
+		CHECK_FIGURES=$(CHECKS)/cases/clock_top/lane_arrivals.txt SKEW_SCHEDULE=tests/cases/clock_tree/top_schedule.txt \
+		$(OPENROAD) -exit scripts/checks/clock_tree.tcl)
 	$(CHECK_PYTHON) tests/cases/hold_slvt/make_case.py $(CHECKS)/cases/hold_case.def
 	$(call expect_failure,hold_slvt,^FAIL case hold buffer area:,\
 		CHECK_LEVEL=case CHECK_DEF=$(CHECKS)/cases/hold_case.def $(OPENROAD) -exit scripts/checks/hold_slvt.tcl)

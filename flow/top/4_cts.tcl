@@ -27,16 +27,19 @@ set divider_flop [$block findInst [get_full_name [get_cells u_clk_rst.u_div.togg
 
 # Strengthen the root cells
 # cfg_clk counts its insertion delay from the core_clk port, through the
-# divider, its buffer and the configuration root mux, and then through each
-# lane's own tree. Sized LVT cells on that way keep it short.
+# divider and its buffer, and then through the lanes' gates and each lane's
+# own tree, or through the configuration root mux to the top's registers.
+# Sized LVT cells on that way keep it short. The divider's inverting output
+# drives the buffer without an inverter between them.
 set divider_name [get_full_name [get_cells u_clk_rst.u_div.toggle*]]
-set divider_inverter [get_full_name [get_cells -of_objects [get_pins -of_objects \
-    [get_nets -of_objects [get_pins u_clk_rst.u_div.u_buf/A]] -filter "direction == output"]]]
+set divider_output [get_nets -of_objects [get_pins u_clk_rst.u_div.u_buf/A]]
+if {[get_full_name [get_cells -of_objects [get_pins -of_objects $divider_output -filter "direction == output"]]] ne $divider_name} {
+    error "cts: the divider's buffer is not driven by the divider flop"
+}
 set root_sizes [list \
     u_clk_rst.u_core_mux.u_mux AO22x2_ASAP7_75t_L \
     u_clk_rst.u_cfg_mux.u_mux AO22x2_ASAP7_75t_L \
     $divider_name SDFHx4_ASAP7_75t_L \
-    $divider_inverter INVx4_ASAP7_75t_L \
     u_clk_rst.u_div.u_buf BUFx12f_ASAP7_75t_L]
 foreach gate [get_cells u_clk_rst.*_gate.u_icg] {
     lappend root_sizes [get_full_name $gate] ICGx3_ASAP7_75t_L
@@ -105,6 +108,49 @@ $divider_clock disconnect
 $divider_clock connect $root_input
 set_dont_touch [get_cells $divider_name]
 puts "cts: divider clocked from [$root_input getName], ahead of the root mux"
+
+# Drive the lanes' gates and the configuration mux straight from the divider
+# The tree builder balances the top's own cfg_clk registers against the
+# lanes' through buffers between the divider's buffer and the gates and
+# mux, which puts every cfg_clk register later. The five pins stand together
+# in the clock unit, so the divider's buffer drives them alone.
+set divider_net [[[$block findInst u_clk_rst.u_div.u_buf] findITerm Y] getNet]
+set divider_buffers {}
+set divider_sinks {}
+set frontier [list $divider_net]
+while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {![string match clkbuf_* [$inst getName]]} {
+            lappend divider_sinks $load
+            continue
+        }
+        lappend divider_buffers $inst
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal]} { lappend frontier [$term getNet] }
+        }
+    }
+}
+unset_dont_touch $root_cells
+foreach sink $divider_sinks {
+    $sink disconnect
+    $sink connect $divider_net
+}
+set_dont_touch $root_cells
+foreach buffer $divider_buffers {
+    set output [lindex [lmap term [$buffer getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+    set net [$output getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+set divider_loads [llength [get_pins -of_objects [get_nets -of_objects [get_pins u_clk_rst.u_div.u_buf/Y]] -filter "direction == input"]]
+if {$divider_loads != 5} {
+    error "cts: the divider's buffer drives $divider_loads pins, 5 expected"
+}
+puts "cts: [llength $divider_buffers] tree buffers taken off the divider's output, which drives $divider_loads pins"
 
 # Hang the SRAMs on the register tree
 # Each SRAM clock pin weighs as much as some 40 register clock pins, so it

@@ -60,10 +60,10 @@ proc gate_fanout {net} {
 }
 
 # Clock arrival at a pin at the slow corner, midway between early and late
-proc slow_arrival {pin} {
+proc slow_arrival {pin {clock core_clk}} {
     with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "route: no core_clk arrival at [get_full_name $pin]"
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "route: no $clock arrival at [get_full_name $pin]"
     }
     expr {($early + $late) / 2}
 }
@@ -177,6 +177,38 @@ while {$scheduled - $offset > $step / 2.0} {
     if {$step <= 0} { error "route: a delay buffer did not delay the divider" }
 }
 puts [format "route: the divider lands %.1f ps from its scheduled offset" [expr {$offset - $scheduled}]]
+
+# Balance the lanes' cfg_clk pins
+# The divider's buffer drives the four lanes' gates straight, so a lane's
+# cfg_clk pin arrives earlier the nearer its lane stands to the clock unit.
+# Inside a lane the configuration registers exchange data with the core
+# registers, whose clock arrives some 100 ps later, and the hold of those
+# paths at FF falls with every ps that the lane's cfg_clk runs ahead. Delay
+# buffers at each pin bring every lane to the latest lane's arrival and
+# one buffer beyond it.
+set lane_cfg_arrivals {}
+foreach lane [get_cells -filter "ref_name == rxfe_lane" *] {
+    dict set lane_cfg_arrivals [get_full_name $lane] [slow_arrival [get_pins [get_full_name $lane]/cfg_clk] cfg_clk]
+}
+set lane_cfg_target [expr {[tcl::mathfunc::max {*}[dict values $lane_cfg_arrivals]] + $lane_cfg_lag}]
+dict for {lane arrival} $lane_cfg_arrivals {
+    set pin [get_pins $lane/cfg_clk]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set delays 0
+    while {$lane_cfg_target - $arrival > $lane_cfg_step / 2.0} {
+        if {$delays == $lane_cfg_delay_limit} {
+            error [format "route: %d delay buffers leave %s/cfg_clk %.1f ps early" $delays $lane [expr {$lane_cfg_target - $arrival}]]
+        }
+        insert_buffer -load_pins $pin -buffer_cell $lane_cfg_delay_cell \
+            -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+            -buffer_name ${lane}_cfg_delay_$delays -net_name ${lane}_cfg_clock_$delays
+        estimate_parasitics -global_routing
+        incr delays
+        set arrival [slow_arrival $pin cfg_clk]
+    }
+    puts [format "route: %s/cfg_clk behind %d delay buffers, %.1f ps from the lanes' target of %.1f ps" \
+        $lane $delays [expr {$arrival - $lane_cfg_target}] $lane_cfg_target]
+}
 
 # Repair limits, setup and hold
 repair_design {*}$limit_margins

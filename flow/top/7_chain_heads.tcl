@@ -31,20 +31,38 @@ foreach cell $lanes {
     read_spef -path [get_full_name $cell] $lane_base.spef
 }
 
-# Write the worst hold slack through each lane chain input
+# Write the worst hold slack through each lane chain and register input
+# In shift a lane clocks its configuration registers from its scan_clk pin,
+# which is balanced against its core_clk pin, while the top's own
+# configuration registers run ahead on the configuration root's tree. The
+# lanes' views refer the register port to the cfg_clk pin, which carries the
+# divider's output here, so those paths are only right when timed flat too.
 set out [open $::env(HEADS_OUT) w]
-puts $out "# pin hold_slack_ps, shift mode at the $flow_corner corner, timed flat"
-set count 0
+set head_pins {}
 foreach cell $lanes {
-    foreach pin [get_pins [get_full_name $cell]/scan_in*] {
-        set ends [find_timing_paths -path_delay min -through $pin -group_path_count 1]
-        if {[llength $ends] == 0} { error "heads: no timed path through [get_full_name $pin]" }
-        set slack [get_property [lindex $ends 0] slack]
-        puts $out [format "%s %.2f" [get_full_name $pin] $slack]
-        puts [format "heads: %s %.1f ps at %s" [get_full_name $pin] $slack $flow_corner]
-        incr count
-    }
+    set name [get_full_name $cell]
+    lappend head_pins {*}[get_pins "$name/scan_in* $name/reg_req $name/reg_we $name/reg_addr* $name/reg_wdata*"]
 }
+if {[llength $head_pins] != 4 * (8 + 2 + 7 + 32)} {
+    error "heads: [llength $head_pins] chain and register inputs found on the lanes, [expr {4 * 49}] expected"
+}
+# A register input bit that the lane leaves unread has no timed path and is
+# left out, but every chain input must have one.
+set lines {}
+foreach pin $head_pins {
+    set name [get_full_name $pin]
+    set ends [find_timing_paths -path_delay min -through $pin -group_path_count 1]
+    if {[llength $ends] == 0} {
+        if {[string match */scan_in* $name]} { error "heads: no timed path through $name" }
+        puts "heads: no timed path through $name, left out"
+        continue
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    lappend lines [format "%s %.2f" $name $slack]
+    puts [format "heads: %s %.1f ps at %s" $name $slack $flow_corner]
+}
+puts $out "# pin hold_slack_ps, shift mode at the $flow_corner corner, timed flat"
+puts $out "# pins [llength $lines]"
+puts $out [join $lines "\n"]
 close $out
-if {$count != 32} { error "heads: $count chain inputs found on the lanes, 32 expected" }
 puts "heads: wrote $::env(HEADS_OUT)"

@@ -31,19 +31,21 @@ set repair_limits [expr {$limit_misses > 0 || $limit_room < $eco_limit_room}]
 set repair_setup [expr {$setup_wns < $eco_setup_margin}]
 set repair_hold [expr {$hold_wns < $eco_hold_margin}]
 
-# Read the chain heads' flat slacks
+# Read the chain heads' and register inputs' flat slacks
 # The flat timing of the finished layout gives the worst shift hold slack
-# through each lane's scan_in pins at each corner, which this session
-# cannot see (flow/top/7_chain_heads.tcl says why). An input below
-# head_hold_margin at either corner gets the shortfall as delay in front of
-# its lane pin.
+# through each lane's scan_in and register port pins at each corner, which
+# this session cannot see (flow/top/7_chain_heads.tcl says why). An input
+# below head_hold_margin at either corner gets the shortfall as delay in
+# front of its lane pin.
 set head_needs {}
 foreach corner $repair_corners {
     set file $build_dir/reports/7_heads_$corner.txt
     if {![file exists $file]} { error "eco: $file is missing" }
     set handle [open $file]
     set read 0
+    set listed ""
     foreach line [split [read $handle] "\n"] {
+        if {[regexp {^# pins ([0-9]+)$} $line -> listed]} continue
         if {[string match "#*" $line] || [string trim $line] eq ""} continue
         if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
             error "eco: unparsed line in $file: $line"
@@ -56,7 +58,9 @@ foreach corner $repair_corners {
         }
     }
     close $handle
-    if {$read != 32} { error "eco: $file gives $read chain inputs, 32 expected" }
+    if {$listed eq "" || $read != $listed || $read < 32} {
+        error "eco: $file gives $read lane inputs against its count of '$listed'"
+    }
 }
 set repair_heads [expr {[dict size $head_needs] > 0}]
 

@@ -64,6 +64,13 @@ set divider_delay_cell BUFx2_ASAP7_75t_L
 set divider_step 15.0
 set divider_delay_limit 6
 
+# Lanes' cfg_clk pins
+# Each lane's pin is delayed to the latest lane's arrival plus one buffer.
+set lane_cfg_delay_cell BUFx2_ASAP7_75t_L
+set lane_cfg_step 15.0
+set lane_cfg_lag 15.0
+set lane_cfg_delay_limit 10
+
 # Lanes' scan clocks
 # The same buffers delay each lane's scan_clk pin to its core_clk pin's
 # arrival in shift mode, some 400 ps.

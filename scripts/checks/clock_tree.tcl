@@ -160,6 +160,8 @@ foreach clock {core_clk cfg_clk adc_clk} {
 # Each lane's registers see the top's arrival at the lane's clock pin plus
 # the lane's own arrivals. The converter clocks are one per lane.
 set clock_means {}
+set top_means {}
+set lane_means {}
 set lanes [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "rxfe_lane" ? [$inst getName] : [continue]} }]]
 if {[llength $lanes] == 0} { check_stop "the top holds no lane" }
 foreach lane_clock {core_clk cfg_clk adc_clk} {
@@ -179,6 +181,9 @@ foreach lane_clock {core_clk cfg_clk adc_clk} {
             [format "%.1f ps over %d registers" [expr {$late - $early}] $count] "$partition_skew_limit ps"
         lappend ends $early $late
     }
+    if {$total > 0} { dict set top_means $lane_clock [expr {$sum / $total}] }
+    set lane_sum 0.0
+    set lane_total 0
     set worst_insertion 0.0
     set worst_lane ""
     foreach lane $lanes {
@@ -197,6 +202,8 @@ foreach lane_clock {core_clk cfg_clk adc_clk} {
             lappend ends [expr {$arrival + $lane_early}] $insertion
             set sum [expr {$sum + $lane_count * ($arrival + ($lane_early + $lane_late) / 2.0)}]
             incr total $lane_count
+            set lane_sum [expr {$lane_sum + $lane_count * ($arrival + ($lane_early + $lane_late) / 2.0)}]
+            incr lane_total $lane_count
         }
     }
     if {$top_range ne "" && [lindex $top_range 1] > $worst_insertion} {
@@ -207,6 +214,7 @@ foreach lane_clock {core_clk cfg_clk adc_clk} {
     check_item "top $lane_clock insertion" [expr {$worst_insertion <= $limit}] \
         [format "%.1f ps at %s" $worst_insertion $worst_lane] "$limit ps"
     if {$total > 0} { dict set clock_means $lane_clock [expr {$sum / $total}] }
+    if {$lane_total > 0} { dict set lane_means $lane_clock [expr {$lane_sum / $lane_total}] }
     if {[llength $ends] > 0} {
         set spread [expr {[tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends]}]
         check_item "block $lane_clock skew" [expr {$spread <= $block_skew_limit}] \
@@ -214,13 +222,28 @@ foreach lane_clock {core_clk cfg_clk adc_clk} {
     }
 }
 
-# Judge the scheduled offsets between clocks
+# Judge the scheduled offsets between clocks and levels
 # A line '@CLOCK offset' puts the mean arrival of every register of CLOCK,
-# the top's and the lanes', that far from the mean of core_clk's.
+# the top's and the lanes', that far from the mean of core_clk's. A line
+# '@CLOCK:top offset' puts the mean of the top's own registers of CLOCK that
+# far from the mean of the lanes' registers of CLOCK.
 foreach entry $schedule {
     set name [lindex $entry 0]
     if {[string index $name 0] ne "@"} continue
-    set clock [string range $name 1 end]
+    if {[regexp {^@([a-z_0-9]+):top$} $name -> clock]} {
+        if {![dict exists $top_means $clock] || ![dict exists $lane_means $clock]} {
+            check_stop "the skew schedule offsets the top's $clock registers, but the top or the lanes have none"
+        }
+        set realized [expr {[dict get $top_means $clock] - [dict get $lane_means $clock]}]
+        check_say [format "%s: the top's registers' mean arrival %.1f ps, the lanes' %.1f ps" $clock \
+            [dict get $top_means $clock] [dict get $lane_means $clock]]
+        check_item "top $clock offset from the lanes" [expr {abs($realized - [lindex $entry 1]) <= $offset_tolerance}] \
+            [format "%.1f ps, scheduled %.1f ps" $realized [lindex $entry 1]] [format "%.0f ps" $offset_tolerance]
+        continue
+    }
+    if {![regexp {^@([a-z_0-9]+)$} $name -> clock]} {
+        check_stop "the skew schedule line $name names no clock"
+    }
     if {![dict exists $clock_means $clock] || ![dict exists $clock_means core_clk]} {
         check_stop "the skew schedule offsets $clock, which has no registers here"
     }
