@@ -31,20 +31,22 @@ foreach cell $lanes {
     read_spef -path [get_full_name $cell] $lane_base.spef
 }
 
-# Write the worst hold slack through each lane chain and register input
+# Write the worst hold slack through each lane chain, register and reset input
 # In shift a lane clocks its configuration registers from its scan_clk pin,
 # which is balanced against its core_clk pin, while the top's own
 # configuration registers run ahead on the configuration root's tree. The
 # lanes' views refer the register port to the cfg_clk pin, which carries the
 # divider's output here, so those paths are only right when timed flat too.
+# The lanes' reset pins are held by registers of the top's clock unit.
 set out [open $::env(HEADS_OUT) w]
 set head_pins {}
 foreach cell $lanes {
     set name [get_full_name $cell]
-    lappend head_pins {*}[get_pins "$name/scan_in* $name/reg_req $name/reg_we $name/reg_addr* $name/reg_wdata*"]
+    lappend head_pins {*}[get_pins "$name/scan_in* $name/reg_req $name/reg_we $name/reg_addr* $name/reg_wdata* \
+        $name/cfg_rst_n $name/core_rst_n"]
 }
-if {[llength $head_pins] != 4 * (8 + 2 + 7 + 32)} {
-    error "heads: [llength $head_pins] chain and register inputs found on the lanes, [expr {4 * 49}] expected"
+if {[llength $head_pins] != 4 * (8 + 2 + 7 + 32 + 2)} {
+    error "heads: [llength $head_pins] chain, register and reset inputs found on the lanes, [expr {4 * 51}] expected"
 }
 # A register input bit that the lane leaves unread has no timed path and is
 # left out, but every chain input must have one.

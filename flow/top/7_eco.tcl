@@ -84,7 +84,7 @@ eco_open $block
 proc head_arrival {pin scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
     set early {}
-    foreach {match value} [regexp -all -inline {[rf] ([-0-9.]+):[-0-9.]+} $text] {
+    foreach {match value} [regexp -all -inline {[rf] (-?[0-9][0-9.]*):\S+} $text] {
         lappend early $value
     }
     if {[llength $early] == 0} { error "eco: no arrival at [get_full_name $pin] in $scene" }
