@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements by reviewers who had no
-part in it, and release 1.0 was reviewed a third time. Each row gives the
-failing case that was shown, its severity, the fix, and the test or run that
-covers it. Rows R1 to R12 come from the first review, S1 to S6 from the
-second, and T1 to T8 from the third review, of release 1.0.
+part in it, release 1.0 was reviewed a third time, and the plan of release
+1.2 a fourth. Each row gives the failing case that was shown, its severity,
+the fix, and the test or run that covers it. Rows R1 to R12 come from the
+first review, S1 to S6 from the second, T1 to T8 from the third review, of
+release 1.0, and U1 and U2 from the review of the release 1.2 plan.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +241,33 @@ second, and T1 to T8 from the third review, of release 1.0.
      - More draws with new seeds, and a count of the windows that all draws
        together have checked
      - Further DRC draws, their window coverage listed in the run record
+   * - U1
+     - With the lanes' configuration gates on the divider's output ahead of
+       the configuration root mux, the shift constraints declared no clock
+       there, so the gates' enables and the register ports of each lane, which the
+       lanes' views time against the ``cfg_clk`` pin, became unconstrained or
+       unclocked in ``shift`` and capture
+     - serious
+     - ``cfg_clk`` is generated on the divider's buffer in ``shift`` too
+       (and so in capture), with its period in the sign-off configuration.
+       The flat shift stage of the top's ECO also pads the lanes' register
+       and reset inputs
+     - Sign-off's ``sdc``, ``constrained``, ``exceptions`` and ``clocks``
+       checks in both modes, the flat timing check in ``func``, ``shift`` and
+       capture (6 unconstrained endpoints, all first stages of reset
+       synchronizers, as before), and CI's flat timing step
+   * - U2
+     - A one-edge ``cfg_rst_n`` with every lane's gate closed: the port
+       raised ``arready`` two edges before the held lanes' banks took their
+       reset, so a read was accepted at the edge at which its bank was reset
+     - serious
+     - The top's own configuration reset, and with it the port's ready
+       outputs, is released with the lanes' banks, and the lanes'
+       ``cfg_rst_n`` is held until each lane has sampled it on its opened
+       gate
+     - Top bench run ``reset_cfg``: one-edge ``cfg_rst_n`` and ``core_rst_n``
+       with the gates closed, every lane's bank read back, and an access in
+       the first cycle after each reset that must not be accepted before
+       every bank has left reset. ``make bench-mutants`` shows it failing on
+       the plan's first form (``tests/cases/cfg_port_early``), and the
+       ``cfg_hold`` proof holds the two properties with their bad inputs

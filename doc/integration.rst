@@ -162,27 +162,27 @@ Clocks
    * - ``core_clk``
      - north, M5
      - 1.35 GHz
-     - 508.4
-     - 507.9
-     - 298.1
+     - 509.1
+     - 509.1
+     - 299.1
    * - ``cfg_clk``
      - made on the block
      - 675 MHz
-     - 481.1, over its limit
-     - 481.1
-     - 278.6
+     - 412.8
+     - 412.3
+     - 299.3
    * - ``adc_clk0`` to ``adc_clk3``
      - south, M5
      - 337.5 MHz
-     - 268.8
-     - 270.6
-     - 163.5
+     - 275.5
+     - 277.6
+     - 167.8
    * - ``scan_clk``, ``shift`` only
      - west, M6
      - 100 MHz
      -
-     - 857.0
-     - 434.0
+     - 857.2
+     - 436.7
 
 An insertion delay is the latest arrival of the clock's rising edge at any
 register's clock pin, through the lanes' own trees, with the constraints'
@@ -197,25 +197,26 @@ check's by up to 2 ps, because the check times the lane alone from its own
 pins and the flat session times it in place. ``scan_clk`` was measured with
 ``scan_en`` released (see `Limitations`_).
 
-``cfg_clk`` misses its insertion limit of 450 ps. The clock check measures
-481.1 ps at the top's own ``cfg_clk`` registers and 433.5 to 459.6 ps at the
-lanes', and the miss is open and listed as pending at release 1.1. The
-other clocks meet their limits, 650 ps for ``core_clk`` and 380 ps for each
-converter clock.
+Every clock meets its insertion limit: 650 ps for ``core_clk``, 450 ps for
+``cfg_clk`` and 380 ps for each converter clock. The clock check measures
+``cfg_clk`` at 332.7 to 340.5 ps at the top's own registers and 393.3 to
+412.8 ps at the lanes'.
 
 ``cfg_clk`` is ``core_clk`` divided by two on the block, and it rises with
 every other ``core_clk`` edge. The divider takes ``core_clk`` ahead of the
-root mux and of the core tree, and its output is reached 118.1 ps (SS) and
-64.8 ps (FF) after the ``core_clk`` pin. Each lane's ``cfg_clk`` pin drives
-its root mux with no root buffer. The ``cfg_clk`` domain is scheduled to run
-40 ps ahead of ``core_clk`` (see the skew schedule chapter), and the clock
-check finds its registers 41.2 ps ahead of the core registers on average at
-SS. In place the flat sessions find 33.2 ps (SS) and 20.7 ps (FF). Each
-rising ``cfg_clk`` edge therefore arrives shortly before the ``core_clk``
-edge that it goes with. ``cfg_phase`` is a ``core_clk`` register output, high
+root mux and of the core tree, and its output is reached 112.9 ps (SS) and
+63.4 ps (FF) after the ``core_clk`` pin. It drives the lanes' gates and the
+top's configuration root mux directly, and each lane's ``cfg_clk`` pin
+drives its root mux with no root buffer. The ``cfg_clk`` domain is scheduled
+to run 94 ps ahead of ``core_clk``, and the top's own ``cfg_clk`` registers
+67 ps ahead of the lanes' (see the skew schedule chapter). The clock check
+finds the domain 94.1 ps ahead of the core registers on average at SS; in
+place the flat sessions find 88.2 ps (SS) and 50.9 ps (FF). Each rising
+``cfg_clk`` edge therefore arrives shortly before the ``core_clk`` edge that
+it goes with. ``cfg_phase`` is a ``core_clk`` register output, high
 in the core cycle that ends with a rising ``cfg_clk`` edge. At its pin it
-changes 687.7 to 790.4 ps after the ``core_clk`` edge at SS and 391.4 to
-447.8 ps after it at FF (flat).
+changes 643.7 to 751.9 ps after the ``core_clk`` edge at SS and 368.9 to
+426.8 ps after it at FF (flat).
 
 Drive ``core_clk`` from the probe PLL. Every converter clock runs from its
 pin straight into the lane above, so it needs nothing from the chip but its

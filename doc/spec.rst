@@ -406,8 +406,10 @@ At each level a ``clk_mux`` at the root of every functional clock selects
 Insertion delay is counted at the slow corner to every register's clock pin,
 through the lane's own tree. For ``core_clk`` it starts at the top's port
 (limit 650 ps). ``cfg_clk`` has no pin of its own, so its insertion delay
-also starts at the ``core_clk`` port and runs through the divider, the
-configuration root mux and gates and both levels' trees (limit 450 ps). For
+also starts at the ``core_clk`` port and runs through the divider and its
+buffer, then through a lane's gate and both levels' trees to the lanes'
+registers, or through the configuration root mux and the top's tree to the
+top's own (limit 450 ps). For
 each ``adc_clk`` it starts at the top's converter pin (limit 380 ps). The top clock unit holds one
 ``core_clk`` gate and one ``cfg_clk`` gate per lane and one ``core_clk`` gate
 for the frame buffer. Their enables sit in flops that ``core_rst_n`` resets.
@@ -415,9 +417,14 @@ for the frame buffer. Their enables sit in flops that ``core_rst_n`` resets.
 - A lane's ``core_clk`` gate is open from the window start until the lane has
   drained, and during a core reset and for 16 cycles after it.
 - A lane's ``cfg_clk`` gate is open while a register access to that lane is
-  pending and for 2 cycles after it, and while the configuration domain is in
-  reset and for 4 cycles after it, so that the lane's own synchronizer and
-  acknowledge see their edges.
+  pending and for 2 cycles after it, and while the top's configuration
+  synchronizer holds the reset and for 3 cycles after it, so that the lane's
+  own synchronizer and acknowledge see their edges.
+- The lanes' ``cfg_rst_n`` pins are held low until one ``cfg_clk`` cycle
+  after the top's synchronizer releases, so every lane samples the reset on
+  an open gate however short the pulse. The top's own configuration domain,
+  and with it the register port's ready outputs, leaves reset at the edge at
+  which the lanes' banks do.
 - The frame-buffer gate is open from the window start until the last half has
   been sent, and during a core reset and for 16 cycles after it.
 
