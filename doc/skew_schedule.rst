@@ -234,7 +234,7 @@ whose kit has a typical view only, and are estimates.
 The reasons for having no offset on these paths are as follows.
 
 * Every stage has positive setup slack at SS, so an offset would relieve
-  nothing. The tightest, the uplink output register and the DLMS
+  nothing. The tightest, the uplink output register at +7.4 ps and the DLMS
   pipeline at +14.8 ps, are the ``up_ready`` input budget, counted from the
   mean clock arrival of the top's registers, and a full cycle of logic.
 * An offset moves one register's clock for every path through it. Delaying
@@ -242,18 +242,18 @@ The reasons for having no offset on these paths are as follows.
   of setup but take 20 ps from the row read and from the bank's own hold
   margin, which is only 13.1 ps at FF on its chain links. The same holds at
   the multiplier inputs (11.3 ps), in the DLMS pipeline (11.6 ps) and at the
-  uplink register (11.1 ps), so any useful offset on these paths would need
+  uplink register (13.0 ps), so any useful offset on these paths would need
   new hold buffers, which count against the 7% hold buffer area.
 * The adaptation loop is bounded in cycles (a sample's update lands at most
   12 cycles later). An offset cannot change a cycle count, and every stage
   of the loop meets one cycle with 14.8 ps or more to spare, so the loop needs
   neither an offset nor more pipelining.
-* The same-cycle corner-turn copy keeps 326.7 ps of setup, against the
+* The same-cycle corner-turn copy keeps 316.2 ps of setup, against the
   400 ps or so that the plan expected from keeping each column's SRAMs and
-  slices together, and the other stages through the SRAMs keep 95 to
+  slices together, and the other stages through the SRAMs keep 116 to
   279 ps. These figures are estimates. The copy control into the
-  corner-turn SRAM has the thinnest hold of all named paths (7.2 ps at FF),
-  so it could not pay for an offset either.
+  corner-turn SRAM has 9.6 ps of hold at FF, the thinnest of the top's
+  named paths, so it could not pay for an offset either.
 
 Root clock gates
 ----------------
@@ -261,7 +261,7 @@ Root clock gates
 The lane and frame-buffer gates sit in ``u_clk_rst`` at the root of the
 core tree and the ``cfg_clk`` gates at the root of the ``cfg_clk`` tree.
 A gate's delay is part of the insertion delay of every register behind it,
-so it adds no skew among them, and it takes 4% to 7% of that insertion
+so it adds no skew among them, and it takes 6% to 9% of that insertion
 delay. The gate delays differ by up to 15 ps between the lanes' core gates
 at SS, which is part of the skew between partitions that the clock check
 holds to 120 ps.
