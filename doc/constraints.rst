@@ -485,6 +485,15 @@ The lanes' ``core_rst_n`` pins take the raw ``core_rst_n`` through a gate
 with a register of the clock unit (``u_clk_rst.lane_core_hold_n``), which
 holds them until each lane has sampled the reset. The register's path into
 each lane's synchronizer is an ordinary ``core_clk`` path, timed in full.
+The lanes' ``cfg_rst_n`` pins in the same way take the raw reset through a
+gate with ``u_clk_rst.lane_cfg_hold_n``, a ``cfg_clk`` register that holds
+them until one edge after the top's configuration synchronizer releases. The
+top's own configuration reset and the forced handshake outputs pass a
+second register, ``u_clk_rst.cfg_wait_n``, which releases them with the
+lanes' banks. Both registers' paths are ordinary ``cfg_clk`` paths, into the
+lanes' synchronizers and into the top's own registers and outputs, and are
+timed in full. The path into each lane's synchronizer is also timed flat in
+``shift`` by the top's ECO, which pads it where it is short of hold.
 
 The core reset holds the configuration domain in reset for 4 cfg cycles
 after the divider restarts, through a register of the clock unit

@@ -10,8 +10,8 @@ the west edge. The ports, the uplink format, the register map and the reset beha
 defined in the interface chapter. This chapter gives what the chip around the
 block must provide.
 
-Figures below were measured on the final layouts of release 1.1. Sign-off
-figures come from the whole sign-off run of release 1.1 of each level (see
+Figures below were measured on the final layouts of release 1.2. Sign-off
+figures come from the whole sign-off run of release 1.2 of each level (see
 the table of runs). Each figure names the command
 that made it. ``make integration-figures`` makes the pin map, the chain
 lengths and the flat clock figures again, with the logs in
@@ -423,8 +423,8 @@ In scan mode each lane clocks all its registers from its own ``scan_clk``
 pin, not from the top's core tree. The top's clock stage adds delay buffers
 at each lane's ``scan_clk`` pin so that it arrives with that lane's
 ``core_clk`` pin, and the lane's own tree then adds its depth. The lanes'
-registers therefore clock later than the top's, on average by 52.1 to
-74.8 ps at SS and 0.1 to 17.4 ps at FF, depending on the lane. The ranges of
+registers therefore clock later than the top's, on average by 57.9 to
+94.1 ps at SS and 9.2 to 28.1 ps at FF, depending on the lane. The ranges of
 the two overlap, and the earliest registers of every lane clock before the
 latest of the top.
 
@@ -447,39 +447,42 @@ much as the top's own chains.
      - Change by, SS (ps)
      - Change by, FF (ps)
    * - ``scan_in[7:0]``, top
-     - 564.7
-     - 313.6
-     - 10,089.5
-     - 10,038.1
+     - 581.8
+     - 328.9
+     - 10,003.0
+     - 10,004.4
    * - ``scan_in[15:8]``, lane 0
-     - 603.2
-     - 309.5
-     - 10,304.7
-     - 10,152.7
+     - 654.4
+     - 343.2
+     - 10,404.4
+     - 10,208.0
    * - ``scan_in[23:16]``, lane 1
-     - 559.5
-     - 294.4
-     - 10,243.1
-     - 10,123.3
+     - 524.9
+     - 276.0
+     - 10,167.4
+     - 10,087.6
    * - ``scan_in[31:24]``, lane 2
-     - 452.2
-     - 211.8
-     - 10,050.7
-     - 10,009.2
+     - 417.5
+     - 206.8
+     - 10,004.6
+     - 9,993.7
    * - ``scan_in[39:32]``, lane 3
-     - 247.9
-     - 109.9
-     - 9,794.2
-     - 9,901.7
+     - 220.8
+     - 95.6
+     - 9,789.2
+     - 9,898.4
 
-So drive every chain input between 603.2 ps after a rising edge at the pin
-and 9,794.2 ps after it, which is 205.8 ps before the next edge. The arrivals
+So drive every chain input between 654.4 ps after a rising edge at the pin
+and 9,789.2 ps after it, which is 210.8 ps before the next edge. The arrivals
 and the windows come from the ``shift`` sessions of ``make
 integration-figures``, with ``scan_en`` released for the reason given under
 `Limitations`_. The top's constraints count these inputs from the mean
-arrival at its registers instead, and there the worst hold slack is 62.4 ps
-at SS, at lane 0's ``scan_in[14]``, and 49.8 ps at FF, at the top's
-``scan_in[1]``.
+arrival at its registers instead. Timed so in these sessions, with
+``scan_en`` released, lane 0's ``scan_in[12]`` has -12.8 ps of hold at SS
+(into a first product register of the lane's filter), where release 1.1 had
++62.4 ps at its worst input. Sign-off and the flat timing check, which hold
+``scan_en`` at 1, find +24.7 ps and +16.1 ps of hold in ``shift`` at SS. The
+window above is counted from the pin and is the one to drive.
 
 Power
 -----
@@ -550,24 +553,24 @@ nothing else from the chip.
    * - Whole block (estimate)
      - 240.2
      - 343.2
-     - top, whole run of release 1.1
+     - top, whole run of release 1.2
    * - One lane
      - 28.9
      - 41.3
-     - lane, whole run of release 1.1
+     - lane, whole run of release 1.2
    * - SRAMs, all 20 (estimate)
      - 116.7
      - 166.8
-     - top, whole run of release 1.1
+     - top, whole run of release 1.2
    * - Top's own cells
      - 7.9
      - 11.3
-     - top, whole run of release 1.1
+     - top, whole run of release 1.2
 
 The power is sign-off's figure for the top's sustained workload
 (``test=workload``, ``seed=1``) in ``func`` at TT, with the lanes and the
 SRAMs counted, taken from the report of the whole sign-off run of release
-1.1 of each level. The top's run counts each lane with the 28.89 mW of the
+1.2 of each level. The top's run counts each lane with the 28.89 mW of the
 lane's own run. The SRAMs are counted
 with the specification's 3 mW per frame bank and 1.5 mW per corner-turn
 buffer added to their models. Each current is the power divided by the TT
@@ -575,7 +578,7 @@ supply of 0.7 V, and the same current returns through VSS. On average each
 VDD bump carries 7.6 mA.
 
 The specification allows a static drop of 2.5% per rail for the block. It is
-shared between the levels, and the block uses 1.80% of it with its bumps
+shared between the levels, and the block uses 1.74% of it with its bumps
 held ideal, so the package and the bumps must keep the drop outside the block
 within the chip's own budget.
 
@@ -592,15 +595,15 @@ within the chip's own budget.
      - 0.75%
      - 0.366% (2.56 mV)
      - 0.349% (2.44 mV)
-     - lane, whole run of release 1.1
+     - lane, whole run of release 1.2
    * - Top (estimate)
      - 1.75%
-     - 1.432% (10.02 mV)
-     - 1.291% (9.04 mV)
-     - top, whole run of release 1.1
+     - 1.377% (9.64 mV)
+     - 1.179% (8.25 mV)
+     - top, whole run of release 1.2
    * - Both levels (estimate)
      - 2.5%
-     - 1.80%
+     - 1.74%
      -
      - ``make check-flat-ir``, worst rail of each level added
 
@@ -644,26 +647,28 @@ Limitations
 - Sign-off has no mode for the capture cycle of scan (``scan_mode`` high,
   ``scan_en`` low). The flat timing check times it on the top with the four
   routed lanes (``constraints/rxfe_top.capture.sdc``). At FF the worst hold
-  is 7.2 ps, at the read address of a corner-turn SRAM, so it is an
-  estimate. At SS the worst setup is 2,965.1 ps.
+  is 6.6 ps, from a crossbar capture register into the window controller's
+  chain. At SS the worst setup is 3,086.8 ps.
 
-These points stand at release 1.1:
+These points stand at release 1.2:
 
-- ``signoff/pending`` lists one miss, the ``cfg_clk`` insertion delay of
-  481.1 ps against its limit of 450 ps (see `Clocks`_).
+- ``signoff/pending`` is empty.
 - Sign-off's DRC deck runs on 175 of the top's 874 windows and 36 of the
   lane's 154 windows a run. The release record counts the windows of the
-  release 1.1 top that its draws have checked and those still unchecked.
+  release 1.2 top that its draws have checked and those still unchecked.
 - The top's flow and sign-off time ``shift`` with the lanes' functional
   views, because the router's timer keeps one set of delays for a cell in a
   corner and sign-off takes one view of a block for each corner. The
   ``shift`` views are handed off and agree with flat timing. The flat timing
-  check and the chain-head delay buffers cover the difference.
+  check and the delay buffers at the lanes' chain, register and reset
+  inputs cover the difference.
 - The top's slack, power and IR figures rest on the SRAMs' typical views
   and are estimates.
 - Sign-off's draws leave lane 4 and top 4 and 94 as survivors. Lane 4 and
   top 94 are proved to change no output, under assumptions on the lanes'
   and the window controller's timing that are argued rather than proved.
   Top 4 holds the core reset away from the first coefficient row of lane 3,
-  so that a core reset no longer returns that row to the identity. It is
-  new in the top's draw of release 1.1 and is not yet answered.
+  so that a core reset no longer returns that row to the identity. The top
+  bench's ``registers`` run catches it from an unknown start, but sign-off
+  starts from known states, where the DLMS pipeline reloads the identity,
+  and still counts it.

@@ -394,32 +394,32 @@ run.
    * - cfg_clk attempt 1: core_clk pin on the north edge
      - top
      - GDS, cfg_clk 537.8 ps flat
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - ``2026-12-22-release-1.1.rst``
    * - cfg_clk attempt 2: divider at its own lead
      - top
      - GDS, cfg_clk 508.8 ps flat
      - +17.5
-     - 
+     -
      - +11.0
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - ``2026-12-22-release-1.1.rst``
    * - cfg_clk attempt 3: one-level lane cfg_clk tree
      - lane
      - clock tree synthesis, 185 to 198 ps, dropped
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - ``2026-12-22-release-1.1.rst``
    * - cfg_clk attempt 4: divider ahead of the root mux, lane port root buffer off
      - both
@@ -439,7 +439,7 @@ run.
      - +3.5
      - 0
      - 0
-     - 
+     -
      - ``2026-12-22-release-1.1.rst``
    * - Release 1.1 whole runs on the working build
      - both
@@ -461,3 +461,63 @@ run.
      - 0
      - 62,355 / 14,506
      - ``2026-12-22-release-1.1.rst``
+   * - cfg_clk 1.2 step 1: lanes' gates ahead of the mux, no inverter
+     - top
+     - GDS, flat cfg_clk 394.2 ps (top), 379.4 to 390.2 ps (lanes)
+     - +16.8
+     - 0
+     - +3.9
+     - 0
+     - 0
+     -
+     - ``2026-12-22-release-1.2.rst``
+   * - cfg_clk 1.2 step 2: balancing buffers off the divider's output
+     - top
+     - GDS, flat cfg_clk 340.7 / 315.6 to 385.7 ps; lane 2 crossings -2.1 ps setup, -8.4 ps FF hold
+     - +16.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     -
+     - ``2026-12-22-release-1.2.rst``
+   * - cfg_clk 1.2 step 3: lanes' cfg_clk pins balanced
+     - top
+     - GDS, flat cfg_clk 340.6 / 397.0 to 412.3 ps; flat shift hold -28.6 ps
+     - +13.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     -
+     - ``2026-12-22-release-1.2.rst``
+   * - Flat shift pads on the lanes' register and reset inputs
+     - top
+     - GDS, flat shift hold +16.1 ps (SS), +6.6 ps (FF)
+     - +13.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 14,330
+     - ``2026-12-22-release-1.2.rst``
+   * - Release 1.2 top whole run on the working build
+     - top
+     - sign-off: all pass but record (synthesized cells 8,296 against 8,487 recorded)
+     - +18.6
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 14,330
+     - ``2026-12-22-release-1.2.rst``
+   * - Clean checkout of 98de079, whole runs and ``--release``
+     - both
+     - SIGNOFF PASS, all four; every own check passing
+     - +15.3 / +18.6
+     - 0
+     - +10.8 / +4.1
+     - 0
+     - 0
+     - 62,355 / 14,330
+     - ``2026-12-22-release-1.2.rst``

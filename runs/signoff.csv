@@ -24,16 +24,16 @@ rxfe_top,bench_idle_start_ns,4074.2
 rxfe_top,bench_load_end_ns,4000.2
 rxfe_top,bench_load_start_ns,969.9
 rxfe_top,bench_samples_per_cycle,8
-rxfe_top,cell_area_um2,2196.96
+rxfe_top,cell_area_um2,2224.66
 rxfe_top,core_area_um2,20017.6
 rxfe_top,die_area_um2,83165.2
 rxfe_top,excepted_endpoints,370
 rxfe_top,exceptions,15
-rxfe_top,hold_slack_ns,0.004728
+rxfe_top,hold_slack_ns,0.004092
 rxfe_top,max_delays_ns,13.7114
 rxfe_top,period_ns,0.7407
-rxfe_top,power_mw,240.207
-rxfe_top,setup_slack_ns,0.010017
-rxfe_top,synth_cells,8487
-rxfe_top,timed_endpoints,15714
-rxfe_top,wire_length_um,475983
+rxfe_top,power_mw,240.195
+rxfe_top,setup_slack_ns,0.018572
+rxfe_top,synth_cells,8296
+rxfe_top,timed_endpoints,15717
+rxfe_top,wire_length_um,483005

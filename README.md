@@ -17,22 +17,21 @@ along the south edge, the row of 20 SRAMs (green) above them, and the top's
 own cells (blue) in the channels of the SRAM row. `make readme-picture`
 draws it from the routed top.
 
-Release 1.1 is tagged `v1.1` at commit 822d7ce, and release 1.0 stays
-tagged `v1.0` at commit f69ed53 and builds from its tag. From a clean
-checkout of 822d7ce, `make signoff` built both levels to GDS and gave SIGNOFF
-PASS at both, with every one of the project's own checks passing but the
-clock check's one open item, and
-`make signoff-release` passed at both levels (`runs/2026-12-22-release-1.1.rst`).
-Release 1.1 fixes the faults that a review of release 1.0 found, as listed
-under [Release 1.1](#release-11). One target is missed and listed as
-pending: the `cfg_clk` insertion delay, counted from the `core_clk` pin, is
-481.1 ps against 450 ps. What was not checked, and what stays weak, is
-under [Status](#status).
+Release 1.2 is tagged `v1.2` at commit 98de079. Releases 1.1 (`v1.1`,
+commit 822d7ce) and 1.0 (`v1.0`, commit f69ed53) stay tagged and build from
+their tags. From a clean checkout of 98de079, `make signoff` built both
+levels to GDS and gave SIGNOFF PASS at both, with every one of the project's
+own checks passing, and `make signoff-release` passed at both levels
+(`runs/2026-12-22-release-1.2.rst`). Release 1.2 brings the `cfg_clk`
+insertion delay within its 450 ps limit, which release 1.1 missed, and
+fixes the configuration reset of a gated lane, as listed under
+[Release 1.2](#release-12). Nothing is pending. What was not checked, and
+what stays weak, is under [Status](#status).
 
 ## Targets and results
 
-The figures come from the release 1.1 run, the clean-checkout `make signoff`
-of commit 822d7ce (`runs/2026-12-22-release-1.1.rst`): "lane sign-off" and
+The figures come from the release 1.2 run, the clean-checkout `make signoff`
+of commit 98de079 (`runs/2026-12-22-release-1.2.rst`): "lane sign-off" and
 "top sign-off" are its whole sign-off runs, and "own check" figures come from
 the project's checks in the same run. Figures that rest on the SRAMs'
 typical-only views are estimates.
@@ -41,33 +40,33 @@ typical-only views are estimates.
 | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS | PASS, 27 checks; `--release` PASS, 28 | PASS, 29 checks; `--release` PASS, 30 | lane and top sign-off, whole and `--release` |
 | Outline | 14,325 um2 lane, 83,166 um2 top | 14,325 um2 | 83,165 um2 | lane and top sign-off (goals) |
-| Setup slack, every mode and corner | >= 0 | +15.3 ps | +10.0 ps (estimate) | lane and top sign-off |
-| Hold slack, every mode and corner | >= 0 | +10.8 ps | +4.7 ps (estimate) | lane and top sign-off |
-| Flat setup, top with four routed lanes | >= 0 | | func: +5.7 ps (SS), +181.9 ps (FF); shift and capture: +2,965.1 ps (SS), +3,454.4 ps (FF) | own check |
-| Flat hold, top with four routed lanes | >= 0 | | func: +31.6 ps (SS), +7.2 ps (FF, estimate); shift and capture: +31.6 ps (SS), +7.2 ps (FF) | own check |
+| Setup slack, every mode and corner | >= 0 | +15.3 ps | +18.6 ps (estimate) | lane and top sign-off |
+| Hold slack, every mode and corner | >= 0 | +10.8 ps | +4.1 ps (estimate) | lane and top sign-off |
+| Flat setup, top with four routed lanes | >= 0 | | func: +6.1 ps (SS), +160.3 ps (FF); shift and capture: +3,086.8 ps (SS), +3,516.2 ps (FF) | own check |
+| Flat hold, top with four routed lanes | >= 0 | | func: +31.9 ps (SS), +6.6 ps (FF, estimate); shift and capture: +16.1 ps (SS), +6.6 ps (FF) | own check |
 | Sustained rate | 8 samples per cycle | 2 per lane | 8.0 | benches, workload run |
-| `core_clk` insertion | <= 650 ps | | 508.4 ps, pin to register | own check |
-| `cfg_clk` insertion, from the `core_clk` pin | <= 450 ps | | **missed**: 481.1 ps at the top's own registers (lanes 433.5 to 459.6 ps), pending | own check |
-| `adc_clk` insertion | <= 380 ps | | 268.8 ps | own check |
-| Skew within a partition | <= 60 ps | 19.1 ps | 42.2 ps (top's own `core_clk` registers) | own check |
-| Skew across the block | <= 120 ps | | 42.7 ps (`core_clk`), 47.6 ps (`cfg_clk`) | own check |
-| Scheduled offsets realized | within 15 ps | none scheduled | 0.8 ps (divider, -456 ps), 1.2 ps (`cfg_clk` domain, -40 ps) | own check |
-| Hold buffers | < 7% of cell area | 1.07% | 3.32% | own check |
+| `core_clk` insertion | <= 650 ps | | 509.1 ps, pin to register | own check |
+| `cfg_clk` insertion, from the `core_clk` pin | <= 450 ps | | 412.8 ps at lane 2 (top's own registers 340.5 ps) | own check |
+| `adc_clk` insertion | <= 380 ps | | 275.5 ps | own check |
+| Skew within a partition | <= 60 ps | 19.1 ps | 53.5 ps (top's own `core_clk` registers) | own check |
+| Skew across the block | <= 120 ps | | 53.5 ps (`core_clk`), 80.0 ps (`cfg_clk`) | own check |
+| Scheduled offsets realized | within 15 ps | none scheduled | 0.0 ps (divider, -441 ps), 0.1 ps (`cfg_clk` domain, -94 ps), 1.8 ps (top's `cfg_clk` registers against the lanes', -67 ps) | own check |
+| Hold buffers | < 7% of cell area | 1.07% | 4.52% | own check |
 | SLVT cells | <= 35% | 0% | 0% | own check |
-| Starting utilization | 68% lane, 62% top | 67.8% | 62.5% | own check on the floorplans |
-| Plain channels | <= 12 um | | 9.84 um in the SRAM row, 9.76 um between lanes | own check on the floorplan |
-| Static IR drop | 0.75% lane, 1.75% top | 0.366% VDD, 0.349% VSS | 1.43% VDD, 1.29% VSS (estimate) | lane and top sign-off |
-| Static IR drop, both levels | 2.5% per rail | | 1.80% (estimate) | own check on both runs |
-| Idle power | <= 15% of full load | | 4.8% (4.42 of 92.71 mW of standard cells, TT) | own check on both windows of the workload |
+| Starting utilization | 68% lane, 62% top | 67.8% | 62.7% | own check on the floorplans |
+| Plain channels | <= 12 um | | 9.90 um in the SRAM row, 9.76 um between lanes | own check on the floorplan |
+| Static IR drop | 0.75% lane, 1.75% top | 0.366% VDD, 0.349% VSS | 1.38% VDD, 1.18% VSS (estimate) | lane and top sign-off |
+| Static IR drop, both levels | 2.5% per rail | | 1.74% (estimate) | own check on both runs |
+| Idle power | <= 15% of full load | | 4.7% (4.32 of 92.72 mW of standard cells, TT) | own check on both windows of the workload |
 | Line and branch coverage | | 100%, 100% | 99.6%, 99.3% | lane and top sign-off |
 | Mutants caught (all, control) | sign-off's bars | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | lane and top sign-off |
 | Surviving mutants answered | test, proof or watch | lane 4: proof | top 94: proof and bench watch; top 4: a check that fails from an unknown start | records below |
-| Cells as placed | about 73,000 lane, 30,000 top | 62,355 | 14,506 | routed layouts |
+| Cells as placed | about 73,000 lane, 30,000 top | 62,355 | 14,330 | routed layouts |
 | Power at the workload | | 28.9 mW (TT) | 240.2 mW with the four lanes and the SRAMs (estimate, TT) | lane and top sign-off |
 
 The lane comes out at 62,355 cells with `TAPS` = 11, the largest accepted
 value, because the 11-tap lane cannot reach the 73,000-cell estimate. The top
-needs about 8,400 synthesized cells where the plan estimated 30,000, and no
+needs about 8,300 synthesized cells where the plan estimated 30,000, and no
 logic was added to reach the estimate.
 
 ## Release 1.0
@@ -133,17 +132,79 @@ each with its reason:
   new `history` run reaches the zero-history case. The top's `align` run
   drives and checks every phase step that it names.
 - **DRC coverage.** Further DRC draws ran on the release 1.1 top; the windows
-  still unchecked are counted under [Status](#status).
+  still unchecked then are counted in `runs/2026-12-22-release-1.1.rst`.
 
 The lane's RTL is unchanged and its layout was rebuilt from clock tree
 synthesis only (the `cfg_clk` root buffer). The top's RTL changed for the
 short-reset run alone. The top was rebuilt from its scripts.
 
+## Release 1.2
+
+Release 1.2 is the tag `v1.2` on commit 98de079. A fresh clone of that
+commit ran `make signoff` and `make signoff-release`, both levels passed
+both, and a dry run of CI on the same commit passed 22 steps of 22. The
+before-and-after table against release 1.1 is in
+`runs/2026-12-22-release-1.2.rst`. The changes, each with its reason:
+
+- **`cfg_clk` within 450 ps of the `core_clk` pin.** A lane's
+  configuration clock passed two clock muxes, the top's configuration root
+  mux and the lane's own, and the top's own `cfg_clk` registers were
+  balanced 20 to 30 ps after the lanes'. The lanes' configuration gates now
+  take the divider's output ahead of the top's mux (every lane selects
+  `scan_clk` at its own mux in test), the divider flop drives its buffer
+  from its inverting output, the clock stage takes the tree builder's
+  balancing buffers off the divider's output, and the top's own `cfg_clk`
+  registers run 67 ps ahead of the lanes' as a scheduled offset. The route
+  stage delays each lane's `cfg_clk` pin to the latest lane's plus one
+  buffer, so that every lane's own paths between `cfg_clk` and `core_clk`
+  keep their hold at FF. The latest `cfg_clk` register is now 412.8 ps
+  after the `core_clk` pin (481.1 ps in release 1.1), and the pending row
+  is gone. The parts table and the three steps are in
+  `doc/skew_schedule.rst`.
+- **`cfg_clk` is declared in test modes (review U1).** In `shift` and
+  capture the lanes' gates and `cfg_clk` pins now carry the divider's
+  output, so the shift constraints generate `cfg_clk` there too. With
+  release 1.1's shift constraints on the new layout, sign-off's
+  constrained check finds the four lanes' `cfg_clk` pins unclocked and
+  their chain 6 heads unconstrained; with the new ones it passes. The top's
+  ECO also pads the lanes' register and reset inputs that flat `shift`
+  timing finds short of hold.
+- **A short configuration reset resets every lane (review U2).** A
+  `cfg_rst_n` pulse seen by one edge while a lane's gate was closed left
+  that lane's `CTRL`, `ADAPT_EN` and `GAIN`. The top now holds the lanes'
+  `cfg_rst_n` until each lane has sampled it on its opened gate, and
+  releases its own configuration reset, with `awready`, `wready` and
+  `arready`, only with the lanes' banks. The top bench's `reset_cfg` run
+  ends with one-edge `cfg_rst_n` and `core_rst_n` pulses while every gate
+  is closed, reads every lane's bank back and checks that an access in the
+  first cycle after the reset is accepted only once every bank has left
+  reset. It fails on release 1.1's top (71 errors) and passes now, and
+  `make bench-mutants` shows it failing on the plan's first form, in which
+  the port opened at the top's own release. The interface gives one
+  minimum `cfg_rst_n` pulse, 1,548 ps.
+- **Tests.** The window-after-reset case sweeps the window over every core
+  cycle of a word and now catches its bad input in all 13 seeds. The top
+  bench's time-0 search accepts the zero history word that a lane which
+  re-centred after the window's first marked word starts with, as the
+  specification says; seed 13 of `reset_core` had failed on it on the real
+  RTL since release 1.0. The top's mutants were drawn again on the new RTL:
+  29 of 30 and 19 of 20 caught, with the same two survivors as before (top 4
+  and top 94).
+
+- **DRC coverage.** Further DRC draws ran on the release 1.2 top; the
+  windows still unchecked are counted under [Status](#status).
+
+The lane's RTL and layout are unchanged from release 1.1. The top's RTL
+changed in its clock unit alone, and the top was rebuilt from its scripts.
+Release 1.1 still builds from its tag: a fresh clone of `v1.1` built both
+levels to GDS with final DEFs equal, byte for byte, to its release's.
+
 ## Status
 
 RTL freeze was declared at commit 4a25c67. The lane's RTL has not changed
-since. The top's clock unit changed once more, in commit 8264fb9, for the
-short-reset run that release 1.1 answers. The
+since. The top's clock unit changed in commit 8264fb9, for the short-reset
+run that release 1.1 answers, and in commit c709d98, for the configuration
+clock and reset of release 1.2. The
 outlines are 106.110 x 135.000 um for the lane and 457.002 x 181.980 um for
 the top, derived in `doc/constraints.rst` and `doc/floorplan.rst`.
 
@@ -158,7 +219,11 @@ Closed:
   specification's one-edge synchronizer uncertainty allows, and its
   `history` run returns the converter during a clock stop. The top's
   `reset_core` run ends with a core reset seen by one edge while the lanes'
-  gates are closed, and with windows raised during a reset. The lane's converter run steps the converter's return across the
+  gates are closed, and with windows raised during a reset and at every
+  core cycle of a word after it. Its `reset_cfg` run ends with one-edge
+  configuration and core resets while the lanes' configuration gates are
+  closed, and checks every lane's bank and the port's first accepted
+  access after each. The lane's converter run steps the converter's return across the
   window opening (`runs/2026-12-22-stepped-return.rst`), and its stop run
   checks the fall of `win_busy` after a stop before time 0 to the cycle.
 - Every mutant that survived the benches is answered
@@ -175,17 +240,17 @@ Closed:
   | top 109 | lane 0 blind at every `win_start` | test: the top's converter run, converter 0 back just before `win_start` |
   | top 4 (release 1.1's draw) | lane 3's row-0 bank without its reset to identity | test: the top's registers run reads every lane's row 0 after power-on, which fails on the mutant from an unknown start in the four-state simulator; from the starts that sign-off uses the DLMS pipeline reloads the identity, so sign-off still counts it |
 
-  The numbers but top 4 are those of release 1.0's draw; the top's RTL
-  changed in release 1.1, which redrew its mutants, and 94 survives there as
-  well. `make bench-mutants` shows each mutated file failing its directed
+  The numbers but top 4 are those of release 1.0's draw. The top's RTL
+  changed in releases 1.1 and 1.2, which redrew its mutants, and 4 and 94
+  are the two survivors of release 1.2's draw. `make bench-mutants` shows each mutated file failing its directed
   run. Sign-off still counts lane 4, top 94 and top 4 as survivors, because
   it takes no proof of the project's and starts its runs from known states.
 - Both levels: SIGNOFF PASS in every mode and corner, and under the release
   bars, from a clean checkout.
 - Both routed netlists are proved equal to their RTL.
-- The project's own checks pass but for the one open item, each also shown
-  failing on a bad input by
-  `make checks-selftest`: clock insertion, skew and the divider's offset,
+- The project's own checks pass, each also shown failing on a bad input by
+  `make checks-selftest`: clock insertion, skew, the divider's offset and
+  the top's `cfg_clk` offset against the lanes',
   hold buffers, SLVT share, starting utilization and channels, the flat IR
   sum, idle power, scan shift through every chain, no unknown control
   output after reset, and flat timing in `func`, `shift` and scan capture
@@ -196,14 +261,7 @@ Closed:
   its bad inputs).
 - The hand-off set of both levels (`make handoff`, with its bad inputs).
 
-Open, in `signoff/pending`:
-
-- The `cfg_clk` insertion delay, counted from the `core_clk` pin, is
-  481.1 ps at SS at the top's own `cfg_clk` registers (the lanes' reach
-  433.5 to 459.6 ps), against 450 ps. Five changes were tried
-  (`doc/skew_schedule.rst`); about 200 ps of the way is fixed cells that the
-  RTL puts on it, and the rest is wire-bound trees. The clock check reports
-  the item as OPEN and fails on any other miss.
+Open, in `signoff/pending`: nothing.
 
 Known weaknesses, each written up in the record named:
 
@@ -221,23 +279,41 @@ Known weaknesses, each written up in the record named:
   catch rests on the specification's statement of the crossing's timing,
   which a zero-delay simulation never shows late
   (`runs/2026-12-22-directed-mutants.rst`).
-- A `cfg_rst_n` pulse shorter than 4 `cfg_clk` cycles, while a lane's
-  `cfg_clk` gate is closed, leaves that lane's register bank (`CTRL`,
-  `ADAPT_EN`, `GAIN`) at its programmed values. The interface asks for
-  6.0 ns. `make bench-short-reset-cfg` runs that case and fails, a listed
-  miss; a held lane reset like the core one was tried in a scratch copy
-  only.
+- The top bench's check that no access is accepted while a lane's bank is
+  in reset is a lower bound on the accepting edge, taken from the
+  interface's timing, not a look at the lanes' own synchronizers; it does
+  not check that a waiting request is accepted exactly at the first edge
+  allowed. That the lanes' gates are closed at each short pulse rests on the
+  run's timing (20 cycles after the last access), not on a check. The new
+  reset hold and gate tail registers drew no mutant in sign-off's draw, so
+  only the directed run and the `cfg_hold` proof test them.
 - The top bench's window-after-reset case catches a window controller left
-  on the top's reset only with a time-0 bound of 4 edges, which was
-  measured, and only for 7 of 13 seeds.
+  on the top's reset with a time-0 bound of 4 edges, which was measured.
+  For a window opened from idle the bench allows time 0 in either of two
+  frames, so a lane that ignored `win_start` passes windows opened from
+  idle and is caught by the windows raised during a reset and by the
+  `align`, `converter`, `random` and `close` runs. The time-0 search
+  accepts a zero history word ahead of time 0 for any lane, so a fault
+  that dropped the leading lane's history could pass it unless another
+  check sees it.
+- The top's own `cfg_clk` registers run 67 ps ahead of the lanes', a
+  scheduled offset, and each lane's `cfg_clk` pin is delayed to the latest
+  lane's. A lane's own paths from `cfg_clk` into `core_clk` keep 24.5 ps of
+  hold at FF in flat timing, against 41.6 ps in release 1.1.
 - The lanes' shift views agree with flat timing but are not read by the
   top's flow or sign-off. The router's timer keeps one set of delays for a
   cell in a corner, and sign-off takes one view of a block a corner. Flat
   timing in `shift` stands in (`runs/2026-12-22-shift-views.rst`).
 - Sign-off's DRC deck runs on 175 of the top's 874 windows a run. On the
-  release 1.1 layout the whole run's draw and seeds 15 and 16 all passed and
-  cover 315 windows together (`$PYTHON_EXE scripts/drc_windows.py` on the
-  runs' folders), so 559 windows have not been checked.
+  release 1.2 layout the whole runs' draw and seeds 17 to 22 all passed
+  and cover 438 windows together (`$PYTHON_EXE scripts/drc_windows.py` on the
+  runs' folders), so 436 windows have not been checked.
+- The tester's window for the chain inputs, counted from the `scan_clk`
+  pin, is 654.4 ps to 9,789.2 ps after the edge (603.2 ps to 9,794.2 ps in
+  release 1.1). Timed against the top's constraints with `scan_en`
+  released, as the integration figures are, lane 0's `scan_in[12]` shows
+  -12.8 ps of hold at SS; sign-off and the flat check, with `scan_en` held
+  at 1, find +24.7 ps and +16.1 ps.
 - Sign-off has no scan capture mode. The flat timing check times capture
   (`constraints/rxfe_top.capture.sdc`), and its worst paths are those of
   `shift`, because the timer checks both inputs of the kit's scan flop in
@@ -250,7 +326,7 @@ Known weaknesses, each written up in the record named:
   the first capturing `cfg_clk` edge comes one core period after launch.
   The proof shows that the rise changes no timed endpoint except the
   synchronizers' first stages, which take it asynchronously.
-- The lane has 62,355 cells against the plan's 73,000 and the top 14,506
+- The lane has 62,355 cells against the plan's 73,000 and the top 14,330
   against 30,000, as explained under the results table.
 
 ## Documents
@@ -285,7 +361,6 @@ judges every level and is the only judge of sign-off.
 | `make risk-paths risk-path-tables`, `make integration-figures` | the named risk paths and their tables in the skew schedule, and the integration notes' figures, from the routed layouts |
 | `make clock-parts` | the parts of the `cfg_clk` insertion delay and the paths between the two domains, flat |
 | `make outline-table` | the lane outline table of the constraints document, from the floorplan stage |
-| `make bench-short-reset-cfg` | the short `cfg_rst_n` run, a listed miss that fails |
 | `make proof-cfg-hold` | the formal proof of the `cfg_hold_n` exceptions |
 | `make proof-lane-clear`, `make proof-mutant-lane4` | the proofs that lane mutant 4 changes no output |
 | `make proof-copy-slots proof-copy-frame`, `make watch-copy` | the proofs that no frame-bank copy meets the reader, and the top bench's runs with that watched |
