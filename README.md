@@ -144,7 +144,9 @@ Release 1.2 is the tag `v1.2` on commit 98de079. A fresh clone of that
 commit ran `make signoff` and `make signoff-release`, both levels passed
 both, and a dry run of CI on the same commit passed 22 steps of 22. The
 before-and-after table against release 1.1 is in
-`runs/2026-12-22-release-1.2.rst`. The changes, each with its reason:
+`runs/2026-12-22-release-1.2.rst`. The commits after the tag change only
+the README, the documents and the run records. The changes, each with its
+reason:
 
 - **`cfg_clk` within 450 ps of the `core_clk` pin.** A lane's
   configuration clock passed two clock muxes, the top's configuration root
