@@ -12,7 +12,7 @@ commit, in a new and empty build folder, with::
 ``make signoff`` rebuilt both levels from synthesis to GDS and their views,
 ran the sign-off command whole on each level with ``--record``, ran every one
 of the project's own checks, and built the hand-off set with its bad inputs;
-it took 3,126 s (3,126PAN, beside the CI dry run).
+it took 3,126 s (22:58:25 to 23:50:31, beside the CI dry run and DRC draws).
 ``make signoff-release`` then took 1,547 s. Both levels passed in
 both::
 
