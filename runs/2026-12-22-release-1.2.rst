@@ -24,7 +24,9 @@ both::
 Every own check passed, the clock check with no open item. The final DEFs
 equal those of the working build, byte for byte (top ``5fc58159...``,
 lane ``07df79e7...``, the lane's as in release 1.1). A dry run of CI
-(``.ci/run`` in a clean clone of 98de079, empty home) passed 22 steps of 22 in 1,961 s.
+(``.ci/run`` in a clean clone of 98de079, empty home) passed 22 steps of 22 in 1,961 s,
+and a second one of 29144f1, which adds the README and records, passed
+22 of 22 in 1,831 s.
 
 Release 1.1 still builds from its tag: a fresh clone of ``v1.1`` built both
 levels to GDS in 390 s with final DEFs equal, byte for byte, to release
@@ -149,10 +151,10 @@ DRC draws
 
 Sign-off's DRC deck runs on 175 of the top's 874 windows a run. On the
 release 1.2 top the default draw (the working build's whole run and the
-clean run's whole and release runs) and seeds 17 to 22 (``--only drc
+clean run's whole and release runs) and seeds 17 to 24 (``--only drc
 --seed N``, 4 threads each) all passed. ``$PYTHON_EXE
-scripts/drc_windows.py`` on their nine folders counts 438 windows told
-apart, so 436 windows of the release 1.2 top have not been checked.
+scripts/drc_windows.py`` on their eleven folders counts 489 windows told
+apart, so 385 windows of the release 1.2 top have not been checked.
 
 Before and after
 ----------------
@@ -252,4 +254,4 @@ Unchecked or weak
   timing, not a look at the lanes' synchronizers, and the closed gates at
   each short pulse rest on the run's timing. The new hold and tail
   registers drew no mutant.
-- 436 of the top's 874 DRC windows were in no draw.
+- 385 of the top's 874 DRC windows were in no draw.

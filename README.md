@@ -307,9 +307,9 @@ Known weaknesses, each written up in the record named:
   cell in a corner, and sign-off takes one view of a block a corner. Flat
   timing in `shift` stands in (`runs/2026-12-22-shift-views.rst`).
 - Sign-off's DRC deck runs on 175 of the top's 874 windows a run. On the
-  release 1.2 layout the whole runs' draw and seeds 17 to 22 all passed
-  and cover 438 windows together (`$PYTHON_EXE scripts/drc_windows.py` on the
-  runs' folders), so 436 windows have not been checked.
+  release 1.2 layout the whole runs' draw and seeds 17 to 24 all passed
+  and cover 489 windows together (`$PYTHON_EXE scripts/drc_windows.py` on the
+  runs' folders), so 385 windows have not been checked.
 - The tester's window for the chain inputs, counted from the `scan_clk`
   pin, is 654.4 ps to 9,789.2 ps after the edge (603.2 ps to 9,794.2 ps in
   release 1.1). Timed against the top's constraints with `scan_en`
