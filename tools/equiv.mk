@@ -19,7 +19,7 @@ EQUIV_TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
 	$(LANE)/views/rxfe_lane_slow.lib
 
-.PHONY: equiv equiv-lane equiv-top equiv-selftest
+.PHONY: equiv equiv-lane equiv-top equiv-selftest equiv-eco
 
 equiv: equiv-lane equiv-top
 
@@ -43,3 +43,11 @@ equiv-selftest: $(EQUIV_LANE_AFTER)
 		-job tools/equiv/rxfe_lane.yaml -hints $(EQUIV_LANE_HINTS) -remove_port scan_out \
 		-expect different \
 		-out $(EQUIV_DIR)/selftest
+
+# Release 1.3's ECO top against the patched RTL, with the lanes as black
+# boxes; its synthesis stages guide the search
+equiv-eco: $(BUILD)/eco/top/eco.stamp
+	$(EQUIV_PROVE) -design designs/rxfe_top_eco.json -netlist $(BUILD)/eco/top/final.v \
+		-job tools/equiv/rxfe_top.yaml -hints $(BUILD)/eco/synth/rxfe_top/stages -blackbox rxfe_lane \
+		$(foreach lib,$(EQUIV_TOP_MACRO_LIBS),-macro_lib $(lib)) \
+		-remove_port scan_out -out $(EQUIV_DIR)/eco
