@@ -153,6 +153,7 @@ proof-lane-clear-selftest:
 BENCH_CASES = $(abspath $(BUILD))/bench_mutants
 LANE_BENCH_FILES = tb/cells/kit_cells.v $(call json_files,designs/rxfe_lane.json) tb/rxfe_lane_tb.sv
 TOP_BENCH_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(call json_files,designs/rxfe_top.json) tb/rxfe_top_tb.sv
+ECO_BENCH_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(call json_files,designs/rxfe_top_eco.json) $(BUILD)/eco/src/tb/rxfe_top_tb.sv
 
 # $(call expect_bench_failure,CASE,FILE,FILES,TOP,RUN,MESSAGE)
 define expect_bench_failure
@@ -170,7 +171,7 @@ define expect_bench_failure
 endef
 
 .PHONY: bench-mutants
-bench-mutants: check-cells
+bench-mutants: check-cells eco-sources
 	$(call expect_bench_failure,mutant_lane2,adc_fifo.v,$(LANE_BENCH_FILES),rxfe_lane_tb,+test=adc_start +seed=9,win_busy fell [0-9]* cycles after win_stop before time 0)
 	$(call expect_bench_failure,mutant_top109,win_ctl.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=converter +seed=4,window 3 lane 0 time 0)
 	$(call expect_bench_failure,mutant_top18,lane_dp.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=close +seed=6,lane 1 STATUS is)
@@ -179,6 +180,7 @@ bench-mutants: check-cells
 	$(call expect_bench_failure,window_after_reset,rxfe_top.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=reset_core +seed=2,window 4: time 0 is frame [0-9]*)
 	$(call expect_bench_failure,mutant_top4,adapt_fir.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=registers +seed=7,register 0xe94 reads 0x00000000)
 	$(call expect_bench_failure,cfg_port_early,clk_rst.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=reset_cfg +seed=3,before edge [0-9]* at which every lane bank has left reset)
+	$(call expect_bench_failure,slverr_scratch,axil_regs.v,$(ECO_BENCH_FILES),rxfe_top_tb,+test=unmapped +seed=12,write to 0x010 answers bresp 2.b10)
 	@echo "bench-mutants: every mutated file fails its directed run"
 
 # Proofs that no frame-bank copy meets the reader in its own column and slot

@@ -96,7 +96,7 @@ module reset_top_bench;
 
     // Hold every reset, release them, then reset the cfg domain alone
     initial begin
-        $display("SIGNALS up_valid up_last cfg_phase s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid lane_smp_valid lane_win_sync lane_win_busy lane_reg_ack");
+        $display("SIGNALS up_valid up_last cfg_phase s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid s_axil_bresp s_axil_rresp lane_smp_valid lane_win_sync lane_win_busy lane_reg_ack");
         repeat (32) @(negedge core_clk);
         $display("PHASE running");
         core_rst_n = 1'b1;
@@ -117,9 +117,9 @@ module reset_top_bench;
     // The lanes' outputs are read at each lane's ports, all four in one field.
     always @(negedge core_clk) begin
         if (edges >= 16) begin
-            $display("SAMPLE %0d %b %b %b %b %b %b %b %b %b%b%b%b %b%b%b%b %b%b%b%b %b%b%b%b", edges,
+            $display("SAMPLE %0d %b %b %b %b %b %b %b %b %b %b %b%b%b%b %b%b%b%b %b%b%b%b %b%b%b%b", edges,
                      up_valid, up_last, cfg_phase, s_axil_awready, s_axil_wready, s_axil_arready,
-                     s_axil_bvalid, s_axil_rvalid,
+                     s_axil_bvalid, s_axil_rvalid, s_axil_bresp, s_axil_rresp,
                      dut.u_lane0.smp_valid, dut.u_lane1.smp_valid, dut.u_lane2.smp_valid, dut.u_lane3.smp_valid,
                      dut.u_lane0.win_sync, dut.u_lane1.win_sync, dut.u_lane2.win_sync, dut.u_lane3.win_sync,
                      dut.u_lane0.win_busy, dut.u_lane1.win_busy, dut.u_lane2.win_busy, dut.u_lane3.win_busy,
