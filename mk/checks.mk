@@ -51,9 +51,12 @@ check-scan-lane: $(CELL_MODELS)
 	$(CHECK_PYTHON) scripts/checks/scan_shift.py --level lane --netlist $(LANE_PLACED_NETLIST) --top rxfe_lane \
 		--cells $(CELL_MODELS) --work $(CHECKS)/scan_shift/lane --simulator '$(CHECK_SIM)'
 
-# The top's chains 8 to 39 run through the lanes' own netlists
+# The top's chains 8 to 39 run through the lanes' own netlists. The cfg_clk
+# divider stays off the chains (flow/top/settings.tcl), and repair may give
+# it a scan flop's footprint with its scan input on its data input.
 check-scan-top: $(CELL_MODELS)
 	$(CHECK_PYTHON) scripts/checks/scan_shift.py --level top --netlist $(TOP_PLACED_NETLIST) --top rxfe_top --chains 40 \
+		--keep-out 'u_clk_rst.u_div.toggle*' \
 		--cells $(CELL_MODELS) --models $(MACRO_MODELS) --block rxfe_lane=$(LANE_PLACED_NETLIST) \
 		--work $(CHECKS)/scan_shift/top --simulator '$(CHECK_SIM)'
 
@@ -128,6 +131,7 @@ $(GATE_LIBS)/stamp: scripts/checks/gate_libs.py $(GATE_LIB_SOURCES)
 # even when one fails, and the target fails at the end. Scan capture is
 # timed here only, because sign-off has no capture mode.
 FLAT_MODES := func shift capture
+FLAT_FUNC_EXTRA_SDC ?=
 
 check-flat-timing: $(GATE_LIBS)/stamp
 	@mkdir -p $(CHECKS)
@@ -135,6 +139,7 @@ check-flat-timing: $(GATE_LIBS)/stamp
 	@for mode in $(FLAT_MODES); do \
 		for corner in slow fast; do \
 			{ FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/rxfe_top.$$mode.sdc FLAT_GATE_LIBS=$(GATE_LIBS) \
+			FLAT_EXTRA_SDC=$$([ $$mode = func ] && echo $(FLAT_FUNC_EXTRA_SDC)) \
 			FLAT_UNCONSTRAINED=$(CHECKS)/flat_timing_$${mode}_$${corner}.unconstrained \
 			FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
 			FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_LANE_SPEF=$(LANE_FINAL_SPEF) \

@@ -18,9 +18,10 @@ signoff-early: place-lane place-top
 	signoff run signoff/rxfe_lane.toml --early $(BUILD)/lane/place.def --out $(CI_DIR)/lane_early
 	signoff run signoff/rxfe_top.toml --early $(BUILD)/top/place.def --out $(CI_DIR)/top_early
 
-# Rebuild both levels to GDS and sign them off, outside CI
+# Rebuild both levels and the ECO to GDS and sign them off, outside CI
 # Whole runs record their figures in runs/signoff.csv. The lane goes first,
-# because the top's run reads the lane's verdict from its folder.
+# because the top's runs read the lane's verdict from its folder. Release
+# 1.2's top is signed off as built, and release 1.3's ECO on it.
 SIGNOFF_CORES ?= 8
 .PHONY: signoff signoff-release
 signoff:
@@ -28,13 +29,16 @@ signoff:
 	signoff run signoff/rxfe_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_lane
 	$(MAKE) gds-top
 	signoff run signoff/rxfe_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_top
+	$(MAKE) slverr-gds
+	signoff run signoff/rxfe_top_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_top_eco
 	$(MAKE) -j 4 --output-sync=target checks
+	$(MAKE) checks-eco check-reset-eco bench-eco-on-release
 	$(MAKE) handoff handoff-selftest
 
-# Apply the release bars to both built levels
+# Apply the release bars to the lane and to the released top, the ECO's
 signoff-release:
 	signoff run signoff/rxfe_lane.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff_release/rxfe_lane
-	signoff run signoff/rxfe_top.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff_release/rxfe_top
+	signoff run signoff/rxfe_top_eco.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff_release/rxfe_top_eco
 
 # Draw the routed top for the README
 # The viewer outlines standard cells in grey, which turns into a dark haze

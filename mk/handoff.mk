@@ -9,8 +9,20 @@ HANDOFF_VIEWS := $(HANDOFF_CORNERS) $(addprefix shift_,$(HANDOFF_CORNERS))
 HANDOFF_SCRIPT := scripts/handoff_manifest.py
 
 # Last routed databases
+# Release 1.3's top is the functional ECO on release 1.2's routed top, in a
+# folder of its own. Its constraints in func add the response pins' bounds,
+# read after the top's functional constraints.
 HANDOFF_LANE_FROM := 8_eco
-HANDOFF_TOP_FROM := 7_eco
+HANDOFF_TOP_DIR := $(BUILD)/eco/top
+HANDOFF_TOP_FROM := eco
+HANDOFF_TOP_EXTRA_SDC := constraints/rxfe_top_eco.func.sdc
+
+# Release and commit named in every manifest
+# A tree with changes that are not committed, untracked files included,
+# gives the commit a -dirty suffix.
+HANDOFF_RELEASE := 1.3
+handoff_commit = $(or $(shell git rev-parse --short HEAD 2>/dev/null),$(error handoff: git rev-parse found no commit in $(CURDIR), so the manifests cannot name one))$(if $(shell git status --porcelain 2>/dev/null | head -n 1),-dirty)
+HANDOFF_RELEASE_OPTIONS = --release $(HANDOFF_RELEASE) --commit $(handoff_commit)
 
 .PHONY: handoff handoff-lane handoff-top handoff-selftest clean-handoff
 
@@ -64,8 +76,8 @@ HANDOFF_LANE_STAMPS := $(HANDOFF_WORK)/lane_copies.stamp $(HANDOFF_WORK)/lane_fu
 handoff-lane: $(HANDOFF_WORK)/lane_manifest.stamp
 $(HANDOFF_WORK)/lane_manifest.stamp: $(HANDOFF_LANE_STAMPS) FORCE
 	$(call stage,handoff-lane manifest,$@,$(HANDOFF_SCRIPT) $(HANDOFF_LANE_STAMPS),$(HANDOFF_LANE)/manifest.csv,\
-		$(PYTHON) $(HANDOFF_SCRIPT) --design rxfe_lane --folder $(HANDOFF_LANE) --stage $(HANDOFF_LANE_FROM) \
-		--liberty-views $(HANDOFF_VIEWS) --pin-layers M4 M5 --supply-layers M5 \
+		$(PYTHON) $(HANDOFF_SCRIPT) --design rxfe_lane --folder $(HANDOFF_LANE) --stage $(HANDOFF_LANE_FROM) $(HANDOFF_RELEASE_OPTIONS) \
+		--liberty-views $(HANDOFF_VIEWS) --pin-layers M4 M5 --supply-layers M5 --constant-outputs \
 		--lef-note "write_abstract_lef of the routed lane with the M5 blockage opened at its pins",$(HANDOFF)/logs/lane_manifest.log)
 	@cat $(HANDOFF_LANE)/manifest.csv | cut -d , -f 1-7
 
@@ -73,8 +85,8 @@ $(HANDOFF_WORK)/lane_manifest.stamp: $(HANDOFF_LANE_STAMPS) FORCE
 # Top
 
 # Copy the top's layout and netlist
-HANDOFF_TOP_COPIES := $(TOP)/final.gds:rxfe_top.gds $(TOP)/final.v:rxfe_top.v
-$(HANDOFF_WORK)/top_copies.stamp: $(TOP)/final_gds.stamp FORCE
+HANDOFF_TOP_COPIES := $(HANDOFF_TOP_DIR)/final.gds:rxfe_top.gds $(HANDOFF_TOP_DIR)/final.v:rxfe_top.v
+$(HANDOFF_WORK)/top_copies.stamp: $(HANDOFF_TOP_DIR)/final_gds.stamp FORCE
 	$(call stage,handoff-top copies,$@,$(call handoff_sources,$(HANDOFF_TOP_COPIES)),$(HANDOFF_TOP)/rxfe_top.gds,\
 		$(call handoff_copy,$(HANDOFF_TOP),$(HANDOFF_TOP_COPIES)),$(HANDOFF)/logs/top_copies.log)
 
@@ -83,25 +95,29 @@ $(HANDOFF_WORK)/top_copies.stamp: $(TOP)/final_gds.stamp FORCE
 # also write the SPEF of their corner.
 handoff_mode = $(if $(filter shift_%,$(1)),shift,func)
 handoff_corner = $(patsubst shift_%,%,$(1))
-$(HANDOFF_WORK)/top_%.lib.stamp: $(TOP)/$(HANDOFF_TOP_FROM).stamp $(HANDOFF_WORK)/lane_copies.stamp FORCE
+handoff_extra_sdc = $(if $(filter func,$(1)),$(HANDOFF_TOP_EXTRA_SDC))
+$(HANDOFF_WORK)/top_%.lib.stamp: $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_FROM).stamp $(HANDOFF_WORK)/lane_copies.stamp FORCE
 	$(call stage,handoff-top $* timing,$@,flow/handoff/top_timing.tcl flow/handoff/supply_pins.tcl $(TOP_SETTINGS) \
-		constraints/rxfe_top.$(call handoff_mode,$*).sdc $< $(HANDOFF_LANE)/rxfe_lane_$*.lib,$(HANDOFF_TOP)/rxfe_top_$*.lib,\
-		HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_SOURCE=$(TOP)/$(HANDOFF_TOP_FROM).odb \
+		constraints/rxfe_top.$(call handoff_mode,$*).sdc $(call handoff_extra_sdc,$(call handoff_mode,$*)) \
+		$< $(HANDOFF_LANE)/rxfe_lane_$*.lib,$(HANDOFF_TOP)/rxfe_top_$*.lib,\
+		HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+		HANDOFF_SOURCE=$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_FROM).odb HANDOFF_EXTRA_SDC=$(call handoff_extra_sdc,$(call handoff_mode,$*)) \
 		HANDOFF_LANE_VIEWS=$(HANDOFF_LANE) HANDOFF_OUT=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK)/top \
 		$(PNR) -exit flow/handoff/top_timing.tcl,$(HANDOFF)/logs/top_$*_timing.log)
 
 # Resolve the constraints of each mode
-$(HANDOFF_WORK)/top_%.sdc.stamp: $(TOP)/$(HANDOFF_TOP_FROM).stamp $(HANDOFF_WORK)/lane_copies.stamp FORCE
-	$(call stage,handoff-top $* constraints,$@,flow/handoff/constraints.tcl $(TOP_SETTINGS) constraints/rxfe_top.$*.sdc $< \
-		$(HANDOFF_LANE)/rxfe_lane_$(if $(filter shift,$*),shift_)slow.lib,$(HANDOFF_TOP)/rxfe_top.$*.sdc,\
-		HANDOFF_LEVEL=top HANDOFF_MODE=$* HANDOFF_SOURCE=$(TOP)/$(HANDOFF_TOP_FROM).odb HANDOFF_SPEF=$(TOP)/final.spef \
+$(HANDOFF_WORK)/top_%.sdc.stamp: $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_FROM).stamp $(HANDOFF_WORK)/lane_copies.stamp FORCE
+	$(call stage,handoff-top $* constraints,$@,flow/handoff/constraints.tcl $(TOP_SETTINGS) constraints/rxfe_top.$*.sdc \
+		$(call handoff_extra_sdc,$*) $< $(HANDOFF_LANE)/rxfe_lane_$(if $(filter shift,$*),shift_)slow.lib,$(HANDOFF_TOP)/rxfe_top.$*.sdc,\
+		HANDOFF_LEVEL=top HANDOFF_MODE=$* HANDOFF_SOURCE=$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_FROM).odb \
+		HANDOFF_SPEF=$(HANDOFF_TOP_DIR)/final.spef HANDOFF_EXTRA_SDC=$(call handoff_extra_sdc,$*) \
 		HANDOFF_LANE_VIEWS=$(HANDOFF_LANE) HANDOFF_OUT=$(HANDOFF_TOP) \
 		$(PNR) -exit flow/handoff/constraints.tcl,$(HANDOFF)/logs/top_$*_sdc.log)
 
 # Write the abstract with supply pins, and the netlist with supplies
-$(HANDOFF_WORK)/top_abstract.stamp: $(TOP)/$(HANDOFF_TOP_FROM).stamp FORCE
+$(HANDOFF_WORK)/top_abstract.stamp: $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_FROM).stamp FORCE
 	$(call stage,handoff-top abstract,$@,flow/handoff/abstract.tcl flow/handoff/supply_pins.tcl flow/top/settings.tcl $<,$(HANDOFF_TOP)/rxfe_top.lef,\
-		HANDOFF_LEVEL=top HANDOFF_SOURCE=$(TOP)/$(HANDOFF_TOP_FROM).odb HANDOFF_OUT=$(HANDOFF_TOP) \
+		HANDOFF_LEVEL=top HANDOFF_SOURCE=$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_FROM).odb HANDOFF_OUT=$(HANDOFF_TOP) \
 		$(PNR) -exit flow/handoff/abstract.tcl,$(HANDOFF)/logs/top_abstract.log)
 
 HANDOFF_TOP_STAMPS := $(HANDOFF_WORK)/top_copies.stamp $(HANDOFF_WORK)/top_abstract.stamp \
@@ -113,23 +129,29 @@ HANDOFF_TOP_STAMPS := $(HANDOFF_WORK)/top_copies.stamp $(HANDOFF_WORK)/top_abstr
 # only, so the manifest marks them as estimates. In shift the converter clock
 # ports carry clocks in the constraints but reach no register of the views,
 # because each lane's root mux then selects scan_clk, so they have no arcs.
+# Since release 1.3 only bresp[0] and rresp[0] are tied low, and every other
+# output must have arcs.
+HANDOFF_TOP_CONSTANT := s_axil_bresp[0] s_axil_rresp[0]
 handoff-top: $(HANDOFF_WORK)/top_manifest.stamp
 $(HANDOFF_WORK)/top_manifest.stamp: $(HANDOFF_TOP_STAMPS) FORCE
 	$(call stage,handoff-top manifest,$@,$(HANDOFF_SCRIPT) $(HANDOFF_TOP_STAMPS),$(HANDOFF_TOP)/manifest.csv,\
-		$(PYTHON) $(HANDOFF_SCRIPT) --design rxfe_top --folder $(HANDOFF_TOP) --stage $(HANDOFF_TOP_FROM) --estimate --liberty-views $(HANDOFF_VIEWS) \
+		$(PYTHON) $(HANDOFF_SCRIPT) --design rxfe_top --folder $(HANDOFF_TOP) --stage $(HANDOFF_TOP_FROM) $(HANDOFF_RELEASE_OPTIONS) \
+		--estimate --liberty-views $(HANDOFF_VIEWS) --constant-outputs $(foreach port,$(HANDOFF_TOP_CONSTANT),"$(port)") \
 		--pin-layers M4 M5 M6 M7 --supply-layers M9 --idle-clocks shift:adc_clk0 shift:adc_clk1 shift:adc_clk2 shift:adc_clk3 \
+		--func-note "The constraints of the response pins of release 1.3 are read after the functional constraints" \
 		--lef-note "write_abstract_lef of the routed top with VDD and VSS pins on the M9 straps and every pin layer opened at its pins" \
 		--timing-note "The lanes are read by their views of the same mode and corner and the SRAMs by their typical models with a 10% derate",$(HANDOFF)/logs/top_manifest.log)
 	@cat $(HANDOFF_TOP)/manifest.csv | cut -d , -f 1-7
 
 # ---------------------------------------------------------------------------
-# The checks must fail on a bad Liberty view and on a LEF without VSS
+# The checks must fail on a bad Liberty view, on a LEF without VSS and on a
+# top netlist that ties a response pin other than bresp[0] and rresp[0]
 
 HANDOFF_CASES := $(HANDOFF)/cases
 handoff_expect_failure = \
 	echo "handoff-selftest: $(1)"; \
-	status=0; $(PYTHON) $(HANDOFF_SCRIPT) --design rxfe_lane --folder $(HANDOFF_CASES)/$(1) --stage case --check-only \
-		--liberty-views $(HANDOFF_VIEWS) \
+	status=0; $(PYTHON) $(HANDOFF_SCRIPT) --design $(or $(3),rxfe_lane) --folder $(HANDOFF_CASES)/$(1) --stage case --check-only \
+		--liberty-views $(HANDOFF_VIEWS) $(4) \
 		> $(HANDOFF_CASES)/$(1).log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then tail -n 15 $(HANDOFF_CASES)/$(1).log; \
 		echo "handoff-selftest: $(1) exited with $$status on its bad input, 1 expected"; exit 1; fi; \
@@ -137,12 +159,19 @@ handoff_expect_failure = \
 		echo "handoff-selftest: $(1) failed, but not on '$(2)'"; exit 1; }; \
 	grep -E '^FAIL' $(HANDOFF_CASES)/$(1).log
 
-handoff-selftest: handoff-lane
+# Put release 1.2's netlist, with bresp[1] and rresp[1] tied low, into a copy
+# of the top's folder
+HANDOFF_TIED_CASE := $(HANDOFF_CASES)/tied_response
+handoff-selftest: handoff-lane handoff-top
 	@mkdir -p $(HANDOFF_CASES)
 	$(PYTHON) tests/cases/handoff/make_case.py --folder $(HANDOFF_LANE) --design rxfe_lane --cases $(HANDOFF_CASES)
+	rm -rf $(HANDOFF_TIED_CASE) && mkdir -p $(HANDOFF_TIED_CASE) && ln -s $(abspath $(HANDOFF_TOP))/* $(HANDOFF_TIED_CASE)/ \
+		&& ln -sfn $(abspath $(TOP)/final.v) $(HANDOFF_TIED_CASE)/rxfe_top.v
 	@$(call handoff_expect_failure,pulse_width,^FAIL rxfe_lane: rxfe_lane_slow.lib: the minimum pulse width of core_clk)
 	@$(call handoff_expect_failure,lef_supply,^FAIL rxfe_lane: the LEF has no VSS pin)
-	@echo "handoff-selftest: both bad inputs failed the checks, as they must"
+	@$(call handoff_expect_failure,tied_response,^FAIL rxfe_top: outputs s_axil_bresp\[1\] s_axil_rresp\[1\] are tied off,rxfe_top,\
+		--idle-clocks shift:adc_clk0 shift:adc_clk1 shift:adc_clk2 shift:adc_clk3 --constant-outputs $(foreach port,$(HANDOFF_TOP_CONSTANT),"$(port)"))
+	@echo "handoff-selftest: the three bad inputs failed the checks, as they must"
 
 clean-handoff:
 	rm -rf $(HANDOFF)

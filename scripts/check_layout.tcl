@@ -84,6 +84,11 @@ foreach inst [$block getInsts] {
 }
 if {$row_area <= 0} {
     verdict utilization 0 "no rows"
+} elseif {[info exists ::env(LAYOUT_ROUTED)]} {
+    # The band holds for the placed layout only, so a routed one is measured
+    # and not judged.
+    puts [format "SKIP utilization   %.1f%% of %.0f um2 of rows on a routed layout; the band of %.0f%% (-%.0f/+%.0f) holds at placement" \
+        [expr {100 * $cell_area / $row_area}] $row_area [expr {100 * [dict get $target utilization]}] [expr {100 * $below}] [expr {100 * $above}]]
 } else {
     set utilization [expr {$cell_area / $row_area}]
     set planned [dict get $target utilization]

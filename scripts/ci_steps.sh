@@ -28,29 +28,35 @@ step() {
 # Check the model's golden vectors
 step model_vectors python3 model/vectors.py --check
 
-# Run the benches and mutants of both levels
+# Run the benches and mutants of the lane and of the released top, release
+# 1.3's ECO, whose bench, model and RTL are patched copies
 step lane_function signoff run signoff/rxfe_lane.toml --only lock,design,bench,coverage,mutants --out "$out/lane_function"
-step top_function signoff run signoff/rxfe_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
-step bench_directed_runs_fail_on_mutants make bench-mutants
+step eco_sources make eco-sources
+step top_function signoff run signoff/rxfe_top_eco.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
+step bench_directed_runs_fail_on_mutants make bench-mutants bench-eco-on-release
 
-# Build both levels at full size through detailed routing
+# Build both levels at full size through detailed routing, and the ECO on
+# the routed top
 step lane_flow make gds-lane views-lane
 step top_flow make gds-top
+step eco_flow make slverr-gds
 
 # Check constraints and taps on the placed layouts
 step lane_early signoff run signoff/rxfe_lane.toml --early build/lane/place.def --out "$out/lane_early"
 step top_early signoff run signoff/rxfe_top.toml --early build/top/place.def --out "$out/top_early"
 
-# Judge slack and routing of both routed levels against the pending list
+# Judge slack and routing of the routed lane and of the ECO's top, with the
+# ECO's frozen check, against the pending list
 step lane_routed signoff run signoff/rxfe_lane.toml --only slack,routing --out "$out/lane_routed"
-step top_routed signoff run signoff/rxfe_top.toml --only slack,routing --out "$out/top_routed"
+step top_routed signoff run signoff/rxfe_top_eco.toml --only slack,routing,frozen --out "$out/top_routed"
 
-# Prove each level's last netlist equal to its RTL
-step equivalence make equiv
+# Prove each level's last netlist equal to its RTL, and the ECO's to the
+# patched RTL
+step equivalence make equiv equiv-eco
 step equivalence_fails_on_bad_netlist make equiv-selftest
 
-# Hold the placed layouts to the floorplan and scan targets
-step layout_check make check-layout
+# Hold the placed layouts and the ECO's to the floorplan and scan targets
+step layout_check make check-layout check-layout-eco
 step layout_check_fails_on_bad_input make check-layout-test
 
 # Prove the configuration hold exceptions, and see the proof fail on bad clock units
@@ -66,7 +72,7 @@ step proof_copy make proof-copy-slots proof-copy-frame proof-copy-selftest
 step watch_copy make watch-copy watch-copy-selftest
 
 # Run the project's own checks and show that each fails on its bad input
-step own_checks make checks-now
+step own_checks make checks-now check-reset-eco
 step own_checks_fail_on_bad_inputs make checks-selftest
 
 echo "ci: failed steps: ${failures[*]:-none}"

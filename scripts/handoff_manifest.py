@@ -210,6 +210,14 @@ def check_level(args, files):
     tied = verilog_tied(files["netlist"]) & set(ports)
     if tied:
         print(f"handoff: {design} outputs tied off in the netlist, so without arcs: {' '.join(sorted(tied))}")
+    if args.constant_outputs is not None:
+        constant = set(args.constant_outputs)
+        if tied - constant:
+            fail(f"outputs {' '.join(sorted(tied - constant))} are tied off in the netlist, "
+                 f"only {' '.join(sorted(constant)) or 'none'} may be")
+        if constant - tied:
+            fail(f"outputs {' '.join(sorted(constant - tied))} are not tied off in the netlist, but listed as constant")
+        print(f"handoff: {design} ties off exactly the outputs listed as constant: {' '.join(sorted(constant)) or 'none'}")
     clocks = {mode: sdc_clocks(files[f"sdc_{mode}"]) for mode in ("func", "shift")}
     for path, mode, corner in files["liberty"]:
         pins, supplies = liberty_cell(path, design)
@@ -307,6 +315,8 @@ def describe(name, args):
         estimate = "yes" if args.estimate and view == "timing" else "no"
         if view == "timing" and args.timing_note:
             note = f"{note}. {args.timing_note}"
+        if view in ("timing", "constraints") and mode == "func" and args.func_note:
+            note = f"{note}. {args.func_note}"
         return view, view_stage, mode, corner, estimate, note
     fail(f"{name}: no view of the hand-off has this name")
 
@@ -321,11 +331,16 @@ def write_manifest(args):
         view, stage, mode, corner, estimate, note = describe(name, args)
         rows.append([name, view, stage, mode, corner, estimate, os.path.getsize(path), sha256(path), note])
         print(f"handoff: {name} {view} {mode} {corner}")
+    # Name the release and its commit on the first line
+    release = ["release", args.release, "commit", args.commit]
+    if args.commit.endswith("-dirty"):
+        release.append("the tree held changes that were not committed")
     with open(os.path.join(args.folder, "manifest.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
+        writer.writerow(release)
         writer.writerow(["file", "view", "stage", "mode", "corner", "estimate", "bytes", "sha256", "made by"])
         writer.writerows(rows)
-    print(f"handoff: wrote {args.folder}/manifest.csv, {len(rows)} files")
+    print(f"handoff: wrote {args.folder}/manifest.csv, {len(rows)} files, release {args.release} at {args.commit}")
 
 
 def main():
@@ -335,8 +350,13 @@ def main():
     parser.add_argument("--stage", required=True)
     parser.add_argument("--pin-layers", nargs="*", default=[])
     parser.add_argument("--supply-layers", nargs="*", default=[])
+    parser.add_argument("--release", help="release name, such as 1.3, for the manifest")
+    parser.add_argument("--commit", help="short commit of the tree, with -dirty if it has changes")
     parser.add_argument("--lef-note", default="")
     parser.add_argument("--timing-note", default="")
+    parser.add_argument("--func-note", default="", help="added to the notes of the functional constraints and timing")
+    parser.add_argument("--constant-outputs", nargs="*",
+                        help="the outputs that the netlist ties off, exactly; none when given without names")
     parser.add_argument("--estimate", action="store_true",
                         help="mark the timing views as estimates on the SRAMs' typical-only models")
     parser.add_argument("--liberty-views", nargs="+", required=True,
@@ -356,6 +376,11 @@ def main():
         "liberty": [],
     }
     try:
+        if not args.check_only:
+            if not re.fullmatch(r"\d+\.\d+(?:\.\d+)?", args.release or ""):
+                fail(f"release {args.release!r} is no release number such as 1.3")
+            if not re.fullmatch(r"[0-9a-f]{7,40}(?:-dirty)?", args.commit or ""):
+                fail(f"commit {args.commit!r} is no short commit hash, with or without -dirty")
         for key in ("netlist", "supply_netlist", "lef", "sdc_func", "sdc_shift"):
             if not os.path.isfile(files[key]):
                 fail(f"{files[key]} is missing")

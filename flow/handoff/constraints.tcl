@@ -30,9 +30,18 @@ if {$level eq "top"} {
 set ::clock_tree_built 1
 read_spef $::env(HANDOFF_SPEF)
 read_sdc $mode_sdc
+
+# Add the constraints of a functional ECO, read after the mode's own
+# They are read in func only, and a file that is named must exist.
+set extra_sdc [expr {[info exists ::env(HANDOFF_EXTRA_SDC)] ? $::env(HANDOFF_EXTRA_SDC) : ""}]
+if {$extra_sdc ne "" && ![file exists $extra_sdc]} { error "handoff: $extra_sdc is missing" }
+if {$view_mode ne "func"} { set extra_sdc "" }
+if {$extra_sdc ne ""} {
+    read_sdc $extra_sdc
+}
 set_propagated_clock [all_clocks]
 
 # Write the resolved copy
 set resolved $out_dir/$design.$view_mode.sdc
 write_sdc -no_timestamp -digits 3 $resolved
-puts "handoff: wrote $resolved from $mode_sdc"
+puts "handoff: wrote $resolved from [string trim "$mode_sdc $extra_sdc"]"

@@ -31,6 +31,12 @@ set lane_lib $lane_views/rxfe_lane_$view_name.lib
 if {![file exists $lane_lib]} { error "handoff: $lane_lib is missing" }
 read_liberty $lane_lib
 
+# Find the constraints of a functional ECO, read after the mode's own
+# They are read in func only, and a file that is named must exist.
+set extra_sdc [expr {[info exists ::env(HANDOFF_EXTRA_SDC)] ? $::env(HANDOFF_EXTRA_SDC) : ""}]
+if {$extra_sdc ne "" && ![file exists $extra_sdc]} { error "handoff: $extra_sdc is missing" }
+if {$view_mode ne "func"} { set extra_sdc "" }
+
 # Copy the constraints without the port drivers
 # write_timing_model counts an input's driving cell into every arc, and the
 # chip times its own drivers.
@@ -55,6 +61,12 @@ read_spef $spef
 # on them. The resolved copy stays in the work folder as a record.
 set ::clock_tree_built 1
 read_sdc $model_sdc
+
+# Add the ECO's constraints
+if {$extra_sdc ne ""} {
+    read_sdc $extra_sdc
+    puts "handoff: read $extra_sdc after $mode_sdc"
+}
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 3 $work_dir/$design.$view_name.resolved.sdc
 

@@ -59,6 +59,12 @@ if {[info exists ::env(FLAT_TOP_SPEF)] && [info exists ::env(FLAT_LANE_SPEF)]} {
 check_input $::env(FLAT_SDC)
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(FLAT_SDC)} message]} { check_stop "SDC unreadable: $message" }
+
+# Add the constraints that a layout's ECO brings, when given
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+    check_input $::env(FLAT_EXTRA_SDC)
+    if {[catch {read_sdc $::env(FLAT_EXTRA_SDC)} message]} { check_stop "SDC unreadable: $message" }
+}
 set_propagated_clock [all_clocks]
 
 # Share out the cfg_clk insertion delay instead, when asked

@@ -2,6 +2,7 @@
 # Scan shift through every chain
 
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -142,6 +143,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
     parser.add_argument("--block", nargs="*", default=[], help="MASTER=NETLIST of a hardened block")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--keep-out", nargs="*", default=[], help="patterns of flops kept off the chains")
     args = parser.parse_args()
     check = Check("scan_shift")
 
@@ -185,7 +187,19 @@ def main():
             continue
         traced[index] = (length, parity)
         check.say(f"chain {index}: {length} flops, {'inverting' if parity else 'not inverting'}")
-    scan_flops = sum(1 for master, pins in netlist.instances.values() if "SI" in pins)
+    # Leave out the flops that the flow keeps off the chains on purpose, when
+    # their scan input is their own data input, so that they shift nothing
+    kept = []
+    for name, (master, pins) in netlist.instances.items():
+        if "SI" in pins and any(fnmatch.fnmatchcase(name, pattern) for pattern in args.keep_out):
+            if netlist.root(pins["SI"]) != netlist.root(pins.get("D", "")):
+                check.item(f"{args.level} {name} kept off the chains", False,
+                           "its scan input is not its data input", "SI tied to D")
+                continue
+            kept.append(name)
+    if kept:
+        check.say(f"kept off the chains, scan input on their data input: {' '.join(kept)}")
+    scan_flops = sum(1 for master, pins in netlist.instances.values() if "SI" in pins) - len(kept)
     scan_flops += sum(block_flops[master] for master, pins in netlist.instances.values() if master in blocks)
     on_chains = sum(length for length, parity in traced.values())
     check.item(f"{args.level} scan flops on chains", on_chains == scan_flops,
