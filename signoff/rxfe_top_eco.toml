@@ -33,7 +33,7 @@ max = 40
 
 [[goal]]
 figure = "nets_rerouted"
-max = 183
+max = 125
 
 [[mode]]
 name = "func"

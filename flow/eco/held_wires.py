@@ -137,27 +137,46 @@ def special_entry(entry, widths, vias, units, boxes=None):
             + "".join(f"\n      {rectangle}" for rectangle in rectangles) + " ;")
 
 
-# Places of the new cells, widened by a margin
-def cell_boxes(text, names, lef_files, units, margin):
+# Signal pin shapes of the new cells, widened by a margin
+def pin_boxes(text, names, lef_files, units, margin):
     sizes = {}
-    macro = None
+    pins = {}
+    macro = pin = layer = None
     for path in lef_files:
         for line in open(path):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
+                macro, pin = words[1], None
+                pins[macro] = []
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = None if words[1] in ("VDD", "VSS") else words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "LAYER":
+                layer = words[1]
+            elif macro and pin and len(words) >= 5 and words[0] == "RECT":
+                pins[macro].append((layer, *(float(value) for value in words[1:5])))
+            elif macro and pin and words[:2] == ["END", pin]:
+                pin = None
     boxes = []
     for name in names:
         found = re.search(rf"^\s*- {re.escape(name)} (\S+) .*?PLACED \( (-?\d+) (-?\d+) \) (\S+)", text, re.M)
         if not found:
             raise SystemExit(f"held_wires: new cell {name} is not placed in the DEF")
-        width, height = sizes[found.group(1)]
-        if found.group(4) not in ("N", "S", "FN", "FS"):
-            raise SystemExit(f"held_wires: {name} is turned ({found.group(4)})")
-        x, y = int(found.group(2)), int(found.group(3))
-        boxes.append((x - margin, y - margin, x + round(width * units) + margin, y + round(height * units) + margin))
+        master, orient = found.group(1), found.group(4)
+        width, height = sizes[master]
+        x0, y0 = int(found.group(2)), int(found.group(3))
+        if orient not in ("N", "S", "FN", "FS"):
+            raise SystemExit(f"held_wires: {name} is turned ({orient})")
+        if not pins.get(master):
+            raise SystemExit(f"held_wires: no pin shapes of {master} in the LEF files")
+        for layer, x1, y1, x2, y2 in pins[master]:
+            if orient in ("S", "FN"):
+                x1, x2 = width - x2, width - x1
+            if orient in ("S", "FS"):
+                y1, y2 = height - y2, height - y1
+            boxes.append((layer, x0 + round(x1 * units) - margin, y0 + round(y1 * units) - margin,
+                          x0 + round(x2 * units) + margin, y0 + round(y2 * units) + margin))
     return boxes
 
 
@@ -168,7 +187,7 @@ def hold(args):
     vias = via_layers(text, args.lef)
     widths = layer_widths(args.lef)
     new_cells = [line.strip() for line in open(args.new_cells) if line.strip()]
-    sites = cell_boxes(text, new_cells, args.lef, units, round(args.margin * units))
+    sites = [box[1:] for box in pin_boxes(text, new_cells, args.lef, units, round(args.margin * units))]
     head, nets, tail = section(text, "NETS")
     kept = []
     held = []
@@ -189,7 +208,7 @@ def hold(args):
     route |= set(freed)
     with open(args.route_out, "w") as out:
         out.write("\n".join(sorted(route)) + "\n")
-    print(f"held_wires: {len(freed)} start nets cross a new cell's pins on {' '.join(args.access_layers)} "
+    print(f"held_wires: {len(freed)} start nets have wire on {' '.join(args.access_layers)} over a new cell's pins "
           f"and are routed again: {' '.join(sorted(freed))}")
     missing = route - {entry_name(entry) for entry in nets}
     if missing:
@@ -232,7 +251,7 @@ def main():
     hold_parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     hold_parser.add_argument("--new-cells", required=True, help="names of the new cells, one a line")
     hold_parser.add_argument("--access-layers", nargs="+", default=["M1", "M2"])
-    hold_parser.add_argument("--margin", type=float, default=0.1, help="um around each new cell")
+    hold_parser.add_argument("--margin", type=float, default=0.05, help="um around each pin of a new cell")
     hold_parser.add_argument("--route-out", required=True, help="nets to route, the freed ones added")
     hold_parser.add_argument("--output", required=True)
     splice_parser = commands.add_parser("splice", help="put the routed nets back into the edited DEF")
