@@ -502,3 +502,15 @@ Its paths through each lane's ``cfg_rst_n`` pin and into the forced
 handshake outputs are assertions as well and take the same bound. Its path
 into the configuration domain's own synchronizer is timed as an ordinary
 ``core_clk`` to ``cfg_clk`` path.
+
+From release 1.3 on, ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` are the
+response flop ``slverr_q`` gated with ``bvalid`` and ``rvalid`` as they
+leave the port, so they join the forced outputs with the handshakes' bound
+from both reset pins and the same assertion paths from ``cfg_hold_n``.
+Release 1.2's constraints stay as they are, and these lines stand in a file
+of the ECO's own, ``constraints/rxfe_top_eco.func.sdc``, which follows the
+functional constraints in the ECO's sign-off configuration, its flow and the
+flat timing check. The exceptions rest on the same proof as the handshakes',
+because each pin is low whenever its valid is, which the patched testbench
+asserts 1 ps after every core edge, every reset edge and every change of the
+pins.

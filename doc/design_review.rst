@@ -6,7 +6,8 @@ part in it, release 1.0 was reviewed a third time, and the plan of release
 1.2 a fourth. Each row gives the failing case that was shown, its severity,
 the fix, and the test or run that covers it. Rows R1 to R12 come from the
 first review, S1 to S6 from the second, T1 to T8 from the third review, of
-release 1.0, and U1 and U2 from the review of the release 1.2 plan.
+release 1.0, U1 and U2 from the review of the release 1.2 plan, and V1 to V4
+from the review of the release 1.3 plan.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +272,57 @@ release 1.0, and U1 and U2 from the review of the release 1.2 plan.
        every bank has left reset. ``make bench-mutants`` shows it failing on
        the plan's first form (``tests/cases/cfg_port_early``), and the
        ``cfg_hold`` proof holds the two properties with their bad inputs
+   * - V1
+     - Synthesis ties each constant output with its own tie cell, and the
+       placement's port buffering skips constant ports, so release 1.2's
+       ``bresp[1:0]`` and ``rresp[1:0]`` have no port buffer. An ECO that
+       adds only the changed cones drives ``bresp[1]`` and ``rresp[1]``
+       from a cell near the register unit with no port buffer, which fails
+       sign-off's electrical check, and leaves two tie cells with no load
+     - serious
+     - The ECO adds a port buffer at each of the two pins, as every other
+       switching output has, and removes the two dead tie cells. The
+       ``[frozen]`` table lists them as placement exceptions, and the ECO's
+       bound on removed cells is 2
+     - Sign-off's ``electrical`` and ``frozen`` checks on the ECO's
+       configuration (``signoff/rxfe_top_eco.toml``)
+   * - V2
+     - ``core_rst_n`` stops ``cfg_clk`` (R11), so a response flop cleared
+       only by the configuration reset keeps its power-up unknown through
+       the whole reset and about 9 core cycles after it. The four-state
+       reset check then finds an unknown control output, or, with the pins
+       left out of the bench, a port output goes unchecked. A core
+       reset during a pending SLVERR response leaves ``bresp[1]`` high while
+       ``bvalid`` is forced low
+     - serious
+     - Each pin is the response flop gated with its valid as seen at the pin
+       (``bvalid_q & force_n``, ``rvalid_q & force_n``). The interface names
+       both among the outputs that a reset forces low at once, and the ECO's
+       constraints bound them as the handshakes
+     - The four-state reset simulation with ``bresp`` and ``rresp`` listed
+       (``make check-reset-eco``), and the patched bench's unmapped test
+       (in ``+test=random,unmapped +seed=10``), with a reset of each domain
+       during a pending SLVERR response
+   * - V3
+     - CI dry runs of release 1.2 took 1,831 to 1,961 s. A second function
+       run of the top (bench, coverage, mutants, about 800 s), the patched
+       synthesis, and the ECO stage with its detailed route and checks add
+       some 1,400 s, so CI would take about 3,300 s
+     - moderate
+     - The top's function checks in CI run on the ECO's configuration, which
+       is the released top from release 1.3 on. ``make signoff`` runs release
+       1.2's top configuration whole
+     - A CI dry run of release 1.3 took 2,315 s with the clean run and DRC
+       draws beside it (run record "Release 1.3")
+   * - V4
+     - Chains 0 to 6 of the top are on ``core_clk`` and chain 7 on
+       ``cfg_clk``. A new ``cfg_clk`` flop stitched into a ``core_clk`` chain
+       by distance alone sits some 370 ps (SS) and 220 ps (FF) early against
+       its successor in ``shift``, about 200 ps short of hold at FF, and as a
+       last link would launch ``scan_out`` on the wrong clock
+     - moderate
+     - A new ``cfg_clk`` flop is stitched into chain 7, the top's ``cfg_clk``
+       chain, at its nearest link
+     - The scan shift simulation through every chain (``make
+       checks-eco``) and the chain check on the ECO's layout (``make
+       check-layout-eco``)

@@ -12,10 +12,13 @@ block must provide.
 
 Figures below were measured on the final layouts of release 1.2. Sign-off
 figures come from the whole sign-off run of release 1.2 of each level (see
-the table of runs). Each figure names the command
-that made it. ``make integration-figures`` makes the pin map, the chain
-lengths and the flat clock figures again, with the logs in
-``build/integration/``. Figures that rest on the SRAMs' typical-only
+the table of runs). Release 1.3 hands off the top from its ECO on that
+layout, whose figures move by a few ps: the run record "Release 1.3" gives
+both side by side (``core_clk`` insertion 514.2 ps, ``cfg_clk`` 414.0 ps,
+hold at FF +6.2 ps), and the top's chain 7 holds one flop more. Each
+figure names the command that made it. ``make integration-figures`` makes
+the pin map, the chain lengths and the flat clock figures again, with the
+logs in ``build/integration/``. Figures that rest on the SRAMs' typical-only
 views, the top's power and IR drop among them, are estimates and are marked
 so.
 
@@ -346,7 +349,9 @@ transfer at a port while the logic behind it is in reset.
 
 When a reset is asserted, the outputs below fall as soon as the reset pin
 falls, before any clock edge: ``up_valid`` within 500 ps of it and the
-AXI4-Lite handshakes within 600 ps.
+AXI4-Lite handshakes within 600 ps. From release 1.3 on,
+``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` fall with ``s_axil_bvalid`` and
+``s_axil_rvalid``, within the same 600 ps.
 
 .. list-table::
    :header-rows: 1
@@ -359,13 +364,21 @@ AXI4-Lite handshakes within 600 ps.
    * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
        ``s_axil_bvalid``, ``s_axil_rvalid``
      - ``core_rst_n`` or ``cfg_rst_n``
+   * - ``s_axil_bresp[1]``, ``s_axil_rresp[1]`` (release 1.3)
+     - ``core_rst_n`` or ``cfg_rst_n``, with their valids
 
 This fall is asynchronous to ``core_clk`` and ``cfg_clk``, so your register
 that samples one of these outputs can see it in either of two cycles or go
 metastable. Take no transfer from the block while you assert its reset, for
 example by holding your uplink receiver and register master in reset with
 it. The outputs rise again only from the block's registers, on their own
-clock, after the reset has ended.
+clock, after the reset has ended. Note that a response that waited for its
+ready when a reset of the shortest allowed length began can show again for
+up to one ``cfg_clk`` cycle after the pin rises, before the configuration
+synchronizer's reset reaches the port (``make bench-reset-pending``, open
+in release 1.2 and 1.3). Hold your register master in reset for at least
+three ``cfg_clk`` cycles after the block's reset ends, or ignore a response
+that your master has not asked for.
 
 Scan
 ----

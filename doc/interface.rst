@@ -78,8 +78,8 @@ Top ports
      - both
      - ``cfg_clk``
      - AXI4-Lite slave, 12-bit address, 32-bit data, no ``prot`` or ``strb``.
-       The ready and valid outputs are registers gated by either reset (see
-       `Resets`_)
+       The ready and valid outputs, and ``bresp[1]`` and ``rresp[1]``, are
+       registers gated by either reset (see `Resets`_)
    * - ``scan_clk``
      - in
      -
@@ -306,10 +306,11 @@ on the 1,024th beat of every half.
 Register map
 ------------
 
-Every register is 32 bits wide and word aligned. An access to an address that
-is not listed completes with OKAY, reads 0 and writes nothing. A write to a
-read-only register is ignored. Reset values hold after either reset of the
-configuration domain, except where the table names ``core_rst_n``.
+Every register is 32 bits wide and word aligned. A write to a read-only
+register is ignored. Reset values hold after either reset of the
+configuration domain, except where the table names ``core_rst_n``. The rows
+named unmapped hold no register. An access to them reads 0, writes nothing
+and, from release 1.3 on, answers SLVERR (see `Responses`_).
 
 Top registers
 ~~~~~~~~~~~~~
@@ -351,6 +352,11 @@ Top registers
      - RW
      - 0
      - Free for software
+   * - 0x014 to 0x7FC
+     - unmapped
+     - SLVERR
+     -
+     - No register
    * - 0x800 + 0x200k
      - lane k
      -
@@ -393,6 +399,11 @@ offset.
      - 0
      - Bits 3:0 FIFO read-to-write distance, bit 8 converter in reset,
        bit 9 ``win_busy``
+   * - 0x010 to 0x03C
+     - unmapped
+     - SLVERR
+     -
+     - No register
    * - 0x040 + 4p
      - ``GAIN[p]``
      - RW
@@ -429,15 +440,53 @@ between windows they keep the values of the lane's last core edge. A
 converter reset or return between windows shows in bit 8 only once the next
 window opens.
 
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 16 36
+
+   * - Access
+     - Response
+     - Result
+   * - A listed register
+     - OKAY
+     - As the register tables give
+   * - A write to a read-only register
+     - OKAY
+     - Ignored, except that a write clears ``OVERRUN``
+   * - A read of ``COEF[p][j]`` for j of ``TAPS`` or more
+     - OKAY
+     - Reads 0
+   * - An unmapped top or lane offset
+     - SLVERR
+     - Reads 0, a write changes nothing
+
+SLVERR (2'b10) is answered from release 1.3 on. Release 1.2 and earlier
+answer every access with OKAY (2'b00), the unmapped offsets included.
+
+The response is decided at the edge that accepts the access, from the
+address of that cycle (``s_axil_awaddr`` for a write, ``s_axil_araddr`` for
+a read), and held until the handshake completes. ``s_axil_bresp[1]`` is high
+only while ``s_axil_bvalid`` is high for a write that answers SLVERR, and
+``s_axil_rresp[1]`` only while ``s_axil_rvalid`` is high for such a read.
+Both are 0 whenever no response is offered and while either reset is
+asserted. ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are always 0.
+
+An access to an unmapped lane offset is served like any lane access. It
+opens that lane's ``cfg_clk`` gate and reaches the lane's register bank,
+which ignores it, so it takes as long as an access to a listed lane register.
+
 Ordering
 ~~~~~~~~
 
 The slave serves one transaction at a time. It accepts a write when both
 ``awvalid`` and ``wvalid`` are high, raising ``awready`` and ``wready``
 together for one cycle. If a write and a read are both waiting in the same
-cycle, the write is served first. ``bresp`` and ``rresp`` are always OKAY.
-No request is accepted until the configuration domain has left reset, and
-`Resets`_ gives the handshake outputs while a reset is asserted.
+cycle, the write is served first. No request is accepted until the
+configuration domain has left reset, and `Resets`_ gives the handshake
+outputs while a reset is asserted.
 
 Resets
 ------
@@ -541,7 +590,11 @@ Outputs forced low at once
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each of these outputs is its register gated by the reset input, so it falls
-as soon as the reset pin falls, before any clock edge.
+as soon as the reset pin falls, before any clock edge. ``s_axil_bresp[1]``
+and ``s_axil_rresp[1]`` are the response register gated by ``s_axil_bvalid``
+and ``s_axil_rvalid`` as they leave the port, so they fall with them. This
+holds in a core reset too, which stops ``cfg_clk`` before the response
+register can be cleared.
 
 .. list-table::
    :header-rows: 1
@@ -555,6 +608,9 @@ as soon as the reset pin falls, before any clock edge.
      - 500 ps
    * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
        ``s_axil_bvalid``, ``s_axil_rvalid``
+     - ``core_rst_n`` or ``cfg_rst_n``
+     - 600 ps
+   * - ``s_axil_bresp[1]``, ``s_axil_rresp[1]`` (release 1.3 on)
      - ``core_rst_n`` or ``cfg_rst_n``
      - 600 ps
 

@@ -378,6 +378,39 @@ frame-buffer chapter. The reader sends a slot only once all of its half is
 written, and a word is never written over before it has been read. One
 overrun costs exactly one half, and ``up_half`` shows the gap.
 
+Register port
+~~~~~~~~~~~~~
+
+``axil_regs`` is the AXI4-Lite slave and the top's register file on
+``cfg_clk``. It serves one transaction at a time and passes an access with
+address bit 11 set over the register bus of the lane that bits 10:9 select.
+
+From release 1.3 on, an access to an unmapped offset answers SLVERR. In the
+top's window (bit 11 low) every offset from 0x014 to 0x7FC is unmapped, and
+in a lane's window the offsets 0x010 to 0x03C. Every other access answers
+OKAY, as every access did up to release 1.2. The slave decodes the address
+in the cycle that accepts the access and stores the result in ``slverr_q``,
+a flop on ``cfg_clk``, so no path runs from an address input to a response
+pin within one cycle. ``slverr_q`` is a scan flop in the top's chain 7, with
+the other ``cfg_clk`` registers. An unmapped lane access still goes to the
+lane, which ignores it, so that the lane's ports and timing stay as they
+are.
+
+The response pins are ``slverr_q`` gated with the valid as it leaves the
+port::
+
+    s_axil_bresp = {slverr_q & bvalid_q & force_n, 1'b0}
+    s_axil_rresp = {slverr_q & rvalid_q & force_n, 1'b0}
+
+``force_n`` is the configuration reset, asserted asynchronously by either
+reset input, that already forces the handshakes low. A synchronous clear of
+``slverr_q`` alone would not do, because ``core_rst_n`` stops ``cfg_clk``
+and the flop would keep its last or power-up value through the whole reset.
+Gated so, both pins are 0 whenever no response is offered and in every
+reset. They join the outputs that a reset forces low at once, with the
+handshakes' bound, as the interface's section "Outputs forced low at once"
+gives.
+
 Clocks
 ------
 

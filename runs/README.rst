@@ -521,3 +521,43 @@ run.
      - 0
      - 62,355 / 14,330
      - ``2026-12-22-release-1.2.rst``
+   * - Release 1.3 ECO, edit and route in one session
+     - top
+     - ECO, 421 start nets moved by the router; setup -95.3 ps, then -36.3 and -18.9 ps as the taps moved
+     - -95.3
+     - -0.2
+     - +6.8
+     - 0
+     - 0
+     - 14,392
+     - ``2026-12-23-release-1.3.rst``
+   * - Release 1.3 ECO, held wires, nets over new cells freed (0.1 um of the cell)
+     - top
+     - ECO, 183 nets routed, 171 rerouted; sign-off all pass but record
+     - +17.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 14,368
+     - ``2026-12-23-release-1.3.rst``
+   * - Release 1.3 ECO, nets over new cells' pins freed (0.05 um of the pin)
+     - top
+     - ECO, 125 nets routed, 120 rerouted; 102 changed DRC windows
+     - +18.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 14,368
+     - ``2026-12-23-release-1.3.rst``
+   * - Clean checkout of fb3da3b, whole runs and ``--release``
+     - all three
+     - SIGNOFF PASS lane, release 1.2 top and ECO top; every own check passing
+     - +15.3 / +18.6 / +18.0
+     - 0
+     - +10.8 / +4.1 / +6.2
+     - 0
+     - 0
+     - 62,355 / 14,330 / 14,368
+     - ``2026-12-23-release-1.3.rst``

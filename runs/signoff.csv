@@ -37,3 +37,22 @@ rxfe_top,setup_slack_ns,0.018572
 rxfe_top,synth_cells,8296
 rxfe_top,timed_endpoints,15717
 rxfe_top,wire_length_um,483005
+rxfe_top_eco,bench_cycles,7453
+rxfe_top_eco,bench_idle_end_ns,5184.2
+rxfe_top_eco,bench_idle_start_ns,4074.2
+rxfe_top_eco,bench_load_end_ns,4000.2
+rxfe_top_eco,bench_load_start_ns,969.9
+rxfe_top_eco,bench_samples_per_cycle,8
+rxfe_top_eco,cell_area_um2,2228.13
+rxfe_top_eco,core_area_um2,20017.6
+rxfe_top_eco,die_area_um2,83165.2
+rxfe_top_eco,excepted_endpoints,380
+rxfe_top_eco,exceptions,18
+rxfe_top_eco,hold_slack_ns,0.006185
+rxfe_top_eco,max_delays_ns,13.7114
+rxfe_top_eco,period_ns,0.7407
+rxfe_top_eco,power_mw,240.219
+rxfe_top_eco,setup_slack_ns,0.018009
+rxfe_top_eco,synth_cells,9660
+rxfe_top_eco,timed_endpoints,15725
+rxfe_top_eco,wire_length_um,485638

@@ -1,0 +1,467 @@
+Release notes
+=============
+
+Amid-RXFE, the digital receive path of a 3-D ultrasound probe ASIC, is
+built as four placements of the lane partition ``rxfe_lane`` in the top
+``rxfe_top``. It is delivered as commits of one repository. Tags are not
+delivered, so each release is named by its commit, and every release builds
+both levels from its own checkout. The
+run record of each release, in ``runs/``, gives its sign-off lines and a
+before-and-after table.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit fb3da3b. An AXI4-Lite access to an address
+that the register map does not list now completes with SLVERR, where release
+1.2 answered OKAY, so that system software sees a wrong driver address fail.
+Nothing else changes, and the lanes are not touched.
+
+Change
+~~~~~~
+
+- **Unmapped accesses answer SLVERR.** An access to a top offset from 0x014
+  to 0x7FC, or to a lane offset from 0x010 to 0x03C in any lane's window,
+  completes with ``bresp`` or ``rresp`` = 2'b10. A read of it returns 0, and
+  a write changes nothing. Every other access answers OKAY as before,
+  including a write to a read-only register, which is still ignored, and a
+  read of ``COEF[p][j]`` for j of ``TAPS`` or more. An unmapped lane access
+  still opens that lane's ``cfg_clk`` gate and reaches the lane, which
+  ignores it, so the lane's ports and timing are unchanged.
+- **Response held in a flop and gated at the pin.** The response is decided
+  from ``s_axil_awaddr`` or ``s_axil_araddr`` in the cycle that accepts the
+  access and held in ``slverr_q``, a new flop of the register unit on
+  ``cfg_clk``. ``bresp[1]`` is ``slverr_q`` gated with ``bvalid`` as seen at
+  the pin (``bvalid_q & force_n``), and ``rresp[1]`` likewise with
+  ``rvalid``. Both are 0 whenever no response is offered and in every reset,
+  including a ``core_rst_n`` that stops ``cfg_clk`` before the flop can be
+  cleared. They join the outputs that a reset forces low at once, with the
+  handshakes' bound of 600 ps from the reset pin, and the ECO's functional
+  constraints bound them so. ``bresp[0]`` and ``rresp[0]`` stay 0.
+
+The interface's sections "Responses" and "Outputs forced low at once" give
+the rule, and the specification's section "Register port" gives the logic
+behind it.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+Release 1.3 is a functional ECO on release 1.2's routed top. Release 1.2's
+RTL, scripts and layouts stay as they are at commit 98de079, so ``make``
+still builds release 1.2's top byte for byte.
+
+- **Patched sources.** The RTL change is the patch ``eco/rtl.patch``, which
+  ``make`` applies to a copy of the sources under ``build/eco/src``. The
+  bench changes are a patch too, applied to the same copy.
+- **Patched synthesis.** The patched RTL is synthesized (``make
+  synth-eco``) to give the changed cones and the reference for equivalence.
+- **ECO stage.** The stage reads release 1.2's routed top. It copies the
+  patched synthesis's cone of the new flop (29 gates and the flop), gates
+  each response pin with its valid at the valid's port buffer, adds a port
+  buffer at each of ``bresp[1]`` and ``rresp[1]``, and removes the two tie
+  cells that drove those pins. The five start registers that the cone reads
+  each get an isolation buffer for the new loads. The 40 new cells sit in
+  the nearest free sites, some 45 um from the register unit, with every
+  start cell locked. The changed nets, and the start nets with wire on M1 or
+  M2 over a new cell's pins, are routed with every other wire held as it
+  lies (125 nets, of which 120 changed). The stage then mends two slew misses by
+  threshold flavour on the same footprint, fills, and writes its database
+  and views into a folder of its own, so that release 1.2's final files are
+  never overwritten. Release 1.3's hand-off views come from the ECO's
+  database.
+- **Scan.** ``slverr_q`` is a scan flop on ``cfg_clk``, stitched into the
+  top's chain 7, which holds the top's ``cfg_clk`` registers, at its nearest
+  link. Chain 7 grows by one flop, and the shift simulation, the chain check
+  and the hand-off's chain order follow it.
+- **Sign-off.** The ECO has its own sign-off configuration with the top's
+  locked limits. Its ``[frozen]`` table starts from release 1.2's routed top
+  and keeps ports, pins, pin order, outline and placement, with the new flop
+  listed as an exception for the clock tree and the two tie cells for
+  placement. Its goals are that no start cell moves, that only the two tie
+  cells are removed, and bounds on the cells added and the nets rerouted.
+  Equivalence compares the ECO's netlist with the resynthesized patched RTL,
+  and the RTL check reads the patched Verilog. ``make signoff`` still runs
+  release 1.2's configurations on the rebuilt release 1.2 layouts.
+- **CI.** The top's function checks (bench, coverage, mutants) run on the
+  ECO's configuration, which is the released top from release 1.3 on, and
+  the ECO stage runs after the top's routing.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Top sign-off, whole run
+     - PASS, 29 checks
+     - PASS, 29 checks (release 1.2's top, rebuilt byte for byte)
+   * - ECO configuration, whole run
+     -
+     - PASS, 30 checks (this run writes the record)
+   * - ECO configuration, ``--release``
+     -
+     - PASS, 31 checks
+   * - Cells added by the ECO
+     -
+     - 40
+   * - Cells removed by the ECO (bound 2)
+     -
+     - 2
+   * - Start cells moved
+     -
+     - 0
+   * - Nets rerouted
+     -
+     - 120 (bound 125)
+   * - Flops in the top's chain 7
+     - 173
+     - 174
+   * - Setup slack, every mode and corner
+     - +18.6 ps (estimate)
+     - +18.0 ps (estimate)
+   * - Hold slack, every mode and corner
+     - +4.1 ps (estimate)
+     - +6.2 ps (estimate)
+   * - ``bresp[1]``, ``rresp[1]`` from either reset pin (limit 600 ps)
+     -
+     - 497.8 ps, 484.6 ps (SS)
+   * - Line and branch coverage, top
+     - 99.6%, 99.3%
+     - 99.6%, 99.3%
+   * - Mutants caught, top (all, control)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - ``make signoff``, elapsed
+     - 3,126 s
+     - 4,644 s, with CI and DRC draws beside it; ``signoff-release`` 1,679 s
+   * - CI dry run, elapsed
+     - 1,831 to 1,961 s
+     - 2,315 s, 24 of 24 steps, beside the clean run and the DRC draws
+
+The run record "Release 1.3" gives the ECO's plan against what it did,
+the frozen and equivalence results, the DRC draws and the before-and-after
+table against release 1.2.
+
+Known weaknesses at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A response that waits for its ready when a reset of the shortest allowed
+  length begins (``cfg_rst_n`` 1.6 ns, ``core_rst_n`` 0.85 ns) shows again
+  for up to one ``cfg_clk`` cycle after the pin rises, before the
+  configuration synchronizer's reset reaches the port. Release 1.2 does the
+  same. ``make bench-reset-pending`` fails on it, 4 of 4 cases, and it stands
+  in ``signoff/pending``. It lies outside release 1.3's change, so the RTL
+  is left as released.
+- The register unit's channels have no free site, so the ECO's cells sit
+  some 45 um away. The valids' flops keep their loads, but five start
+  registers gained an isolation buffer's branch, and one of them
+  (``state[1]``) took the LVT flavour for a 0.3 ps slew miss.
+- The route rerouted 54 unchanged start nets whose M1 or M2 wire lies over a
+  new cell's pins. The new wires changed the coupling of many unchanged
+  nets, so the clock insertions grew by up to 5 ps and the flat
+  ``up_ready`` setup fell from +6.1 to +3.7 ps at SS.
+- Sign-off's DRC checks the ECO's layout in draws of 175 of its 874
+  windows. Every window that holds an ECO cell or a rerouted net is in one
+  of eight draws, but the windows that hold none are checked only as far as
+  those draws reach (the run record gives the count).
+- Idle power was not measured again on the ECO's layout.
+- The bench's check of the access raised in the first cycle after a reset
+  reports the edge at which it is accepted, and fails only on a wrong
+  response, not on a later edge.
+- The four-state reset check makes no register access, so for the response
+  pins it finds unknowns only.
+- The draw of top mutants put none in the new logic. Twenty hand-made
+  mutants of it were run against the design's runs: 18 fail a run, and the
+  other two change only the reset value of ``slverr_q``, which every accept
+  overwrites before a valid can rise.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 98de079. A fresh clone of that commit ran ``make
+signoff`` and ``make signoff-release``, both levels passed both, and a dry
+run of CI on the same commit passed 22 steps of 22. The before-and-after
+table against release 1.1 is in the run record "Release 1.2". The commits
+after it change only the README, the documents and the run records. The
+changes, each with its reason:
+
+- **``cfg_clk`` within 450 ps of the ``core_clk`` pin.** A lane's
+  configuration clock passed two clock muxes, the top's configuration root
+  mux and the lane's own, and the top's own ``cfg_clk`` registers were
+  balanced 20 to 30 ps after the lanes'. The lanes' configuration gates now
+  take the divider's output ahead of the top's mux (every lane selects
+  ``scan_clk`` at its own mux in test), the divider flop drives its buffer
+  from its inverting output, the clock stage takes the tree builder's
+  balancing buffers off the divider's output, and the top's own ``cfg_clk``
+  registers run 67 ps ahead of the lanes' as a scheduled offset. The route
+  stage delays each lane's ``cfg_clk`` pin to the latest lane's plus one
+  buffer, so that every lane's own paths between ``cfg_clk`` and
+  ``core_clk`` keep their hold at FF. The latest ``cfg_clk`` register is now
+  412.8 ps after the ``core_clk`` pin (481.1 ps in release 1.1), and the
+  pending row is gone. The parts table and the three steps are in the skew
+  schedule.
+- **``cfg_clk`` is declared in test modes (review U1).** In ``shift`` and
+  capture the lanes' gates and ``cfg_clk`` pins now carry the divider's
+  output, so the shift constraints generate ``cfg_clk`` there too. With
+  release 1.1's shift constraints on the new layout, sign-off's constrained
+  check finds the four lanes' ``cfg_clk`` pins unclocked and their chain 6
+  heads unconstrained. With the new ones it passes. The top's ECO stage also
+  pads the lanes' register and reset inputs that flat ``shift`` timing finds
+  short of hold.
+- **A short configuration reset resets every lane (review U2).** A
+  ``cfg_rst_n`` pulse seen by one edge while a lane's gate was closed left
+  that lane's ``CTRL``, ``ADAPT_EN`` and ``GAIN``. The top now holds the
+  lanes' ``cfg_rst_n`` until each lane has sampled it on its opened gate,
+  and releases its own configuration reset, with ``awready``, ``wready`` and
+  ``arready``, only with the lanes' banks. The top bench's ``reset_cfg`` run
+  ends with one-edge ``cfg_rst_n`` and ``core_rst_n`` pulses while every
+  gate is closed, reads every lane's bank back and checks that an access in
+  the first cycle after the reset is accepted only once every bank has left
+  reset. It fails on release 1.1's top (71 errors) and passes now, and
+  ``make bench-mutants`` shows it failing on the plan's first form, in which
+  the port opened at the top's own release. The interface gives one minimum
+  ``cfg_rst_n`` pulse, 1,548 ps.
+- **Tests.** The window-after-reset case sweeps the window over every core
+  cycle of a word and now catches its bad input in all 13 seeds. The top
+  bench's time-0 search accepts the zero history word that a lane which
+  re-centred after the window's first marked word starts with, as the
+  specification says. Seed 13 of ``reset_core`` had failed on it on the
+  real RTL since release 1.0. The top's mutants were drawn again on the new
+  RTL: 29 of 30 and 19 of 20 caught, with the same two survivors as before
+  (top 4 and top 94).
+- **DRC coverage.** Further DRC draws ran on the release 1.2 top. The
+  windows still unchecked are counted under `Known weaknesses at release
+  1.2`_.
+
+The lane's RTL and layout are unchanged from release 1.1. The top's RTL
+changed in its clock unit alone, and the top was rebuilt from its scripts.
+Release 1.1 still builds from its commit: a fresh clone of 822d7ce built
+both levels to GDS with final DEFs equal, byte for byte, to its release's.
+
+State at release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+RTL freeze was declared at commit 4a25c67. The lane's RTL has not changed
+since. The top's clock unit changed in commit 8264fb9, for the short-reset
+run that release 1.1 answers, and in commit c709d98, for the configuration
+clock and reset of release 1.2. The outlines are 106.110 x 135.000 um for the
+lane and 457.002 x 181.980 um for the top, derived in the constraints and
+floorplan chapters.
+
+The lane's eleven bench runs and the top's twelve pass sign-off's bench
+check. The lane bench expects only the history that the specification's
+one-edge synchronizer uncertainty allows, and its ``history`` run returns
+the converter during a clock stop. The top's ``reset_core`` run ends with a
+core reset seen by one edge while the lanes' gates are closed, and with
+windows raised during a reset and at every core cycle of a word after it.
+Its ``reset_cfg`` run ends with one-edge configuration and core resets while
+the lanes' configuration gates are closed, and checks every lane's bank and
+the port's first accepted access after each. The lane's converter run steps
+the converter's return across the window opening (run record "Lane bench:
+converter return stepped across the window opening"), and its stop run
+checks the fall of ``win_busy`` after a stop before time 0 to the cycle.
+
+Every mutant that survived the benches is answered (run records "Directed
+runs for lane mutant 2 and top mutants 18 and 109", "Lane mutant 4: clear
+and reset proof" and "Top mutant 94: proof and bench watch"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Mutant
+     - Change
+     - Answer
+   * - lane 2
+     - the FIFO's ``primed`` set at every edge
+     - test: the lane's converter start run, with a return 2 edges before
+       the first read slot
+   * - lane 4
+     - the gain stage's ``x2_valid`` not cleared
+     - proof: no output changes (``make proof-lane-clear``, ``make
+       proof-mutant-lane4``)
+   * - lane 110
+     - the sequencer ignores the held opener
+     - test: the lane's stop run
+   * - top 18
+     - lane 1's ``busy`` ignores two stages
+     - test: the top's close run reads lane 1's ``STATUS`` around a drain
+   * - top 94
+     - column 2's copy ignores the reader
+     - proof that the condition never arises (``make proof-copy-slots
+       proof-copy-frame``), and a bench watch of it in all twelve top runs
+       (``make watch-copy``)
+   * - top 109
+     - lane 0 blind at every ``win_start``
+     - test: the top's converter run, converter 0 back just before
+       ``win_start``
+   * - top 4 (release 1.1's draw)
+     - lane 3's row-0 bank without its reset to identity
+     - test: the top's registers run reads every lane's row 0 after
+       power-on, which fails on the mutant from an unknown start in the
+       four-state simulator. From the starts that sign-off uses the DLMS
+       pipeline reloads the identity, so sign-off still counts it
+
+The numbers but top 4 are those of release 1.0's draw. The top's RTL changed
+in releases 1.1 and 1.2, which redrew its mutants, and 4 and 94 are the two
+survivors of release 1.2's draw. ``make bench-mutants`` shows each mutated
+file failing its directed run. Sign-off still counts lane 4, top 94 and top 4
+as survivors, because it takes no proof of the project's and starts its runs
+from known states.
+
+Both routed netlists are proved equal to their RTL. The project's own checks
+pass, each also shown failing on a bad input by ``make checks-selftest``:
+clock insertion, skew, the divider's offset and the top's ``cfg_clk`` offset
+against the lanes', hold buffers, SLVT share, starting utilization and
+channels, the flat IR sum, idle power, scan shift through every chain, no
+unknown control output after reset, and flat timing in ``func``, ``shift``
+and scan capture at both corners with the worst path of each figure (run
+records "Flat timing with the worst path of each figure" and "Sign-off after
+the release: mutants answered, scan capture timed"). The exceptions from
+``u_clk_rst.cfg_hold_n``, paths inside one clock, are proved by a formal
+model of the top (``make proof-cfg-hold``, in CI, with its bad inputs). The
+hand-off set of both levels is built by ``make handoff``, with its bad
+inputs. ``signoff/pending`` is empty.
+
+Known weaknesses at release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The proofs for lane 4 and top 94 rest on assumptions that are argued and
+  not proved: the window rule's reset part and the lane's view of
+  ``win_open`` through its clock gate for lane 4, and the lanes' sample
+  timing, one clock for capture and copy, and the window controller's last
+  half for top 94. The lane and the top are proved in separate models.
+  ``make proof-copy``, the earlier whole-top attempt, still fails at its
+  time limit and is kept as a listed miss.
+- Lane 2 is caught only where the word under the centre pointer is the
+  frame's marked word. Elsewhere it equals a FIFO whose running flag crosses
+  1 or 2 edges later, which no check at the ports separates. The catch rests
+  on the specification's statement of the crossing's timing, which a
+  zero-delay simulation never shows late.
+- The top bench's check that no access is accepted while a lane's bank is
+  in reset is a lower bound on the accepting edge, taken from the
+  interface's timing, not a look at the lanes' own synchronizers. It does
+  not check that a waiting request is accepted exactly at the first edge
+  allowed. That the lanes' gates are closed at each short pulse rests on the
+  run's timing (20 cycles after the last access), not on a check. The new
+  reset hold and gate tail registers drew no mutant in sign-off's draw, so
+  only the directed run and the ``cfg_hold`` proof test them.
+- The top bench's window-after-reset case catches a window controller left
+  on the top's reset with a time-0 bound of 4 edges, which was measured. For
+  a window opened from idle the bench allows time 0 in either of two frames,
+  so a lane that ignored ``win_start`` passes windows opened from idle and
+  is caught by the windows raised during a reset and by the ``align``,
+  ``converter``, ``random`` and ``close`` runs. The time-0 search accepts a
+  zero history word ahead of time 0 for any lane, so a fault that dropped
+  the leading lane's history could pass it unless another check sees it.
+- The top's own ``cfg_clk`` registers run 67 ps ahead of the lanes', a
+  scheduled offset, and each lane's ``cfg_clk`` pin is delayed to the latest
+  lane's. A lane's own paths from ``cfg_clk`` into ``core_clk`` keep 24.5 ps
+  of hold at FF in flat timing, against 41.6 ps in release 1.1.
+- The lanes' shift views agree with flat timing but are not read by the
+  top's flow or sign-off. The router's timer keeps one set of delays for a
+  cell in a corner, and sign-off takes one view of a block a corner. Flat
+  timing in ``shift`` stands in (run record "Lanes' shift views at the
+  top").
+- Sign-off's DRC deck runs on 175 of the top's 874 windows a run. On the
+  release 1.2 layout the whole runs' draw and seeds 17 to 24 all passed and
+  cover 489 windows together (``$PYTHON_EXE scripts/drc_windows.py`` on the
+  runs' folders), so 385 windows have not been checked.
+- The tester's window for the chain inputs, counted from the ``scan_clk``
+  pin, is 654.4 ps to 9,789.2 ps after the edge (603.2 ps to 9,794.2 ps in
+  release 1.1). Timed against the top's constraints with ``scan_en``
+  released, as the integration figures are, lane 0's ``scan_in[12]`` shows
+  -12.8 ps of hold at SS. Sign-off and the flat check, with ``scan_en`` held
+  at 1, find +24.7 ps and +16.1 ps.
+- Sign-off has no scan capture mode. The flat timing check times capture
+  (``constraints/rxfe_top.capture.sdc``), and its worst paths are those of
+  ``shift``, because the timer checks both inputs of the kit's scan flop in
+  either mode.
+- The lane bench allows the late edge of the synchronizer while the clock
+  runs, as the specification does, so a late flag is caught only in the
+  windows that return the converter during a clock stop. A return within 8
+  cycles of a core reset's end has no prediction, and no run reaches it.
+- The top's ``cfg_hold_n`` exceptions bound the path to one cfg period
+  while the first capturing ``cfg_clk`` edge comes one core period after
+  launch. The proof shows that the rise changes no timed endpoint except the
+  synchronizers' first stages, which take it asynchronously.
+- The lane has 62,355 cells against the plan's 73,000 and the top 14,330
+  against 30,000. The 11-tap lane, the largest accepted ``TAPS``, cannot
+  reach the estimate, and the top needs about 8,300 synthesized cells. No
+  logic was added to reach the estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 822d7ce. A fresh clone of that commit ran ``make
+signoff`` and ``make signoff-release``, both levels passed both, and a dry
+run of CI on the same commit passed 22 steps of 22. The before-and-after
+table against release 1.0 is in the run record "Release 1.1". The commits
+after it change only the README and the run records. The changes, each with
+its reason:
+
+- **``cfg_clk`` insertion counted from the ``core_clk`` pin.** ``cfg_clk``
+  has no pin of its own, so its insertion delay now counts from the
+  ``core_clk`` pin, as sign-off and an integrator count it, in the
+  specification, the clock check, the skew schedule and the integration
+  notes. Counted so, release 1.0 reached 577.4 ps against 450 ps.
+  ``core_clk`` now enters on the north edge over the clock unit, the
+  divider takes ``core_clk`` ahead of the root mux (off the scan chains),
+  and the lane's ``cfg_clk`` port lost a root buffer: 481.1 ps. The target
+  is still missed and stays pending. The parts of the way and the five
+  attempts are in the skew schedule. The ``cfg_clk`` domain now runs 40 ps
+  ahead of ``core_clk``, a scheduled offset with its cost timed there.
+  ``core_clk`` insertion fell from 591.0 to 508.4 ps.
+- **SRAM timing checks derated.** The SRAMs' setup and hold requirements now
+  grow by 10% with their delays, in every mode and in the flat check. The
+  worst hold at an SRAM input at FF is +7.2 ps (estimate).
+- **A short core reset resets every lane.** A core reset seen by one edge
+  left a lane whose clock gate was closed unreset, with its offsets and
+  coefficients kept. The top now stretches its own reset by one edge, holds
+  the lanes' core reset until each lane has sampled it on its opened gate,
+  and holds the window controller until the lanes leave reset. The top
+  bench's ``reset_core`` run ends with such a pulse. It fails on release
+  1.0's top and passes now. The interface gives one minimum pulse, 807 ps.
+- **``up_valid`` at a reset.** The interface and the integration notes name
+  the outputs that a reset forces low at once, asynchronously to the
+  receiver's clock, with their bounds from the reset pin (``up_valid``
+  500 ps, the AXI4-Lite handshakes 600 ps), and the constraints bound
+  exactly that.
+- **Documents agree with the build.** The lane outline table is generated
+  from the floorplan stage of the signed-off synthesis (57,594 cells, a die
+  of 106.110 x 135.000 um), and the risk-path tables name the commit and
+  stage runs that they come from. The review table has the review's rows T1
+  to T8.
+- **Tests check what the specification says.** The lane bench expects only
+  the history that the synchronizer's one-edge uncertainty allows, and its
+  new ``history`` run reaches the zero-history case. The top's ``align`` run
+  drives and checks every phase step that it names.
+- **DRC coverage.** Further DRC draws ran on the release 1.1 top. The
+  windows still unchecked then are counted in the run record "Release 1.1".
+
+The lane's RTL is unchanged and its layout was rebuilt from clock tree
+synthesis only (the ``cfg_clk`` root buffer). The top's RTL changed for the
+short-reset run alone. The top was rebuilt from its scripts.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit f69ed53. A fresh clone of that commit ran ``make
+signoff`` (both levels rebuilt to GDS, a whole sign-off run of each with
+``--record``, every own check, the hand-off set and its bad inputs) and
+``make signoff-release`` (``signoff run --release`` on each level). Both
+levels gave SIGNOFF PASS in both. The final DEF of each level equals the one
+of the earlier builds byte for byte. The run, its elapsed time and a
+before-and-after table are in the run record "Release 1.0". A dry run of CI
+(``.ci/run`` in a clean clone) passed on the same commit, 17 steps of 17.
+
+``make handoff`` writes the integrator's set of each level into
+``build/handoff/rxfe_top/`` and ``build/handoff/rxfe_lane/``: merged GDS,
+abstract, Liberty at SS, TT and FF in ``func`` and ``shift``, the routed
+netlist and one with supplies, SPEF and resolved constraints, with a
+manifest that marks the estimates. The integration notes are the
+integrator's guide.
