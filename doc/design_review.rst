@@ -312,8 +312,8 @@ from the review of the release 1.3 plan.
      - The top's function checks in CI run on the ECO's configuration, which
        is the released top from release 1.3 on. ``make signoff`` runs release
        1.2's top configuration whole
-     - A CI dry run of release 1.3 took 2,315 s with the clean run and DRC
-       draws beside it (run record "Release 1.3")
+     - A CI dry run of release 1.3 passed 24 steps of 24 in 2,001 s (run
+       record "Release 1.3")
    * - V4
      - Chains 0 to 6 of the top are on ``core_clk`` and chain 7 on
        ``cfg_clk``. A new ``cfg_clk`` flop stitched into a ``core_clk`` chain

@@ -140,7 +140,7 @@ Figures
      - 4,644 s, with CI and DRC draws beside it; ``signoff-release`` 1,679 s
    * - CI dry run, elapsed
      - 1,831 to 1,961 s
-     - 2,315 s, 24 of 24 steps, beside the clean run and the DRC draws
+     - 2,001 s, 24 of 24 steps
 
 The run record "Release 1.3" gives the ECO's plan against what it did,
 the frozen and equivalence results, the DRC draws and the before-and-after

@@ -343,12 +343,13 @@ and the resized ``state[1]``, and the fill around them changed too.
 CI
 --
 
-A dry run of CI (``.ci/run`` in a clean clone of fb3da3b, empty home)
-passed 24 steps of 24 in 2,315 s, beside the clean run and the DRC draws;
-one of 1de03a6, before the route's rule was narrowed, passed 24 of 24 in
-2,620 s under the same load. The new steps took 99 s for the ECO's flow
-and 29 s for the three proofs of equivalence, and the top's function
-checks on the ECO's configuration 440 s.
+A dry run of CI (``.ci/run`` in a clean clone, empty home) of 108c2ea,
+which adds the documents and records to fb3da3b, passed 24 steps of 24 in
+2,001 s on an otherwise idle machine, against 1,831 to 1,961 s for release
+1.2. The ECO's flow took 91 s, the three proofs of equivalence 28 s and the
+top's function checks on the ECO's configuration 351 s. Dry runs of fb3da3b
+(2,315 s) and of 1de03a6 (2,620 s), beside the clean run and the DRC draws,
+passed 24 of 24 too.
 
 Open
 ----
