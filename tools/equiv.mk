@@ -51,3 +51,12 @@ equiv-eco: $(BUILD)/eco/top/eco.stamp
 		-job tools/equiv/rxfe_top.yaml -hints $(BUILD)/eco/synth/rxfe_top/stages -blackbox rxfe_lane \
 		$(foreach lib,$(EQUIV_TOP_MACRO_LIBS),-macro_lib $(lib)) \
 		-remove_port scan_out -out $(EQUIV_DIR)/eco
+
+# Release 1.4's ECO top against its patched RTL, with the lanes as black
+# boxes; its synthesis stages guide the search
+.PHONY: equiv-eco14
+equiv-eco14: $(BUILD)/eco14/top/eco.stamp
+	$(EQUIV_PROVE) -design designs/rxfe_top_eco14.json -netlist $(BUILD)/eco14/top/final.v \
+		-job tools/equiv/rxfe_top.yaml -hints $(BUILD)/eco14/synth/rxfe_top/stages -blackbox rxfe_lane \
+		$(foreach lib,$(EQUIV_TOP_MACRO_LIBS),-macro_lib $(lib)) \
+		-remove_port scan_out -out $(EQUIV_DIR)/eco14

@@ -9,7 +9,18 @@ puts "synth: $top from [llength $sources] files, constraints $sdc"
 # Libraries at the slow corner
 source [file join [file dirname [info script]] .. flow common kit.tcl]
 set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
-read_liberty -dont_use $kit_dont_use {*}[kit_liberty slow]
+# SYNTH_USE in the environment names patterns of the kit's dont-use list that
+# this synthesis may map to, such as the asynchronous-reset flop of a reset
+# chain that the RTL writes.
+set dont_use $kit_dont_use
+if {[info exists ::env(SYNTH_USE)]} {
+    foreach pattern $::env(SYNTH_USE) {
+        if {[lsearch -exact $dont_use $pattern] < 0} { error "synth: $pattern is not on the kit's dont-use list" }
+        set dont_use [lsearch -all -inline -not -exact $dont_use $pattern]
+    }
+    puts "synth: may map to $::env(SYNTH_USE)"
+}
+read_liberty -dont_use $dont_use {*}[kit_liberty slow]
 read_lef -tech $kit_tech_lef
 read_lef -library {*}$kit_cell_lefs
 
