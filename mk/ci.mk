@@ -18,27 +18,32 @@ signoff-early: place-lane place-top
 	signoff run signoff/rxfe_lane.toml --early $(BUILD)/lane/place.def --out $(CI_DIR)/lane_early
 	signoff run signoff/rxfe_top.toml --early $(BUILD)/top/place.def --out $(CI_DIR)/top_early
 
-# Rebuild both levels and the ECO to GDS and sign them off, outside CI
-# Whole runs record their figures in runs/signoff.csv. The lane goes first,
-# because the top's runs read the lane's verdict from its folder. Release
-# 1.2's top is signed off as built, and release 1.3's ECO on it.
+# Rebuild the lane and the three releases of the top to GDS and sign off
+# the lane and release 1.4's top, outside CI
+# Releases 1.2 and 1.3 must come out equal to their released final DEFs.
+# The hand-off set is built before any run that records, so that its
+# manifests name a clean commit. Whole runs record their figures in
+# runs/signoff.csv. The lane goes first, because the top's runs read the
+# lane's verdict from its folder.
 SIGNOFF_CORES ?= 8
-.PHONY: signoff signoff-release
+.PHONY: signoff signoff-release check-released-defs
 signoff:
-	$(MAKE) gds-lane views-lane
-	signoff run signoff/rxfe_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_lane
-	$(MAKE) gds-top
-	signoff run signoff/rxfe_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_top
-	$(MAKE) slverr-gds
-	signoff run signoff/rxfe_top_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_top_eco
-	$(MAKE) -j 4 --output-sync=target checks
-	$(MAKE) checks-eco check-reset-eco bench-eco-on-release
+	$(MAKE) gds-lane views-lane gds-top slverr-gds force-gds
+	$(MAKE) check-released-defs
 	$(MAKE) handoff handoff-selftest
+	signoff run signoff/rxfe_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_lane
+	signoff run signoff/rxfe_top_eco14.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_top_eco14
+	$(MAKE) -j 4 --output-sync=target checks
+	$(MAKE) checks-eco14 check-layout-eco14 check-power-eco14 check-reset-eco14 bench-eco14-on-release13
 
-# Apply the release bars to the lane and to the released top, the ECO's
+# Final DEFs of the lane and of releases 1.2 and 1.3's tops, byte for byte
+check-released-defs:
+	md5sum -c runs/released_defs.md5
+
+# Apply the release bars to the lane and to the released top, release 1.4's
 signoff-release:
 	signoff run signoff/rxfe_lane.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff_release/rxfe_lane
-	signoff run signoff/rxfe_top_eco.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff_release/rxfe_top_eco
+	signoff run signoff/rxfe_top_eco14.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff_release/rxfe_top_eco14
 
 # Draw the routed top for the README
 # The viewer outlines standard cells in grey, which turns into a dark haze

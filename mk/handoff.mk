@@ -9,18 +9,19 @@ HANDOFF_VIEWS := $(HANDOFF_CORNERS) $(addprefix shift_,$(HANDOFF_CORNERS))
 HANDOFF_SCRIPT := scripts/handoff_manifest.py
 
 # Last routed databases
-# Release 1.3's top is the functional ECO on release 1.2's routed top, in a
-# folder of its own. Its constraints in func add the response pins' bounds,
-# read after the top's functional constraints.
+# Release 1.4's top is the second functional ECO, on release 1.3's routed
+# top, in a folder of its own. Its constraints in func add the bounds of
+# release 1.3's response pins and of the force chains, read after the top's
+# functional constraints.
 HANDOFF_LANE_FROM := 8_eco
-HANDOFF_TOP_DIR := $(BUILD)/eco/top
+HANDOFF_TOP_DIR := $(BUILD)/eco14/top
 HANDOFF_TOP_FROM := eco
-HANDOFF_TOP_EXTRA_SDC := constraints/rxfe_top_eco.func.sdc
+HANDOFF_TOP_EXTRA_SDC := constraints/rxfe_top_eco14.func.sdc
 
 # Release and commit named in every manifest
 # A tree with changes that are not committed, untracked files included,
 # gives the commit a -dirty suffix.
-HANDOFF_RELEASE := 1.3
+HANDOFF_RELEASE := 1.4
 handoff_commit = $(or $(shell git rev-parse --short HEAD 2>/dev/null),$(error handoff: git rev-parse found no commit in $(CURDIR), so the manifests cannot name one))$(if $(shell git status --porcelain 2>/dev/null | head -n 1),-dirty)
 HANDOFF_RELEASE_OPTIONS = --release $(HANDOFF_RELEASE) --commit $(handoff_commit)
 
@@ -138,7 +139,7 @@ $(HANDOFF_WORK)/top_manifest.stamp: $(HANDOFF_TOP_STAMPS) FORCE
 		$(PYTHON) $(HANDOFF_SCRIPT) --design rxfe_top --folder $(HANDOFF_TOP) --stage $(HANDOFF_TOP_FROM) $(HANDOFF_RELEASE_OPTIONS) \
 		--estimate --liberty-views $(HANDOFF_VIEWS) --constant-outputs $(foreach port,$(HANDOFF_TOP_CONSTANT),"$(port)") \
 		--pin-layers M4 M5 M6 M7 --supply-layers M9 --idle-clocks shift:adc_clk0 shift:adc_clk1 shift:adc_clk2 shift:adc_clk3 \
-		--func-note "The constraints of the response pins of release 1.3 are read after the functional constraints" \
+		--func-note "The constraints of the response pins of release 1.3 and of the force chains of release 1.4 are read after the functional constraints" \
 		--lef-note "write_abstract_lef of the routed top with VDD and VSS pins on the M9 straps and every pin layer opened at its pins" \
 		--timing-note "The lanes are read by their views of the same mode and corner and the SRAMs by their typical models with a 10% derate",$(HANDOFF)/logs/top_manifest.log)
 	@cat $(HANDOFF_TOP)/manifest.csv | cut -d , -f 1-7

@@ -1,0 +1,165 @@
+include = ["signoff/rxfe_top.limits.toml", "signoff/rxfe_top.power.toml"]
+design = "designs/rxfe_top_eco14.json"
+
+# The crossing check runs on the patched synthesis before the ECO stage, with
+# -D layout_def=build/eco14/synth/rxfe_top.def (make crossings-eco14-synth)
+[vars]
+layout_def = "build/eco14/top/final.def"
+
+# cfg_clk is divided from core_clk on the block and rises with every other edge
+related_clocks = [["cfg_clk", "core_clk"]]
+
+[files]
+synth = "build/eco14/synth/rxfe_top.v"
+def = "$layout_def"
+gds = "build/eco14/top/final.gds"
+
+# Release 1.3's routed top is the ECO's start. The five force-chain flops
+# are new sinks of the start's cfg_clk and fb_clk trees. Three start cells
+# keep their place and master but take a new net on one pin, which no kept
+# item covers, so they need no exception here: the register port's force
+# gate _09928_ (A2, the chain's term in place of stage2's), the uplink's
+# force gate _09921_ (A2, likewise) and up_valid_q (D, its next state
+# cleared by the uplink's synchronizer too). The equivalence checks prove
+# those edits.
+[frozen]
+start = "build/eco/top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_clk_rst.u_cfg_force.chain*", "u_up_force.chain*"]
+reason = "the five force-chain flops of the register port and the uplink are new sinks of the start's cfg_clk and fb_clk trees"
+
+# The ECO's own goals, from its plan in the release 1.4 run record
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 30
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxfe_top.func.sdc", "constraints/rxfe_top_eco.func.sdc", "constraints/rxfe_top_eco14.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxfe_top.shift.sdc"]
+
+[[macro]]
+name = "rxfe_lane"
+lef = "build/lane/views/rxfe_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/views/rxfe_lane_slow.lib", fast = "build/lane/views/rxfe_lane_fast.lib", typical = "build/lane/views/rxfe_lane_typical.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan ports in shift mode: the tester drives at 40% of 10 ns and strobes at 60%
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 6.0]
+
+# Receiver's ready, budgeted as the uplink outputs
+[[timing.port]]
+name = "up_ready"
+modes = ["func"]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = "cfg_phase"
+modes = ["func"]
+output_ns = [0.0, 0.33]
+
+# Chain outputs in the functional mode get 10% of their chain clock's period
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.074]
+
+# In shift the lanes' converter domains shift on scan_clk through the lane's
+# own mux, and the lane's view refers them to its adc_clk pin
+[[timing.clock]]
+name = "adc_clk*"
+modes = ["shift"]
+period_ns = 10.0
+
+# In shift core_clk clocks only the cfg_clk divider, which is off the chains
+# and takes core_clk ahead of the root mux, at the scan period
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+
+# In shift the lanes' configuration gates carry the divider's output, which
+# the shift constraints declare as cfg_clk at twice the scan period
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["shift"]
+period_ns = 20.0
+
+# Scan chains are stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched by location after placement"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clk_rst.u_core_sync.stage1", "u_up_rst.stage1", "u_up_force.chain*", "u_clk_rst.u_cfg_force.chain*"]
+modes = ["func"]
+reason = "asynchronous core reset, taken by the clock unit's synchronizer and by the uplink's own, and clearing at once the force chains of the uplink and of the register port, which let go on their own clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clk_rst.u_cfg_sync.stage1", "u_clk_rst.u_cfg_force.chain*"]
+modes = ["func"]
+reason = "asynchronous configuration reset, taken by the clock unit's cfg synchronizer, and clearing at once the register port's force chain, which lets go on cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["cfg_rst_n", "core_rst_n"]
+modes = ["func"]
+reason = "the raw resets force the AXI4-Lite handshake outputs and up_valid low at once, as the interface requires, and the lanes take their reset pins through their own synchronizers, proved at the lane's level"
+
+[[crossing]]
+scheme = "other"
+from = ["adc_rst_n*"]
+to = ["u_lane*.adc_rst_n"]
+modes = ["func"]
+reason = "each converter reset goes straight to the lane above its pins, whose own synchronizer on adc_clk takes it, proved at the lane's level"
+
+# AXI4-Lite response bits that the register file does not use
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "an access completes with OKAY or SLVERR, never EXOKAY or DECERR, so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is 32 bits wide and word aligned, so the byte offset within a word is not decoded"
