@@ -109,7 +109,7 @@
       "+test=workload +seed=1",
       "+test=golden",
       "+test=reset_core +seed=2",
-      "+test=reset_cfg +seed=3",
+      "+test=reset_cfg,reset_pending +seed=3",
       "+test=converter +seed=4",
       "+test=align +seed=5",
       "+test=close +seed=6",

@@ -32,12 +32,12 @@ bench-eco-on-release: $(CELL_MODELS) eco-sources
 		{ echo "bench-eco-on-release: the run failed, but not on the write to 0x014"; exit 1; }
 	@grep -m 1 'write to 0x014 answers' $(BENCH_CASES)/eco_on_release.log
 
-# Shortest resets during a held response
+# Shortest resets during a held response, on release 1.3
 # A response held in its register comes back when a reset pulse of the
-# shortest length that the interface allows ends, until the configuration
+# shortest length that the interface allowed ends, until the configuration
 # synchronizer's reset reaches the port, in release 1.2 and 1.3 alike. The
-# run stays in as a listed miss (signoff/pending) and fails until the RTL is
-# mended.
+# run fails on release 1.3 as released; release 1.4 mends it, and its own
+# bench runs the sweep in every sign-off (bench-eco14-on-release13).
 .PHONY: bench-reset-pending
 bench-reset-pending: $(CELL_MODELS) eco-sources
 	@mkdir -p $(BENCH_CASES)

@@ -171,7 +171,7 @@ define expect_bench_failure
 endef
 
 .PHONY: bench-mutants
-bench-mutants: check-cells eco-sources
+bench-mutants: check-cells eco-sources eco14-sources
 	$(call expect_bench_failure,mutant_lane2,adc_fifo.v,$(LANE_BENCH_FILES),rxfe_lane_tb,+test=adc_start +seed=9,win_busy fell [0-9]* cycles after win_stop before time 0)
 	$(call expect_bench_failure,mutant_top109,win_ctl.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=converter +seed=4,window 3 lane 0 time 0)
 	$(call expect_bench_failure,mutant_top18,lane_dp.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=close +seed=6,lane 1 STATUS is)
@@ -181,6 +181,7 @@ bench-mutants: check-cells eco-sources
 	$(call expect_bench_failure,mutant_top4,adapt_fir.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=registers +seed=7,register 0xe94 reads 0x00000000)
 	$(call expect_bench_failure,cfg_port_early,clk_rst.v,$(TOP_BENCH_FILES),rxfe_top_tb,+test=reset_cfg +seed=3,before edge [0-9]* at which every lane bank has left reset)
 	$(call expect_bench_failure,slverr_scratch,axil_regs.v,$(ECO_BENCH_FILES),rxfe_top_tb,+test=unmapped +seed=12,write to 0x010 answers bresp 2.b10)
+	$(call expect_bench_failure,cfg_port_late,clk_rst.v,$(ECO14_BENCH_FILES),rxfe_top_tb,$(ECO14_PENDING_RUN),the interface gives edge [0-9]*)
 	@echo "bench-mutants: every mutated file fails its directed run"
 
 # Proofs that no frame-bank copy meets the reader in its own column and slot
