@@ -20,7 +20,8 @@ signoff-early: place-lane place-top
 
 # Rebuild the lane and the three releases of the top to GDS and sign off
 # the lane and release 1.4's top, outside CI
-# Releases 1.2 and 1.3 must come out equal to their released final DEFs.
+# Releases 1.2 and 1.3 must come out equal to their released final DEFs,
+# and release 1.4's synthesis passes the crossing check before its ECO.
 # The hand-off set is built before any run that records, so that its
 # manifests name a clean commit. Whole runs record their figures in
 # runs/signoff.csv. The lane goes first, because the top's runs read the
@@ -28,7 +29,9 @@ signoff-early: place-lane place-top
 SIGNOFF_CORES ?= 8
 .PHONY: signoff signoff-release check-released-defs
 signoff:
-	$(MAKE) gds-lane views-lane gds-top slverr-gds force-gds
+	$(MAKE) gds-lane views-lane gds-top slverr-gds
+	$(MAKE) crossings-eco14-synth
+	$(MAKE) force-gds
 	$(MAKE) check-released-defs
 	$(MAKE) handoff handoff-selftest
 	signoff run signoff/rxfe_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_lane

@@ -56,3 +56,22 @@ rxfe_top_eco,setup_slack_ns,0.018009
 rxfe_top_eco,synth_cells,9660
 rxfe_top_eco,timed_endpoints,15725
 rxfe_top_eco,wire_length_um,485638
+rxfe_top_eco14,bench_cycles,7453
+rxfe_top_eco14,bench_idle_end_ns,5184.2
+rxfe_top_eco14,bench_idle_start_ns,4074.2
+rxfe_top_eco14,bench_load_end_ns,4000.2
+rxfe_top_eco14,bench_load_start_ns,969.9
+rxfe_top_eco14,bench_samples_per_cycle,8
+rxfe_top_eco14,cell_area_um2,2231.29
+rxfe_top_eco14,core_area_um2,20017.6
+rxfe_top_eco14,die_area_um2,83165.2
+rxfe_top_eco14,excepted_endpoints,399
+rxfe_top_eco14,exceptions,19
+rxfe_top_eco14,hold_slack_ns,0.005986
+rxfe_top_eco14,max_delays_ns,15.0114
+rxfe_top_eco14,period_ns,0.7407
+rxfe_top_eco14,power_mw,240.231
+rxfe_top_eco14,setup_slack_ns,0.017632
+rxfe_top_eco14,synth_cells,8419
+rxfe_top_eco14,timed_endpoints,15738
+rxfe_top_eco14,wire_length_um,486051
