@@ -2,12 +2,13 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements by reviewers who had no
-part in it, release 1.0 was reviewed a third time, and the plan of release
-1.2 a fourth. Each row gives the failing case that was shown, its severity,
+part in it, release 1.0 was reviewed a third time, and the plans of releases
+1.2, 1.3 and 1.4 were reviewed in turn. Each row gives the failing case that was shown, its severity,
 the fix, and the test or run that covers it. Rows R1 to R12 come from the
 first review, S1 to S6 from the second, T1 to T8 from the third review, of
-release 1.0, U1 and U2 from the review of the release 1.2 plan, and V1 to V4
-from the review of the release 1.3 plan.
+release 1.0, U1 and U2 from the review of the release 1.2 plan, V1 to V4
+from the review of the release 1.3 plan, and W1 to W6 from the review of the
+release 1.4 plan.
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +327,73 @@ from the review of the release 1.3 plan.
      - The scan shift simulation through every chain (``make
        checks-eco``) and the chain check on the ECO's layout (``make
        check-layout-eco``)
+   * - W1
+     - An 807 ps ``core_rst_n`` pulse that one core edge samples ends before
+       the forced fall of ``bvalid`` reaches the master: the pin falls some
+       461 ps after the reset pin, and the master's next ``cfg_clk`` edge,
+       134 ps after the reset pin rises, can still capture the old response.
+       No force term can help, since the earliest is launched at that edge
+     - serious
+     - The shortest ``core_rst_n`` becomes 1,548 ps, as for ``cfg_rst_n``,
+       because the forced fall needs the force bound plus the output budget
+       (600 + 800 ps on the register port, 500 + 330 ps on the uplink). The
+       interface and the integration notes give the change
+     - The top bench's sweep of short resets (in ``+test=reset_cfg,reset_pending
+       +seed=3``) starts at 1,548 ps, and every pulse of the bench is at least
+       that long
+   * - W2
+     - ``up_valid_q`` was cleared by the top's core reset from the clock
+       unit, while its force came from the uplink's own synchronizer. The
+       reset pins are bounded only to one configuration period, so the two
+       synchronizers can take a pulse at different edges, and the force can
+       let go two edges before the register is cleared. Terms from the clock
+       unit would miss ``up_valid``'s 330 ps output budget by about 116 ps
+     - serious
+     - The force stays beside the uplink, and ``up_valid_q`` is also cleared
+       by the uplink's own synchronizer
+     - The force proof (``make proof-force``, task ``prove_uplink``) with the
+       two synchronizers' copies of ``core_rst_n`` up to one configuration
+       period apart, which fails without the clear
+       (``tests/cases/force_up_unreset``). The bench's held uplink beat
+       cannot show it, because in simulation both synchronizers take a pulse
+       at the same edges
+   * - W3
+     - A first stage tapped for the force is the only term that holds a
+       one-edge pulse after the pin rises, and it can go metastable at the
+       next edge with no other term low. Sign-off's crossing check also takes
+       a chain as a reset chain only if every stage but the last feeds the
+       next flop alone, so the crossing would be printed as not verified
+     - serious
+     - Each domain's force comes from its own asynchronous-assert,
+       synchronous-release chain, and no first stage feeds anything but its
+       second stage
+     - Sign-off's crossing check on the patched synthesis (``make
+       crossings-eco14-synth``) and on release 1.4's layout: every reset
+       crossing, the chains' included, verified as a reset chain
+       (``reset/core_rst_n`` 7, ``reset/cfg_rst_n`` 4, ``other`` unchanged
+       at 103), and the force proof
+   * - W4
+     - Release 1.3's ECO names each copied gate after its number in the
+       patched synthesis, so release 1.4's patch in the same copy renumbers
+       them, release 1.3's final DEF no longer matches its digest, and its
+       ``equiv`` and ``rtl`` checks compare its layout with release 1.4's RTL
+     - serious
+     - Release 1.4 has its own copy, synthesis, design file and folder
+       (``build/eco14``), and release 1.3's patches are locked
+     - ``make check-released-defs`` in the release run: release 1.2's and
+       1.3's final DEFs equal to their released digests
+   * - W5
+     - Release 1.3's cone script walks back from new registers, and the
+       first draft added gates only
+     - moderate
+     - The force chains are new registers. The ECO edits three start cells'
+       inputs, and equivalence with the patched RTL proves the edit
+     - Sign-off's ``frozen`` and ``equiv`` checks on release 1.4's
+       configuration, and ``make equiv-eco14``
+   * - W6
+     - ``make signoff`` recorded its whole runs in ``runs/signoff.csv``
+       before it built the hand-off set, so the manifests named the commit
+       with ``-dirty``
+     - moderate
+     - ``make signoff`` builds the hand-off set before any run that records
+     - The manifests of the release run

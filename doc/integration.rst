@@ -292,10 +292,13 @@ Bring the block up as follows:
 1. Start ``core_clk`` and the four converter clocks, and hold ``core_rst_n``
    and every ``adc_rst_n{k}`` low. ``cfg_rst_n`` may stay high, because the
    core reset also resets the configuration domain.
-2. Keep ``core_rst_n`` low for at least 807 ps, which is one ``core_clk``
-   period plus the setup and hold time of the first flop of the top's
-   synchronizer, so that at least one rising ``core_clk`` edge samples it low.
-   That one edge resets the whole block, because the top keeps its own reset
+2. Keep ``core_rst_n`` low for at least 1,548 ps, the same as ``cfg_rst_n``
+   (807 ps up to release 1.3). A forced output must have fallen at your
+   receiver before the pulse ends, and that takes up to the force bound plus
+   the output budget, 600 + 800 ps on the register port and 500 + 330 ps on
+   the uplink. A pulse of that length is sampled low by at least two rising
+   ``core_clk`` edges, and one such edge resets the whole block, because the
+   top keeps its own reset
    for one more edge, after its clock gates have opened, and holds each lane's
    core reset until the lane has sampled it on its own gated clock. Keep each
    ``adc_rst_n{k}`` low for at least 3 of its ``adc_clk`` cycles. Every reset
@@ -372,13 +375,13 @@ that samples one of these outputs can see it in either of two cycles or go
 metastable. Take no transfer from the block while you assert its reset, for
 example by holding your uplink receiver and register master in reset with
 it. The outputs rise again only from the block's registers, on their own
-clock, after the reset has ended. Note that a response that waited for its
-ready when a reset of the shortest allowed length began can show again for
-up to one ``cfg_clk`` cycle after the pin rises, before the configuration
-synchronizer's reset reaches the port (``make bench-reset-pending``, open
-in release 1.2 and 1.3). Hold your register master in reset for at least
-three ``cfg_clk`` cycles after the block's reset ends, or ignore a response
-that your master has not asked for.
+clock, after the reset has ended. From release 1.4 on, an output that a
+reset has forced low stays low until the register behind it has taken the
+reset, for every reset of at least the shortest length, so a response or
+beat that waited for its ready when the reset began does not show again. Up
+to release 1.3 it could show again for up to one ``cfg_clk`` cycle after the
+pin rose, and a master had to be held in reset for three ``cfg_clk`` cycles
+after the block's reset ended. That is no longer needed.
 
 Scan
 ----

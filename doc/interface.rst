@@ -538,13 +538,16 @@ The top's synchronizer takes ``core_rst_n`` at the first rising ``core_clk``
 edge that samples it low, and one such edge is enough. The top then keeps its
 own reset for one more edge and holds the lanes' ``core_rst_n`` pins low until
 every lane has sampled them on its own gated clock, so every register takes
-the reset whatever the state of its clock gate. Hold ``core_rst_n`` low for at
-least 807 ps, which is one ``core_clk`` period (740.7 ps) plus the setup and
-hold time of the synchronizer's first flop (at most 66 ps together in the
-kit's slow library). A pulse of that length is sampled low by at least one
-edge at any phase. A shorter pulse can be missed by the core synchronizer and
-still reach the configuration synchronizer and the outputs below, which leaves
-the block partly reset.
+the reset whatever the state of its clock gate. From release 1.4 on, hold
+``core_rst_n`` low for at least 1,548 ps, as ``cfg_rst_n``. A forced output
+must have fallen at its receiver before the pulse that forced it ends, and
+that takes up to the force bound plus the output budget (600 + 800 ps on the
+register port, 500 + 330 ps on the uplink, see `Outputs forced low at
+once`_). A pulse of that length is also sampled low by at least two
+``core_clk`` edges at any phase. Up to release 1.3 the shortest pulse was
+807 ps, one ``core_clk`` period plus the synchronizer's setup and hold time,
+with which the master could capture a response that the pulse had not yet
+forced low at its pin.
 
 Count the edge that first samples ``core_rst_n`` low as edge 0 and the last
 one as edge n. The top's core registers are in reset at edges 2 to n + 3 and
@@ -577,14 +580,14 @@ whatever the state of its gate before. Each lane's register bank is in reset
 at least at edges 5 to m + 5 and runs from edge m + 6. The top's own
 configuration registers are in reset at edges 2 to m + 5 and run from the
 same edge m + 6, so the port accepts no transfer while a lane's bank is in
-reset. A request that waits at the port is accepted at edge m + 7 at the
-earliest, 7 ``cfg_clk`` cycles (10.4 ns) after the last edge that samples the
-reset.
+reset. A request that already waits at the port is accepted at edge m + 7,
+7 ``cfg_clk`` cycles (10.4 ns) after the last edge that samples the reset,
+and a later one no earlier.
 
 After a core reset the divider's first ``cfg_clk`` edge comes at core edge
 n + 5, counted as in `Core reset timing`_. Its first 4 edges sample the
 configuration reset low, so edge m falls at core edge n + 11 and a waiting
-request is accepted at core edge n + 25 at the earliest.
+request is accepted at core edge n + 25.
 
 Outputs forced low at once
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,6 +624,37 @@ it in either of two cycles or go metastable. Treat these outputs as
 asynchronous while the reset is asserted and take no transfer from them.
 They rise again only from their registers, on their own clock, after the
 reset has ended.
+
+From release 1.4 on, each of these outputs stays low, once a reset has
+forced it low, until after the register behind it has taken the reset, for
+every pulse at least as long as the shortest above, at any phase, in each
+reset alone and in both together. It is low at every edge of your receiver's
+clock that comes later than the bound above plus the output budget after the
+reset pin falls (1,400 ps on the register port, 830 ps on the uplink), with
+no gap. The force of each domain comes from a register chain of its own that
+the reset clears at once and that lets go on the domain's clock, no earlier
+than the domain's registers have taken the reset and no later than the force
+did in release 1.3, so the edges given in `Core reset timing`_ and
+`Configuration reset timing`_ do not change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Outputs
+     - Force chain
+   * - ``up_valid``
+     - 2 frame-buffer clock flops, cleared by ``core_rst_n``, and
+       ``up_valid``'s register is also cleared by the uplink's own
+       synchronizer
+   * - The AXI4-Lite handshakes and ``bresp[1]``, ``rresp[1]``
+     - 3 ``cfg_clk`` flops, cleared by ``cfg_rst_n``, ``core_rst_n`` and the
+       core reset's hold of the configuration domain, which covers the time
+       in which ``cfg_clk`` is stopped
+
+Up to release 1.3 a response that waited for its ready when a reset of the
+shortest length began could show again for up to one ``cfg_clk`` cycle after
+the pin rose, and ``up_valid`` likewise for up to one ``core_clk`` cycle.
 
 Converter return at a window start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

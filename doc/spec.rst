@@ -411,6 +411,54 @@ reset. They join the outputs that a reset forces low at once, with the
 handshakes' bound, as the interface's section "Outputs forced low at once"
 gives.
 
+Reset force
+~~~~~~~~~~~
+
+The outputs that a reset forces low at once (the interface's section
+"Outputs forced low at once") are each a register gated by a force term.
+From release 1.4 on, each forced output stays low, once a reset has forced
+it low, until after the register behind it has taken the reset. Between the
+pin's fall and that point it is low at every edge of the receiver's clock
+later than the force bound plus the output budget after the fall. This holds
+for every pulse at least as long as the interface's shortest, at any phase,
+in each reset alone and in both together, and with the frame-buffer gate open
+or closed.
+
+Each domain's force comes from a register chain of its own (``rst_force``),
+cleared at once by the reset and released on the domain's clock, one stage an
+edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Force
+     - Chain
+     - Cleared by
+     - Lets go
+   * - Register port (``cfg_force_n``)
+     - 3 flops on ``cfg_clk``, beside the configuration synchronizer
+     - ``cfg_rst_n & core_rst_n & cfg_hold_n``, the reset that the
+       synchronizer takes
+     - with ``cfg_wait_n``, as before, and never before the third
+       ``cfg_clk`` edge after that reset ends
+   * - Uplink (``up_force_n``)
+     - 2 flops on the frame-buffer clock, beside the uplink's synchronizer
+     - ``core_rst_n``
+     - at the second such edge after the pin rises, with the uplink
+       synchronizer's release
+
+The force term is the chain's last stage ANDed with the reset itself, so an
+output still falls with the pin. Up to release 1.3 the term was the
+synchronizer's last stage, which a pulse that only one edge samples leaves
+high until the next edge, so a held response or beat showed again after the
+pin rose. ``up_valid_q`` is also cleared by the uplink's own synchronizer,
+beside the top's core reset, because the reset pins are bounded only to one
+configuration period and the clock unit's synchronizer may take a pulse at
+other edges. No synchronizer's first stage feeds anything but its second
+stage. The chain flops are reset-only flops with no scan input, kept off the
+chains as the divider is, and ``scan_mode`` holds them released and the
+force open in test.
+
 Clocks
 ------
 

@@ -37,7 +37,7 @@ signoff:
 	signoff run signoff/rxfe_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_lane
 	signoff run signoff/rxfe_top_eco14.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_top_eco14
 	$(MAKE) -j 4 --output-sync=target checks
-	$(MAKE) checks-eco14 check-layout-eco14 check-power-eco14 check-reset-eco14 bench-eco14-on-release13
+	$(MAKE) checks-eco14 check-layout-eco14 check-power-eco14 check-reset-eco14 bench-eco14-on-release13 proof-force proof-force-refuted
 
 # Final DEFs of the lane and of releases 1.2 and 1.3's tops, byte for byte
 check-released-defs:
