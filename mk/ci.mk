@@ -25,7 +25,9 @@ signoff-early: place-lane place-top
 # The hand-off set is built before any run that records, so that its
 # manifests name a clean commit. Whole runs record their figures in
 # runs/signoff.csv. The lane goes first, because the top's runs read the
-# lane's verdict from its folder.
+# lane's verdict from its folder. The own checks are the lane's, the RTL's
+# and release 1.4's top's: make checks also judges release 1.2's top, and
+# its flat IR sum reads release 1.2's whole run, which is not made here.
 SIGNOFF_CORES ?= 8
 .PHONY: signoff signoff-release check-released-defs
 signoff:
@@ -36,7 +38,7 @@ signoff:
 	$(MAKE) handoff handoff-selftest
 	signoff run signoff/rxfe_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_lane
 	signoff run signoff/rxfe_top_eco14.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_top_eco14
-	$(MAKE) -j 4 --output-sync=target checks
+	$(MAKE) -j 4 --output-sync=target checks-now check-hold-slvt-lane check-clock-lane
 	$(MAKE) checks-eco14 check-layout-eco14 check-power-eco14 check-reset-eco14 bench-eco14-on-release13 proof-force proof-force-refuted
 
 # Final DEFs of the lane and of releases 1.2 and 1.3's tops, byte for byte
