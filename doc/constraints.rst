@@ -514,3 +514,20 @@ flat timing check. The exceptions rest on the same proof as the handshakes',
 because each pin is low whenever its valid is, which the patched testbench
 asserts 1 ps after every core edge, every reset edge and every change of the
 pins.
+
+From release 1.4 on, each domain's force term takes the last stage of a
+chain of its own (``u_clk_rst.u_cfg_force``, ``u_up_force``), which the
+reset clears at once through the flops' asynchronous reset and which lets
+go on the domain's clock. The raw resets' paths into the five clear pins
+are bounded to 1,300 ps, so that a chain is cleared before the shortest
+pulse (1,548 ps) ends and holds the force once the pin rises. The timer
+does not time a flop's clear-to-output arc, and the bound leaves the rest
+of the pulse for it (the clear pins are reached in 194 to 287 ps at SS).
+The recovery and removal of ``cfg_hold_n`` at the configuration chain are
+timed as an ordinary ``core_clk`` to ``cfg_clk`` path, and the chains' last
+stages launch on their outputs' own clocks against the outputs' delays,
+as the registers behind them do. The force proof (``make proof-force``)
+shows that no chain lets go before the register behind its outputs has
+been cleared. These lines stand in ``constraints/rxfe_top_eco14.func.sdc``,
+read after release 1.3's file, which it reads itself when a flow step gives
+it alone.

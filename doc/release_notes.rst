@@ -9,6 +9,182 @@ both levels from its own checkout. The
 run record of each release, in ``runs/``, gives its sign-off lines and a
 before-and-after table.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 21b97cd. Every output that a reset forces low at once
+now stays low, once a reset has forced it low, until the register behind it
+has taken the reset, for every pulse of at least the shortest length, and
+the shortest ``core_rst_n`` is 1,548 ps. Release 1.3 listed the gap as a
+miss (``reset_pending``). Nothing else changes, and the lanes are not
+touched.
+
+Change
+~~~~~~
+
+- **No forced output returns after a short reset.** Up to release 1.3 each
+  force term was the register ANDed with the reset pin and the last stage of
+  the domain's synchronizer. A pulse that only one edge samples is held, once
+  the pin rises, in the first stage alone until the next edge, so the force
+  let go while the register had not yet been cleared, and a held response or
+  uplink beat showed again for up to one cycle. Each domain's force now comes
+  from a register chain of its own (``rst_force``), cleared at once by the
+  reset and released on the domain's clock: three ``cfg_clk`` flops beside
+  the configuration synchronizer, cleared by the same combined reset that the
+  synchronizer takes, and two frame-buffer clock flops beside the uplink's
+  synchronizer. The force still lets go on the same edge as before, so the
+  edges at which each domain leaves reset and the first transfer is accepted
+  do not change.
+- **``up_valid_q`` is also cleared by the uplink's own synchronizer**, beside
+  the top's core reset, because the reset pins are bounded only to one
+  configuration period and the clock unit's synchronizer may take a pulse at
+  other edges (review W2).
+- **The shortest ``core_rst_n`` is 1,548 ps** (807 ps up to release 1.3), as
+  for ``cfg_rst_n``. A forced output must have fallen at its receiver before
+  the pulse that forced it ends, and that takes up to the force bound plus
+  the output budget, 600 + 800 ps on the register port and 500 + 330 ps on
+  the uplink (review W1). A master no longer needs to be held in reset after
+  the block's reset ends.
+
+The interface's section "Outputs forced low at once" and the specification's
+section "Reset force" give the rule and the logic behind it.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+Release 1.4 is a second functional ECO, on release 1.3's routed top.
+Releases 1.2 and 1.3 stay as released, and ``make signoff`` shows both final
+DEFs equal to their released digests (``make check-released-defs``).
+
+- **Patched sources and synthesis.** The RTL and bench changes are
+  ``eco/rtl_1.4.patch`` and ``eco/bench_1.4.patch``, applied after release
+  1.3's patches to a copy of their own under ``build/eco14/src``, with their
+  own synthesis, design file and build folder (review W4). The synthesis may
+  map the chains to the kit's asynchronous set and reset flop, and sign-off's
+  crossing check on it verifies every reset crossing, the chains' included,
+  as a reset chain (``make crossings-eco14-synth``, review W3).
+- **ECO stage.** ``flow/eco14/force.tcl`` reads release 1.3's routed top and
+  adds 22 cells: the five chain flops, their inverters and tie cells, the
+  clear gates, the configuration force's own NOR2 with ``cfg_wait_n`` and a
+  buffer for its 75 um to the force gate, and the gates that clear
+  ``up_valid_q``'s next state. It moves three start pins (the two force
+  gates' and ``up_valid_q``'s D), locks every start cell while it legalizes,
+  and drops the changed nets' wires. Release 1.3's route, splice and finish
+  steps then route those nets with every other wire held (55 nets
+  rerouted), fill, and write the database and views into ``build/eco14/top``.
+  The rows beside the force gates are full, so the configuration chain sits
+  beside its synchronizer, some 20 um from it.
+- **Sign-off.** ``signoff/rxfe_top_eco14.toml`` has the top's locked limits,
+  a ``[frozen]`` table on release 1.3's final DEF (the five flops are the
+  only exceptions, as new clock sinks) and goals from the ECO's plan.
+  ``constraints/rxfe_top_eco14.func.sdc`` bounds the raw resets into the
+  chains' clears.
+- **Proof.** ``make proof-force`` proves the rule on the clock and reset
+  unit with the register port and the read sequencer, for every pulse of at
+  least 1,574 ps at any phase, each reset alone and both together, with the
+  two core synchronizers taking a pulse at different edges and the
+  frame-buffer gate open or shut. ``make proof-force-refuted`` shows it
+  failing on release 1.3's force terms.
+- **Bench.** The sweep of short resets (360 pulses from 1,548 ps up, at 8
+  phases over a ``cfg_clk`` cycle, with held responses and a held uplink
+  beat) runs in every sign-off, folded into ``+test=reset_cfg,reset_pending
+  +seed=3``. It fails on release 1.3's RTL (``make
+  bench-eco14-on-release13``). The run that accesses the port in the first
+  cycle after each reset now fails on an accept at any other edge than the
+  interface gives (``tests/cases/cfg_port_late`` in ``make bench-mutants``).
+  ``reset_pending`` has left the pending list, which is empty.
+- **Hand-off.** ``make signoff`` builds the hand-off set from release 1.4's
+  database before any run that records, so that the manifests name a clean
+  commit (review W6).
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Top configuration, whole run
+     - PASS, 30 checks
+     - PASS, 30 checks (``signoff/rxfe_top_eco14.toml``)
+   * - Top configuration, ``--release``
+     - PASS, 31 checks
+     - PASS, 31 checks
+   * - Cells added by the ECO (bound)
+     - 40 (40)
+     - 22 (30)
+   * - Cells removed, moved (bound)
+     - 2, 0 (2, 0)
+     - 0, 0 (0, 0)
+   * - Nets rerouted (bound)
+     - 120 (125)
+     - 55 (100)
+   * - Setup slack, every mode and corner
+     - +18.0 ps (estimate)
+     - +17.6 ps (estimate)
+   * - Hold slack, every mode and corner
+     - +6.2 ps (estimate)
+     - +6.0 ps (estimate)
+   * - Flat setup and hold, func SS
+     - +3.7, +31.9 ps
+     - +4.4, +31.9 ps
+   * - ``cfg_clk`` insertion from the ``core_clk`` pin
+     - 414.0 ps
+     - 415.8 ps
+   * - Idle power, share of full load
+     - not run (4.7% on release 1.2)
+     - 4.7% (estimate)
+   * - Short resets of the bench's sweep with a forced output high
+     - 153 of 360
+     - 0 of 360
+   * - Force proof
+     - fails (``port_arready_low``, ``uplink_valid_low``)
+     - proved, 6 tasks, 10 covers reached
+   * - Mutants caught, top (all, control)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - ``make signoff``, elapsed
+     - 4,644 s
+     - 3,668 s
+   * - CI dry run, elapsed
+     - 2,001 s, 24 of 24 steps
+     - 2,220 s, 27 of 27 steps (beside the clean run)
+
+The run record "Release 1.4" gives the ECO's plan against what it did, the
+crossing, frozen and equivalence results, the proof, the DRC draws and the
+before-and-after table against release 1.3.
+
+Known weaknesses at release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The proof is a zero-delay model: it checks the outputs at every step from
+  the pin's fall rather than at the receiver's edges against the force
+  bound, and takes no metastability into account. A configuration chain of
+  two stages also passes its properties. The third stage gives one edge of
+  margin against a release on the edge that clears the port's registers,
+  which the model cannot show. The lane banks' forced responses and pulses
+  that come before the design has settled are outside the proof.
+- The proof's pulses are whole steps of 92.6 ps, at least 17 (1,574 ps). A
+  pulse of 1,548 ps that holds 16 steps is taken as a 17-step pulse with no
+  clock edge added, which is argued, not proved; the bench's sweep runs
+  1,548 ps pulses.
+- The bench cannot tell release 1.3's uplink from release 1.4's, because in
+  simulation both synchronizers take a pulse at the same edges. Only the
+  proof covers review W2.
+- Sign-off's DRC checks release 1.4's layout in draws of 175 of its 874
+  windows. Every window that holds an ECO cell or a rerouted net is in one of
+  six draws; the windows that hold none are checked only as far as those
+  draws reach (the run record gives the count).
+- The chain flops are the kit's only flop with asynchronous controls. Their
+  clear-to-output arcs are not timed by the timer, so the constraints bound
+  the path into the clear pins and leave the rest of the shortest pulse for
+  that arc.
+- The weaknesses of release 1.3 that concern its ECO, and release 1.2's,
+  stand.
+
 Release 1.3
 -----------
 
@@ -153,9 +329,8 @@ Known weaknesses at release 1.3
   length begins (``cfg_rst_n`` 1.6 ns, ``core_rst_n`` 0.85 ns) shows again
   for up to one ``cfg_clk`` cycle after the pin rises, before the
   configuration synchronizer's reset reaches the port. Release 1.2 does the
-  same. ``make bench-reset-pending`` fails on it, 4 of 4 cases, and it stands
-  in ``signoff/pending``. It lies outside release 1.3's change, so the RTL
-  is left as released.
+  same. ``make bench-reset-pending`` fails on it, 4 of 4 cases, and it stood
+  in ``signoff/pending``. Release 1.4 mends it.
 - The register unit's channels have no free site, so the ECO's cells sit
   some 45 um away. The valids' flops keep their loads, but five start
   registers gained an isolation buffer's branch, and one of them
@@ -168,10 +343,11 @@ Known weaknesses at release 1.3
   windows. Every window that holds an ECO cell or a rerouted net is in one
   of eight draws, but the windows that hold none are checked only as far as
   those draws reach (the run record gives the count).
-- Idle power was not measured again on the ECO's layout.
+- Idle power was not measured again on the ECO's layout (release 1.4
+  measures it on its own).
 - The bench's check of the access raised in the first cycle after a reset
   reports the edge at which it is accepted, and fails only on a wrong
-  response, not on a later edge.
+  response, not on a later edge (it fails from release 1.4 on).
 - The four-state reset check makes no register access, so for the response
   pins it finds unknowns only.
 - The draw of top mutants put none in the new logic. Twenty hand-made

@@ -561,3 +561,53 @@ run.
      - 0
      - 62,355 / 14,330 / 14,368
      - ``2026-12-23-release-1.3.rst``
+   * - Release 1.4 ECO, chains aimed at the force gates
+     - top
+     - ECO; the QN of ``cfg_wait_n`` across 75 um to the new NOR2: 5 slew misses
+     - -19.8
+     - -0.027
+     - +5.7
+     - 0
+     -
+     -
+     - ``2026-12-23-release-1.4.rst``
+   * - Release 1.4 ECO, chains beside the synchronizers, plain register names
+     - top
+     - ECO, flow +13.6 ps; sign-off parasitics fail (21 nets of the new flops' pins)
+     - +13.6
+     - 0
+     - +6.0
+     - 0
+     -
+     -
+     - ``2026-12-23-release-1.4.rst``
+   * - Release 1.4 ECO, escaped register names
+     - top
+     - ECO, 59 nets routed, 55 rerouted; SIGNOFF PASS whole with ``--record``; 45 changed DRC windows drawn
+     - +17.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 14,390
+     - ``2026-12-23-release-1.4.rst``
+   * - Clean checkout of dba8711, ``make signoff``
+     - lane, top
+     - SIGNOFF PASS lane and release 1.4's top; rc 2 in the own checks (release 1.2's IR sum read a whole run no longer made)
+     - +15.3 / +17.6
+     - 0
+     - +10.8 / +6.0
+     - 0
+     - 0
+     - 62,355 / 14,390
+     - ``2026-12-23-release-1.4.rst``
+   * - Clean checkout of 21b97cd, whole runs and ``--release``
+     - lane, top
+     - SIGNOFF PASS lane and release 1.4's top; every own check passing; releases 1.2 and 1.3 byte for byte
+     - +15.3 / +17.6
+     - 0
+     - +10.8 / +6.0
+     - 0
+     - 0
+     - 62,355 / 14,390
+     - ``2026-12-23-release-1.4.rst``
