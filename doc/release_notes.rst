@@ -176,8 +176,7 @@ Known weaknesses at release 1.4
   proof covers review W2.
 - Sign-off's DRC checks release 1.4's layout in draws of 175 of its 874
   windows. Every window that holds an ECO cell or a rerouted net is in one of
-  six draws; the windows that hold none are checked only as far as those
-  draws reach (the run record gives the count).
+  six draws; of eight draws in all, 377 of the 874 windows are in none.
 - The chain flops are the kit's only flop with asynchronous controls. Their
   clear-to-output arcs are not timed by the timer, so the constraints bound
   the path into the clear pins and leave the rest of the shortest pulse for

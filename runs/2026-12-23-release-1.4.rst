@@ -336,16 +336,24 @@ Sign-off's deck checks 175 of the top's 874 windows a draw. The seeds were
 picked from the windows that each seed drew on release 1.3's layout, so as
 to hold every window with a new cell or a rerouted net, and on release
 1.4's layout they did, as below. The whole
-run's own draw and seeds 34, 36, 37, 47 and 48 all passed, and
-``scripts/drc_windows.py`` on their six folders gives::
+run's own draw and seeds 34, 36, 37, 47 and 48 all passed on the working
+build, and ``scripts/drc_windows.py`` on their six folders gives::
 
     drc_windows: 874 windows of 10 um, 421 drawn, 453 not drawn
     drc_windows: 45 windows hold one of 22 changed cells or 59 rerouted nets, 45 of them drawn
 
 so every window that holds an ECO cell or a rerouted net was checked on
-release 1.4's layout, and 453 of the 874 windows are in no draw of it. The
-seeds ran on the working build, whose final DEF (``83d4fb0a...``) equals
-the clean run's.
+release 1.4's layout. The working build's final DEF (``83d4fb0a...``)
+equals the clean run's. On the clean run's build, the whole run's draw and
+seeds 34, 36, 37, 47, 48, 55 and 59 (``signoff run
+signoff/rxfe_top_eco14.toml --only drc --seed N``, two threads each) all
+passed again, with ``PASS drc 3 of 3 items``, and the same six folders give
+the same counts. All eight give::
+
+    drc_windows: 874 windows of 10 um, 497 drawn, 377 not drawn
+    drc_windows: 45 windows hold one of 22 changed cells or 59 rerouted nets, 45 of them drawn
+
+so 377 of the top's 874 windows are in no draw of release 1.4's layout.
 
 Release run
 -----------
@@ -415,7 +423,9 @@ CI
 
 A dry run of CI (``.ci/run`` in a clean clone, empty home, its own build
 folder) of 21b97cd passed 27 steps of 27 in 2,220 s, beside the clean run
-for most of its time.
+for most of its time. A second one, of 397b878, which adds the
+documents and records to 21b97cd, passed 27 of 27 in 2,366 s, beside
+DRC draws of eight threads.
 
 Open
 ----
@@ -437,5 +447,5 @@ Open
 - The timer does not time the chain flops' clear-to-output arcs, so
   ``constraints/rxfe_top_eco14.func.sdc`` bounds the path into the clear
   pins at 1,300 ps and leaves the rest of the shortest pulse for that arc.
-- 453 of the 874 windows of release 1.4's layout are in no DRC draw.
+- 377 of the 874 windows of release 1.4's layout are in no DRC draw.
 - The weaknesses of releases 1.2 and 1.3 that the release notes list stand.
