@@ -151,7 +151,7 @@ Figures
      - 3,668 s
    * - CI dry run, elapsed
      - 2,001 s, 24 of 24 steps
-     - 2,220 s, 27 of 27 steps (beside the clean run)
+     - 2,326 s, 27 of 27 steps (idle machine; 2,220 s beside the clean run)
 
 The run record "Release 1.4" gives the ECO's plan against what it did, the
 crossing, frozen and equivalence results, the proof, the DRC draws and the
@@ -177,6 +177,8 @@ Known weaknesses at release 1.4
 - Sign-off's DRC checks release 1.4's layout in draws of 175 of its 874
   windows. Every window that holds an ECO cell or a rerouted net is in one of
   six draws; of eight draws in all, 377 of the 874 windows are in none.
+- CI takes 2,326 s on an idle machine, some 9 minutes over the 30-minute
+  aim; the force proof (419 s) is its largest step.
 - The chain flops are the kit's only flop with asynchronous controls. Their
   clear-to-output arcs are not timed by the timer, so the constraints bound
   the path into the clear pins and leave the rest of the shortest pulse for

@@ -425,7 +425,11 @@ A dry run of CI (``.ci/run`` in a clean clone, empty home, its own build
 folder) of 21b97cd passed 27 steps of 27 in 2,220 s, beside the clean run
 for most of its time. A second one, of 397b878, which adds the
 documents and records to 21b97cd, passed 27 of 27 in 2,366 s, beside
-DRC draws of eight threads.
+DRC draws of eight threads. A third, of a5d51b7 (records only), on an
+otherwise idle machine, passed 27 of 27 in 2,326 s, against 2,001 s for
+release 1.3's: the force proof takes 419 s of it, the top's function checks
+332 s and both ECO stages 162 s. CI is some 9 minutes over the 30-minute
+aim, and the force proof is the largest step.
 
 Open
 ----
@@ -448,4 +452,6 @@ Open
   ``constraints/rxfe_top_eco14.func.sdc`` bounds the path into the clear
   pins at 1,300 ps and leaves the rest of the shortest pulse for that arc.
 - 377 of the 874 windows of release 1.4's layout are in no DRC draw.
+- CI takes 2,326 s on an idle machine, over the 30-minute aim; the force
+  proof (419 s) is its largest step.
 - The weaknesses of releases 1.2 and 1.3 that the release notes list stand.
