@@ -119,9 +119,9 @@ reason = "scan flops are swapped in after the floorplan and chains stitched by l
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_clk_rst.u_core_sync.stage1", "u_up_rst.stage1"]
+to = ["u_clk_rst.u_core_sync.stage1", "u_clk_rst.u_cfg_sync.stage1", "u_up_rst.stage1"]
 modes = ["func"]
-reason = "asynchronous core reset, taken by the clock unit's synchronizer and by the uplink's own"
+reason = "asynchronous core reset, taken by the clock unit's core synchronizer, by its cfg synchronizer, which either reset asserts, and by the uplink's own"
 
 [[crossing]]
 scheme = "reset"
@@ -133,8 +133,16 @@ reason = "asynchronous configuration reset, taken by the clock unit's cfg synchr
 [[crossing]]
 scheme = "other"
 from = ["cfg_rst_n", "core_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.cfg_rst_n"]
 modes = ["func"]
-reason = "the raw resets force the AXI4-Lite handshake outputs and up_valid low at once, as the interface requires, and the lanes take their reset pins through their own synchronizers, proved at the lane's level"
+reason = "the lanes take their reset pins through their own synchronizers, proved at the lane's level"
+
+[[crossing]]
+scheme = "other"
+from = ["cfg_rst_n", "core_rst_n"]
+to = ["u_axil_regs.state*", "u_axil_regs.bvalid_q", "u_axil_regs.rvalid_q", "u_axil_regs.rdata_q*", "u_axil_regs.reg_req*", "u_axil_regs.linger*", "u_axil_regs.linger_lane*"]
+modes = ["func"]
+reason = "the raw resets force the AXI4-Lite handshake outputs low at once, as the interface requires, and these registers of the register port read the forced handshakes. They can take a changing value at the first two cfg_clk edges after the reset falls, but the port's synchronizer holds them in reset from the third, and the handshakes are let go only after it has released, so no value taken from the raw edge outlives the reset"
 
 [[crossing]]
 scheme = "other"
