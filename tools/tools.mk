@@ -20,6 +20,10 @@ SIM = poppy
 # Four-state runs of the project's own checks: $(call SIM_CHECK,FILE_LIST,TOP)
 SIM_CHECK = $(SIM) sim --threads 4 -nospecify -f $(1) --top $(2)
 
+# The same with a parameter of the bench's top set:
+# $(call SIM_CHECK_PARAMETER,FILE_LIST,TOP,NAME=VALUE)
+SIM_CHECK_PARAMETER = $(call SIM_CHECK,$(1),$(2)) -G $(3)
+
 # Four-state run that writes the activity of one window and stops at its
 # end, times in ticks: $(call SIM_ACTIVITY,FILE_LIST,TOP,ACTIVITY,SCOPE,START,END,STATUS)
 SIM_ACTIVITY = $(SIM) sim --threads 4 -nospecify -f $(1) --top $(2) --activity $(3) --activity-scope $(4) \
