@@ -9,19 +9,24 @@ HANDOFF_VIEWS := $(HANDOFF_CORNERS) $(addprefix shift_,$(HANDOFF_CORNERS))
 HANDOFF_SCRIPT := scripts/handoff_manifest.py
 
 # Last routed databases
-# Release 1.4's top is the second functional ECO, on release 1.3's routed
-# top, in a folder of its own. Its constraints in func add the bounds of
-# release 1.3's response pins and of the force chains, read after the top's
-# functional constraints.
+# Release 1.5's lane is a run of its own, with release 1.2's outline and
+# pins. Release 1.5's top is release 1.4's routed top, the second functional
+# ECO on release 1.3's, with release 1.5's lane in its GDS. Its constraints
+# in func add the bounds of release 1.3's response pins and of the force
+# chains, read after the top's functional constraints.
+HANDOFF_LANE_DIR := $(R15_LANE)
+HANDOFF_LANE_ENV := $(R15_LANE_ENV)
+HANDOFF_LANE_SETTINGS := $(R15_LANE_SETTINGS)
 HANDOFF_LANE_FROM := 8_eco
 HANDOFF_TOP_DIR := $(BUILD)/eco14/top
+HANDOFF_TOP_GDS := $(R15_TOP)/final.gds
 HANDOFF_TOP_FROM := eco
 HANDOFF_TOP_EXTRA_SDC := constraints/rxfe_top_eco14.func.sdc
 
 # Release and commit named in every manifest
 # A tree with changes that are not committed, untracked files included,
 # gives the commit a -dirty suffix.
-HANDOFF_RELEASE := 1.4
+HANDOFF_RELEASE := 1.5
 handoff_commit = $(or $(shell git rev-parse --short HEAD 2>/dev/null),$(error handoff: git rev-parse found no commit in $(CURDIR), so the manifests cannot name one))$(if $(shell git status --porcelain 2>/dev/null | head -n 1),-dirty)
 HANDOFF_RELEASE_OPTIONS = --release $(HANDOFF_RELEASE) --commit $(handoff_commit)
 
@@ -39,36 +44,38 @@ handoff: handoff-lane handoff-top
 # flow/lane/5_views.tcl writes into the lane's build folder, so it runs in a
 # work folder that links the sources and holds a views folder of its own.
 HANDOFF_LANE_RUN := $(HANDOFF_WORK)/lane_views
-$(HANDOFF_WORK)/lane_shift_typical.stamp: $(LANE)/$(HANDOFF_LANE_FROM).stamp FORCE
-	$(call stage,handoff-lane shift typical,$@,flow/lane/5_views.tcl $(LANE_SETTINGS) $(LANE_SHIFT_SDC) $<,$(HANDOFF_LANE_RUN)/build/lane/views/rxfe_lane_shift_typical.lib,\
-		( mkdir -p $(HANDOFF_LANE_RUN)/build/lane/views && ln -sfn $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/tools $(HANDOFF_LANE_RUN)/ \
-		&& cd $(HANDOFF_LANE_RUN) && VIEW_MODE=shift VIEW_CORNER=typical VIEW_SOURCE=$(abspath $(LANE)/$(HANDOFF_LANE_FROM).odb) VIEW_STAGE=routed \
-		$(PNR) -exit flow/lane/5_views.tcl ),$(HANDOFF)/logs/lane_shift_typical.log)
+$(HANDOFF_WORK)/lane_shift_typical.stamp: $(HANDOFF_LANE_DIR)/$(HANDOFF_LANE_FROM).stamp FORCE
+	$(call stage,handoff-lane shift typical,$@,flow/lane/5_views.tcl $(HANDOFF_LANE_SETTINGS) $(LANE_SHIFT_SDC) $<,$(HANDOFF_LANE_RUN)/$(HANDOFF_LANE_DIR)/views/rxfe_lane_shift_typical.lib,\
+		( mkdir -p $(HANDOFF_LANE_RUN)/$(HANDOFF_LANE_DIR)/views && ln -sfn $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/tools $(HANDOFF_LANE_RUN)/ \
+		&& cd $(HANDOFF_LANE_RUN) && VIEW_MODE=shift VIEW_CORNER=typical VIEW_SOURCE=$(abspath $(HANDOFF_LANE_DIR)/$(HANDOFF_LANE_FROM).odb) VIEW_STAGE=routed \
+		$(HANDOFF_LANE_ENV) $(PNR) -exit flow/lane/5_views.tcl ),$(HANDOFF)/logs/lane_shift_typical.log)
 
 # Copy the lane's layout, abstract, netlist, views and wires
-HANDOFF_LANE_COPIES := $(LANE)/final.gds:rxfe_lane.gds $(LANE)/views/rxfe_lane.lef:rxfe_lane.lef $(LANE)/final.v:rxfe_lane.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(LANE)/views/rxfe_lane_$(corner).lib:rxfe_lane_$(corner).lib \
-		$(LANE)/views/rxfe_lane.$(corner).spef:rxfe_lane.$(corner).spef) \
-	$(foreach corner,$(LANE_SHIFT_CORNERS),$(LANE)/views/rxfe_lane_shift_$(corner).lib:rxfe_lane_shift_$(corner).lib) \
-	$(HANDOFF_LANE_RUN)/build/lane/views/rxfe_lane_shift_typical.lib:rxfe_lane_shift_typical.lib
+HANDOFF_LANE_COPIES := $(HANDOFF_LANE_DIR)/final.gds:rxfe_lane.gds $(HANDOFF_LANE_DIR)/views/rxfe_lane.lef:rxfe_lane.lef \
+	$(HANDOFF_LANE_DIR)/final.v:rxfe_lane.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_DIR)/views/rxfe_lane_$(corner).lib:rxfe_lane_$(corner).lib \
+		$(HANDOFF_LANE_DIR)/views/rxfe_lane.$(corner).spef:rxfe_lane.$(corner).spef) \
+	$(foreach corner,$(LANE_SHIFT_CORNERS),$(HANDOFF_LANE_DIR)/views/rxfe_lane_shift_$(corner).lib:rxfe_lane_shift_$(corner).lib) \
+	$(HANDOFF_LANE_RUN)/$(HANDOFF_LANE_DIR)/views/rxfe_lane_shift_typical.lib:rxfe_lane_shift_typical.lib
 handoff_sources = $(foreach pair,$(1),$(firstword $(subst :, ,$(pair))))
 handoff_copy = ( mkdir -p $(1) $(foreach pair,$(2),&& cp $(subst :, $(1)/,$(pair))) )
 
-$(HANDOFF_WORK)/lane_copies.stamp: $(LANE)/final_gds.stamp $(foreach view,$(LANE_CORNERS) $(addprefix shift_,$(LANE_SHIFT_CORNERS)),$(LANE)/views/$(view).stamp) \
+$(HANDOFF_WORK)/lane_copies.stamp: $(HANDOFF_LANE_DIR)/final_gds.stamp \
+	$(foreach view,$(LANE_CORNERS) $(addprefix shift_,$(LANE_SHIFT_CORNERS)),$(HANDOFF_LANE_DIR)/views/$(view).stamp) \
 	$(HANDOFF_WORK)/lane_shift_typical.stamp FORCE
 	$(call stage,handoff-lane copies,$@,$(call handoff_sources,$(HANDOFF_LANE_COPIES)),$(HANDOFF_LANE)/rxfe_lane.gds,\
 		$(call handoff_copy,$(HANDOFF_LANE),$(HANDOFF_LANE_COPIES)),$(HANDOFF)/logs/lane_copies.log)
 
 # Resolve the constraints of each mode, and write the netlist with supplies
-$(HANDOFF_WORK)/lane_%.sdc.stamp: $(LANE)/$(HANDOFF_LANE_FROM).stamp FORCE
-	$(call stage,handoff-lane $* constraints,$@,flow/handoff/constraints.tcl $(LANE_SETTINGS) constraints/rxfe_lane.$*.sdc $<,$(HANDOFF_LANE)/rxfe_lane.$*.sdc,\
-		HANDOFF_LEVEL=lane HANDOFF_MODE=$* HANDOFF_SOURCE=$(LANE)/$(HANDOFF_LANE_FROM).odb HANDOFF_SPEF=$(LANE)/final.spef HANDOFF_OUT=$(HANDOFF_LANE) \
-		$(PNR) -exit flow/handoff/constraints.tcl,$(HANDOFF)/logs/lane_$*_sdc.log)
+$(HANDOFF_WORK)/lane_%.sdc.stamp: $(HANDOFF_LANE_DIR)/$(HANDOFF_LANE_FROM).stamp FORCE
+	$(call stage,handoff-lane $* constraints,$@,flow/handoff/constraints.tcl $(HANDOFF_LANE_SETTINGS) constraints/rxfe_lane.$*.sdc $<,$(HANDOFF_LANE)/rxfe_lane.$*.sdc,\
+		HANDOFF_LEVEL=lane HANDOFF_MODE=$* HANDOFF_SOURCE=$(HANDOFF_LANE_DIR)/$(HANDOFF_LANE_FROM).odb HANDOFF_SPEF=$(HANDOFF_LANE_DIR)/final.spef \
+		HANDOFF_OUT=$(HANDOFF_LANE) $(HANDOFF_LANE_ENV) $(PNR) -exit flow/handoff/constraints.tcl,$(HANDOFF)/logs/lane_$*_sdc.log)
 
-$(HANDOFF_WORK)/lane_supplies.stamp: $(LANE)/$(HANDOFF_LANE_FROM).stamp FORCE
-	$(call stage,handoff-lane supply netlist,$@,flow/handoff/abstract.tcl flow/lane/settings.tcl $<,$(HANDOFF_LANE)/rxfe_lane.pg.v,\
-		HANDOFF_LEVEL=lane HANDOFF_SOURCE=$(LANE)/$(HANDOFF_LANE_FROM).odb HANDOFF_OUT=$(HANDOFF_LANE) \
-		$(PNR) -exit flow/handoff/abstract.tcl,$(HANDOFF)/logs/lane_abstract.log)
+$(HANDOFF_WORK)/lane_supplies.stamp: $(HANDOFF_LANE_DIR)/$(HANDOFF_LANE_FROM).stamp FORCE
+	$(call stage,handoff-lane supply netlist,$@,flow/handoff/abstract.tcl $(HANDOFF_LANE_SETTINGS) $<,$(HANDOFF_LANE)/rxfe_lane.pg.v,\
+		HANDOFF_LEVEL=lane HANDOFF_SOURCE=$(HANDOFF_LANE_DIR)/$(HANDOFF_LANE_FROM).odb HANDOFF_OUT=$(HANDOFF_LANE) \
+		$(HANDOFF_LANE_ENV) $(PNR) -exit flow/handoff/abstract.tcl,$(HANDOFF)/logs/lane_abstract.log)
 
 HANDOFF_LANE_STAMPS := $(HANDOFF_WORK)/lane_copies.stamp $(HANDOFF_WORK)/lane_func.sdc.stamp \
 	$(HANDOFF_WORK)/lane_shift.sdc.stamp $(HANDOFF_WORK)/lane_supplies.stamp
@@ -86,8 +93,8 @@ $(HANDOFF_WORK)/lane_manifest.stamp: $(HANDOFF_LANE_STAMPS) FORCE
 # Top
 
 # Copy the top's layout and netlist
-HANDOFF_TOP_COPIES := $(HANDOFF_TOP_DIR)/final.gds:rxfe_top.gds $(HANDOFF_TOP_DIR)/final.v:rxfe_top.v
-$(HANDOFF_WORK)/top_copies.stamp: $(HANDOFF_TOP_DIR)/final_gds.stamp FORCE
+HANDOFF_TOP_COPIES := $(HANDOFF_TOP_GDS):rxfe_top.gds $(HANDOFF_TOP_DIR)/final.v:rxfe_top.v
+$(HANDOFF_WORK)/top_copies.stamp: $(dir $(HANDOFF_TOP_GDS))final_gds.stamp FORCE
 	$(call stage,handoff-top copies,$@,$(call handoff_sources,$(HANDOFF_TOP_COPIES)),$(HANDOFF_TOP)/rxfe_top.gds,\
 		$(call handoff_copy,$(HANDOFF_TOP),$(HANDOFF_TOP_COPIES)),$(HANDOFF)/logs/top_copies.log)
 

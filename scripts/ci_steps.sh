@@ -28,36 +28,41 @@ step() {
 # Check the model's golden vectors
 step model_vectors python3 model/vectors.py --check
 
-# Run the benches and mutants of the lane and of the released top, release
-# 1.4's ECO, whose bench and RTL are patched copies
-step lane_function signoff run signoff/rxfe_lane.toml --only lock,design,bench,coverage,mutants --out "$out/lane_function"
-step eco_sources make eco-sources eco14-sources
-step top_function signoff run signoff/rxfe_top_eco14.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
-step bench_directed_runs_fail_on_mutants make bench-mutants bench-eco-on-release bench-eco14-on-release13
+# Run the benches and mutants of release 1.5's lane and top, whose bench and
+# RTL are patched copies
+step eco_sources make eco-sources eco14-sources r15-sources
+step lane_function signoff run signoff/rxfe_lane_r15.toml --only lock,design,bench,coverage,mutants --out "$out/lane_function"
+step top_function signoff run signoff/rxfe_top_r15.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
+step bench_release_1_5 make bench-r15
+step bench_directed_runs_fail_on_mutants make bench-mutants bench-eco-on-release bench-eco14-on-release13 bench-r15-on-release14 bench-r15-status-mutants
 
 # Build both levels at full size through detailed routing, and both ECOs on
-# the routed top, after the crossing check on release 1.4's synthesis
+# the routed top, after the crossing check on release 1.4's synthesis, then
+# release 1.5's lane, and see it fit release 1.4's routed top
 step lane_flow make gds-lane views-lane
 step top_flow make gds-top
 step crossings_eco14_synthesis make crossings-eco14-synth
 step eco_flow make slverr-gds force-gds
+step lane_flow_release_1_5 make gds-lane15 views-lane15 r15-gds synth-r15
+step lane_swap make check-lane-swap
+step lane_swap_fails_on_bad_input make check-lane-swap-selftest
 
 # Check constraints and taps on the placed layouts
-step lane_early signoff run signoff/rxfe_lane.toml --early build/lane/place.def --out "$out/lane_early"
+step lane_early signoff run signoff/rxfe_lane_r15.toml --early build/r15/lane/place.def --out "$out/lane_early"
 step top_early signoff run signoff/rxfe_top.toml --early build/top/place.def --out "$out/top_early"
 
-# Judge slack and routing of the routed lane and of release 1.4's top, with
-# its frozen check, against the pending list
-step lane_routed signoff run signoff/rxfe_lane.toml --only slack,routing --out "$out/lane_routed"
-step top_routed signoff run signoff/rxfe_top_eco14.toml --only slack,routing,frozen --out "$out/top_routed"
+# Judge slack and routing of release 1.5's routed lane and top, with the
+# top's frozen check, against the pending list
+step lane_routed signoff run signoff/rxfe_lane_r15.toml --only slack,routing --out "$out/lane_routed"
+step top_routed signoff run signoff/rxfe_top_r15.toml --only slack,routing,frozen --out "$out/top_routed"
 
-# Prove each level's last netlist equal to its RTL, and both ECOs' to their
-# patched RTL
-step equivalence make equiv equiv-eco equiv-eco14
+# Prove each level's last netlist equal to its RTL, both ECOs' to their
+# patched RTL, and release 1.5's lane and top to theirs
+step equivalence make equiv equiv-eco equiv-eco14 equiv-r15
 step equivalence_fails_on_bad_netlist make equiv-selftest
 
 # Hold the placed layouts and the ECO's to the floorplan and scan targets
-step layout_check make check-layout check-layout-eco14
+step layout_check make check-layout check-layout-eco14 check-layout-r15
 step layout_check_fails_on_bad_input make check-layout-test
 
 # Prove the configuration hold exceptions, and see the proof fail on bad clock units
@@ -78,7 +83,7 @@ step proof_copy make proof-copy-slots proof-copy-frame proof-copy-selftest
 step watch_copy make watch-copy watch-copy-selftest
 
 # Run the project's own checks and show that each fails on its bad input
-step own_checks make checks-now check-reset-eco check-reset-eco14
+step own_checks make checks-now check-reset-eco check-reset-eco14 check-reset-r15
 step own_checks_fail_on_bad_inputs make checks-selftest
 
 echo "ci: failed steps: ${failures[*]:-none}"

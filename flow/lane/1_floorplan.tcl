@@ -38,14 +38,20 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set tap_master [[ord::get_db] findMaster $kit_tap_cell]
 set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set core_area [expr {($cell_area + $scan_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set taps_per_row [expr {ceil($core_width / (2.0 * $tap_distance)) + 2}]
-set tap_total [expr {$taps_per_row * $tap_area * ($core_width * $core_aspect / $row_height)}]
-set core_area [expr {($cell_area + $scan_area + $tap_total) / $core_utilization}]
-set sites [expr {int(ceil(sqrt($core_area / $core_aspect) / $site_width))}]
+if {[info exists core_rows]} {
+    set sites $core_sites
+    set rows $core_rows
+} else {
+    set core_area [expr {($cell_area + $scan_area) / $core_utilization}]
+    set core_width [expr {sqrt($core_area / $core_aspect)}]
+    set taps_per_row [expr {ceil($core_width / (2.0 * $tap_distance)) + 2}]
+    set tap_total [expr {$taps_per_row * $tap_area * ($core_width * $core_aspect / $row_height)}]
+    set core_area [expr {($cell_area + $scan_area + $tap_total) / $core_utilization}]
+    set sites [expr {int(ceil(sqrt($core_area / $core_aspect) / $site_width))}]
+    set core_width [expr {$sites * $site_width}]
+    set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+}
 set core_width [expr {$sites * $site_width}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -61,6 +67,9 @@ source $kit_tracks
 tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell
 
 # Place pins
+if {[info exists pin_source_def]} {
+    source flow/lane/pins_from_def.tcl
+} else {
 # The converter pins face the top's converter pins on the south edge, in bus
 # order over the middle of the edge with the clock and controls at the centre,
 # so that the top can put each of its pins straight below. Every other port
@@ -87,6 +96,7 @@ set north_x1 [expr {$die_width - $north_x0}]
 puts "floorplan: [llength $south_ports] pins south, [llength $north_ports] pins north"
 set_io_pin_constraint -pin_names $north_ports -region top:$north_x0-$north_x1
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 set_routing_layers -signal $route_layers
 
 # Report and save

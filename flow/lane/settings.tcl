@@ -61,3 +61,9 @@ set hold_margin 10
 
 # Routing
 set route_threads 8
+
+# Release settings
+# A later release of the lane sources its own settings after these.
+if {[info exists ::env(LANE_RELEASE_SETTINGS)]} {
+    source $::env(LANE_RELEASE_SETTINGS)
+}
