@@ -520,7 +520,7 @@ chain of its own (``u_clk_rst.u_cfg_force``, ``u_up_force``), which the
 reset clears at once through the flops' asynchronous reset and which lets
 go on the domain's clock. The raw resets' paths into the five clear pins
 are bounded to 1,300 ps, so that a chain is cleared before the shortest
-pulse (1,548 ps) ends and holds the force once the pin rises. The timer
+pulse (2,963 ps) ends and holds the force once the pin rises. The timer
 does not time a flop's clear-to-output arc, and the bound leaves the rest
 of the pulse for it (the clear pins are reached in 194 to 287 ps at SS).
 The recovery and removal of ``cfg_hold_n`` at the configuration chain are

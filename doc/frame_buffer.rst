@@ -274,7 +274,8 @@ Resets
        slots free, no half pending, queue empty, ``up_valid`` and
        ``up_last`` low, ``up_half`` 0, ``OVERRUN`` 0. The reset reaches
        these registers through a two-stage synchronizer, so they clear at
-       the third ``core_clk`` edge after the reset is asserted, and a beat
+       the third ``core_clk`` edge after the reset is asserted (edge 3 when
+       the frame-buffer gate was closed), and a beat
        can still be accepted at the first two edges. The lane and
        frame-buffer gates are open during the reset and for 16 cycles after
        it. ``cfg_phase`` is low. The contents of the

@@ -225,8 +225,13 @@ changes 643.7 to 751.9 ps after the ``core_clk`` edge at SS and 368.9 to
 Drive ``core_clk`` from the probe PLL. Every converter clock runs from its
 pin straight into the lane above, so it needs nothing from the chip but its
 own pin. The converters must share the reference of the ``core_clk`` PLL,
-and one frame's marked words must reach the four lanes within 12 core cycles
-of each other, because the window start relies on it.
+and one frame's marked words must reach the four lanes' converter pins
+within 4 core cycles (one ``adc_clk`` cycle) of each other. Each lane reads a
+word 18 to 22 core cycles after its pin edge, or up to 4 cycles later when
+its pointer's crossing resolves late, so the marked words then reach the
+lanes' read sides within 12 cycles of each other, which the window start,
+the frame buffer's arbitration and the realignment of a returning converter
+rely on.
 
 Port budgets
 ------------
@@ -293,11 +298,11 @@ Bring the block up as follows:
 1. Start ``core_clk`` and the four converter clocks, and hold ``core_rst_n``
    and every ``adc_rst_n{k}`` low. ``cfg_rst_n`` may stay high, because the
    core reset also resets the configuration domain.
-2. Keep ``core_rst_n`` low for at least 1,548 ps, the same as ``cfg_rst_n``
-   (807 ps up to release 1.3). A forced output must have fallen at your
+2. Keep ``core_rst_n`` low for at least 2,963 ps, two ``cfg_clk`` periods,
+   the same as ``cfg_rst_n``. A forced output must have fallen at your
    receiver before the pulse ends, and that takes up to the force bound plus
    the output budget, 600 + 800 ps on the register port and 500 + 330 ps on
-   the uplink. A pulse of that length is sampled low by at least two rising
+   the uplink. A pulse of that length is sampled low by at least three rising
    ``core_clk`` edges, and one such edge resets the whole block, because the
    top keeps its own reset
    for one more edge, after its clock gates have opened, and holds each lane's
@@ -338,9 +343,9 @@ transfer at a port while the logic behind it is in reset.
        your master must issue it again. The core domain, the coefficients and
        ``cfg_clk`` keep running, and a window in progress goes on with the
        reset values of ``GAIN``, ``CTRL`` and ``ADAPT_EN``. Hold it low for
-       at least 1,548 ps, one ``cfg_clk`` period plus the setup and hold time
-       of the top's synchronizer, so that at least one ``cfg_clk`` edge
-       samples it. The top then opens every lane's ``cfg_clk`` gate, holds
+       at least 2,963 ps, two ``cfg_clk`` periods, so that at least one
+       ``cfg_clk`` edge samples it with a period of margin (the interface's
+       section "Configuration reset timing" gives what the margin covers). The top then opens every lane's ``cfg_clk`` gate, holds
        the lanes' configuration reset until each lane has sampled it, and
        keeps the register port in reset until every lane's register bank has
        left reset. A waiting request is accepted 7 ``cfg_clk`` cycles after
@@ -653,8 +658,9 @@ Limitations
   in imaging, adaptation converges toward an interpolator of the neighbouring
   elements and loses each element's own signal. Coefficients calibrated on a
   common tone leave crosstalk of about -40 dB between neighbouring elements.
-- A converter whose marked words come back 3 to 5 words off its frame
-  boundary after a converter reset stays at zero until the next window.
+- A converter whose marked words come back 3 words after its lane's frame
+  boundary stays at zero until the next window. Within the allowed skew this
+  happens only to a converter whose reset moved its frames.
 - In the ``shift`` constraints ``scan_en`` is held at 1, and the open timer
   then passes no clock through the kit's clock gates unless their arc
   condition is dropped. The flat timing check reads register libraries

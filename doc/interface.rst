@@ -226,8 +226,9 @@ Before time 0 the lane pairs the words in the order read. The first word of
 the window opens a pair, every marked word opens a pair, and so does the
 word after a pair's second word. A pair is issued when the word after its
 second word is read. A word that opens a pair and is followed by a marked
-word is never issued. ``win_busy`` then falls at the later of these two
-edges:
+word is never issued. Let e be the edge that first samples ``win_open`` high
+and s the edge that first samples ``win_stop`` high. ``win_busy`` then falls
+at the later of the edges that apply:
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +240,8 @@ edges:
      - r + 10
    * - Last pair issued by the read at edge i
      - i + 25
+   * - No word read
+     - the later of e + 2 and s + 1
 
 For example, if the window reads a substituted word, then the first marked
 word at edge r and one more word at r + 4 before the stop, the substituted
@@ -306,8 +309,9 @@ on the 1,024th beat of every half.
 Register map
 ------------
 
-Every register is 32 bits wide and word aligned. A write to a read-only
-register is ignored. Reset values hold after either reset of the
+Every register is 32 bits wide and word aligned. Address bits 1:0 are
+ignored. Bits that a table does not name read 0, and writes to them are
+ignored. A write to a read-only register is ignored. Reset values hold after either reset of the
 configuration domain, except where the table names ``core_rst_n``. The rows
 named unmapped hold no register. An access to them reads 0, writes nothing
 and, from release 1.3 on, answers SLVERR (see `Responses`_).
@@ -340,7 +344,9 @@ Top registers
      - 0
      - Bit 0 window open (``win_open``), bit 1 draining after the window
        closed, bits 15:8 number of the half placed most recently, kept or
-       discarded
+       discarded. Half 0 is placed when the window opens, and no half is
+       placed after the window's last, so the field keeps that half's
+       number until the next window opens
    * - 0x00C
      - ``OVERRUN``
      - RO, write clears
@@ -362,6 +368,10 @@ Top registers
      -
      -
      - Lane k's registers, k = 0 to 3, below
+
+A read of a top register returns the value held just before the first
+``cfg_clk`` edge after the edge that accepts the read, 2 core cycles after
+it.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -538,16 +548,13 @@ The top's synchronizer takes ``core_rst_n`` at the first rising ``core_clk``
 edge that samples it low, and one such edge is enough. The top then keeps its
 own reset for one more edge and holds the lanes' ``core_rst_n`` pins low until
 every lane has sampled them on its own gated clock, so every register takes
-the reset whatever the state of its clock gate. From release 1.4 on, hold
-``core_rst_n`` low for at least 1,548 ps, as ``cfg_rst_n``. A forced output
-must have fallen at its receiver before the pulse that forced it ends, and
-that takes up to the force bound plus the output budget (600 + 800 ps on the
-register port, 500 + 330 ps on the uplink, see `Outputs forced low at
-once`_). A pulse of that length is also sampled low by at least two
-``core_clk`` edges at any phase. Up to release 1.3 the shortest pulse was
-807 ps, one ``core_clk`` period plus the synchronizer's setup and hold time,
-with which the master could capture a response that the pulse had not yet
-forced low at its pin.
+the reset whatever the state of its clock gate. Hold ``core_rst_n`` low for
+at least 2,963 ps, as ``cfg_rst_n``. A forced output must have fallen at its
+receiver before the pulse that forced it ends, and that takes up to the force
+bound plus the output budget (600 + 800 ps on the register port, 500 + 330 ps
+on the uplink, see `Outputs forced low at once`_). A pulse of that length
+spans four ``core_clk`` periods, so at least three ``core_clk`` edges sample
+it low at any phase.
 
 Count the edge that first samples ``core_rst_n`` low as edge 0 and the last
 one as edge n. The top's core registers are in reset at edges 2 to n + 3 and
@@ -564,13 +571,17 @@ Configuration reset timing
 
 The top's configuration synchronizer takes ``cfg_rst_n`` at the first rising
 ``cfg_clk`` edge that samples it low, and one such edge is enough. Hold
-``cfg_rst_n`` low for at least 1,548 ps, which is one ``cfg_clk`` period
-(1,481.4 ps) plus the setup and hold time of the synchronizer's first flop
-(at most 66 ps together in the kit's slow library). A pulse of that length is
-sampled low by at least one ``cfg_clk`` edge at any phase. A shorter pulse
-can be missed by the synchronizer and still force the handshake outputs low
-and reach a lane whose ``cfg_clk`` gate is open, which leaves the
-configuration domain partly reset.
+``cfg_rst_n`` low for at least 2,963 ps, two ``cfg_clk`` periods. One period
+(1,481.4 ps) makes sure that the pulse spans a ``cfg_clk`` edge. The second
+is margin for what shortens the pulse or widens the window that the
+synchronizer's first flop needs: its setup and hold time (at most 66 ps
+together in the kit's slow library), the clock uncertainty (25 ps for setup,
+8 ps for hold), the clock's variation from edge to edge, and the difference
+between the rise and fall delays of the path from the pin through the input
+buffer and the ``cfg_in_n`` gate to that flop, which the constraints bound
+only to one ``cfg_clk`` period. A pulse that the synchronizer misses can
+still force the handshake outputs low and reach a lane whose ``cfg_clk``
+gate is open, which leaves the configuration domain partly reset.
 
 Count the ``cfg_clk`` edge that first samples ``cfg_rst_n`` low as edge 0
 and the last one as edge m. The top opens every lane's ``cfg_clk`` gate from
@@ -661,11 +672,13 @@ Converter return at a window start
 
 A lane whose converter is in reset when the window opens has no marked word to
 start from. If it sees the converter's return only at or after the edge at
-which it first samples ``win_start``, it takes the sixth word read after
+which it first samples ``win_start``, it takes the fifth word read after
 ``win_start`` as time 0, sends zeros from time 0 and rejoins at a later frame
-boundary as after any return. If it sees the return before that edge, it
+boundary as after any return. With the converters within the skew that the
+integration notes allow, it rejoins with its converter's frames at the same
+times as in the other lanes. If it sees the return before that edge, it
 waits for the converter's first marked word and takes that word as time 0,
-even when it is the seventh read after ``win_start`` or later. It then sends
+even when it is the sixth read after ``win_start`` or later. It then sends
 converter data from time 0 and no zeros.
 
 You can tell the two cases apart from the ports. The specification's

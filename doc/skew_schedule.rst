@@ -69,7 +69,7 @@ arrives with the latest lane's pin plus one buffer (15 ps). The lanes'
 
 The domain offset shortens the paths whose capture register is on
 ``cfg_clk`` and launch register on ``core_clk`` (the register reads of
-status and estimates), and lengthens the hold of the reverse paths
+status and estimates), and cuts the hold slack of the reverse paths
 (configuration into the datapath) by the same amount. The top's own offset
 does the same between the top's register port and the lanes' banks. The
 worst path of each direction, in flat timing of the top over the four

@@ -150,10 +150,11 @@ write side on ``adc_clk`` and the register bank on its gated ``cfg_clk``.
 FIFO and re-centring
 ~~~~~~~~~~~~~~~~~~~~
 
-``adc_fifo`` holds 8 entries of 97 bits (the word and its ``adc_sync`` bit).
+``adc_fifo`` holds 10 entries of 97 bits (the word and its ``adc_sync`` bit).
 Its write side writes one entry at every ``adc_clk`` edge while ``adc_rst_n``
-is released. The write pointer crosses to the read side in Gray code through
-``sync_2ff`` stages.
+is released. The pointers count modulo 10, and the write pointer crosses to
+the read side through ``sync_2ff`` stages as codes 3 to 12 of the 4-bit Gray
+code, whose wrap from 12 to 3 also changes a single bit.
 
 The read side re-centres at the first read slot that comes at least 2 core
 edges after the edge that first samples ``win_open`` high, or at least 3 core
@@ -161,8 +162,9 @@ edges after the end of a core reset or after the edge that first sees the
 converter's return. That read is taken 4 entries
 behind the synchronized write pointer, and the side then reads one entry every
 4 core cycles. ``STATUS`` then reads a distance of 4, and after a converter
-reset that the lane has absorbed by moving its pointer s entries (s from -2
-to 2), 4 + s. ``adc_clk`` and ``core_clk`` share one reference, so the
+reset that the lane has absorbed, 4 - s, where s (from -4 to 2) is the number
+of entries that the read pointer moved forward, so a mark read 1 or 2 words
+late gives 3 or 2, and one read 1 to 4 words early gives 5 to 8. ``adc_clk`` and ``core_clk`` share one reference, so the
 distance stays put, and ``STATUS`` reports it as seen at the last read. The
 first ``win_sync`` of a window comes within 34 core cycles of the window's
 open while the converter runs. Each word is read between 18 and 22 core
@@ -240,22 +242,30 @@ While lane k's converter is in reset, as seen through the lane's
 synchronizer, each word that the lane would read is replaced by a word whose
 ``x2`` values are 0 and whose samples ``y`` are 0, and no update uses it. The
 reset must be held for at least 3 ``adc_clk`` cycles. When it ends, the read
-side re-centres and hunts for the frame. A marked word read 1 or 2 words late
-moves the read pointer forward by that much, and one read 1 or 2 words early
-holds it back, so that later marked words are read exactly at frame
-boundaries. A marked word 3 to 5 words off moves nothing, and that converter
-then stays at zero for the rest of the window. From the first marked word at a
+side re-centres and hunts for the frame. A marked word read 1 or 2 words after
+a frame boundary of the lane's time index moves the read pointer forward by
+that much, and one read 1 to 4 words before the next boundary holds it back by
+that much, so that later marked words are read exactly at frame boundaries.
+A marked word read 3 words after a boundary moves nothing, and that converter
+then stays at zero for the rest of the window. A converter whose frames stay
+where they were, within the skew that the integration notes allow, never
+comes back there. From the first marked word at a
 frame boundary on, the lane delivers converter data again. A pair can be half
 real at either edge of the reset.
 
 If the converter is in reset at ``win_start``, or goes into reset before the
-lane has found time 0, the lane takes the sixth word
+lane has found time 0, the lane takes the fifth word
 read after ``win_start`` as time 0, which is then a substituted word, so that
-its halves complete in step with the other lanes. The converter counts as in
+its halves complete in step with the other lanes. That read comes 2 to 5
+cycles after the leading lane's time 0. The returning converter's marked
+words reach the read side within 12 cycles of the leading lane's (see
+`Window`_), so they are read from 4 words before to 2 words after the lane's
+frame boundaries, and the read side moves them onto the boundaries with the
+converter's frames at the same times as in the other lanes. The converter counts as in
 reset at ``win_start`` when the lane sees its return only at or after the
 edge that first samples ``win_start``. A converter whose return the lane has
 seen before that edge is waited for, even when the lane is still hunting at
-its sixth read. The lane takes the converter's first marked word as time 0,
+its fifth read. The lane takes the converter's first marked word as time 0,
 so it sends converter data from time 0, with a zero history word before it,
 and substitutes no zeros.
 
@@ -317,8 +327,11 @@ The top samples ``rx_window`` on ``core_clk``. When it is high and the
 previous window has fully drained, the window opens: the lane and
 frame-buffer gates open and ``win_open`` rises at every lane. The top waits
 for the first ``win_sync`` pulse from any lane and raises ``win_start`` 16
-cycles later. One frame's marked words reach the four read sides within 12
-cycles of each other, so every lane takes the same converter frame as time 0.
+cycles later. The integration notes limit the converters' skew at their
+pins to 4 core cycles, and each word is read 18 to 26 cycles after its pin
+edge (see `FIFO and re-centring`_), so one frame's marked words reach the
+four read sides within 12 cycles of each other. Every lane therefore takes
+the same converter frame as time 0.
 A lane whose converter is in reset sends no ``win_sync`` and does not hold up
 the others.
 
