@@ -68,7 +68,7 @@ equiv-r15: equiv-r15-lane equiv-r15-top
 
 equiv-r15-lane: $(BUILD)/r15/lane/8_eco.stamp
 	$(EQUIV_PROVE) -design designs/rxfe_lane_r15.json -netlist $(BUILD)/r15/lane/final.v \
-		-job tools/equiv/rxfe_lane.yaml -hints $(BUILD)/r15/synth/rxfe_lane/stages -remove_port scan_out \
+		-job tools/equiv/rxfe_lane_r15.yaml -hints $(BUILD)/r15/synth/rxfe_lane/stages -remove_port scan_out \
 		-out $(EQUIV_DIR)/r15_lane
 
 equiv-r15-top: $(BUILD)/eco14/top/eco.stamp $(BUILD)/r15/synth/rxfe_top.stamp
