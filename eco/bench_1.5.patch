@@ -1,18 +1,49 @@
 --- a/tb/rxfe_lane_tb.sv
 +++ b/tb/rxfe_lane_tb.sv
-@@ -376,7 +376,10 @@
+@@ -366,17 +366,39 @@
+     always @(posedge adc_clk)
+         conv_edge_ps[stream_index] = now_ps();
+ 
+-    // latest marked word written at least two core cycles before a read edge
++    // Find the marked word that a read edge took. Over the FIFO's distances
++    // of 2 to 8 a marked word is read 12 to 42 core cycles after the bench
++    // presents it, so the first win_sync since the FIFO last re-centred
++    // takes the latest marked word presented at least 10 cycles before the
++    // read edge. Later ones take the marked word whose delay is nearest the
++    // previous one's, since the delay holds until the next re-centring.
++    longint sync_delay_ps = -1;
++
+     function automatic int marked_word_before(longint at_ps);
+         int w;
++        int best;
++        longint gap;
+         w = stream_index;
+-        while (w >= 0 && !(conv_mark[w] && conv_edge_ps[w] != 0 && conv_edge_ps[w] <= at_ps - 4 * half_ps))
++        while (w >= 0 && !(conv_mark[w] && conv_edge_ps[w] != 0 &&
++                           conv_edge_ps[w] <= at_ps - (sync_delay_ps > 0 ? 4 : 20) * half_ps))
+             w = w - 1;
+         if (w < 0) begin
              fail("win_sync with no marked word written before it");
              return 0;
          end
 -        if (at_ps - conv_edge_ps[w] > 64 * half_ps)
-+        // A FIFO held back by up to 4 words reads a word up to 42 cycles
-+        // after it was written. The newest marked word is then the next
-+        // frame's, and the window check settles the frame from the samples.
++        if (sync_delay_ps > 0) begin
++            best = w;
++            for (int v = w; v >= 0 && v >= w - 16; v--) begin
++                if (!conv_mark[v] || conv_edge_ps[v] == 0)
++                    continue;
++                gap = at_ps - conv_edge_ps[v] - sync_delay_ps;
++                if ((gap < 0 ? -gap : gap) < 8 * half_ps)
++                    best = v;
++            end
++            w = best;
++        end
++        sync_delay_ps = at_ps - conv_edge_ps[w];
 +        if (at_ps - conv_edge_ps[w] > 88 * half_ps)
              fail($sformatf("win_sync %0d ps after its marked word was written", at_ps - conv_edge_ps[w]));
          return w;
      endfunction
-@@ -833,7 +836,7 @@
+@@ -833,7 +855,7 @@
                  time0_cycle = cycle - first_latency;
                  time0_word = -1;
                  sync_relax_from = time0_cycle;
@@ -21,7 +52,7 @@
                      fail($sformatf("nominal time 0 %0d cycles after win_start", time0_cycle - start_cycle));
                  note($sformatf("window %0d: nominal time 0 %0d cycles after win_start", window_number, time0_cycle - start_cycle));
              end
-@@ -1488,10 +1491,11 @@
+@@ -1488,10 +1510,11 @@
              predicted = word_before(edge_ps(time0_cycle + 32 * frame) - 4 * half_ps) + read_lag;
              offset = ((predicted - mark_phase) % 8 + 8) % 8;
              note($sformatf("window %0d: marks %0d words off the frame grid", window_number, offset));
@@ -36,7 +67,7 @@
              if (time0_word < 0) begin
                  for (int k = 0; k < out_count; k++)
                      if (out_data0[k] != 0 || out_data1[k] != 0) begin
-@@ -1509,6 +1513,17 @@
+@@ -1509,6 +1532,17 @@
          if (!aborted && out_count != expected_cycles)
              fail($sformatf("window %0d delivered %0d tagged cycles, expected %0d", window_number, out_count, expected_cycles));
          find_substitution(words);
@@ -54,7 +85,23 @@
          // after an early start word -1 is a substituted zero, so pair 0 does not update
          hist_zero = start_early;
  
-@@ -2657,6 +2672,33 @@
+@@ -1557,6 +1591,7 @@
+         window_number = window_number + 1;
+         clear_window();
+         window_active = 1'b1;
++        sync_delay_ps = -1;
+         open_cycle = cycle + 1;
+         converter_settled = adc_rst_n && cycle > adc_up_cycle + 100;
+         gate_window = 1'b1;
+@@ -1757,6 +1792,7 @@
+             begin
+                 #(delay * 1ps);
+                 adc_rst_n = level;
++                sync_delay_ps = -1;
+                 changed = $realtime;
+                 if (level) begin
+                     adc_up_ps = longint'(changed * 1000.0);
+@@ -2657,6 +2693,33 @@
                         window_number, first_sync_cycle - 1 - slot, history));
      endtask
  
@@ -88,7 +135,7 @@
      task automatic test_history();
          int zero_before;
          signal_mode = TONE;
-@@ -2849,6 +2891,7 @@
+@@ -2849,6 +2912,7 @@
              "arith":      test_arith();
              "adc_start":  test_adc_start();
              "history":    test_history();

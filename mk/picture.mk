@@ -26,3 +26,16 @@ readme-picture-eco14: $(R14_TOP)/eco.stamp
 		-gravity center +append -bordercolor black -border 0x8 \) \
 		-background black -gravity center -append +repage -depth 8 -strip $(PICTURE_ECO14)
 	@echo "readme-picture-eco14: wrote $(PICTURE_ECO14)"
+
+# Draw release 1.5's routed lane, its FIFO's cells marked
+PICTURE_LANE15 ?= doc/images/rxfe_lane_r15.png
+
+.PHONY: readme-picture-lane15
+readme-picture-lane15: $(R15_LANE)/8_eco.stamp
+	grep -E '^ *- u_fifo\.' $(R15_LANE)/final.def | awk '{print $$2}' > $(R15_LANE)/fifo_cells.txt
+	PICTURE_LEFS="" PICTURE_DEF=$(R15_LANE)/final.def PICTURE_IMAGE=$(R15_LANE)/overview.png \
+		PICTURE_MARKS="$(R15_LANE)/fifo_cells.txt magenta disc" PICTURE_MARKS_DRAW=$(R15_LANE)/marks.mvg \
+		$(OPENROAD) -exit flow/common/picture_marked.tcl
+	convert $(R15_LANE)/overview.png -fuzz 21% -fill '#40c8ff' -opaque '#78787b' \
+		-draw "$$(cat $(R15_LANE)/marks.mvg)" -resize 800x -depth 8 -strip $(PICTURE_LANE15)
+	@echo "readme-picture-lane15: wrote $(PICTURE_LANE15)"

@@ -24,7 +24,7 @@ $(R15)/sources.stamp: FORCE
 R15_LANE := $(R15)/lane
 R15_LANE_RTL = $(call json_files,designs/rxfe_lane_r15.json)
 R15_LANE_ENV := LANE_RELEASE_SETTINGS=flow/lane15/settings.tcl
-R15_LANE_SETTINGS := flow/lane15/settings.tcl flow/lane/pins_from_def.tcl $(LANE_SETTINGS) $(LANE)/1_floorplan.def
+R15_LANE_SETTINGS := flow/lane15/settings.tcl flow/lane/pins_from_def.tcl constraints/rxfe_lane_r15.repair.sdc $(LANE_SETTINGS) $(LANE)/1_floorplan.def
 
 .PHONY: synth-lane15 floorplan-lane15 place-lane15 route-lane15 eco-lane15 gds-lane15 views-lane15
 
@@ -198,3 +198,8 @@ check-power-r15: $(CELL_MODELS) r15-sources
 check-layout-r15: $(R15_LANE)/4_place.stamp
 	$(R15_LANE_ENV) LAYOUT_LEVEL=lane LAYOUT_DEF=$(R15_LANE)/place.def LAYOUT_SETTINGS=flow/lane/settings.tcl \
 		$(OPENROAD) -exit scripts/check_layout.tcl 2>&1 | grep -E '^(PASS|FAIL|  |check_layout)'
+
+# Flat timing of release 1.5 alone, every mode at both corners
+.PHONY: check-flat-timing-r15
+check-flat-timing-r15: $(GATE_LIBS)/stamp
+	$(MAKE) --no-print-directory $(R15_TOP_VARS) check-flat-timing

@@ -58,6 +58,11 @@ proc read_modes {} {
     global func_sdc shift_sdc flow_corners flow_scenes
     set ::clock_tree_built 1
     read_sdc -mode func $func_sdc
+    if {[info exists ::repair_sdc]} {
+        foreach sdc $::repair_sdc {
+            read_sdc -mode func $sdc
+        }
+    }
     set_mode shift
     set flow_scenes $flow_corners
     foreach corner $flow_corners {

@@ -5,6 +5,9 @@ source flow/common/kit.tcl
 read_db $build_dir/3_scan.odb
 source flow/common/libraries.tcl
 read_sdc $func_sdc
+foreach sdc $repair_sdc {
+    read_sdc $sdc
+}
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 file mkdir $build_dir/reports

@@ -8,6 +8,9 @@ read_db $build_dir/4_place.odb
 set flow_corners $repair_corners
 source flow/common/libraries.tcl
 read_sdc $func_sdc
+foreach sdc $repair_sdc {
+    read_sdc $sdc
+}
 set_dont_use $kit_dont_use
 
 # Tool settings of this stage

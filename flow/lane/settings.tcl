@@ -5,6 +5,9 @@ set build_dir build/lane
 set netlist build/synth/rxfe_lane.v
 set func_sdc constraints/rxfe_lane.func.sdc
 set shift_sdc constraints/rxfe_lane.shift.sdc
+# Constraints that repair reads after the functional ones, and views and
+# sign-off never read
+set repair_sdc {}
 
 # Floorplan
 # The core is sized from the netlist with its scan flops and taps at the

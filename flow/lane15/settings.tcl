@@ -10,3 +10,10 @@ set netlist build/r15/synth/rxfe_lane.v
 set core_rows 492
 set core_sites 1925
 set pin_source_def build/lane/1_floorplan.def
+
+# Timing repair
+# Flat timing of the top over this lane found the register bus from the
+# top's port 29.2 ps late at lane 3's read data, after the 40% budget,
+# because the top's wires to the east lane take longer than the budget
+# allows. Repair takes the bus at 45% of the cfg_clk period instead.
+set repair_sdc constraints/rxfe_lane_r15.repair.sdc
