@@ -55,9 +55,15 @@ $(R15_LANE)/5_cts.stamp: $(R15_LANE)/4_place.stamp FORCE
 	$(call stage,cts-lane15,$@,flow/lane/5_cts.tcl $(R15_LANE_SETTINGS) $(LANE_SDC) $<,$(R15_LANE)/5_cts.odb,\
 		$(R15_LANE_ENV) $(PNR) -exit flow/lane/5_cts.tcl,$(R15_LANE)/logs/5_cts.log)
 
+# Keep-outs where release 1.4's top drops vias into its lanes
+$(R15)/lane_keepouts.stamp: $(R14_TOP)/eco.stamp $(LANE)/8_eco.stamp FORCE
+	$(call stage,lane15-keepouts,$@,scripts/lane_keepouts.py $(R14_TOP)/final.def $(LANE)/final.def,$(R15)/lane_keepouts.tcl,\
+		$(PYTHON) scripts/lane_keepouts.py --top-def $(R14_TOP)/final.def --lane-def $(LANE)/final.def \
+		--output $(R15)/lane_keepouts.tcl,$(R15)/logs/lane_keepouts.log)
+
 route-lane15: $(R15_LANE)/6_route.stamp
-$(R15_LANE)/6_route.stamp: $(R15_LANE)/5_cts.stamp FORCE
-	$(call stage,route-lane15,$@,flow/lane/6_route.tcl $(R15_LANE_SETTINGS) $(LANE_SDC) $<,$(R15_LANE)/6_route.odb,\
+$(R15_LANE)/6_route.stamp: $(R15_LANE)/5_cts.stamp $(R15)/lane_keepouts.stamp FORCE
+	$(call stage,route-lane15,$@,flow/lane/6_route.tcl $(R15_LANE_SETTINGS) $(LANE_SDC) $< $(R15)/lane_keepouts.tcl,$(R15_LANE)/6_route.odb,\
 		$(R15_LANE_ENV) $(PNR_ROUTE) -exit flow/lane/6_route.tcl,$(R15_LANE)/logs/6_route.log)
 
 $(R15_LANE)/7_finish.stamp: $(R15_LANE)/6_route.stamp FORCE

@@ -51,10 +51,10 @@ step lane_swap_fails_on_bad_input make check-lane-swap-selftest
 step lane_early signoff run signoff/rxfe_lane_r15.toml --early build/r15/lane/place.def --out "$out/lane_early"
 step top_early signoff run signoff/rxfe_top.toml --early build/top/place.def --out "$out/top_early"
 
-# Judge slack and routing of release 1.5's routed lane and top, with the
-# top's frozen check, against the pending list
+# Judge slack and routing of release 1.5's routed lane and top against the
+# pending list
 step lane_routed signoff run signoff/rxfe_lane_r15.toml --only slack,routing --out "$out/lane_routed"
-step top_routed signoff run signoff/rxfe_top_r15.toml --only slack,routing,frozen --out "$out/top_routed"
+step top_routed signoff run signoff/rxfe_top_r15.toml --only slack,routing --out "$out/top_routed"
 
 # Prove each level's last netlist equal to its RTL, both ECOs' to their
 # patched RTL, and release 1.5's lane and top to theirs

@@ -8,36 +8,13 @@ layout_def = "build/eco14/top/final.def"
 related_clocks = [["cfg_clk", "core_clk"]]
 
 # The top's own logic is release 1.4's, so its layout is release 1.4's routed
-# top, with release 1.5's lane in its four places
+# top, with release 1.5's lane in its four places. Sign-off refuses a frozen
+# table whose start is the final layout itself, so make check-released-defs
+# holds that DEF to release 1.4's digest instead.
 [files]
 synth = "build/r15/synth/rxfe_top.v"
 def = "$layout_def"
 gds = "build/r15/top/final.gds"
-
-# Nothing of the top's layout may change
-[frozen]
-start = "build/eco14/top/final.def"
-keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
 
 [[mode]]
 name = "func"

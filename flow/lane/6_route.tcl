@@ -17,6 +17,22 @@ run_hook route
 # The router stops on overflow, so a congested placement never reaches the
 # detailed router.
 set_routing_layers -signal $route_layers -clock $clock_trunk_layers
+
+# Keep both routers off the spots where a top's wires reach into the lane
+# The keep-outs are removed after detailed routing, so that the abstract
+# leaves those spots open rather than blocked.
+set keepouts {}
+if {$route_keepout_file ne ""} {
+    source $route_keepout_file
+    set block [ord::get_db_block]
+    foreach rect $keepout_rects {
+        lassign $rect layer_name x0 y0 x1 y1
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        lappend keepouts [odb::dbObstruction_create $block $layer \
+            [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+    }
+    puts "route: [llength $keepouts] keep-outs from $route_keepout_file"
+}
 puts "route: global route"
 global_route -verbose -guide_file $build_dir/6_route.guide \
     -congestion_report_file $build_dir/reports/6_groute_congestion.rpt
@@ -73,6 +89,11 @@ set report [open $build_dir/reports/6_route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts "route: $markers router DRC violations"
+
+# Drop the keep-outs
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 
 # Save before extraction, which drops the router's patches
 write_db $build_dir/6_route.odb

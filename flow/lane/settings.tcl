@@ -63,7 +63,9 @@ set repair_corners {slow fast}
 set hold_margin 10
 
 # Routing
+# A later release can name a file of keep-outs for the routers
 set route_threads 8
+set route_keepout_file ""
 
 # Release settings
 # A later release of the lane sources its own settings after these.

@@ -17,3 +17,9 @@ set pin_source_def build/lane/1_floorplan.def
 # because the top's wires to the east lane take longer than the budget
 # allows. Repair takes the bus at 45% of the cfg_clk period instead.
 set repair_sdc constraints/rxfe_lane_r15.repair.sdc
+
+# Routing
+# Release 1.4's top drops vias onto the north edge of its lanes between
+# their pins. The routers keep off the top's metal there and hold their own
+# spacing from it, as release 1.2's lane happened to.
+set route_keepout_file build/r15/lane_keepouts.tcl

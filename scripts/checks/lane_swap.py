@@ -35,6 +35,21 @@ def lef_abstract(text, path):
     return text[:match.start()]
 
 
+# Read the obstruction rectangles of a LEF, by layer
+def lef_obstructions(text):
+    rects = {}
+    layer = None
+    for line in text[re.search(r"^\s*OBS\b", text, re.M).end():].splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer:
+            rects.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
+        elif words[:1] == ["END"]:
+            break
+    return rects
+
+
 def section(text, name, path):
     match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
     if not match:
@@ -83,6 +98,7 @@ def main():
     parser.add_argument("--new-lane-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--edge-um", type=float, default=0.1)
+    parser.add_argument("--wire-um", type=float, default=0.03)
     args = parser.parse_args()
 
     passed = True
@@ -114,6 +130,7 @@ def main():
     say(f"wires of {args.top_def} on M1 to M5 over {len(boxes)} lanes of {width} x {height} um")
     deepest = (0.0, "", "", "")
     count = 0
+    inside = []
     for net, layer, points in segments(section(top, "NETS", args.top_def)):
         if layer not in LOW_LAYERS:
             continue
@@ -125,14 +142,32 @@ def main():
             if left > right or bottom > top_edge:
                 continue
             count += 1
+            inside.append((lane, layer, net, (left - x0) / units, (bottom - y0) / units,
+                           (right - x0) / units, (top_edge - y0) / units))
             depth = min(left - x0, x1 - right, bottom - y0, y1 - top_edge) / units
             if depth > deepest[0]:
                 deepest = (depth, lane, layer, net)
     say(f"{count} wire pieces touch a lane")
+    pieces_inside = inside
     depth, lane, layer, net = deepest
     figure = f"{depth:.3f} um" + (f" ({net} on {layer} in {lane})" if net else "")
     passed &= item("top wires on M1 to M5 inside a lane", depth <= args.edge_um, figure,
                    f"{args.edge_um} um from the lane's edge, at its pins")
+
+    # Find the top's wires that cross the new lane's obstructions
+    # Each piece is a centre line or a via's centre, so it is widened by
+    # half a wire and a via's enclosure.
+    obstructions = lef_obstructions(read(args.new_lef))
+    crossing = []
+    reach = args.wire_um
+    for lane, layer, net, left, bottom, right, top_edge in pieces_inside:
+        for ox0, oy0, ox1, oy1 in obstructions.get(layer, []):
+            if left - reach < ox1 and right + reach > ox0 and bottom - reach < oy1 and top_edge + reach > oy0:
+                crossing.append((net, layer, lane, left, bottom))
+                break
+    figure = f"{len(crossing)} pieces" + (f", first {crossing[0][0]} on {crossing[0][1]} in {crossing[0][2]} at "
+                                          f"{crossing[0][3]:.3f} {crossing[0][4]:.3f} um" if crossing else "")
+    passed &= item("top wires inside the lane's obstructions", not crossing, figure, "none")
 
     say("every item passed" if passed else "an item failed")
     return 0 if passed else 1
