@@ -62,17 +62,18 @@ equiv-eco14: $(BUILD)/eco14/top/eco.stamp
 		-remove_port scan_out -out $(EQUIV_DIR)/eco14
 
 # Release 1.5's lane against its patched RTL, and release 1.4's routed top
-# against release 1.5's patched top RTL, with the lanes as black boxes
+# against release 1.5's patched top RTL, with the lanes as black boxes and
+# release 1.5's top synthesis as hints
 .PHONY: equiv-r15 equiv-r15-lane equiv-r15-top
 equiv-r15: equiv-r15-lane equiv-r15-top
 
 equiv-r15-lane: $(BUILD)/r15/lane/8_eco.stamp
 	$(EQUIV_PROVE) -design designs/rxfe_lane_r15.json -netlist $(BUILD)/r15/lane/final.v \
-		-job tools/equiv/rxfe_lane_r15.yaml -hints $(BUILD)/r15/synth/rxfe_lane/stages -remove_port scan_out \
+		-job tools/equiv/rxfe_lane.yaml -hints $(BUILD)/r15/synth/rxfe_lane/stages -remove_port scan_out \
 		-out $(EQUIV_DIR)/r15_lane
 
 equiv-r15-top: $(BUILD)/eco14/top/eco.stamp $(BUILD)/r15/synth/rxfe_top.stamp
 	$(EQUIV_PROVE) -design designs/rxfe_top_r15.json -netlist $(BUILD)/eco14/top/final.v \
-		-job tools/equiv/rxfe_top.yaml -hints $(BUILD)/eco14/synth/rxfe_top/stages -blackbox rxfe_lane \
+		-job tools/equiv/rxfe_top.yaml -hints $(BUILD)/r15/synth/rxfe_top/stages -blackbox rxfe_lane \
 		$(foreach lib,$(EQUIV_TOP_MACRO_LIBS),-macro_lib $(lib)) \
 		-remove_port scan_out -out $(EQUIV_DIR)/r15_top
