@@ -107,7 +107,7 @@
      reg [1:0] cadence;
      reg [1:0] settle;
      reg       primed;
-@@ -95,14 +110,15 @@
+@@ -95,14 +110,34 @@
  
      wire        slot = (cadence == 2'd3);
      wire        recentre = (settle == 2'd1) & slot;
@@ -116,7 +116,27 @@
 +    wire [3:0]  centre_ptr = (sync_ptr >= 4'd4) ? sync_ptr - 4'd4 : sync_ptr + 4'd6;
 +    wire [3:0]  read_addr = recentre ? centre_ptr : read_ptr;
      wire        read_now = read_en & (primed | recentre) & slot;
-     wire [96:0] head = entry[read_addr];
+-    wire [96:0] head = entry[read_addr];
++    // Read the head through a mux whose spare codes give zeros. Only codes
++    // 0 to 9 are reached, but a read past the end of the array is undefined
++    // in the RTL, which equivalence cannot tie to the netlist.
++    reg  [96:0] head;
++
++    always @(*) begin
++        case (read_addr)
++            4'd0: head = entry[0];
++            4'd1: head = entry[1];
++            4'd2: head = entry[2];
++            4'd3: head = entry[3];
++            4'd4: head = entry[4];
++            4'd5: head = entry[5];
++            4'd6: head = entry[6];
++            4'd7: head = entry[7];
++            4'd8: head = entry[8];
++            4'd9: head = entry[9];
++            default: head = 97'd0;
++        endcase
++    end
      wire        head_mark = head[96];
      wire        run_rise = conv_run & ~run_seen;
      wire        boundary = (frame_pos == 3'd0);
@@ -126,7 +146,7 @@
  
      // The read at the re-centring slot is already the first of the hunt, so
      // it must not see the hunt state left from before the re-centring.
-@@ -110,13 +126,18 @@
+@@ -110,13 +145,18 @@
      wire        aligned_now = aligned & ~recentre;
      wire        holdoff_now = holdoff & ~recentre;
      wire        lock = hunt_now & boundary & head_mark;
@@ -150,7 +170,7 @@
  
      // count the four core cycles of a converter word
      always @(posedge clk) begin
-@@ -164,7 +185,7 @@
+@@ -164,7 +204,7 @@
  
      // After every re-centring, words stay substituted until a marked word is
      // read at a frame boundary of the lane's time index, or at any position
@@ -159,7 +179,7 @@
      // moves the pointer by that much, and no further mark is judged before
      // the next boundary.
      always @(posedge clk) begin
-@@ -199,7 +220,7 @@
+@@ -199,7 +239,7 @@
              if (read_now) begin
                  rd_mark <= take & head_mark;
                  rd_real <= take;
