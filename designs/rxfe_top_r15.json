@@ -110,16 +110,13 @@
       "+test=golden",
       "+test=reset_core +seed=2",
       "+test=reset_cfg,reset_pending +seed=3",
-      "+test=converter +seed=4",
+      "+test=converter,late_return +seed=4",
       "+test=align +seed=5",
-      "+test=close +seed=6",
+      "+test=close,status_edges +seed=6",
       "+test=registers +seed=7",
-      "+test=stall_inside +seed=8",
-      "+test=stall_beyond +seed=9",
+      "+test=stall_inside,stall_beyond +seed=8",
       "+test=random,unmapped +seed=10",
       "+test=coefficients +seed=11",
-      "+test=late_return +seed=13",
-      "+test=status_edges +seed=14",
       "+test=taps +seed=12"
     ]
   },

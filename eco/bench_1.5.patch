@@ -163,17 +163,15 @@
      int    seed = 1;
      real   period_ns = 0.7407;
      bit    setup_done = 1'b0;
-@@ -88,7 +91,9 @@
+@@ -88,6 +91,8 @@
      logic [39:0]  scan_in = '0;
      wire  [39:0]  scan_out;
  
--    rxfe_top dut (
-+    rxfe_top #(
-+        .TAPS (TAPS)
-+    ) dut (
++    // The design stands with its own parameters. A run at another TAPS uses
++    // a copy of this bench whose instance passes TAPS (make bench-r15-taps).
+     rxfe_top dut (
          .core_clk       (core_clk),
          .core_rst_n     (core_rst_n),
-         .cfg_rst_n      (cfg_rst_n),
 @@ -195,7 +200,11 @@
      logic [96:0] golden_adc3 [GOLDEN_WORDS];
      logic [135:0] golden_beats [GOLDEN_BEATS];

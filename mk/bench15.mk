@@ -18,6 +18,12 @@ R15_TAPS = 5
 R15_TAPS_CASE = $(R15_BENCH)/case_taps$(R15_TAPS)
 R15_TAPS_RUN = +test=taps +seed=12 +golden=$(R15_TAPS_CASE)
 
+# The bench instantiates the design with its own parameters, as sign-off
+# asks, so the run at another TAPS takes a copy whose instance passes it
+R15_TAPS_BENCH = $(R15_BENCH)/rxfe_top_tb_taps.sv
+R15_TAPS_TOP_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(call json_files,designs/rxfe_top_r15.json) $(R15_TAPS_BENCH)
+R15_TAPS_ON_R14_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(call json_files,designs/rxfe_top_eco14.json) $(R15_TAPS_BENCH)
+
 # $(call bench15_run,NAME,FILES,TOP,RUN,PARAMETER)
 # Runs one bench into $(R15_BENCH)/NAME.log, with the top's parameter set
 # when PARAMETER (NAME=VALUE) is given. The simulator can end a failed bench
@@ -84,8 +90,16 @@ bench-r15-taps-case: r15-sources
 	@grep -q '^taps = $(R15_TAPS)$$' $(R15_TAPS_CASE)/config.txt || \
 		{ echo "bench-r15-taps-case: the case is not at $(R15_TAPS) taps"; exit 1; }
 
-bench-r15-taps: $(CELL_MODELS) r15-sources bench-r15-taps-case
-	$(call expect_bench15_pass,taps$(R15_TAPS),$(R15_TOP_BENCH_FILES),rxfe_top_tb,$(R15_TAPS_RUN),TAPS=$(R15_TAPS))
+# Copy the bench with TAPS passed to the design
+.PHONY: bench-r15-taps-bench
+bench-r15-taps-bench: r15-sources
+	@mkdir -p $(R15_BENCH)
+	sed 's/^    rxfe_top dut ($$/    rxfe_top #(.TAPS (TAPS)) dut (/' $(R15_SRC)/tb/rxfe_top_tb.sv > $(R15_TAPS_BENCH)
+	@grep -q 'rxfe_top #(.TAPS (TAPS)) dut (' $(R15_TAPS_BENCH) || \
+		{ echo "bench-r15-taps-bench: the bench's design instance was not found"; exit 1; }
+
+bench-r15-taps: $(CELL_MODELS) r15-sources bench-r15-taps-case bench-r15-taps-bench
+	$(call expect_bench15_pass,taps$(R15_TAPS),$(R15_TAPS_TOP_FILES),rxfe_top_tb,$(R15_TAPS_RUN),TAPS=$(R15_TAPS))
 
 # Every bench run that the release 1.5 descriptions list
 bench-r15-suite: $(CELL_MODELS) r15-sources
@@ -109,7 +123,7 @@ bench-r15-suite: $(CELL_MODELS) r15-sources
 	@echo "bench-r15-suite: every listed run passes"
 
 # The new runs on release 1.4's RTL, each failing on its own message
-bench-r15-on-release14: $(CELL_MODELS) r15-sources eco14-sources bench-r15-taps-case
+bench-r15-on-release14: $(CELL_MODELS) r15-sources eco14-sources bench-r15-taps-case bench-r15-taps-bench
 	$(call expect_bench15_failure,late_return_top_r14,$(R15_ON_R14_TOP_FILES),rxfe_top_tb,$(R15_LATE_TOP_RUN),,lane 2 gives zeros to the end of window [0-9]*)
 	$(call expect_bench15_failure,late_return_lane_r14,$(R15_ON_R14_LANE_FILES),rxfe_lane_tb,$(R15_LATE_LANE_RUN),,converter did not rejoin with its marks [345] words off)
 	$(call expect_bench15_failure,adc_start_lane_r14,$(R15_ON_R14_LANE_FILES),rxfe_lane_tb,$(R15_START_LANE_RUN),,converter did not rejoin with its marks [345] words off)
@@ -117,7 +131,7 @@ bench-r15-on-release14: $(CELL_MODELS) r15-sources eco14-sources bench-r15-taps-
 	@grep -q 'top STATUS read accepted 1 edges after the open reads 0x[0-9a-f]*, bit 0 should be 0' $(R15_BENCH)/status_edges_r14.log || \
 		{ echo "bench-r15-on-release14: the top STATUS read at the open does not fail"; exit 1; }
 	@grep -m 1 'top STATUS read accepted 1 edges' $(R15_BENCH)/status_edges_r14.log
-	$(call expect_bench15_failure,taps$(R15_TAPS)_r14,$(R15_ON_R14_TOP_FILES),rxfe_top_tb,$(R15_TAPS_RUN),TAPS=$(R15_TAPS),LANE_INFO gives [0-9]* taps$(bench15_comma) the block is elaborated with $(R15_TAPS))
+	$(call expect_bench15_failure,taps$(R15_TAPS)_r14,$(R15_TAPS_ON_R14_FILES),rxfe_top_tb,$(R15_TAPS_RUN),TAPS=$(R15_TAPS),LANE_INFO gives [0-9]* taps$(bench15_comma) the block is elaborated with $(R15_TAPS))
 	@echo "bench-r15-on-release14: every run fails on its own message"
 
 # The STATUS run on bad copies of one RTL file each, from tests/cases

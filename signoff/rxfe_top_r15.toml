@@ -16,6 +16,14 @@ synth = "build/r15/synth/rxfe_top.v"
 def = "$layout_def"
 gds = "build/r15/top/final.gds"
 
+# The divider's blocking assignment lets cfg_clk rise in simulation before
+# the core registers take their new values, as on silicon. Read through
+# synthesis for the mutants, it becomes an ordinary flop whose clock rises
+# after them, and every cfg_clk register then samples one core edge late.
+[[mutants.keep]]
+module = "clk_div2"
+reason = "its blocking assignment orders cfg_clk ahead of the core registers in simulation, which the synthesized copy loses"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rxfe_top.func.sdc", "constraints/rxfe_top_eco.func.sdc", "constraints/rxfe_top_eco14.func.sdc"]
