@@ -122,6 +122,15 @@ capture registers to meet both ends of that window.
 
 In ``shift`` every data port takes the same shares of the 10 ns scan period.
 
+The top's register port stands at the west edge, so its path to the east
+lanes' register bus is longer than 40% of the ``cfg_clk`` period: flat
+timing over the first run of release 1.5's lane missed setup by 29.2 ps at
+lane 3's read data, which release 1.2's lane had met. Release
+1.5's lane flow therefore reads ``constraints/rxfe_lane_r15.repair.sdc``
+after the functional constraints in every repair, which takes the register
+bus inputs at 45% of the period (666.6 ps). Views and sign-off keep the 40%
+budget of the table.
+
 Every input, clocks included, is driven by a ``BUFx4_ASAP7_75t_R``, and every
 output drives 5 fF.
 
