@@ -127,9 +127,11 @@ lanes' register bus is longer than 40% of the ``cfg_clk`` period: flat
 timing over the first run of release 1.5's lane missed setup by 29.2 ps at
 lane 3's read data, which release 1.2's lane had met. Release
 1.5's lane flow therefore reads ``constraints/rxfe_lane_r15.repair.sdc``
-after the functional constraints in every repair, which takes the register
-bus inputs at 45% of the period (666.6 ps). Views and sign-off keep the 40%
-budget of the table.
+after the functional constraints in every repair, which takes
+``reg_req``, ``reg_we`` and ``reg_addr`` at 45% of the period (666.6 ps).
+``reg_wdata`` keeps the 40% budget even there, because a tighter one let
+repair enlarge its port buffers until the top's wire to lane 1 missed the
+pin's slew limit. Views and sign-off keep the 40% budget of the table.
 
 Every input, clocks included, is driven by a ``BUFx4_ASAP7_75t_R``, and every
 output drives 5 fF.

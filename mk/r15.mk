@@ -24,7 +24,7 @@ $(R15)/sources.stamp: FORCE
 R15_LANE := $(R15)/lane
 R15_LANE_RTL = $(call json_files,designs/rxfe_lane_r15.json)
 R15_LANE_ENV := LANE_RELEASE_SETTINGS=flow/lane15/settings.tcl
-R15_LANE_SETTINGS := flow/lane15/settings.tcl flow/lane/pins_from_def.tcl constraints/rxfe_lane_r15.repair.sdc $(LANE_SETTINGS) $(LANE)/1_floorplan.def
+R15_LANE_SETTINGS := flow/lane15/settings.tcl flow/lane/pins_from_def.tcl constraints/rxfe_lane_r15.repair.sdc constraints/rxfe_lane_r15.repair_shift.sdc $(LANE_SETTINGS) $(LANE)/1_floorplan.def
 
 .PHONY: synth-lane15 floorplan-lane15 place-lane15 route-lane15 eco-lane15 gds-lane15 views-lane15
 

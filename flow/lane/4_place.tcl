@@ -49,6 +49,24 @@ puts "place: [get_full_name $scan_clock_net] to [join [lmap cell $scan_loads {ge
 # Place for timing
 puts "place: timing-driven global placement"
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Put the input port buffers at their pins
+# A buffer that placement pulls toward its loads leaves a wire behind the
+# pin, which the lane's view counts into the pin's load and slew limit.
+if {$port_buffers_at_pins} {
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set die [$block getDieArea]
+    foreach buffer $input_buffers {
+        set port [get_ports -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]]
+        set box [[$block findBTerm [get_full_name $port]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {[$box yMin] > ([$die yMax] / 2) ? [$die yMax] - 3 * $row_height : 2 * $row_height}]
+        set inst [$block findInst [get_full_name $buffer]]
+        $inst setLocation $x $y
+    }
+    puts "place: [llength $input_buffers] input buffers moved to their pins"
+}
 estimate_parasitics -placement
 
 # Repair slew, load and fanout

@@ -8,6 +8,9 @@ read_db $build_dir/5_cts.odb
 set flow_corners $repair_corners
 source flow/common/libraries.tcl
 read_modes
+foreach sdc $repair_shift_sdc {
+    read_sdc -mode shift $sdc
+}
 set_dont_use $kit_dont_use
 
 # Tool settings of this stage

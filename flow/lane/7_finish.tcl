@@ -8,6 +8,9 @@ read_db $build_dir/6_route.odb
 set flow_corners $repair_corners
 source flow/common/libraries.tcl
 read_modes
+foreach sdc $repair_shift_sdc {
+    read_sdc -mode shift $sdc
+}
 
 # Fill the rows
 puts "finish: placing fill cells"

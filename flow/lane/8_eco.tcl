@@ -8,6 +8,9 @@ read_db $build_dir/7_finish.odb
 set flow_corners $repair_corners
 source flow/common/libraries.tcl
 read_modes
+foreach sdc $repair_shift_sdc {
+    read_sdc -mode shift $sdc
+}
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 

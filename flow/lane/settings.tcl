@@ -5,9 +5,10 @@ set build_dir build/lane
 set netlist build/synth/rxfe_lane.v
 set func_sdc constraints/rxfe_lane.func.sdc
 set shift_sdc constraints/rxfe_lane.shift.sdc
-# Constraints that repair reads after the functional ones, and views and
-# sign-off never read
+# Constraints that repair reads after the functional and the shift ones,
+# and views and sign-off never read
 set repair_sdc {}
+set repair_shift_sdc {}
 
 # Floorplan
 # The core is sized from the netlist with its scan flops and taps at the
@@ -46,6 +47,8 @@ set sync_first_stage {*stage1*}
 # Placement
 set place_density 0.72
 set place_seed 1
+# A later release can put the input port buffers at their pins
+set port_buffers_at_pins 0
 
 # Clock tree
 # Trunks run on M4 and M5, whose resistance is under half of the platform's

@@ -15,7 +15,8 @@ set pin_source_def build/lane/1_floorplan.def
 # Flat timing of the top over this lane found the register bus from the
 # top's port 29.2 ps late at lane 3's read data, after the 40% budget,
 # because the top's wires to the east lane take longer than the budget
-# allows. Repair takes the bus at 45% of the cfg_clk period instead.
+# allows. Repair takes the request, write enable and address at 45% of the
+# cfg_clk period instead.
 set repair_sdc constraints/rxfe_lane_r15.repair.sdc
 
 # Routing
@@ -23,3 +24,16 @@ set repair_sdc constraints/rxfe_lane_r15.repair.sdc
 # their pins. The routers keep off the top's metal there and hold their own
 # spacing from it, as release 1.2's lane happened to.
 set route_keepout_file build/r15/lane_keepouts.tcl
+
+# Placement
+# The new run's placement pulled some register bus port buffers away from
+# their pins, and the top's wires to lanes 1 and 2 then missed the pins'
+# slew limits (up to 291.5 ps against 261.1 ps). The input buffers are put
+# at their pins after global placement, as release 1.2's lane had them.
+set port_buffers_at_pins 1
+
+# Hold repair
+# Sign-off of the top over the run with the buffers at their pins missed
+# shift hold at FF by 0.4 ps from the top's scan_in[12] into lane 0's
+# scan_in[4]. Hold repair takes the scan inputs 30 ps early instead.
+set repair_shift_sdc constraints/rxfe_lane_r15.repair_shift.sdc
