@@ -189,13 +189,13 @@ check-reset-r15: $(CELL_MODELS) r15-sources $(R15)/synth/rxfe_lane.stamp $(R15)/
 
 # Idle against full-load power on release 1.5's netlists, with its patched
 # RTL and bench
-R15_BENCH := $(R15_SRC)/tb/rxfe_top_tb.sv
+R15_TOP_BENCH := $(R15_SRC)/tb/rxfe_top_tb.sv
 check-power-r15: $(CELL_MODELS) r15-sources
 	$(CHECK_PYTHON) scripts/checks/idle_power.py --level top --bench-top rxfe_top_tb \
-		--sources $(CELL_MODELS) $(MACRO_MODELS) $(R15_LANE)/final.v $(R14_TOP)/final.v $(R15_BENCH) \
+		--sources $(CELL_MODELS) $(MACRO_MODELS) $(R15_LANE)/final.v $(R14_TOP)/final.v $(R15_TOP_BENCH) \
 		--plusargs '$(TOP_WORKLOAD)' --design rxfe_top --netlists $(R15_LANE)/final.v $(R14_TOP)/final.v \
 		--libs $(MACRO_LIBS) --spef $(R14_TOP)/final.spef $(foreach index,0 1 2 3,u_lane$(index)=$(R15_LANE)/final.spef) \
-		--window-sources $(CELL_MODELS) $(call json_files,designs/rxfe_top_r15.json) $(MACRO_MODELS) $(R15_BENCH) \
+		--window-sources $(CELL_MODELS) $(call json_files,designs/rxfe_top_r15.json) $(MACRO_MODELS) $(R15_TOP_BENCH) \
 		--scope rxfe_top_tb/dut --work $(R15_CHECKS)/idle_power/top \
 		--simulator '$(CHECK_SIM)' --activity-simulator '$(CHECK_SIM_ACTIVITY)' --timer '$(STA)'
 
