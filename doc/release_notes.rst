@@ -9,6 +9,216 @@ both levels from its own checkout. The
 run record of each release, in ``runs/``, gives its sign-off lines and a
 before-and-after table.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit f726d81. It mends three faults of release 1.4's RTL.
+Its lane is signed off; its top passes every sign-off check but
+``gatesim``, whose miss stands as a ``tool:`` row of the pending list (see
+the weaknesses below).
+A converter that returns after ``win_start`` now rejoins with its frames at
+the same times as in the other lanes, where release 1.4 could lose it for
+the whole window. The ``cfg_clk`` registers now sample the core registers
+before the shared edge in RTL simulation, as on silicon. The top's ``TAPS``
+now reaches the lanes. The documents also state the shortest reset pulse
+with margin, the converters' skew at their pins, and several rules that
+they had left open.
+
+Change
+~~~~~~
+
+- **A returning converter rejoins on its own frames.** The lane's FIFO holds
+  10 entries instead of 8, and its pointers count modulo 10, crossing as
+  codes 3 to 12 of the 4-bit Gray code. After a re-centring a marked word
+  read 1 or 2 words after a frame boundary moves the read pointer forward by
+  that much, and one read 1 to 4 words before the next boundary holds it
+  back by that much (release 1.4: 1 or 2 either way). A lane whose converter
+  returns after ``win_start`` takes the fifth word read after ``win_start``
+  as time 0 (release 1.4: the sixth). That read comes 2 to 5 cycles after
+  the leading lane's time 0, so a returning converter within the allowed
+  skew is read from 4 words before to 2 words after the lane's frame
+  boundaries and moved onto them. The FIFO's head read gives zeros for the
+  six spare pointer codes, which only power-up reaches. ``STATUS`` reads a
+  distance of 2 to 8.
+- **The divided clock is modelled as its flop behaves.** ``clk_div2``
+  updates its flop with a blocking assignment, so that in simulation
+  ``cfg_clk`` rises before the core registers take their new values. The
+  netlist does not change. Lane and top register reads return the values
+  that the interface gives, at the edges it gives.
+- **The top's ``TAPS`` reaches the lanes.** ``rxfe_top`` passes ``TAPS`` to
+  the four ``rxfe_lane`` instances. The delivered ``TAPS`` = 11 is the
+  lanes' default, so the netlists do not change.
+- **Documents.** The shortest ``cfg_rst_n`` and ``core_rst_n`` pulse is two
+  ``cfg_clk`` periods, 2,963 ps (release 1.4 published 1,548 ps, which left
+  0.6 ps for the clock uncertainty and variation and the pin path's rise and
+  fall difference). The converters' marked words must reach the four lanes'
+  pins within 4 core cycles of each other (the integration notes gave 12),
+  which puts them within 12 cycles at the read sides. The interface now
+  gives the handling of address bits 1:0 and unnamed bits, ``STATUS`` bits
+  15:8 at a window's open and end, the sample edge of the top's registers
+  and the fall of ``win_busy`` after a stop before any read. The
+  specification gives the FIFO distance as 4 - s with s the read pointer's
+  forward move, the frame-buffer chapter the clearing edge of ``up_half``
+  and ``up_last`` with the gate closed, and the skew schedule the hold cost
+  of the domain offset.
+
+The interface's section "Converter return at a window start", the
+specification's sections "FIFO and re-centring" and "Converter reset", and
+the integration notes' section "Clocks" give the rules.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+Release 1.5 changes the lane only, so its lane is a new run of the lane's
+flow and its top is release 1.4's routed top, unchanged, with the new lane
+in its four places. Releases 1.2 to 1.4 stay as released, and ``make
+signoff`` shows their final DEFs, release 1.4's top included, equal to the
+released digests.
+
+- **Patched sources.** ``eco/rtl_1.5.patch`` and ``eco/bench_1.5.patch``
+  apply after release 1.4's patches to a copy under ``build/r15/src``, with
+  design files of their own.
+- **Lane run.** The lane's flow runs on the patched RTL in ``build/r15/lane``
+  with ``flow/lane15/settings.tcl``: release 1.2's core (492 rows of 1,925
+  sites) and every pin placed from release 1.2's floorplan, the input port
+  buffers put at their pins after global placement, repair with
+  ``reg_req``, ``reg_we`` and ``reg_addr`` taken at 45% of the ``cfg_clk``
+  period (``constraints/rxfe_lane_r15.repair.sdc``), because the top's path
+  to the east lanes' register decode is longer than the 40% budget, hold
+  repair with the scan inputs 30 ps early
+  (``constraints/rxfe_lane_r15.repair_shift.sdc``; both are read by repair
+  only), and router keep-outs where release 1.4's top drops vias onto the
+  lanes' north edge between their pins (``scripts/lane_keepouts.py``).
+  Starting utilization is 69.0% in the frozen outline.
+- **Fit.** ``make check-lane-swap`` shows the new lane's abstract equal to
+  release 1.2's in size and pins, its power grid equal, no top wire on M1
+  to M5 deeper than 0.064 um inside a lane, and no top wire on the new
+  lane's obstructions. It fails on a moved pin and on a top wire across a
+  lane (``make check-lane-swap-selftest``).
+- **Sign-off.** ``signoff/rxfe_lane_r15.toml`` and
+  ``signoff/rxfe_top_r15.toml`` have the locked limits of each level. The
+  top's configuration reads release 1.5's lane views, GDS and verdict.
+  Sign-off refuses a frozen table whose start is the final layout itself,
+  so release 1.4's digest holds the top's DEF instead.
+- **Equivalence.** ``make equiv-r15`` proves release 1.5's routed lane
+  equal to its patched RTL and release 1.4's routed top equal to release
+  1.5's patched top RTL, with the lanes as black boxes.
+- **Bench.** New top runs ``late_return`` (converter 2 a word ahead or
+  behind, back after ``win_start`` at four points, and short converter
+  resets between the open and time 0), ``status_edges`` (lane and top
+  ``STATUS`` read at the edges around a window's open) and ``taps`` (the top
+  elaborated at ``TAPS`` = 5 against a 5-tap model case), and a lane run
+  ``late_return`` with the marks at all 8 positions of the frame grid.
+  ``make bench-r15`` passes on release 1.5, ``make bench-r15-on-release14``
+  sees each new run fail on its own message on release 1.4's RTL, and
+  ``make bench-r15-status-mutants`` sees the ``STATUS`` checks fail on three
+  bad RTL copies.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Lane configuration, whole run and ``--release``
+     - PASS, 27 and 28 checks
+     - PASS, 27 and 28 checks (``signoff/rxfe_lane_r15.toml``)
+   * - Top configuration, whole run
+     - PASS, 30 checks
+     - FAIL on ``gatesim`` alone, 28 of 29 checks (``signoff/rxfe_top_r15.toml``)
+   * - Lane synthesized and placed cells
+     - 57,594 and 62,355
+     - 58,426 and 62,605
+   * - Lane starting utilization
+     - 67.8%
+     - 69.0%
+   * - Lane setup and hold slack, sign-off
+     - +15.3, +10.8 ps
+     - +23.1, +8.9 ps
+   * - Top setup and hold slack, sign-off
+     - +17.6, +6.0 ps (estimates)
+     - +3.4, +6.0 ps (estimates)
+   * - Flat func setup at SS and hold at FF
+     - +4.4, +9.4 ps
+     - +2.6, +9.4 ps
+   * - Flat shift and capture hold, SS and FF
+     - +21.4, +9.4 ps
+     - +8.5, +9.4 ps
+   * - ``core_clk``, ``cfg_clk`` and ``adc_clk`` insertion
+     - 513.8, 415.8, 275.5 ps
+     - 516.7, 425.2, 286.6 ps
+   * - Static IR drop, both levels
+     - 1.750% (estimate)
+     - 1.944% (estimate)
+   * - Lane coverage, lines and branches
+     - 100%, 100%
+     - 99.8%, 99.5% (the spare codes of the FIFO's head read)
+   * - Converter back after ``win_start``, a word ahead (top bench)
+     - lost for the window
+     - rejoins on its own frames
+   * - Idle power, share of full load
+     - 4.7% (estimate)
+     - 5.2% (estimate)
+   * - ``make signoff``, elapsed
+     - 3,668 s
+     - 3,076 s, stopped at the top's whole run
+
+The run record "Release 1.5" gives the causes, the runs that led to this
+layout, and the before-and-after table against release 1.4.
+
+Known weaknesses at release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's ``gatesim`` runs the netlists with no cell delay. ``cfg_clk``
+  comes from the divider's flop, so there it rises after every core flop of
+  the same edge, and the bench's ``status_edges`` run reads the lanes'
+  ``STATUS`` one core edge late on both netlists. No netlist can order a
+  flop-made clock ahead of its source clock's flops in a zero-delay run. The
+  miss stands in ``signoff/pending`` as a ``tool:`` row, so the top is not
+  signed off and its release bars fail. The RTL bench and flat timing of
+  the ``cfg_clk`` captures stand in.
+- A lane whose converter is in reset at ``win_start`` rejoins on its
+  converter's frames only for converter skews of up to 5 core cycles at the
+  pins (4 allowed). Beyond that a mark can fall 3 words after a boundary,
+  where nothing moves, or on the other side of the frame.
+- The lane bench places ``win_start`` freely and estimates each mark's
+  offset to within a word, so it requires a rejoin only for marks up to 3
+  words early or 1 word late, and it does not check that a mark 3 words
+  late stays at zero. The top's ``late_return`` run covers converter 2 a
+  word and 3 to 3.5 core cycles ahead and behind at one seed, not every
+  phase within the allowed skew.
+- The lane bench identifies the marked word behind each ``win_sync`` from
+  read delays of 12 to 42 core cycles, as seen in its runs. The first
+  ``win_sync`` after a re-centring takes the latest marked word presented at
+  least 10 cycles before; a delay outside that range would be mistaken.
+- Sign-off's bench runs the top at ``TAPS`` = 11 only. The 5-tap run
+  (``make bench-r15-taps``) uses a generated copy of the bench whose design
+  instance passes ``TAPS``, and it passes only as a run of its own.
+- ``clk_div2`` is kept out of the mutants check, which reads the RTL through
+  synthesis and would lose the blocking assignment's order.
+- Release 1.4's top was laid out against release 1.2's lane views. It is
+  timed against release 1.5's views and flat, and not optimized again.
+- The lane's router keep-outs come from release 1.4's top. A new top layout
+  needs them made again, and ``make check-lane-swap`` checks the fit only
+  against release 1.4's top.
+- The lane's starting utilization, 69.0%, lies 0.04 points inside the 68%
+  target's tolerance of one point.
+- The force proof and the mutant proofs run on release 1.4's and release
+  1.2's sources, which release 1.5 changes only in the lane's FIFO and
+  window control and in the divider's assignment.
+- In a CI dry run beside the clean run, the lane mutant proof's self-test
+  saw its bad ``case_tags`` copy fail on ``issue_flags_same`` instead of
+  ``tagged_issue_same`` (30 of 31 steps passed, 3,916 s). Run alone, it
+  fails on ``tagged_issue_same`` as it must. The solver's choice between
+  two failing properties depends on the machine's load.
+- The weaknesses of release 1.4 and earlier stand, and the shortest reset
+  pulse of release 1.4's notes is now 2,963 ps (the bench still sweeps from
+  1,548 ps).
+
 Release 1.4
 -----------
 

@@ -611,3 +611,83 @@ run.
      - 0
      - 62,355 / 14,390
      - ``2026-12-23-release-1.4.rst``
+   * - Release 1.5 lane, 16-entry FIFO, sixth read
+     - lane
+     - ECO; starting utilization 71.1% against 68%
+     - +13.3
+     - 0
+     - +5.4
+     - 0
+     -
+     - 60,335 (synth.)
+     - ``2026-12-24-release-1.5.rst``
+   * - Release 1.5 lane, 10 entries, fifth read
+     - lane
+     - ECO; flat func setup -29.2 ps at lane 3's register bus
+     - +12.3
+     - 0
+     - +9.8
+     - 0
+     -
+     - 57,849 (synth.)
+     - ``2026-12-24-release-1.5.rst``
+   * - Release 1.5 lane, register bus at 45% in repair
+     - lane
+     - ECO; top routing check: M5 short with release 1.4's top vias at the lanes' edge
+     - +13.5
+     - 0
+     - +9.8
+     - 0
+     -
+     - 57,849 (synth.)
+     - ``2026-12-24-release-1.5.rst``
+   * - Release 1.5 lane, 0.3 um keep-outs
+     - lane
+     - detailed route, 20 violations on M4 after 130 iterations; stopped
+     -
+     -
+     -
+     - 0
+     - 20
+     -
+     - ``2026-12-24-release-1.5.rst``
+   * - Release 1.5 lane, keep-outs of the top's metal
+     - lane
+     - ECO; top routing 6 of 6; own equivalence undecided (x past the FIFO's ten entries)
+     - +13.5
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 57,849 (synth.)
+     - ``2026-12-24-release-1.5.rst``
+   * - Release 1.5 lane, head read defined
+     - lane
+     - ECO; equivalence proved; top electrical: slew at u_lane1/reg_wdata[0] 257.2 ps against 251.3 ps
+     - +22.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 58,426 (synth.)
+     - ``2026-12-24-release-1.5.rst``
+   * - Release 1.5 lane, input buffers at their pins
+     - lane
+     - ECO; top shift hold at FF -0.4 ps at lane 0's scan_in[4]
+     - +14.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 58,426 (synth.)
+     - ``2026-12-24-release-1.5.rst``
+   * - Clean checkout of f726d81, ``make signoff``
+     - lane, top
+     - SIGNOFF PASS lane, whole and ``--release``; top FAIL on gatesim alone (status_edges on the zero-delay netlists)
+     - +23.1 / +3.4
+     - 0
+     - +8.9 / +6.0
+     - 0
+     - 0
+     - 62,605 / 14,390
+     - ``2026-12-24-release-1.5.rst``
