@@ -163,9 +163,10 @@ together with ``make bench-r15 bench-r15-on-release14
 bench-r15-status-mutants proof-force proof-force-refuted``: the idle power check passed (5.2% of
 full load, estimate), the three bench targets passed, and the force proof's
 six tasks were proved (prove_port 58 s, prove_uplink 9 s, prove_release
-112 s, prove_chains 120 s, prove_reader 10 s, prove_gate 6 s). Its covers
-and ``make proof-force-refuted`` were still running when this record was
-written; the CI dry runs of 11ca2c9 and f726d81 passed both steps.
+112 s, prove_chains 120 s, prove_reader 10 s, prove_gate 6 s) and its
+covers reached, and ``make proof-force-refuted`` failed on release 1.3's
+force terms (``port_arready_low``, ``uplink_valid_low``) as it must. The
+make call ended with rc 0 at 05:40 UTC.
 
 CI dry run
 ----------
