@@ -77,6 +77,12 @@ cutpoint w:dut.u_dp.x2_even w:dut.u_dp.x2_odd
 reads: cutpoint w:dut.rd_data w:dut.rd_mark w:dut.rd_real w:dut.distance w:dut.conv_run
 cutpoint w:dut.gain w:dut.offset_en w:dut.offset_shift w:dut.mu w:dut.adapt_en
 prep -top lane_mutants_props
+# Each self-test case keeps only the assertion that it must fail on, so that
+# the solver's choice among traces that also break other properties cannot
+# change which property the case reports
+case_gain: chformal -assert -remove t:$check t:$assert %u lane_mutants_props/win_busy_same %d
+case_tags: chformal -assert -remove t:$check t:$assert %u lane_mutants_props/tagged_issue_same %d
+case_busy4: chformal -assert -remove t:$check t:$assert %u lane_mutants_props/win_busy_same %d
 
 [files]
 lane4: mutant_gain_mul.v ../tests/cases/mutant_lane4/gain_mul.v
