@@ -212,9 +212,10 @@ Known weaknesses at release 1.5
   window control and in the divider's assignment.
 - In a CI dry run beside the clean run, the lane mutant proof's self-test
   saw its bad ``case_tags`` copy fail on ``issue_flags_same`` instead of
-  ``tagged_issue_same`` (30 of 31 steps passed, 3,916 s). Run alone, it
-  fails on ``tagged_issue_same`` as it must. The solver's choice between
-  two failing properties depends on the machine's load.
+  ``tagged_issue_same`` (30 of 31 steps passed, 3,916 s), because the
+  solver's trace broke several properties and varied with the machine's
+  load. Commit 2803e5d, after the release, proves each bad copy against its
+  one named assertion alone.
 - The weaknesses of release 1.4 and earlier stand, and the shortest reset
   pulse of release 1.4's notes is now 2,963 ps (the bench still sweeps from
   1,548 ps).

@@ -234,11 +234,31 @@ estimates.
      - 3,668 s
      - 3,076 s, stopped at the top's whole run
 
+After the release
+-----------------
+
+On 2026-12-24, from 06:50 UTC, ``--only gatesim`` of
+``signoff/rxfe_top_r15.toml`` ran again (signoff 1.6d, 8 cores, 85 s) on
+layouts equal to the clean run's (lane final DEF 26e017f5..., top
+83d4fb0a...): 22 of 24 items passed, and ``close,status_edges`` failed on both netlists from
+every start with the same 5 errors. The flat netlist that gatesim builds
+and simulates writes the divider as an ordinary flop with a non-blocking
+update (``u_clk_rst.u_div.toggle_n``), whose output feeds ``cfg_clk``, so
+the order does not depend on how the netlist is written. The two rows stay
+in ``signoff/pending``.
+
+Commit 2803e5d mends the self-test's dependence on the trace. Each of the
+three bad copies is now proved against the one assertion that it must
+break, with every other assertion removed before the proof, so the trace
+that the solver finds cannot report another property. ``make
+proof-mutant-lane-selftest`` failed each case on its named assertion
+(``win_busy_same`` at step 18, ``tagged_issue_same`` at step 30,
+``win_busy_same`` at step 19) in 45 s. Release 1.5's design and layout do
+not change.
+
 Open
 ----
 
 - The top's gatesim miss above, pending as a ``tool:`` row, so the top is
   not SIGNOFF PASS, whole or under the release bars.
-- The lane mutant proof's self-test depends on which of two failing
-  properties the solver reports, which changed under load.
 - The weaknesses that the release notes list for release 1.5.

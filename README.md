@@ -110,7 +110,13 @@ Open:
   `status_edges` run reads the lanes' `STATUS` one core edge late on both
   netlists. The RTL and the layout order the edges as the interface gives.
   The miss stands in `signoff/pending` as a `tool:` row, so the top's
-  verdict is OPEN, and the release bars fail on it.
+  verdict is OPEN, and the release bars fail on it. Run again on the same
+  layouts after the release, gatesim gave the same 22 of 24 items (run
+  record of release 1.5, "After the release").
+- Commits after f726d81 change no design or layout: they add records and
+  documents, extend the pending rows' reasons, and prove each bad copy of
+  the lane mutant proof's self-test against its one named assertion (commit
+  2803e5d).
 - The weaknesses of releases 1.2 to 1.5 that the release notes list, among
   them the force proof's zero-delay model, the proofs for lane mutant 4 and
   top mutant 94 on argued assumptions, the lanes' shift views not read at
