@@ -256,6 +256,10 @@ proof-mutant-lane-selftest`` failed each case on its named assertion
 ``win_busy_same`` at step 19) in 45 s. Release 1.5's design and layout do
 not change.
 
+A CI dry run of f05d100 (the self-test fix and these records), in a clean
+clone with an empty home on an otherwise idle machine, passed 31 of 31
+steps in 3,305 s, ``proof_mutant_lane4`` with its self-test in 283 s.
+
 Open
 ----
 
