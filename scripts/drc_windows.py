@@ -15,9 +15,13 @@ parser.add_argument("--def", dest="def_file", help="layout whose changed windows
 parser.add_argument("--cells", help="file of changed cells, one a line")
 parser.add_argument("--nets", help="file of rerouted nets, one a line")
 parser.add_argument("--window-um", type=float, default=10.0, help="side of the deck's windows")
+parser.add_argument("--macros", help="file of block instances, one a line, whose windows are counted (with --def)")
+parser.add_argument("--macro-def", help="the blocks' own DEF, whose die area gives their outline")
 args = parser.parse_args()
 if args.def_file and not (args.cells and args.nets):
     sys.exit("drc_windows: --def needs --cells and --nets")
+if args.macros and not (args.def_file and args.macro_def):
+    sys.exit("drc_windows: --macros needs --def and --macro-def")
 
 
 # Name a window by the centre of its smallest layer
@@ -140,6 +144,29 @@ if args.def_file:
           f"{columns * rows - len(drawn)} not drawn")
     print(f"drc_windows: {len(changed)} windows hold one of {len(cells)} changed cells or {len(nets)} rerouted nets, "
           f"{len(changed) - len(missing)} of them drawn")
+
+    # Windows over whole blocks are counted, not required: a block is
+    # checked inside by its own sign-off, and the deck's draws at this level
+    # reach only some of its windows.
+    if args.macros:
+        outline = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", open(args.macro_def).read())
+        if not outline:
+            sys.exit(f"drc_windows: no die area in {args.macro_def}")
+        x1, y1, x2, y2 = (int(value) for value in outline.groups())
+        macro_units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.macro_def).read()).group(1))
+        scale = units / macro_units
+        size = ((x2 - x1) * scale, (y2 - y1) * scale)
+        macros = [line.strip() for line in open(args.macros) if line.strip()]
+        over = set()
+        for name in macros:
+            found = re.search(rf"^\s*- {re.escape(name)} \S+ .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text, re.M)
+            if not found:
+                sys.exit(f"drc_windows: block {name} is not placed in {args.def_file}")
+            x, y = int(found.group(1)), int(found.group(2))
+            width_now, height_now = size if found.group(3) in ("N", "S", "FN", "FS") else size[::-1]
+            # a window that the outline only touches at its edge is not over it
+            over |= tiles_of_box(x, y, x + width_now - 1, y + height_now - 1)
+        print(f"drc_windows: {len(over)} windows lie over {len(macros)} blocks, {len(over & drawn)} of them drawn")
     if missing:
         print("drc_windows: not drawn yet: " + " ".join(
             f"({c * width / units:.1f}, {r * height / units:.1f})" for c, r in missing))
