@@ -216,6 +216,11 @@ Known weaknesses at release 1.5
   solver's trace broke several properties and varied with the machine's
   load. Commit 2803e5d, after the release, proves each bad copy against its
   one named assertion alone.
+- Sign-off's DRC deck draws 36 of the lane's 154 windows and 175 of the
+  top's 874 a run. After the release, eight more draws at each level
+  passed; together with the clean run's they leave 16 of the lane's windows
+  and 377 of the top's (365 over the lanes) in no draw (run record "Release
+  1.5", "DRC draws after the release").
 - The weaknesses of release 1.4 and earlier stand, and the shortest reset
   pulse of release 1.4's notes is now 2,963 ps (the bench still sweeps from
   1,548 ps).

@@ -260,6 +260,27 @@ A CI dry run of f05d100 (the self-test fix and these records), in a clean
 clone with an empty home on an otherwise idle machine, passed 31 of 31
 steps in 3,305 s, ``proof_mutant_lane4`` with its self-test in 283 s.
 
+DRC draws after the release
+---------------------------
+
+Sign-off's deck checks 36 of the lane's 154 windows and 175 of the top's 874
+in a draw, and release 1.5's whole runs drew once at each level. On
+layouts equal to the clean run's, ``--only drc`` ran again from 07:50 to
+08:55 UTC with ``--seed`` 1 to 8 on ``signoff/rxfe_lane_r15.toml`` (3
+threads each) and with ``--seed`` 0, 34, 36, 37, 47, 48, 55 and 59 on
+``signoff/rxfe_top_r15.toml`` (7 threads each), two of each at a time. All
+16 gave ``PASS drc 3 of 3 items passed`` (487 to 721 s). ``$PYTHON_EXE
+scripts/drc_windows.py`` on these folders and the clean run's gives::
+
+    lane: drc_windows: 138 windows told apart in 9 runs
+    top:  drc_windows: 874 windows of 10 um, 497 drawn, 377 not drawn
+    top:  drc_windows: 690 windows lie over 4 blocks, 325 of them drawn
+
+(top with ``--def build/eco14/top/final.def``, empty changed-cell and net
+lists, ``--macros`` naming ``u_lane0`` to ``u_lane3`` and ``--macro-def
+build/r15/lane/final.def``). So 16 of the lane's windows and 377 of the
+top's, 365 of them over the lanes, are in no draw of release 1.5.
+
 Open
 ----
 
