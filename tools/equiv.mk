@@ -61,19 +61,25 @@ equiv-eco14: $(BUILD)/eco14/top/eco.stamp
 		$(foreach lib,$(EQUIV_TOP_MACRO_LIBS),-macro_lib $(lib)) \
 		-remove_port scan_out -out $(EQUIV_DIR)/eco14
 
-# Release 1.5's lane against its patched RTL, and release 1.4's routed top
-# against release 1.5's patched top RTL, with the lanes as black boxes and
-# release 1.5's top synthesis as hints
-.PHONY: equiv-r15 equiv-r15-lane equiv-r15-top
-equiv-r15: equiv-r15-lane equiv-r15-top
+# Each lane release's routed lane against its patched RTL, and release
+# 1.4's routed top against the release's patched top RTL, with the lanes as
+# black boxes and the release's top synthesis as hints
+# $(call equiv_release,NN) defines equiv-rNN for release NN (15 for 1.5)
+define equiv_release
+.PHONY: equiv-r$(1) equiv-r$(1)-lane equiv-r$(1)-top
+equiv-r$(1): equiv-r$(1)-lane equiv-r$(1)-top
 
-equiv-r15-lane: $(BUILD)/r15/lane/8_eco.stamp
-	$(EQUIV_PROVE) -design designs/rxfe_lane_r15.json -netlist $(BUILD)/r15/lane/final.v \
-		-job tools/equiv/rxfe_lane.yaml -hints $(BUILD)/r15/synth/rxfe_lane/stages -remove_port scan_out \
-		-out $(EQUIV_DIR)/r15_lane
+equiv-r$(1)-lane: $$(BUILD)/r$(1)/lane/8_eco.stamp
+	$$(EQUIV_PROVE) -design designs/rxfe_lane_r$(1).json -netlist $$(BUILD)/r$(1)/lane/final.v \
+		-job tools/equiv/rxfe_lane.yaml -hints $$(BUILD)/r$(1)/synth/rxfe_lane/stages -remove_port scan_out \
+		-out $$(EQUIV_DIR)/r$(1)_lane
 
-equiv-r15-top: $(BUILD)/eco14/top/eco.stamp $(BUILD)/r15/synth/rxfe_top.stamp
-	$(EQUIV_PROVE) -design designs/rxfe_top_r15.json -netlist $(BUILD)/eco14/top/final.v \
-		-job tools/equiv/rxfe_top.yaml -hints $(BUILD)/r15/synth/rxfe_top/stages -blackbox rxfe_lane \
-		$(foreach lib,$(EQUIV_TOP_MACRO_LIBS),-macro_lib $(lib)) \
-		-remove_port scan_out -out $(EQUIV_DIR)/r15_top
+equiv-r$(1)-top: $$(BUILD)/eco14/top/eco.stamp $$(BUILD)/r$(1)/synth/rxfe_top.stamp
+	$$(EQUIV_PROVE) -design designs/rxfe_top_r$(1).json -netlist $$(BUILD)/eco14/top/final.v \
+		-job tools/equiv/rxfe_top.yaml -hints $$(BUILD)/r$(1)/synth/rxfe_top/stages -blackbox rxfe_lane \
+		$$(foreach lib,$$(EQUIV_TOP_MACRO_LIBS),-macro_lib $$(lib)) \
+		-remove_port scan_out -out $$(EQUIV_DIR)/r$(1)_top
+endef
+
+$(eval $(call equiv_release,15))
+$(eval $(call equiv_release,16))
