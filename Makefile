@@ -138,4 +138,4 @@ versions:
 # ---------------------------------------------------------------------------
 # Later stages, the top's flow, simulation, model, checks and hand-off
 
--include mk/route.mk mk/top.mk mk/sim.mk mk/ci.mk mk/checks.mk tools/equiv.mk mk/eco.mk mk/eco_function.mk mk/eco14.mk mk/eco14_function.mk mk/r15.mk mk/handoff.mk mk/proof_force.mk mk/picture.mk mk/bench15.mk
+-include mk/route.mk mk/top.mk mk/sim.mk mk/ci.mk mk/checks.mk tools/equiv.mk mk/eco.mk mk/eco_function.mk mk/eco14.mk mk/eco14_function.mk mk/lane_release.mk mk/r15.mk mk/r16.mk mk/handoff.mk mk/proof_force.mk mk/picture.mk mk/bench15.mk mk/bench16.mk

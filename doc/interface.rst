@@ -674,7 +674,10 @@ A lane whose converter is in reset when the window opens has no marked word to
 start from. If it sees the converter's return only at or after the edge at
 which it first samples ``win_start``, it takes the fifth word read after
 ``win_start`` as time 0, sends zeros from time 0 and rejoins at a later frame
-boundary as after any return. With the converters within the skew that the
+boundary as after any return. A lane whose converter goes into reset after
+the window opens and before the lane reads its marked word does the same,
+except that after its fifth read it takes its first substituted word as
+time 0, 6 to 12 core cycles after the leading lane's time 0. With the converters within the skew that the
 integration notes allow, it rejoins with its converter's frames at the same
 times as in the other lanes. If it sees the return before that edge, it
 waits for the converter's first marked word and takes that word as time 0,

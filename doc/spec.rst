@@ -199,9 +199,11 @@ Window start in the lane
 
 While ``win_open`` is high and the converter runs, every marked word read
 from the FIFO pulses ``win_sync``. The first marked word read after the
-``win_start`` pulse is time 0. The word counter starts there and advances
-with every word read, so the element and time tags count core cycles from
-time 0.
+``win_start`` pulse is time 0. A lane whose converter is in reset at
+``win_start``, or goes into reset before that marked word is read, takes a
+substituted word as time 0 instead (see `Converter reset`_). The word counter
+starts at time 0 and advances with every word read, so the element and time
+tags count core cycles from time 0.
 
 At each rise of ``win_open``, every stage valid and the filter's history are
 cleared before the first word enters. ``win_busy`` rises at the edge that
@@ -254,14 +256,19 @@ frame boundary on, the lane delivers converter data again. A pair can be half
 real at either edge of the reset.
 
 If the converter is in reset at ``win_start``, or goes into reset before the
-lane has found time 0, the lane takes the fifth word
-read after ``win_start`` as time 0, which is then a substituted word, so that
+lane's fifth read after ``win_start`` while the lane has not found time 0, the
+lane takes that fifth read as time 0, which is then a substituted word, so that
 its halves complete in step with the other lanes. That read comes 2 to 5
-cycles after the leading lane's time 0. The returning converter's marked
+cycles after the leading lane's time 0. If the converter goes into reset
+later, before the lane reads its marked word, the lane takes its first
+substituted word as time 0. That word is read no later than the marked word
+would have been, so it comes 6 to 12 cycles after the leading lane's time 0.
+The returning converter's marked
 words reach the read side within 12 cycles of the leading lane's (see
-`Window`_), so they are read from 4 words before to 2 words after the lane's
-frame boundaries, and the read side moves them onto the boundaries with the
-converter's frames at the same times as in the other lanes. The converter counts as in
+`Window`_), so in both cases they are read from 4 words before to 2 words
+after the lane's frame boundaries, and the read side moves them onto the
+boundaries with the converter's frames at the same times as in the other
+lanes. The converter counts as in
 reset at ``win_start`` when the lane sees its return only at or after the
 edge that first samples ``win_start``. A converter whose return the lane has
 seen before that edge is waited for, even when the lane is still hunting at

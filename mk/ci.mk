@@ -18,11 +18,11 @@ signoff-early: place-lane place-top
 	signoff run signoff/rxfe_lane.toml --early $(BUILD)/lane/place.def --out $(CI_DIR)/lane_early
 	signoff run signoff/rxfe_top.toml --early $(BUILD)/top/place.def --out $(CI_DIR)/top_early
 
-# Rebuild the lane, the three releases of the top and release 1.5's lane to
-# GDS, and sign off release 1.5's lane and top, outside CI
+# Rebuild the lane, the three releases of the top and release 1.6's lane to
+# GDS, and sign off release 1.6's lane and top, outside CI
 # The lane and releases 1.2 to 1.4's tops must come out equal to their
 # released final DEFs, release 1.4's synthesis passes the crossing check
-# before its ECO, and release 1.5's lane must fit release 1.4's routed top.
+# before its ECO, and release 1.6's lane must fit release 1.4's routed top.
 # The hand-off set is built before any run that records, so that its
 # manifests name a clean commit. Whole runs record their figures in
 # runs/signoff.csv. The lane goes first, because the top's runs read the
@@ -34,21 +34,21 @@ signoff:
 	$(MAKE) crossings-eco14-synth
 	$(MAKE) force-gds
 	$(MAKE) check-released-defs
-	$(MAKE) gds-lane15 views-lane15 r15-gds synth-r15 check-lane-swap
+	$(MAKE) gds-lane16 views-lane16 r16-gds synth-r16 check-lane-swap-r16
 	$(MAKE) handoff handoff-selftest
-	signoff run signoff/rxfe_lane_r15.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_lane_r15
-	signoff run signoff/rxfe_top_r15.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_top_r15
-	$(MAKE) checks-r15 check-layout-r15 check-power-r15 bench-r15 bench-r15-on-release14 bench-r15-status-mutants proof-force proof-force-refuted
+	signoff run signoff/rxfe_lane_r16.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_lane_r16
+	signoff run signoff/rxfe_top_r16.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/rxfe_top_r16
+	$(MAKE) checks-r16 check-layout-r16 check-power-r16 bench-r16 bench-r16-on-release15 bench-r15-status-mutants proof-force proof-force-refuted
 
 # Final DEFs of release 1.2's lane and of releases 1.2 to 1.4's tops, byte
 # for byte
 check-released-defs:
 	md5sum -c runs/released_defs.md5
 
-# Apply the release bars to release 1.5's lane and top
+# Apply the release bars to release 1.6's lane and top
 signoff-release:
-	signoff run signoff/rxfe_lane_r15.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff_release/rxfe_lane_r15
-	signoff run signoff/rxfe_top_r15.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff_release/rxfe_top_r15
+	signoff run signoff/rxfe_lane_r16.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff_release/rxfe_lane_r16
+	signoff run signoff/rxfe_top_r16.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff_release/rxfe_top_r16
 
 # Draw the routed top for the README
 # The viewer outlines standard cells in grey, which turns into a dark haze

@@ -9,24 +9,24 @@ HANDOFF_VIEWS := $(HANDOFF_CORNERS) $(addprefix shift_,$(HANDOFF_CORNERS))
 HANDOFF_SCRIPT := scripts/handoff_manifest.py
 
 # Last routed databases
-# Release 1.5's lane is a run of its own, with release 1.2's outline and
-# pins. Release 1.5's top is release 1.4's routed top, the second functional
-# ECO on release 1.3's, with release 1.5's lane in its GDS. Its constraints
+# Release 1.6's lane is a run of its own, with release 1.2's outline and
+# pins. Release 1.6's top is release 1.4's routed top, the second functional
+# ECO on release 1.3's, with release 1.6's lane in its GDS. Its constraints
 # in func add the bounds of release 1.3's response pins and of the force
 # chains, read after the top's functional constraints.
-HANDOFF_LANE_DIR := $(R15_LANE)
-HANDOFF_LANE_ENV := $(R15_LANE_ENV)
-HANDOFF_LANE_SETTINGS := $(R15_LANE_SETTINGS)
+HANDOFF_LANE_DIR := $(R16_LANE)
+HANDOFF_LANE_ENV := $(R16_LANE_ENV)
+HANDOFF_LANE_SETTINGS := $(R16_LANE_SETTINGS)
 HANDOFF_LANE_FROM := 8_eco
 HANDOFF_TOP_DIR := $(BUILD)/eco14/top
-HANDOFF_TOP_GDS := $(R15_TOP)/final.gds
+HANDOFF_TOP_GDS := $(R16_TOP)/final.gds
 HANDOFF_TOP_FROM := eco
 HANDOFF_TOP_EXTRA_SDC := constraints/rxfe_top_eco14.func.sdc
 
 # Release and commit named in every manifest
 # A tree with changes that are not committed, untracked files included,
 # gives the commit a -dirty suffix.
-HANDOFF_RELEASE := 1.5
+HANDOFF_RELEASE := 1.6
 handoff_commit = $(or $(shell git rev-parse --short HEAD 2>/dev/null),$(error handoff: git rev-parse found no commit in $(CURDIR), so the manifests cannot name one))$(if $(shell git status --porcelain 2>/dev/null | head -n 1),-dirty)
 HANDOFF_RELEASE_OPTIONS = --release $(HANDOFF_RELEASE) --commit $(handoff_commit)
 

@@ -27,15 +27,21 @@ readme-picture-eco14: $(R14_TOP)/eco.stamp
 		-background black -gravity center -append +repage -depth 8 -strip $(PICTURE_ECO14)
 	@echo "readme-picture-eco14: wrote $(PICTURE_ECO14)"
 
-# Draw release 1.5's routed lane, its FIFO's cells marked
-PICTURE_LANE15 ?= doc/images/rxfe_lane_r15.png
+# Draw a lane release's routed lane with the cells of one unit marked
+# $(call lane_picture,NN,INSTANCE,IMAGE) defines readme-picture-laneNN
+define lane_picture
+.PHONY: readme-picture-lane$(1)
+readme-picture-lane$(1): $$(R$(1)_LANE)/8_eco.stamp
+	grep -E '^ *- $(2)\.' $$(R$(1)_LANE)/final.def | awk '{print $$$$2}' > $$(R$(1)_LANE)/marked_cells.txt
+	PICTURE_LEFS="" PICTURE_DEF=$$(R$(1)_LANE)/final.def PICTURE_IMAGE=$$(R$(1)_LANE)/overview.png \
+		PICTURE_MARKS="$$(R$(1)_LANE)/marked_cells.txt magenta disc" PICTURE_MARKS_DRAW=$$(R$(1)_LANE)/marks.mvg \
+		$$(OPENROAD) -exit flow/common/picture_marked.tcl
+	convert $$(R$(1)_LANE)/overview.png -fuzz 21% -fill '#40c8ff' -opaque '#78787b' \
+		-draw "$$$$(cat $$(R$(1)_LANE)/marks.mvg)" -resize 800x -depth 8 -strip $(3)
+	@echo "readme-picture-lane$(1): wrote $(3)"
+endef
 
-.PHONY: readme-picture-lane15
-readme-picture-lane15: $(R15_LANE)/8_eco.stamp
-	grep -E '^ *- u_fifo\.' $(R15_LANE)/final.def | awk '{print $$2}' > $(R15_LANE)/fifo_cells.txt
-	PICTURE_LEFS="" PICTURE_DEF=$(R15_LANE)/final.def PICTURE_IMAGE=$(R15_LANE)/overview.png \
-		PICTURE_MARKS="$(R15_LANE)/fifo_cells.txt magenta disc" PICTURE_MARKS_DRAW=$(R15_LANE)/marks.mvg \
-		$(OPENROAD) -exit flow/common/picture_marked.tcl
-	convert $(R15_LANE)/overview.png -fuzz 21% -fill '#40c8ff' -opaque '#78787b' \
-		-draw "$$(cat $(R15_LANE)/marks.mvg)" -resize 800x -depth 8 -strip $(PICTURE_LANE15)
-	@echo "readme-picture-lane15: wrote $(PICTURE_LANE15)"
+# Release 1.5's lane with its FIFO's cells, release 1.6's with its window
+# control's
+$(eval $(call lane_picture,15,u_fifo,doc/images/rxfe_lane_r15.png))
+$(eval $(call lane_picture,16,u_win,doc/images/rxfe_lane_r16.png))
