@@ -125,8 +125,8 @@ In ``shift`` every data port takes the same shares of the 10 ns scan period.
 The top's register port stands at the west edge, so its path to the east
 lanes' register bus is longer than 40% of the ``cfg_clk`` period: flat
 timing over the first run of release 1.5's lane missed setup by 29.2 ps at
-lane 3's read data, which release 1.2's lane had met. Release
-1.5's lane flow therefore reads ``constraints/rxfe_lane_r15.repair.sdc``
+lane 3's read data, which release 1.2's lane had met. The lane flow of
+releases 1.5 and 1.6 therefore reads ``constraints/rxfe_lane_r15.repair.sdc``
 after the functional constraints in every repair, which takes
 ``reg_req``, ``reg_we`` and ``reg_addr`` at 45% of the period (666.6 ps).
 ``reg_wdata`` keeps the 40% budget even there, because a tighter one let

@@ -12,11 +12,11 @@ block must provide.
 
 Figures below were measured on the final layouts of release 1.2. Sign-off
 figures come from the whole sign-off run of release 1.2 of each level (see
-the table of runs). Release 1.5 hands off release 1.4's routed top, the
+the table of runs). Release 1.6 hands off release 1.4's routed top, the
 second ECO on release 1.2's, with a new run of the lane on release 1.2's
 outline, pins and power grid, whose figures move by a few ps: the run
-records "Release 1.3", "Release 1.4" and "Release 1.5" give them side by
-side, and the top's chain 7 holds one flop more since release 1.3. Each
+records "Release 1.3" to "Release 1.6" give them side by side, and the
+top's chain 7 holds one flop more since release 1.3. Each
 figure names the command that made it. ``make integration-figures`` makes
 the pin map, the chain lengths and the flat clock figures again, with the
 logs in ``build/integration/``. Figures that rest on the SRAMs' typical-only

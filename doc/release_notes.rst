@@ -9,6 +9,169 @@ both levels from its own checkout. The
 run record of each release, in ``runs/``, gives its sign-off lines and a
 before-and-after table.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit d9813a7. It mends one fault of release 1.5's lane. A
+lane whose converter goes into reset after its fifth read after
+``win_start``, before it reads its marked word, now stays on the other
+lanes' time index, where release 1.5 took its thirteenth read as time 0 and
+sent every sample one frame off for the rest of the window. Its lane is
+signed off; its top passes every sign-off check but ``gatesim``, whose miss
+stands as a ``tool:`` row of the pending list, as in release 1.5.
+
+Change
+~~~~~~
+
+- **A lane that loses its converter after its fifth read stays on the time
+  index.** A lane that has not found time 0 takes the first substituted
+  word that it reads at or after its fifth read after ``win_start`` as time
+  0 (release 1.5: only the fifth, or after a wrap of the read count the
+  thirteenth). A converter lost before the fifth read still gives the fifth.
+  One lost later gives a word read no later than the marked word would have
+  been, 6 to 12 cycles after the leading lane's time 0, so the returning
+  converter is read from 4 words before to 2 words after the lane's frame
+  boundaries and moved onto them, and its halves complete with the other
+  lanes'. The read count stops at 7.
+
+The specification's sections "Window start in the lane" and "Converter
+reset" and the interface's section "Converter return at a window start"
+give the rule.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+Release 1.6 changes the lane only, as release 1.5 did, so its lane is a new
+run of the lane's flow and its top is release 1.4's routed top, unchanged,
+with the new lane in its four places.
+
+- **Patched sources.** ``eco/rtl_1.6.patch`` and ``eco/bench_1.6.patch``
+  apply after release 1.5's patches to a copy under ``build/r16/src``, with
+  design files of their own. ``mk/lane_release.mk`` defines the targets of
+  each lane release, release 1.5's with unchanged commands.
+- **Lane run.** The lane's flow runs on the patched RTL in ``build/r16/lane``
+  with release 1.5's settings (``flow/lane16/settings.tcl``), which keep
+  release 1.2's core and pins, the input buffers at their pins, the repair
+  budgets and the router keep-outs under release 1.4's top. Starting
+  utilization is 68.4% in the frozen outline.
+- **Fit, sign-off and equivalence.** ``make check-lane-swap-r16`` passes its
+  four items and fails on its two bad inputs. ``signoff/rxfe_lane_r16.toml``
+  and ``signoff/rxfe_top_r16.toml`` read the release's files with the
+  locked limits. ``make equiv-r16`` proves the routed lane equal to its
+  patched RTL and release 1.4's routed top equal to the patched top RTL.
+- **Bench.** A new run ``reset_before_mark`` in both benches, folded into
+  sign-off's existing run lines. At the top, converter 0 lags the others by
+  5 to 12 core cycles at the pins, so that lane 0 reads its marked word at
+  its sixth or seventh read (checked against a control window), and goes
+  into reset at every edge from the lane's fifth read to its marked word (64
+  windows). In the lane the reset is first seen at reads 5 to 7 with the
+  mark at read 6 or 7 (16 windows). ``make bench-r16`` passes on release
+  1.6, with the top at ``TAPS`` = 5, and ``make bench-r16-on-release15``
+  sees both runs fail on release 1.5's RTL, which takes read 13.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - Lane configuration, whole run and ``--release``
+     - PASS, 27 and 28 checks
+     - PASS, 27 and 28 checks (``signoff/rxfe_lane_r16.toml``)
+   * - Top configuration, whole run
+     - FAIL on ``gatesim`` alone, 28 of 29 checks
+     - OPEN on ``gatesim`` alone, 28 of 29 checks, the miss pending (``signoff/rxfe_top_r16.toml``)
+   * - Lane synthesized and placed cells
+     - 58,426 and 62,605
+     - 57,590 and 63,703
+   * - Lane starting utilization
+     - 69.0%
+     - 68.4%
+   * - Lane setup and hold slack, sign-off
+     - +23.1, +8.9 ps
+     - +17.6, +9.7 ps
+   * - Top setup and hold slack, sign-off
+     - +3.4, +6.0 ps (estimates)
+     - +17.2, +6.0 ps (estimates)
+   * - Flat func setup at SS and hold at FF
+     - +2.6, +9.4 ps
+     - +1.2, +9.4 ps
+   * - Flat shift and capture hold, SS and FF
+     - +8.5, +9.4 ps
+     - +16.9, +9.4 ps
+   * - ``core_clk``, ``cfg_clk`` and ``adc_clk`` insertion
+     - 516.7, 425.2, 286.6 ps
+     - 522.4, 408.5, 273.9 ps
+   * - Scheduled offsets realized, worst
+     - 6.3 ps off
+     - 11.4 ps off (limit 15 ps)
+   * - Static IR drop, both levels
+     - 1.944% (estimate)
+     - 1.966% (estimate)
+   * - Lane coverage, lines and branches
+     - 99.8%, 99.5%
+     - 99.8%, 99.5%
+   * - Converter lost after lane 0's fifth read, before its mark (top bench)
+     - time 0 at read 13, one frame off
+     - on the other lanes' time index
+   * - Idle power, share of full load
+     - 5.2% (estimate)
+     - 4.8% (estimate)
+   * - ``make signoff``, elapsed
+     - 3,076 s, stopped at the top's whole run
+     - 5,397 s, beside CI dry runs and DRC draws; ``signoff-release`` 2,046 s
+   * - CI dry run from an empty build folder, elapsed
+     - 3,458 s, steps one after another (commit 8195859)
+     - 1,437 s, steps side by side on 15 cores (commit e7b7886)
+
+The run record "Release 1.6" gives the cause, the bench's sweep and the
+clean run's lines.
+
+Known weaknesses at release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's ``gatesim`` runs the netlists with no cell delay. ``cfg_clk``
+  comes from the divider's flop, so there it rises after every core flop of
+  the same edge, and the bench's ``status_edges`` run reads the lanes'
+  ``STATUS`` one core edge late on both netlists. The miss stands in
+  ``signoff/pending`` as a ``tool:`` row, so the top is not signed off and
+  its release bars fail. The RTL bench and flat timing of the ``cfg_clk``
+  captures stand in.
+- A lane whose converter is lost after its fifth read takes its time 0 up
+  to 12 cycles after the leading lane's, no later than its marked word would
+  have come, where a lane blind from ``win_start`` takes its fifth read. A
+  lane still hunting past its seventh read has a converter outside the
+  allowed skew. If it then loses the converter, it takes that later read as
+  time 0, off the other lanes' index, and no run covers that.
+- RTL simulation never resolves a crossing late, so the top bench reaches a
+  mark at the seventh read only with converter 0 9 to 12 core cycles behind
+  at the pins, and a mark at the sixth with 5 to 8, beyond the 4 cycles
+  allowed. The bench names the sweep's edges from a fixed delay of 1,092
+  edges between lane 0's time-0 read and its first beat, which the
+  specification's read delay confirms only at lags 5 and 9, and it assumes
+  that the lane's read slots stay where the previous window left them (its
+  first-beat check would see a move).
+- Sign-off's DRC deck draws 36 of the lane's 154 windows and 175 of the
+  top's 874 a run. With eight more draws of the new lane, 12 of the lane's
+  windows are in no draw. The top's windows over the lanes, which hold the
+  new lane, were drawn only in the clean run.
+- CI fits its 30-minute aim by 6 minutes on an idle machine. The chain of
+  flows takes 1,290 s of the 1,437 s, and the steps beside it fill the
+  cores that the flows leave, so a new step lengthens CI unless it can
+  wait for the flows' end.
+- The weaknesses of release 1.5 stand where its layout stays, among them
+  the lane bench's estimate of each mark's offset, the 5-tap run outside
+  sign-off's bench, ``clk_div2`` out of the mutants check, release 1.4's
+  top laid out against release 1.2's lane views, and the lane's keep-outs
+  taken from release 1.4's top. The force proof and the mutant proofs still
+  run on release 1.4's and release 1.2's sources. The weaknesses of release
+  1.4 and earlier stand, except the CI figure, which the table above
+  replaces.
+
 Release 1.5
 -----------
 
@@ -393,8 +556,9 @@ Known weaknesses at release 1.4
 - Sign-off's DRC checks release 1.4's layout in draws of 175 of its 874
   windows. Every window that holds an ECO cell or a rerouted net is in one of
   six draws; of eight draws in all, 377 of the 874 windows are in none.
-- CI takes 2,326 s on an idle machine, some 9 minutes over the 30-minute
-  aim; the force proof (419 s) is its largest step.
+- At release 1.4, CI took 2,326 s on an idle machine, some 9 minutes over
+  the 30-minute aim, with the force proof (419 s) its largest step. Release
+  1.6's notes give the present figure.
 - The chain flops are the kit's only flop with asynchronous controls. Their
   clear-to-output arcs are not timed by the timer, so the constraints bound
   the path into the clear pins and leave the rest of the shortest pulse for

@@ -691,3 +691,23 @@ run.
      - 0
      - 62,605 / 14,390
      - ``2026-12-24-release-1.5.rst``
+   * - Release 1.6 lane, first substituted word after the fifth read
+     - lane
+     - ECO, flow +14.5 / +7.5 ps; whole lane sign-off 27 checks passed before its first ``--record``
+     - +17.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 57,590 (synth.)
+     - ``2026-12-24-release-1.6.rst``
+   * - Clean checkout of d9813a7, ``make signoff``
+     - lane, top
+     - SIGNOFF PASS lane; top OPEN on gatesim alone (pending ``tool:`` rows)
+     - +17.6 / +17.2
+     - 0
+     - +9.7 / +6.0
+     - 0
+     - 0
+     - 63,703 / 14,390
+     - ``2026-12-24-release-1.6.rst``

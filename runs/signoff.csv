@@ -37,6 +37,25 @@ rxfe_lane_r15,setup_slack_ns,0.023058
 rxfe_lane_r15,synth_cells,58426
 rxfe_lane_r15,timed_endpoints,55546
 rxfe_lane_r15,wire_length_um,308625
+rxfe_lane_r16,bench_cycles,4096
+rxfe_lane_r16,bench_idle_end_ns,4414.1
+rxfe_lane_r16,bench_idle_start_ns,3674.1
+rxfe_lane_r16,bench_load_end_ns,3645.2
+rxfe_lane_r16,bench_load_start_ns,614.9
+rxfe_lane_r16,bench_samples_per_cycle,2
+rxfe_lane_r16,cell_area_um2,10018.5
+rxfe_lane_r16,core_area_um2,13808.7
+rxfe_lane_r16,die_area_um2,14324.9
+rxfe_lane_r16,excepted_endpoints,22405
+rxfe_lane_r16,exceptions,12
+rxfe_lane_r16,hold_slack_ns,0.009697
+rxfe_lane_r16,max_delays_ns,12.3702
+rxfe_lane_r16,period_ns,0.7407
+rxfe_lane_r16,power_mw,29.9429
+rxfe_lane_r16,setup_slack_ns,0.017623
+rxfe_lane_r16,synth_cells,57590
+rxfe_lane_r16,timed_endpoints,55546
+rxfe_lane_r16,wire_length_um,296897
 rxfe_top,bench_cycles,7453
 rxfe_top,bench_idle_end_ns,5184.2
 rxfe_top,bench_idle_start_ns,4074.2
@@ -113,3 +132,22 @@ rxfe_top_r15,setup_slack_ns,0.003424
 rxfe_top_r15,synth_cells,8406
 rxfe_top_r15,timed_endpoints,15738
 rxfe_top_r15,wire_length_um,486051
+rxfe_top_r16,bench_cycles,7453
+rxfe_top_r16,bench_idle_end_ns,5184.2
+rxfe_top_r16,bench_idle_start_ns,4074.2
+rxfe_top_r16,bench_load_end_ns,4000.2
+rxfe_top_r16,bench_load_start_ns,969.9
+rxfe_top_r16,bench_samples_per_cycle,8
+rxfe_top_r16,cell_area_um2,2231.29
+rxfe_top_r16,core_area_um2,20017.6
+rxfe_top_r16,die_area_um2,83165.2
+rxfe_top_r16,excepted_endpoints,399
+rxfe_top_r16,exceptions,19
+rxfe_top_r16,hold_slack_ns,0.005986
+rxfe_top_r16,max_delays_ns,15.0114
+rxfe_top_r16,period_ns,0.7407
+rxfe_top_r16,power_mw,244.396
+rxfe_top_r16,setup_slack_ns,0.017174
+rxfe_top_r16,synth_cells,8462
+rxfe_top_r16,timed_endpoints,15738
+rxfe_top_r16,wire_length_um,486051
