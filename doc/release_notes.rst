@@ -156,9 +156,10 @@ Known weaknesses at release 1.6
   that the lane's read slots stay where the previous window left them (its
   first-beat check would see a move).
 - Sign-off's DRC deck draws 36 of the lane's 154 windows and 175 of the
-  top's 874 a run. With eight more draws of the new lane, 12 of the lane's
-  windows are in no draw. The top's windows over the lanes, which hold the
-  new lane, were drawn only in the clean run.
+  top's 874 a run. After eight more draws of the new lane and four of the
+  top, all passing, 12 of the lane's windows and 529 of the top's (497 of
+  them over the lanes) are in no draw (run record "Release 1.6", "DRC
+  draws").
 - CI fits its 30-minute aim by 6 minutes on an idle machine. The chain of
   flows takes 1,290 s of the 1,437 s, and the steps beside it fill the
   cores that the flows leave, so a new step lengthens CI unless it can

@@ -195,9 +195,18 @@ the clean run's gives::
     drc_windows: 142 windows told apart in 9 runs
 
 so 12 of the lane's windows are in no draw. The top's windows over the
-lanes now hold the new lane, and only the clean run's draw (175 of 874
-windows, with the same draw under ``--release``) covers them; no further
-draw of the top ran.
+lanes now hold the new lane. ``--only drc`` of ``signoff/rxfe_top_r16.toml``
+ran with ``--seed`` 0, 34, 36 and 37 (7 threads each, two at a time, 642
+to 695 s), and all four gave ``PASS drc 3 of 3 items passed``. With the
+clean run's draw, ``scripts/drc_windows.py`` (``--def
+build/eco14/top/final.def``, ``--macros`` naming ``u_lane0`` to ``u_lane3``,
+``--macro-def build/r16/lane/final.def``) gives::
+
+    drc_windows: 874 windows of 10 um, 345 drawn, 529 not drawn
+    drc_windows: 690 windows lie over 4 blocks, 193 of them drawn
+
+so 529 of the top's windows, 497 of them over the lanes, are in no draw of
+release 1.6's top.
 
 CI
 --
